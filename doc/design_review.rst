@@ -1,0 +1,151 @@
+.. ============================================================================
+.. design_review.rst  Failing cases found against the architecture plan
+.. ============================================================================
+
+==========================
+rosefinch-ha design review
+==========================
+
+1 Result
+========
+
+The architecture plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its
+budgets. Every finding below held against the plan and was fixed there, and
+the fixes are part of the specification. DR-1 to DR-9 are the findings of
+the review. R2-1 to R2-5 are further cases, worked through the plan with
+the first fixes in place, that also held against it.
+
+Severity is *serious* where the case loses data, breaks order or hangs, and
+*minor* where it costs margin only. The benches and models in the last
+column are planned and have not run yet. Bench tests run in the top-level
+testbench. The messages model and the pipeline model are the two Murphi
+models of the protocol.
+
+The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 31 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A line with a WriteBack active and two waiters of one ID wakes the
+       younger waiter first. Its R beats must follow the older's, which
+       waits for it, so the line and the ID hang.
+     - serious
+     - A new request waits on the tail of its line's chain. A retiring
+       entry wakes only its successor, even one allocated in the retiring
+       cycle.
+     - pipeline model, ``dr1_order``
+   * - DR-2
+     - Two lookups of one set one cycle apart both see the old row and
+       take the same free way, so a cached line loses its entry. The
+       single-port bank also needs a read and a write on one edge.
+     - serious
+     - The new row is formed at E3 into a pending-write register and
+       posted to a free edge. Lookups of that set take the row from there.
+       A bank takes two lookups in four cycles.
+     - pipeline model, ``dr2_same_set``, ``req_per_cycle``
+   * - DR-3
+     - With every ready input registered, an output register cannot tell
+       whether its beat was taken, so every output channel runs at one beat
+       in two cycles (14.4 GB/s to memory).
+     - serious
+     - A ready input also drives its output register's hold enable through
+       one gate. ``mc_wd_ready`` has 686 ps for about 290 enables.
+     - ``dr3_ready``, ``mem_gbps``
+   * - DR-4
+     - A snoop that wins the intake one cycle ahead of the snooped agent's
+       WriteBack gets no dirty data, and the WriteBack is then dropped as
+       stale. The dirty line is lost.
+     - serious
+     - A snoop that finds the agent's own WriteBack or WriteClean of the
+       line takes its buffered data. The write then completes without
+       writing memory again.
+     - messages model, ``dr4_wb_race``
+   * - DR-5
+     - With ECO 1 at four free entries, the eviction reserve also holds
+       back external requests, so fabric requests and writes get one entry
+       or none.
+     - serious
+     - The eviction reserve is apart from the general pool. The free count
+       and ECO 1 cover the general pool only.
+     - pipeline model, ``dr5_reserve``
+   * - DR-6
+     - A core reset splits a memory write, hands a stale read return to a
+       new read of the same tag, or, as a memory reset alone, leaves an
+       entry waiting for ever.
+     - serious
+     - Channel state lives in the ``mem_clk`` domain. A write leaves only
+       with both beats staged. Stale returns are counted and discarded. A
+       memory reset completes cut transactions with SLVERR.
+     - ``dr6_resets``
+   * - DR-7
+     - A tag bit flip makes a dirty line miss and take a second way, and
+       its eviction snoops the wrong address. A presence flip makes the
+       entry look free.
+     - serious
+     - Parity is reported, not repaired. A set with a failed way snoops the
+       other agent for every lookup. The failed way is never free or a
+       victim.
+     - ``dr7_parity``
+   * - DR-8
+     - A core reset alone clears the directory while the cluster holds a
+       dirty line, so a fabric read gets stale data. A held snoop response
+       is taken as the answer to a new snoop.
+     - serious
+     - A core reset alone is allowed only with both agents' caches
+       invalidated and snoop channels idle, or with the agents reset or
+       flushed with it.
+     - ``dr8_core_reset``
+   * - DR-9
+     - The hazard-check cycle comes to about 1,040 ps in RVT with a 170 um
+       wire, against 1,076 ps.
+     - minor
+     - The tracker is placed within about 60 um of the ACE input registers
+       and the path uses LVT cells. A further miss splits the compare per
+       requester.
+     - run record of the placed timing run
+   * - R2-1
+     - An eviction ordered behind requests to its victim line that then
+       miss the directory finds the line taken by them, and its dirty data
+       is lost.
+     - serious
+     - Each bank has an eviction slot. Lookups of the victim line replay
+       until the eviction finishes. The eviction waits only for an entry of
+       the line that is already decided.
+     - pipeline model, ``r2_evict_race``
+   * - R2-2
+     - A WriteBack still outside the block when its line is snooped is
+       lost, because the agent answers without dirty data.
+     - serious
+     - The agent holds its snoop response until the write is accepted on
+       AW. W beats drain into a buffer line owned by the AW skid slot.
+     - messages model, ``r2_wb_outside``
+   * - R2-3
+     - A snoop waiting for W beats deadlocks when those beats queue behind
+       an older write that has no tracker entry.
+     - serious
+     - Each AW skid slot owns a buffer line, so W beats always drain. Each
+       port keeps one entry for AW requests.
+     - pipeline model, ``r2_w_block``
+   * - R2-4
+     - The eviction reserve covers the lookups in the pipeline, not the
+       time that evictions hold their entries, so an eviction can find no
+       entry.
+     - serious
+     - One eviction slot per bank and four reserved entries. A lookup that
+       needs a victim while its bank's slot is busy replays.
+     - pipeline model, ``r2_evict_hold``
+   * - R2-5
+     - One bit flip raises the parity error again on every lookup of the
+       set, so the status bit returns after every clear.
+     - serious
+     - The failed way is rewritten as the unknown code with good parity
+       and is counted once.
+     - ``r2_parity_once``

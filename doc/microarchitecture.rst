@@ -1,0 +1,133 @@
+.. ============================================================================
+.. microarchitecture.rst  Protocol and pipeline decisions of the home agent
+.. ============================================================================
+
+==============================
+rosefinch-ha microarchitecture
+==============================
+
+The RTL, the reference model, the protocol models and the testbench share
+the decisions below. Addresses, sizing parameters, the pipeline stages, the
+directory entry, the transaction table, evictions and parity are given in
+the specification, sections 1 and 5 to 10. Ports, encodings, responses and
+registers are given in the interface specification.
+
+1 Request acceptance
+====================
+
+Each ACE port has two-entry skid buffers on AR, AW, W, CR and CD, with
+ready outputs from registers. The port's ID check (interface
+specification, section 3.5) keeps AXI ID order with no reordering inside
+the block.
+
+Each AW skid slot owns a data-buffer line, so W beats are written to the
+buffer as soon as their AW is in the skid buffer. When the write is
+allocated in the tracker, the slot and the entry swap lines. W beats follow
+AW order. This keeps the W channel draining while the write waits for an
+entry, so a snoop that waits for those beats cannot deadlock.
+
+The intake chooses one requester per cycle, with this priority:
+
+1. evictions,
+2. woken waiters and replays,
+3. round-robin over cluster AR, cluster AW, fabric AR and fabric AW.
+
+It chooses a request only if its bank can take a lookup on the next edge.
+An external request also needs a free entry open to it. Reads use the
+general pool, and an AW may also use its port's reserved entry. The
+registered free count is the number of free entries in the general pool,
+which excludes both reserves. The free entry is chosen from a free vector
+registered in the cycle before.
+
+2 Tracker and line order
+========================
+
+The hazard check compares the new line address with every valid entry's in
+the allocation cycle, and the entry is written at the end of that cycle.
+Each line's entries form a chain in arrival order. A new request that
+matches waits on the chain's tail, which is the youngest entry of the line,
+and becomes the new tail. A retiring entry wakes only its successor,
+including a successor allocated in the retiring cycle. A woken waiter
+already holds its entry and only enters the bank pipeline.
+
+An entry retires after its last response handshake and the agent's RACK or
+WACK.
+
+3 Directory bank pipeline
+=========================
+
+A bank reads both macros at E2, compares eight ways and forms the new row
+at E3 into the pending-write register. The write is posted to the next edge
+at which the bank has no read. A lookup whose set matches the pending-write
+register, or the row being formed one stage ahead, takes its row from there
+instead of the macro. A bank accepts at most two lookups in any four
+cycles.
+
+Every way read is parity-checked at E3. A way with bad parity is written
+back as the unknown code, so each failed way raises its bank's parity event
+exactly once. A lookup in a set that holds an unknown way or a way with bad
+parity treats its own line as present in both agents and unique.
+
+4 Snoops and absorbed writes
+============================
+
+The snoop unit issues AC snoops for both ports and collects CR and CD into
+buffers sized for the snoops in flight, so it never makes a snoop response
+wait. A snoop of agent *a* for line X looks for *a*'s WriteBack or
+WriteClean of X in two places: the tracker entries of X, and *a*'s AW skid
+buffer. If it finds one, the write's buffer line becomes X's data, the
+snoop waits for its W beats if needed, and the line is written to memory.
+The write's entry is marked absorbed. When it reaches the head of X's
+chain it makes its directory update, writes nothing and completes with
+OKAY.
+
+A WriteBack, WriteClean or Evict whose agent's presence bit is clear when
+it reaches the head of its chain also writes nothing.
+
+5 Evictions
+===========
+
+The victim line of a lookup goes into the bank's eviction slot, and the
+eviction enters the intake at the highest priority with a reserved entry.
+The bank compares every lookup's line with its slot. A match leaves the row
+unchanged and the lookup replays once the eviction has finished. A lookup
+that needs a victim while the slot is busy also replays. The eviction waits
+for an entry of the victim line whose lookup was decided before the victim
+was chosen to retire, and for no other.
+
+The eviction entry stays out of its line's chain, and the hazard check
+ignores eviction entries. The slot comparison alone holds later requests to
+the victim line. If the eviction became the chain's tail, a request
+allocated behind it would be woken when it retires and could overtake an
+older request of that line that is still replaying (a counterexample of the
+pipeline model).
+
+6 Memory channel
+================
+
+The ``mem_clk`` domain holds only the east-edge registers and their skid
+buffers, and these hold the channel's transfer state. A write request
+leaves only once both of its ``mc_wd`` beats are staged there. The
+read-return discard counter also lives there. It counts the reads outstanding when a
+core reset begins, and the ACE ports stay not ready until it is zero.
+
+7 Resets
+========
+
+Each domain's reset is registered in two stages and fanned out through a
+register tree. The other domains sample a reset at the end of its tree.
+
+The cross-domain levels of the register block need care at a reset of
+either side. While either the core reset or the configuration reset is
+asserted, the core domain loads its copy of each level from the
+configuration domain instead of comparing with it. Otherwise a reset of one
+side alone would look like a toggle and clear counters or status bits.
+
+8 Register block
+================
+
+Counters and sticky status count in the ``clk`` domain, because a one-cycle
+core event can fall between two ``cfg_clk`` edges. The register block
+samples them directly. ``HA_CTRL`` and the W1C of ``IRQ_STATUS`` reach the
+core domain as a toggled level, never as a pulse. ``IRQ_ENABLE`` lives in
+the ``cfg_clk`` domain.
