@@ -285,14 +285,20 @@ ID spaces, and the two ports are independent.
 4 Snoops
 ========
 
-The block issues two snoop types, given in the following table.
+The block issues three snoop types, given in the following table.
 
 ================  ==============  ============================================
 Snoop             ``ACSNOOP``     Issued for
 ================  ==============  ============================================
 ReadOnce          0000            ReadNoSnoop and ReadOnce
+ReadShared        0001            ReadClean, ReadNotSharedDirty and ReadShared
 CleanInvalid      1001            every other snooping request and evictions
 ================  ==============  ============================================
+
+After a ReadShared snoop the snooped agent may keep the line SharedClean or
+SharedDirty, or drop it. The directory then keeps both presence bits set
+and the unique bit clear, whatever the response says, so a later request
+of either agent snoops the other.
 
 ``ACADDR`` carries the line address with bits 5:0 zero. At most one snoop
 per line is outstanding at a time. CR responses come in AC order and CD

@@ -353,10 +353,12 @@ written only over a way whose parity failed (section 10).
 8 Coherence protocol
 ====================
 
-Only agents whose presence bit is set are snooped, and the requester is
-never snooped for its own request. The block never passes dirty ownership.
-Dirty data returned by a snoop is written to memory, and the requester gets
-the line clean, so every shared line is clean in memory.
+Only agents whose presence bit is set are snooped, and every agent whose
+presence bit is set is snooped by a request of the other agent, because a
+shared line may be dirty in the agent that kept it SharedDirty. The
+requester is never snooped for its own request. The block never passes
+dirty ownership. Dirty data returned with PassDirty is written to memory,
+and the requester gets the line clean.
 
 The following table gives the block's action for each request from agent
 *r*, where *o* is the other agent and ``P_r``, ``P_o`` and ``U`` are the
@@ -373,17 +375,16 @@ response fields are given in the interface specification, section 3.
      - Directory after
      - Response
    * - ReadNoSnoop, ReadOnce
-     - *o* with ReadOnce if ``P_o`` and ``U``
+     - *o* with ReadOnce if ``P_o``
      - snoop data if the snoop returns data, else memory
      - unchanged
      - 4 beats, IsShared 0
    * - ReadClean, ReadNotSharedDirty, ReadShared
-     - *o* with CleanInvalid if ``P_o`` and ``U``
+     - *o* with ReadShared if ``P_o``
      - as above
-     - ``P_o`` and ``U``: ``P_r=1``, ``P_o=0``, ``U=1``.
-       ``P_o`` without ``U``: ``P_r=1``, ``U=0``.
+     - ``P_o``: ``P_r=1``, ``P_o=1``, ``U=0``.
        No ``P_o``: ``P_r=1``, ``U=1``.
-     - 4 beats, IsShared 1 only for ``P_o`` without ``U``
+     - 4 beats, IsShared 1 when ``P_o``
    * - ReadUnique
      - *o* with CleanInvalid if ``P_o``
      - as above

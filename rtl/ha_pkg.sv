@@ -50,6 +50,7 @@ package ha_pkg;
 
   // snoop codes on ACSNOOP
   localparam logic [3:0] AC_READ_ONCE     = 4'b0000;
+  localparam logic [3:0] AC_READ_SHARED   = 4'b0001;
   localparam logic [3:0] AC_CLEAN_INVALID = 4'b1001;
 
   // response codes
@@ -266,23 +267,20 @@ package ha_pkg;
     action.snoop_type   = AC_CLEAN_INVALID;
 
     case (op)
+      // the other agent may hold the line dirty, shared or unique
       OP_READ_ONCE: begin
-        snoop_other        = present_other & unique_bit;
+        snoop_other        = present_other;
         action.snoop_type  = AC_READ_ONCE;
         action.memory_read = ~snoop_other;
       end
       OP_READ_SHARED: begin
-        snoop_other        = present_other & unique_bit;
+        snoop_other        = present_other;
+        action.snoop_type  = AC_READ_SHARED;
         action.memory_read = ~snoop_other;
+        action.is_shared   = present_other;
         next_requester     = 1'b1;
-        if (present_other & ~unique_bit) begin
-          next_other       = 1'b1;
-          next_unique      = 1'b0;
-          action.is_shared = 1'b1;
-        end else begin
-          next_other  = 1'b0;
-          next_unique = 1'b1;
-        end
+        next_other         = present_other;
+        next_unique        = ~present_other;
       end
       OP_READ_UNIQUE: begin
         snoop_other        = present_other;

@@ -1,0 +1,952 @@
+// ============================================================================
+// ha_tb_tests.svh  Test programs of the rosefinch_ha testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  function automatic ha_txn send_held(input int agent, input op_t op, input line_t line, input int id);
+    ha_txn txn;
+    txn           = request(agent, op, line, id);
+    txn.keep_wait = 1'b1;
+    case (op)
+      OP_WRITE_BACK, OP_EVICT: caches[agent].drop(line);
+      OP_WRITE_CLEAN:          caches[agent].set(line, ST_UC, caches[agent].data[line]);
+      default: ;
+    endcase
+    issue(txn);
+    return txn;
+  endfunction
+
+  // releases a held request between edges, so the agent drives it at the next edge
+  task automatic unhold(input ha_txn txn);
+    @(negedge clk);
+    txn.keep_wait = 1'b0;
+  endtask
+
+  task automatic release_pair(input ha_txn first, input ha_txn second, input int distance);
+    @(negedge clk);
+    first.keep_wait = 1'b0;
+    if (distance == 0) begin
+      second.keep_wait = 1'b0;
+    end else begin
+      repeat (distance) @(negedge clk);
+      second.keep_wait = 1'b0;
+    end
+  endtask
+
+  task automatic run_generators(input int count, input int pct);
+    generate_pct[CL] = pct;
+    generate_pct[FB] = pct;
+    generate_on[CL]  = 1'b1;
+    generate_on[FB]  = 1'b1;
+    clocks(count);
+    generate_on[CL]  = 1'b0;
+    generate_on[FB]  = 1'b0;
+  endtask
+
+  // memory is the only copy again once the agents hold nothing dirty
+  function automatic void resync_all();
+    foreach (pool[i]) begin
+      line_t line;
+      bit    dirty;
+      line  = pool[i];
+      dirty = 1'b0;
+      for (int a = 0; a < 2; a++) begin
+        if (caches[a].get(line) == ST_UD) begin
+          store(line, caches[a].data[line]);
+          dirty = 1'b1;
+        end
+      end
+      if (!dirty) begin
+        resync(line);
+        for (int a = 0; a < 2; a++)
+          if (caches[a].get(line) != ST_I && caches[a].data[line] !== golden_of(line))
+            caches[a].drop(line);
+      end
+    end
+  endfunction
+
+  function automatic line_t fresh_line(input int bank, input int index);
+    return make_line(bank, 8'hF0 + (index % 16), 100 + index / 16);
+  endfunction
+
+  int fresh_count;
+
+  // ==========================================================================
+  // workload: read burst, then a writeback stream from both ports
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int LINES = 160;
+    ha_txn       burst [$];
+    ha_txn       txn;
+    logic [31:0] status;
+    int          free;
+    int          count;
+    real         rate;
+    real         gbps;
+    longint      first_beat;
+    line_data_t  value;
+
+    quiet_channels();
+    u_mem.latency_min = 8;
+    u_mem.latency_max = 8;
+    cfg_gap_pct       = 0;
+    cfg_ready_pct     = 100;
+
+    // read burst over the four banks, inside the free entries
+    reg_read(REG_TRACKER_STATUS, status);
+    free  = int'(status[23:16]);
+    count = free > 26 ? 24 : free - 2;
+    for (int i = 0; i < count; i++)
+      burst.push_back(send_held(CL, OP_READ_SHARED, make_line(i % 4, 8'hC0 + i / 4, 7), i));
+    @(negedge clk);
+    foreach (burst[i])
+      burst[i].keep_wait = 1'b0;
+    foreach (burst[i])
+      wait_txn(burst[i], 4000);
+    rate = real'(count) / real'(burst[count-1].t_accept - burst[0].t_accept + 1);
+    $display("FIGURE req_per_cycle %0.3f", rate);
+    wait_idle(5000);
+
+    // lines made present in both agents
+    for (int i = 0; i < LINES; i++) begin
+      void'(send(CL, OP_READ_UNIQUE, make_line(i % 4, i / 4, 1), i));
+      void'(send(FB, OP_READ_UNIQUE, make_line(i % 4, i / 4, 2), i));
+    end
+    wait_idle(20000);
+    for (int i = 0; i < LINES; i++) begin
+      for (int a = 0; a < 2; a++) begin
+        line_t line;
+        line  = make_line(i % 4, i / 4, a + 1);
+        value = rnd_line();
+        caches[a].set(line, ST_UD, value);
+        store(line, value);
+      end
+    end
+
+    // writeback stream at full rate
+    first_beat = u_mem.wd_beats;
+    u_mem.window_start_beat = first_beat + 64;
+    u_mem.window_end_beat   = first_beat + 4 * LINES - 64;
+    for (int i = 0; i < LINES; i++) begin
+      void'(send(CL, OP_WRITE_BACK, make_line(i % 4, i / 4, 1), i));
+      void'(send(FB, OP_WRITE_BACK, make_line(i % 4, i / 4, 2), i));
+    end
+    wait_idle(20000);
+    if (u_mem.wd_beats - first_beat != 4 * LINES)
+      tb_error($sformatf("writeback stream wrote %0d memory beats, expected %0d", u_mem.wd_beats - first_beat,
+                         4 * LINES));
+    gbps = real'(u_mem.window_end_beat - u_mem.window_start_beat) * 32.0 /
+           (u_mem.window_end_time - u_mem.window_start_time);
+    $display("FIGURE mem_gbps %0.2f", gbps);
+
+    check_end(1'b1);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // random: both agents, random channels, optional eviction set
+  // ==========================================================================
+
+  task automatic test_random();
+    logic [31:0] status;
+    int          hot_bank;
+    random_channels();
+    for (int i = 0; i < 36; i++)
+      pool_add(make_line(range(0, 3), range(0, 15), range(1, 4)));
+    if (seed % 2 == 0) begin
+      hot_bank = range(0, 3);
+      for (int t = 1; t <= 11; t++)
+        pool_add(make_line(hot_bank, 8'hA5, 40 + t));
+      evictions_allowed = 1'b1;
+    end
+    for (int a = 0; a < 2; a++) begin
+      max_outstanding[a] = range(4, 14);
+      bad_pct[a]         = 1;
+      store_pct[a]       = 4;
+    end
+    for (int phase = 0; phase < 16; phase++) begin
+      random_channels();
+      run_generators(800, range(10, 60));
+      if (phase % 4 == 3) begin
+        reg_read(REG_TRACKER_STATUS, status);
+        tb_note($sformatf("tracker status %h", status));
+      end
+    end
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // order: three requests to one line, one allocated as the head retires
+  // ==========================================================================
+
+  task automatic test_order();
+    ha_txn head;
+    ha_txn second;
+    ha_txn third;
+    ha_txn fourth;
+    line_t line;
+    quiet_channels();
+    for (int offset = -4; offset <= 5; offset++) begin
+      line = make_line((offset + 4) % 4, 8'h30 + offset + 4, 9);
+      make_present(CL, line, 1'b1, 5);
+
+      // head: a WriteBack whose WACK the bench holds
+      head          = send(CL, OP_WRITE_BACK, line, 5);
+      head.hold_ack = 1'b1;
+      second        = send_held(FB, OP_READ_SHARED, line, 5);
+      third         = send_held(FB, OP_READ_NO_SNOOP, line, 5);
+      third.burst     = 2'b10;
+      third.addr[5:4] = 2'd2;
+      wait_txn(head, 2000);
+      clocks(4);
+
+      // WACK leaves at the next edge; the next request is timed around it
+      if (offset < 0) begin
+        unhold(second);
+        repeat (-offset) @(negedge clk);
+        head.hold_ack = 1'b0;
+      end else begin
+        @(negedge clk);
+        head.hold_ack = 1'b0;
+        repeat (offset) @(negedge clk);
+        second.keep_wait = 1'b0;
+      end
+      third.keep_wait = 1'b0;
+      while (line_busy(CL, line))
+        @(posedge clk);
+      fourth = send(CL, OP_READ_ONCE, line, 5);
+      wait_txn(second, 3000);
+      wait_txn(third, 3000);
+      wait_txn(fourth, 3000);
+      if (third.t_done < second.t_done)
+        tb_error($sformatf("ID 5 on the fabric port: ReadNoSnoop answered snoops_before the older ReadShared"));
+      wait_idle(3000);
+    end
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // same_set: lookups of one set at distances 1, 2 and 3
+  // ==========================================================================
+
+  task automatic test_same_set();
+    ha_txn first;
+    ha_txn second;
+    ha_txn third;
+    line_t a_line;
+    line_t b_line;
+    line_t c_line;
+    int    set;
+    quiet_channels();
+    for (int bank = 0; bank < 4; bank += 3) begin
+      for (int distance = 1; distance <= 3; distance++) begin
+        // two lines of one set, one from each port
+        set    = 8'h20 + 4 * distance + bank;
+        a_line = make_line(bank, set, 1);
+        b_line = make_line(bank, set, 2);
+        c_line = make_line(bank, set, 3);
+        first  = send_held(CL, OP_READ_SHARED, a_line, 1);
+        second = send_held(FB, OP_READ_SHARED, b_line, 1);
+        release_pair(first, second, distance);
+        wait_txn(first, 2000);
+        wait_txn(second, 2000);
+        if (second.t_accept - first.t_accept != distance)
+          tb_note($sformatf("same set: accepted %0d cycles apart", second.t_accept - first.t_accept));
+        wait_idle(2000);
+
+        // both entries must still be there: each line snoops its owner
+        first  = send_held(FB, OP_READ_UNIQUE, a_line, 2);
+        second = send_held(CL, OP_READ_UNIQUE, b_line, 2);
+        release_pair(first, second, distance);
+        wait_txn(first, 2000);
+        wait_txn(second, 2000);
+        wait_idle(2000);
+
+        // one line from both ports, then a third lookup of the set
+        first  = send_held(CL, OP_READ_SHARED, c_line, 3);
+        second = send_held(FB, OP_READ_SHARED, c_line, 3);
+        third  = send_held(CL, OP_READ_UNIQUE, make_line(bank, set, 4), 4);
+        release_pair(first, second, distance);
+        unhold(third);
+        wait_txn(first, 2000);
+        wait_txn(second, 2000);
+        wait_txn(third, 2000);
+        wait_idle(2000);
+
+        // three lines at distance 1 then the chosen distance, all checked later
+        first  = send_held(FB, OP_READ_UNIQUE, make_line(bank, set, 5), 5);
+        second = send_held(CL, OP_READ_UNIQUE, make_line(bank, set, 6), 5);
+        third  = send_held(FB, OP_READ_SHARED, make_line(bank, set, 7), 6);
+        release_pair(first, second, 1);
+        repeat (distance - 1) @(negedge clk);
+        third.keep_wait = 1'b0;
+        wait_txn(first, 2000);
+        wait_txn(second, 2000);
+        wait_txn(third, 2000);
+        wait_idle(2000);
+        first  = send(CL, OP_READ_SHARED, make_line(bank, set, 5), 7);
+        second = send(FB, OP_READ_SHARED, make_line(bank, set, 6), 7);
+        third  = send(CL, OP_READ_SHARED, make_line(bank, set, 7), 8);
+        wait_idle(3000);
+      end
+    end
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // races: WriteBack against a snoop, and an eviction against its victim
+  // ==========================================================================
+
+  task automatic wait_snoop(input int agent, input int snoops_before, input int limit);
+    int count;
+    count = 0;
+    while ((agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted) == snoops_before && count < limit) begin
+      @(posedge clk);
+      count++;
+    end
+    if (count >= limit)
+      tb_error($sformatf("%s not snooped within %0d cycles", agent_name(agent), limit));
+  endtask
+
+  task automatic test_races();
+    ha_txn write;
+    ha_txn read;
+    ha_txn other;
+    ha_txn list [$];
+    line_t line;
+    line_t victim_lines [$];
+    int    snoops_before;
+    quiet_channels();
+
+    // WriteBack and ReadUnique of one line in both orders
+    for (int offset = -3; offset <= 3; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        line = make_line((offset + 3) % 4, 8'h40 + offset + 3, 5 + kind);
+        make_present(CL, line, 1'b1, 1);
+        write = send_held(CL, kind == 0 ? OP_WRITE_BACK : OP_WRITE_CLEAN, line, 2);
+        read  = send_held(FB, kind == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, line, 3);
+        if (offset >= 0)
+          release_pair(write, read, offset);
+        else
+          release_pair(read, write, -offset);
+        wait_txn(write, 2000);
+        wait_txn(read, 2000);
+        wait_idle(2000);
+      end
+    end
+
+    // the WriteBack still outside the block when the snoop arrives
+    line = make_line(1, 8'h48, 5);
+    make_present(CL, line, 1'b1, 1);
+    write  = send_held(CL, OP_WRITE_BACK, line, 2);
+    snoops_before = u_cl.ac_accepted;
+    read   = send(FB, OP_READ_UNIQUE, line, 3);
+    wait_snoop(CL, snoops_before, 500);
+    clocks(20);
+    if (cl_crvalid)
+      tb_error("cluster answered a snoop while its WriteBack of the line was outside the block");
+    unhold(write);
+    wait_txn(write, 2000);
+    wait_txn(read, 2000);
+    wait_idle(2000);
+
+    // W beats of the WriteBack behind an older write whose beats are held,
+    // and the WriteBack's own beats held
+    for (int hold = 0; hold < 2; hold++) begin
+      line = make_line(2, 8'h49 + hold, 5);
+      make_present(CL, line, 1'b1, 1);
+      u_cl.w_hold = 1'b1;
+      if (hold == 0)
+        other = send(CL, OP_WRITE_UNIQUE, make_line(3, 8'h49, 6), 4);
+      snoops_before = u_cl.ac_accepted;
+      read  = send_held(FB, OP_READ_UNIQUE, line, 3);
+      write = send_held(CL, OP_WRITE_BACK, line, 2);
+      release_pair(read, write, 1);
+      wait_snoop(CL, snoops_before, 500);
+      clocks(30);
+      if (read.done)
+        tb_error("ReadUnique answered before the W beats of the WriteBack it absorbed");
+      u_cl.w_hold = 1'b0;
+      wait_txn(write, 2000);
+      wait_txn(read, 2000);
+      wait_idle(2000);
+    end
+
+    // Evict against a snoop, both orders
+    for (int offset = -2; offset <= 2; offset++) begin
+      line = make_line(0, 8'h50 + offset + 2, 5);
+      make_present(CL, line, 1'b0, 1);
+      write = send_held(CL, OP_EVICT, line, 2);
+      read  = send_held(FB, OP_READ_UNIQUE, line, 3);
+      if (offset >= 0)
+        release_pair(write, read, offset);
+      else
+        release_pair(read, write, -offset);
+      wait_txn(write, 2000);
+      wait_txn(read, 2000);
+      wait_idle(2000);
+    end
+
+    // an eviction against requests to its victim line
+    evictions_allowed = 1'b1;
+    for (int round = 0; round < 3; round++) begin
+      victim_lines.delete();
+      for (int t = 1; t <= 8; t++) begin
+        line = make_line(3, 8'h77 + round, 10 * round + t);
+        victim_lines.push_back(line);
+        make_present(CL, line, t % 2 == 0, t);
+      end
+      list.delete();
+      list.push_back(send_held(FB, OP_READ_SHARED, make_line(3, 8'h77 + round, 10 * round + 9), 20));
+      foreach (victim_lines[i]) begin
+        if (i < 4)
+          list.push_back(send_held(CL, caches[CL].get(victim_lines[i]) == ST_UD ? OP_WRITE_BACK : OP_EVICT,
+                                   victim_lines[i], 30 + i));
+        else
+          list.push_back(send_held(FB, round == 1 ? OP_READ_UNIQUE : OP_READ_ONCE, victim_lines[i], 30 + i));
+      end
+      @(negedge clk);
+      list[0].keep_wait = 1'b0;
+      repeat (round) @(negedge clk);
+      foreach (list[i])
+        list[i].keep_wait = 1'b0;
+      foreach (list[i])
+        wait_txn(list[i], 3000);
+      wait_idle(3000);
+    end
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // evict: eviction flood with four general entries free
+  // ==========================================================================
+
+  task automatic test_evict();
+    logic [31:0] status;
+    ha_txn       fill [$];
+    ha_txn       flood [$];
+    int          free;
+    int          index;
+    int          count;
+    quiet_channels();
+    evictions_allowed = 1'b1;
+    cfg_gap_pct       = 0;
+    cfg_ready_pct     = 100;
+
+    // one full set per bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int t = 1; t <= 8; t++)
+        make_present(CL, make_line(bank, 8'h90 + bank, t), t % 2 == 0, t);
+    wait_idle(3000);
+    clear_counters();
+
+    // fill the tracker with reads whose data the memory holds back
+    u_mem.hold_returns = 1'b1;
+    index = 0;
+    forever begin
+      reg_read(REG_TRACKER_STATUS, status);
+      free = int'(status[23:16]);
+      if (free <= 4 || index > 60)
+        break;
+      fill.push_back(send(CL, OP_READ_SHARED, make_line(index % 4, 8'hB0 + index / 4, 1), index));
+      while (!fill[fill.size()-1].accepted)
+        @(posedge clk);
+      clocks(12);
+      index++;
+    end
+    if (free != 4)
+      tb_error($sformatf("tracker fill stopped at %0d free entries, not 4", free));
+
+    // four fabric requests, each needing a victim
+    for (int bank = 0; bank < 4; bank++)
+      flood.push_back(send(FB, OP_READ_SHARED, make_line(bank, 8'h90 + bank, 9), bank));
+    count = 0;
+    while (eviction_snoops < 4 && count < 3000) begin
+      @(posedge clk);
+      count++;
+    end
+    if (eviction_snoops < 4)
+      tb_error($sformatf("%0d eviction snoops with the tracker full, expected 4", eviction_snoops));
+    foreach (flood[i])
+      if (!flood[i].accepted)
+        tb_error($sformatf("%s not accepted with four entries free", flood[i].describe()));
+    clocks(50);
+    u_mem.hold_returns = 1'b0;
+    wait_idle(5000);
+    reg_expect(REG_EVICTIONS, 32'd4, "EVICTIONS");
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // parity: one flipped directory bit
+  // ==========================================================================
+
+  task automatic test_parity();
+    localparam int BANK = 2;
+    localparam int SET  = 8'h35;
+    ha_txn txn;
+    line_t owned;
+    line_t shared_line;
+    line_t spare;
+    int    flip;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    owned       = make_line(BANK, SET, 1);
+    shared_line = make_line(BANK, SET, 2);
+    spare       = make_line(BANK, SET, 9);
+    make_present(CL, owned, 1'b1, 1);
+    make_present(FB, shared_line, 1'b0, 1);
+    wait_idle(2000);
+    for (int b = 0; b < 4; b++)
+      reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
+
+    // flip one bit of the row in one macro of the bank on its next write
+    flip = range(0, 127);
+    ha_tb_fault_pkg::fault_arm(SET[7:0], flip);
+    txn = send(CL, OP_READ_SHARED, make_line(BANK, SET, 3), 2);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    if (ha_tb_fault_pkg::fault_hits != 1)
+      tb_error($sformatf("directory row %h was not written after the lookup", SET));
+    $display("[%0t] flipped bit %0d of row %h in %s", $time, flip, SET, ha_tb_fault_pkg::fault_where);
+    ha_tb_fault_pkg::fault_armed = 1'b0;
+    reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd0, "PARITY_COUNT snoops_before the next lookup");
+    taint(owned);
+
+    // first lookup after the flip: counted once, both agents snooped
+    txn = send(FB, OP_READ_SHARED, owned, 2);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    for (int b = 0; b < 4; b++)
+      reg_expect(REG_PARITY_COUNT0 + 4 * b, b == BANK ? 32'd1 : 32'd0, "PARITY_COUNT after one lookup");
+
+    // later lookups in the set: still snooped, not counted again
+    txn = send(CL, OP_READ_ONCE, shared_line, 3);
+    wait_txn(txn, 2000);
+    txn = send(FB, OP_READ_SHARED, spare, 3);
+    wait_txn(txn, 2000);
+    if (txn.snoops_ci == 0)
+      tb_error("lookup of an absent line in a set with a parity error did not snoop the cluster");
+    txn = send(CL, OP_READ_UNIQUE, make_line(BANK, SET, 4), 4);
+    wait_txn(txn, 2000);
+    if (txn.snoops_ci == 0)
+      tb_error("lookup of an absent line in a set with a parity error did not snoop the fabric");
+    wait_idle(2000);
+    reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after later lookups");
+
+    // other sets of the bank are unaffected
+    txn = send(FB, OP_READ_SHARED, make_line(BANK, SET + 1, 1), 5);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after another set");
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Reset steps
+  // ==========================================================================
+
+  // Places the next assertion edge on a memory beat: kind 1 a write beat,
+  // kind 2 a read return beat, with step cycles of offset.
+  task automatic align_reset(input int kind, input int step);
+    int count;
+    count = 0;
+    if (kind == 1) begin
+      u_mem.force_wd_ready = 0;
+      while (!mc_wd_valid && count < 3000) begin
+        @(negedge clk);
+        count++;
+      end
+      u_mem.force_wd_ready = 1;
+      @(negedge clk);
+      repeat (step) @(negedge clk);
+    end else if (kind == 2) begin
+      longint start;
+      start = u_mem.return_start_cycle;
+      while (u_mem.return_start_cycle == start && count < 3000) begin
+        @(negedge clk);
+        count++;
+      end
+      repeat (step) @(negedge clk);
+    end else begin
+      repeat (range(0, 40)) @(negedge clk);
+    end
+    if (count >= 3000)
+      tb_error($sformatf("no memory %s beat to place a reset on", kind == 1 ? "write" : "read"));
+  endtask
+
+  // resets are changed between edges and held for their minimum length
+  task automatic pulse_resets(input bit core, input bit memory, input bit config_port);
+    if (core) begin
+      rst_n = 1'b0;
+      u_mem.mark_stale();
+    end
+    if (memory) begin
+      mem_rst_n = 1'b0;
+      foreach (pending[i])
+        pending[i].may_fail = 1'b1;
+      may_fail_all = 1'b1;
+      for (int a = 0; a < 2; a++)
+        foreach (pool[i])
+          if (caches[a].get(pool[i]) == ST_SC || caches[a].get(pool[i]) == ST_UC)
+            caches[a].drop(pool[i]);
+      foreach (pool[i])
+        if (caches[CL].get(pool[i]) != ST_UD && caches[FB].get(pool[i]) != ST_UD)
+          set_uncertain(pool[i]);
+    end
+    if (config_port)
+      cfg_rst_n = 1'b0;
+    if (core || memory) begin
+      mem_reads_exact = 1'b0;
+      repeat (16) @(posedge clk);
+    end else begin
+      repeat (8) @(posedge cfg_clk);
+    end
+    if (core) begin
+      generate_on[CL] = 1'b0;
+      generate_on[FB] = 1'b0;
+      core_reset();
+    end
+    @(negedge clk);
+    if (config_port) begin
+      cfg_gap_pct    = 0;
+      cfg_post_write = 1'b0;
+      cfg_post_addr  = REG_HA_ID;
+      cfg_finished   = 1'b0;
+      cfg_post       = 1'b1;
+    end
+    rst_n     = 1'b1;
+    mem_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // core reset: new accesses in the first cycle after it, then memory is the copy
+  task automatic after_core_reset();
+    ha_txn       first;
+    ha_txn       second;
+    logic [31:0] status;
+    first  = send(CL, OP_READ_SHARED, fresh_line(fresh_count % 4, fresh_count), 1);
+    fresh_count++;
+    second = send(FB, OP_READ_ONCE, fresh_line(fresh_count % 4, fresh_count), 1);
+    fresh_count++;
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[1:0] != 2'b00)
+      tb_error($sformatf("IRQ_STATUS %h after rst_n", status));
+    wait_ports_ready(4000);
+    if (cycle > ports_open_by + 1)
+      tb_error("ACE ports ready later than 300 cycles after the core reset or the last stale read return");
+    wait_txn(first, 4000);
+    wait_txn(second, 4000);
+    wait_idle(6000);
+    resync_all();
+  endtask
+
+  // the read was posted before the reset ended, so it goes out in the first cycle after
+  task automatic check_cfg_first_cycle();
+    while (!cfg_finished)
+      @(negedge clk);
+    cfg_post    = 1'b0;
+    cfg_gap_pct = 20;
+    if (cfg_result !== 32'h5246_4841 || cfg_result_resp != RESP_OKAY)
+      tb_error($sformatf("first register read after cfg_rst_n: %h %b", cfg_result, cfg_result_resp));
+  endtask
+
+  // ==========================================================================
+  // resets: each reset alone and together, placed on memory beats
+  // ==========================================================================
+
+  task automatic reset_event(input bit core, input bit memory, input bit config_port, input int kind,
+                             input int step);
+    logic [31:0] status;
+    int          aborted_before;
+    tb_note($sformatf("reset event core %0d memory %0d config %0d on beat kind %0d step %0d", core, memory,
+                      config_port, kind, step));
+    random_channels();
+    u_mem.latency_max = core ? 300 : 60;
+    generate_on[CL]   = 1'b1;
+    generate_on[FB]   = 1'b1;
+    clocks(range(200, 500));
+    aborted_before    = aborted;
+    align_reset(kind, step);
+    pulse_resets(core, memory, config_port);
+    u_mem.force_wd_ready = -1;
+    if (config_port) begin
+      check_cfg_first_cycle();
+      reg_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after cfg_rst_n");
+    end
+
+    if (core) begin
+      after_core_reset();
+      generate_on[CL] = 1'b1;
+      generate_on[FB] = 1'b1;
+    end
+    u_mem.latency_max = 60;
+    clocks(30);
+    may_fail_all = 1'b0;
+    clocks(300);
+    generate_on[CL] = 1'b0;
+    generate_on[FB] = 1'b0;
+    wait_idle(20000);
+    if (memory && !core && aborted > aborted_before) begin
+      reg_read(REG_IRQ_STATUS, status);
+      if (!status[2])
+        tb_error("IRQ_STATUS[2] clear after a memory reset aborted requests");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    resync_all();
+    final_check(1'b1);
+  endtask
+
+  task automatic test_resets();
+    for (int a = 0; a < 2; a++) begin
+      max_outstanding[a] = 10;
+      store_pct[a]       = 4;
+    end
+    for (int i = 0; i < 24; i++)
+      pool_add(make_line(range(0, 3), range(0, 7), range(1, 3)));
+    fresh_count = 0;
+
+    // each reset alone at a random time
+    reset_event(1'b1, 1'b0, 1'b0, 0, 0);
+    reset_event(1'b0, 1'b1, 1'b0, 0, 0);
+    reset_event(1'b0, 1'b0, 1'b1, 0, 0);
+
+    // core and memory resets on each cycle of a write's two beats and a return
+    for (int step = 0; step < 3; step++) begin
+      reset_event(1'b1, 1'b0, 1'b0, 1, step);
+      reset_event(1'b0, 1'b1, 1'b0, 1, step);
+      reset_event(1'b1, 1'b0, 1'b0, 2, step);
+      reset_event(1'b0, 1'b1, 1'b0, 2, step);
+    end
+
+    // all three together
+    reset_event(1'b1, 1'b1, 1'b1, 1, 1);
+    reset_event(1'b1, 1'b1, 1'b1, 0, 0);
+    check_end(1'b0);
+  endtask
+
+  // ==========================================================================
+  // core_reset: agents drop everything with the core reset
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    ha_txn read;
+    line_t line;
+    for (int i = 0; i < 24; i++)
+      pool_add(make_line(range(0, 3), range(0, 7), range(1, 3)));
+    fresh_count = 0;
+    for (int round = 0; round < 3; round++) begin
+      random_channels();
+      u_mem.latency_max = 400;
+      generate_on[CL]   = 1'b1;
+      generate_on[FB]   = 1'b1;
+      clocks(400);
+
+      // snoop responses held at the reset, which the agents then drop
+      u_cl.cr_hold = 1'b1;
+      u_fb.cr_hold = 1'b1;
+      clocks(60);
+      pulse_resets(1'b1, 1'b0, 1'b0);
+      u_cl.cr_hold = 1'b0;
+      u_fb.cr_hold = 1'b0;
+      after_core_reset();
+      u_mem.latency_max = 40;
+
+      // a dirty line after the reset is snooped, not taken from a stale answer
+      line = make_line(round, 8'hE0, 1);
+      make_present(CL, line, 1'b1, 1);
+      read = send(FB, OP_READ_SHARED, line, 2);
+      wait_txn(read, 2000);
+      if (read.snoops_ci == 0)
+        tb_error("ReadShared of a line dirty in the cluster after a core reset did not snoop it");
+      generate_on[CL] = 1'b1;
+      generate_on[FB] = 1'b1;
+      clocks(600);
+      generate_on[CL] = 1'b0;
+      generate_on[FB] = 1'b0;
+      wait_idle(20000);
+      final_check(1'b1);
+    end
+    check_end(1'b0);
+  endtask
+
+  // ==========================================================================
+  // latency: read miss to memory request
+  // ==========================================================================
+
+  task automatic test_latency();
+    ha_txn  txn;
+    op_t    op;
+    longint delay;
+    int     count;
+    quiet_channels();
+    for (int i = 0; i < 12; i++) begin
+      op = i < 8 ? OP_READ_SHARED : (i < 10 ? OP_READ_ONCE : OP_READ_UNIQUE);
+      mc_req_rise = -1;
+      txn = send(i % 2, op, make_line(i % 4, 8'h60 + i, 3), i);
+      count = 0;
+      while ((!txn.accepted || mc_req_rise < 0) && count < 100) begin
+        @(posedge clk);
+        count++;
+      end
+      delay = mc_req_rise - txn.t_accept;
+      $display("[%0t] %s: memory request %0d cycles after the AR handshake", $time, txn.describe(), delay);
+      if (mc_req_rise < 0 || delay != 6)
+        tb_error($sformatf("%s: memory request %0d cycles after the AR handshake, expected 6", txn.describe(),
+                           delay));
+      wait_txn(txn, 1000);
+      wait_idle(1000);
+    end
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // csr_slverr: registers, counters, unsupported requests and the interrupt
+  // ==========================================================================
+
+  task automatic expect_irq(input logic value, input string what);
+    repeat (6) @(posedge cfg_clk);
+    if (irq !== value)
+      tb_error($sformatf("irq is %b, expected %b, %s", irq, value, what));
+  endtask
+
+  task automatic test_csr_slverr();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [11:0] unmapped [8];
+    ha_txn       txn;
+    int          free;
+    random_channels();
+
+    // identity, enables, status
+    reg_expect(REG_HA_ID, 32'h5246_4841, "HA_ID");
+    reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after reset");
+    reg_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after reset");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    reg_expect(REG_IRQ_ENABLE, 32'h2, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "with nothing pending");
+    reg_read(REG_TRACKER_STATUS, status);
+    free = int'(status[23:16]);
+    if (status[7:0] != 0 || free < 18 || free > 42)
+      tb_error($sformatf("TRACKER_STATUS %h when idle", status));
+    reg_expect(REG_PARITY_STATUS, 32'd0, "offset 0x014 in revision A");
+    for (int b = 0; b < 4; b++)
+      reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
+
+    // unmapped offsets read 0 and ignore writes
+    unmapped = '{12'h018, 12'h01C, 12'h030, 12'h03C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      cfg_write(unmapped[i], 32'hFFFF_FFFF, resp);
+      if (resp != RESP_OKAY)
+        tb_error($sformatf("write of unmapped offset %h answered %b", unmapped[i], resp));
+      reg_expect(unmapped[i], 32'd0, "unmapped offset");
+    end
+
+    // byte 0 strobe and the ignored address bits
+    reg_write(REG_IRQ_ENABLE, 32'h7);
+    cfg_write_strb = 4'hE;
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    cfg_write_strb = 4'hF;
+    reg_expect(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after a write without byte 0");
+    reg_write(REG_IRQ_ENABLE | 12'h3, 32'h1);
+    reg_expect(REG_IRQ_ENABLE | 12'h2, 32'h1, "IRQ_ENABLE through address bits 1:0");
+    reg_expect(REG_HA_ID | 12'h1, 32'h5246_4841, "HA_ID through address bits 1:0");
+    reg_write(REG_HA_ID, 32'h0);
+    reg_expect(REG_HA_ID, 32'h5246_4841, "HA_ID after a write");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_HA_CTRL, 32'd0, "HA_CTRL");
+
+    // event counters from a clear
+    clear_counters();
+    clocks(8);
+    for (int i = 0; i < 8; i++)
+      reg_expect(REG_CL_READS + 4 * i, 32'd0, "counter after HA_CTRL clear");
+    make_present(CL, make_line(0, 8'h11, 1), 1'b1, 1);
+    make_present(CL, make_line(1, 8'h11, 1), 1'b0, 2);
+    txn = send(FB, OP_READ_SHARED, make_line(0, 8'h11, 1), 3);
+    wait_txn(txn, 2000);
+    txn = send(FB, OP_WRITE_UNIQUE, make_line(1, 8'h11, 1), 4);
+    wait_txn(txn, 2000);
+    txn = send(CL, OP_WRITE_UNIQUE, make_line(2, 8'h11, 1), 5);
+    wait_txn(txn, 2000);
+    txn = send(FB, OP_READ_ONCE, make_line(3, 8'h11, 1), 6);
+    wait_txn(txn, 2000);
+    wait_idle(3000);
+    check_counters(1'b1);
+
+    // unsupported requests: SLVERR with every beat, status bit per port
+    for (int kind = 0; kind < 10; kind++) begin
+      for (int agent = 0; agent < 2; agent++) begin
+        for (int is_write = 0; is_write < 2; is_write++) begin
+          reg_write(REG_IRQ_ENABLE, kind % 2 == 0 ? 32'h3 : 32'h0);
+          txn       = request(agent, is_write ? OP_WRITE_UNIQUE : OP_READ_SHARED,
+                              make_line(kind % 4, 8'h12 + kind, 1 + agent), 8 + kind);
+          txn.op    = is_write ? OP_BAD_WRITE : OP_BAD_READ;
+          txn.bad   = 1'b1;
+          case (kind)
+            0: txn.len = 8'd0;
+            1: txn.len = 8'd1;
+            2: txn.len = 8'd7;
+            3: txn.size = 3'd3;
+            4: txn.burst = 2'b00;
+            5: txn.bar = 2'b01;
+            6: txn.snoop = is_write ? 4'b0101 : 4'b1000;
+            7: txn.addr[5:0] = 6'h10;
+            8: begin
+              txn.burst     = 2'b10;
+              txn.addr[3:0] = 4'h8;
+            end
+            default: begin
+              txn.len  = 8'd15;
+              txn.snoop = is_write ? 4'b0000 : 4'b1101;
+            end
+          endcase
+          if (is_write && kind == 8)
+            txn.addr[5:0] = 6'h20;
+          issue(txn);
+          wait_txn(txn, 3000);
+          wait_idle(3000);
+          reg_read(REG_IRQ_STATUS, status);
+          if (status[2:0] != (agent == CL ? 3'b001 : 3'b010))
+            tb_error($sformatf("IRQ_STATUS %h after an unsupported %s request of the %s", status,
+                               is_write ? "write" : "read", agent_name(agent)));
+          expect_irq(kind % 2 == 0, "after an unsupported request");
+          reg_write(REG_IRQ_STATUS, agent == CL ? 32'h1 : 32'h2);
+          reg_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after W1C");
+          expect_irq(1'b0, "after W1C");
+        end
+      end
+    end
+
+    // a snoop response with Error: SLVERR for the request, data still used
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    for (int round = 0; round < 2; round++) begin
+      line_t line;
+      line = make_line(round, 8'h13, 1);
+      make_present(CL, line, 1'b1, 1);
+      u_cl.cr_error_next = 1'b1;
+      txn = send(FB, round == 0 ? OP_READ_SHARED : OP_WRITE_UNIQUE, line, 9);
+      wait_txn(txn, 2000);
+      wait_idle(2000);
+      if (!txn.snoop_error)
+        tb_error("snoop with Error not attributed to the request");
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[2:0] != 3'b010)
+        tb_error($sformatf("IRQ_STATUS %h after a snoop response with Error for a fabric request", status));
+      expect_irq(1'b1, "after a snoop response with Error");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      expect_irq(1'b0, "after W1C");
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    check_end(1'b1);
+  endtask
