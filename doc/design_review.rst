@@ -41,7 +41,7 @@ The following table lists the findings.
      - A new request waits on the tail of its line's chain. A retiring
        entry wakes only its successor, even one allocated in the retiring
        cycle.
-     - pipeline model, ``dr1_order``
+     - pipeline model, bench run ``order``
    * - DR-2
      - Two lookups of one set one cycle apart both see the old row and
        take the same free way, so a cached line loses its entry. The
@@ -50,7 +50,7 @@ The following table lists the findings.
      - The new row is formed at E3 into a pending-write register and
        posted to a free edge. Lookups of that set take the row from there.
        A bank takes two lookups in four cycles.
-     - pipeline model, ``dr2_same_set``, ``req_per_cycle``
+     - pipeline model, bench run ``same_set``, ``req_per_cycle``
    * - DR-3
      - With every ready input registered, an output register cannot tell
        whether its beat was taken, so every output channel runs at one beat
@@ -58,7 +58,7 @@ The following table lists the findings.
      - serious
      - A ready input also drives its output register's hold enable through
        one gate. ``mc_wd_ready`` has 686 ps for about 290 enables.
-     - ``dr3_ready``, ``mem_gbps``
+     - bench run ``random``, ``mem_gbps``
    * - DR-4
      - A snoop that wins the intake one cycle ahead of the snooped agent's
        WriteBack gets no dirty data, and the WriteBack is then dropped as
@@ -67,7 +67,7 @@ The following table lists the findings.
      - A snoop that finds the agent's own WriteBack or WriteClean of the
        line takes its buffered data. The write then completes without
        writing memory again.
-     - messages model, ``dr4_wb_race``
+     - messages model, bench run ``races``
    * - DR-5
      - With ECO 1 at four free entries, the eviction reserve also holds
        back external requests, so fabric requests and writes get one entry
@@ -75,7 +75,7 @@ The following table lists the findings.
      - serious
      - The eviction reserve is apart from the general pool. The free count
        and ECO 1 cover the general pool only.
-     - pipeline model, ``dr5_reserve``
+     - pipeline model, bench run ``evict``
    * - DR-6
      - A core reset splits a memory write, hands a stale read return to a
        new read of the same tag, or, as a memory reset alone, leaves an
@@ -84,7 +84,7 @@ The following table lists the findings.
      - Channel state lives in the ``mem_clk`` domain. A write leaves only
        with both beats staged. Stale returns are counted and discarded. A
        memory reset completes cut transactions with SLVERR.
-     - ``dr6_resets``
+     - bench run ``resets``
    * - DR-7
      - A tag bit flip makes a dirty line miss and take a second way, and
        its eviction snoops the wrong address. A presence flip makes the
@@ -93,7 +93,7 @@ The following table lists the findings.
      - Parity is reported, not repaired. A set with a failed way snoops the
        other agent for every lookup. The failed way is never free or a
        victim.
-     - ``dr7_parity``
+     - bench run ``parity``
    * - DR-8
      - A core reset alone clears the directory while the cluster holds a
        dirty line, so a fabric read gets stale data. A held snoop response
@@ -102,7 +102,7 @@ The following table lists the findings.
      - A core reset alone is allowed only with both agents' caches
        invalidated and snoop channels idle, or with the agents reset or
        flushed with it.
-     - ``dr8_core_reset``
+     - bench run ``core_reset``
    * - DR-9
      - The hazard-check cycle comes to about 1,040 ps in RVT with a 170 um
        wire, against 1,076 ps.
@@ -119,21 +119,21 @@ The following table lists the findings.
      - Each bank has an eviction slot. Lookups of the victim line replay
        until the eviction finishes. The eviction waits only for an entry of
        the line that is already decided.
-     - pipeline model, ``r2_evict_race``
+     - pipeline model, bench run ``races``
    * - R2-2
      - A WriteBack still outside the block when its line is snooped is
        lost, because the agent answers without dirty data.
      - serious
      - The agent holds its snoop response until the write is accepted on
        AW. W beats drain into a buffer line owned by the AW skid slot.
-     - messages model, ``r2_wb_outside``
+     - messages model, bench run ``races``
    * - R2-3
      - A snoop waiting for W beats deadlocks when those beats queue behind
        an older write that has no tracker entry.
      - serious
      - Each AW skid slot owns a buffer line, so W beats always drain. Each
        port keeps one entry for AW requests.
-     - pipeline model, ``r2_w_block``
+     - bench run ``races`` (the pipeline model leaves out the AW reserve)
    * - R2-4
      - The eviction reserve covers the lookups in the pipeline, not the
        time that evictions hold their entries, so an eviction can find no
@@ -141,11 +141,36 @@ The following table lists the findings.
      - serious
      - One eviction slot per bank and four reserved entries. A lookup that
        needs a victim while its bank's slot is busy replays.
-     - pipeline model, ``r2_evict_hold``
+     - pipeline model, bench run ``evict``
    * - R2-5
      - One bit flip raises the parity error again on every lookup of the
        set, so the status bit returns after every clear.
      - serious
      - The failed way is rewritten as the unknown code with good parity
        and is counted once.
-     - ``r2_parity_once``
+     - bench run ``parity``
+   * - M-1
+     - A stale Evict of the cluster, behind a fabric ReadShared that left
+       the fabric holding the line unique, clears the unique bit, so a
+       later read does not snoop the fabric (messages model).
+     - serious
+     - A stale WriteBack, WriteClean or Evict leaves the directory entry
+       unchanged.
+     - messages model, bench run ``random``
+   * - M-2
+     - With the eviction as its line's chain tail, a request allocated
+       behind it is woken when it retires and overtakes an older request
+       of that line that is still replaying (pipeline model).
+     - serious
+     - The eviction stays out of the chain. The slot comparison alone
+       holds later requests to the victim line.
+     - pipeline model, bench run ``evict``
+   * - B-1
+     - A ReadShared against a unique holder invalidated it, so no line was
+       ever shared between the agents and the shared rows of the table
+       were dead (found by the testbench).
+     - minor
+     - ReadShared-type requests snoop the holder with a ReadShared snoop
+       and leave both present. ReadOnce snoops any present agent, because
+       the holder may keep the line SharedDirty.
+     - messages model, bench run ``random``

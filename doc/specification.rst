@@ -680,4 +680,9 @@ The messages model covers both agents and the home agent, with the
 WriteBack ahead of and behind a snoop of its line. The pipeline model
 follows the tracker and one bank cycle by cycle, with their tables and only
 the stalls and bypasses of this specification. Both check single ownership,
-data values, per-line order and deadlock.
+data values, per-line order and deadlock. The messages model's agents hold
+the states I, SC, SD, UC and UD, so it covers the ReadShared snoop that
+leaves the holder SharedDirty and the ReadOnce snoop of a shared line.
+What each model leaves out, its findings and its last run are given in the
+models' own notes (model/README.rst). Each finding is a row of the design
+review table.

@@ -13,17 +13,22 @@ const
   -- the table's update anyway, which clears the other agent's unique bit.
   STALE_WRITE_UPDATES_DIRECTORY: false;
 
+  -- ReadOnce and ReadNoSnoop snoop the other agent whenever its presence bit
+  -- is set. Set to false for the earlier rule that snoops only a unique
+  -- holder, which reads stale memory once a line is kept SharedDirty.
+  READ_ONCE_SNOOPS_SHARED: true;
+
   CL: 0;
   FB: 1;
 
 type
   Agent: 0..1;
   Value: 0..1;
-  CacheState: enum {I, SC, UC, UD};
+  CacheState: enum {I, SC, SD, UC, UD};
   Opcode: enum {READ_SHARED, READ_UNIQUE, READ_ONCE, CLEAN_UNIQUE,
                 WRITE_BACK, WRITE_CLEAN, EVICT, WRITE_UNIQUE};
   Place: enum {OUTSIDE, AW_SKID, TRACKER};
-  SnoopKind: enum {SNP_READ_ONCE, SNP_CLEAN_INVALID};
+  SnoopKind: enum {SNP_READ_ONCE, SNP_READ_SHARED, SNP_CLEAN_INVALID};
   Phase: enum {H_LOOKUP, H_SNOOP, H_DATA, H_ACK};
 
   -- AC request to an agent
@@ -102,6 +107,52 @@ end;
 function returns_data(op: Opcode): boolean;
 begin
   return op = READ_SHARED | op = READ_UNIQUE | op = READ_ONCE;
+end;
+
+function is_dirty(state: CacheState): boolean;
+begin
+  return state = SD | state = UD;
+end;
+
+function is_unique(state: CacheState): boolean;
+begin
+  return state = UC | state = UD;
+end;
+
+-- The snooped agent keeps dirty data or passes it, and a copyback in
+-- progress leaves the line clean or invalid, so it never passes dirty.
+function answer_allowed(state: CacheState; kind: SnoopKind; copyback: boolean;
+                        data_transfer: boolean; pass_dirty: boolean;
+                        next: CacheState): boolean;
+begin
+  if pass_dirty & !(data_transfer & is_dirty(state) & !copyback) then
+    return false;
+  end;
+  if is_dirty(state) & !data_transfer then
+    return false;
+  end;
+  if data_transfer & state = I & !copyback then
+    return false;
+  end;
+  if is_dirty(next) & !(is_dirty(state) & !pass_dirty) then
+    return false;
+  end;
+  if is_dirty(state) & !pass_dirty & !is_dirty(next) then
+    return false;
+  end;
+  if state = I & next != I then
+    return false;
+  end;
+
+  switch kind
+  case SNP_CLEAN_INVALID:
+    return next = I;
+  case SNP_READ_SHARED:
+    return next = I | next = SC | next = SD;
+  case SNP_READ_ONCE:
+    return next = I | next = SC | next = SD | next = state
+         | (state = UD & next = UC);
+  end;
 end;
 
 -- the snooped agent's own copyback, inside the block and not yet absorbed
@@ -191,9 +242,9 @@ ruleset a: Agent do
       & ((op = READ_SHARED  & agents[a].state = I)
        | (op = READ_ONCE    & agents[a].state = I)
        | (op = READ_UNIQUE  & (agents[a].state = I | agents[a].state = SC))
-       | (op = CLEAN_UNIQUE & agents[a].state = SC)
-       | (op = WRITE_BACK   & agents[a].state = UD)
-       | (op = WRITE_CLEAN  & agents[a].state = UD)
+       | (op = CLEAN_UNIQUE & (agents[a].state = SC | agents[a].state = SD))
+       | (op = WRITE_BACK   & is_dirty(agents[a].state))
+       | (op = WRITE_CLEAN  & is_dirty(agents[a].state))
        | (op = EVICT        & (agents[a].state = SC | agents[a].state = UC))
        | (op = WRITE_UNIQUE & agents[a].state = I))
     ==>
@@ -211,7 +262,7 @@ ruleset a: Agent do
         undefine agents[a].data;
       case WRITE_CLEAN:
         agents[a].write_data := agents[a].data;
-        agents[a].state := UC;
+        agents[a].state := agents[a].state = UD ? UC : SC;
       case EVICT:
         agents[a].state := I;
         undefine agents[a].data;
@@ -225,7 +276,7 @@ ruleset a: Agent do
   -- Stores, never while a WriteClean of the line is in progress
   ruleset value: Value do
     rule "agent stores"
-      (agents[a].state = UC | agents[a].state = UD)
+      is_unique(agents[a].state)
       & agents[a].data != value
       & !(agents[a].busy & agents[a].opcode = WRITE_CLEAN)
     ==>
@@ -242,6 +293,13 @@ ruleset a: Agent do
   begin
     agents[a].state := I;
     undefine agents[a].data;
+  end;
+
+  rule "agent gives up unique silently"
+    is_unique(agents[a].state)
+  ==>
+  begin
+    agents[a].state := agents[a].state = UD ? SD : SC;
   end;
 
   -- AR and AW handshakes
@@ -274,23 +332,22 @@ ruleset a: Agent do
   end;
 
   -- Snoop answers
-  ruleset data_transfer: boolean; pass_dirty: boolean do
+  ruleset data_transfer: boolean; pass_dirty: boolean; next: CacheState do
     rule "agent answers snoop"
       agents[a].ac.valid & !agents[a].cr.valid
       & !(INTEGRATION_RULE & agents[a].busy & is_copyback(agents[a].opcode)
           & agents[a].place = OUTSIDE)
-      & (pass_dirty -> data_transfer)
-      & (data_transfer -> agents[a].state != I
-                          | (agents[a].busy & is_copyback(agents[a].opcode)))
-      & (pass_dirty -> agents[a].state = UD
-                       & !(agents[a].busy & is_copyback(agents[a].opcode)))
-      & (agents[a].state = UD & agents[a].ac.kind = SNP_CLEAN_INVALID
-         -> pass_dirty)
-      & (agents[a].state = UD -> data_transfer)
+      & answer_allowed(agents[a].state, agents[a].ac.kind,
+                       agents[a].busy & is_copyback(agents[a].opcode),
+                       data_transfer, pass_dirty, next)
     ==>
     var copyback: boolean;
+        kind: SnoopKind;
+        before: CacheState;
     begin
       copyback := agents[a].busy & is_copyback(agents[a].opcode);
+      kind := agents[a].ac.kind;
+      before := agents[a].state;
       agents[a].cr.valid := true;
       agents[a].cr.data_transfer := data_transfer;
       agents[a].cr.pass_dirty := pass_dirty;
@@ -303,14 +360,20 @@ ruleset a: Agent do
         end;
       end;
 
-      if agents[a].ac.kind = SNP_CLEAN_INVALID then
-        agents[a].state := I;
+      agents[a].state := next;
+      if next = I then
         undefine agents[a].data;
-      elsif pass_dirty then
-        agents[a].state := UC;
       end;
 
       cover "snoop answered during own copyback" copyback;
+      cover "line kept SharedDirty after ReadShared snoop"
+        kind = SNP_READ_SHARED & next = SD;
+      cover "dirty passed after ReadShared snoop"
+        kind = SNP_READ_SHARED & pass_dirty;
+      cover "ReadOnce snoop of a SharedDirty line"
+        kind = SNP_READ_ONCE & before = SD;
+      cover "ReadOnce snoop of a SharedClean line"
+        kind = SNP_READ_ONCE & before = SC;
 
       clear_snoop(a);
     end;
@@ -333,13 +396,17 @@ ruleset a: Agent do
       assert agents[a].response.data = latest "ReadShared returned stale data";
       agents[a].data := agents[a].response.data;
       agents[a].state := agents[a].response.is_shared ? SC : UC;
+      cover "ReadShared answered IsShared" agents[a].response.is_shared;
     case READ_UNIQUE:
       assert agents[a].response.data = latest "ReadUnique returned stale data";
       agents[a].data := agents[a].response.data;
       agents[a].state := UC;
     case CLEAN_UNIQUE:
+      -- A line lost to an earlier snoop stays invalid.
       if agents[a].state = SC then
         agents[a].state := UC;
+      elsif agents[a].state = SD then
+        agents[a].state := UD;
       end;
     else
     end;
@@ -361,16 +428,22 @@ var r: Agent;
     o: Agent;
     op: Opcode;
     snoop: boolean;
+    kind: SnoopKind;
 begin
   r := chain[0];
   o := other(r);
   op := agents[r].opcode;
 
   switch op
-  case READ_ONCE, READ_SHARED:
-    snoop := presence[o] & unique;
+  case READ_ONCE:
+    snoop := presence[o] & (READ_ONCE_SNOOPS_SHARED | unique);
+    kind := SNP_READ_ONCE;
+  case READ_SHARED:
+    snoop := presence[o];
+    kind := SNP_READ_SHARED;
   case READ_UNIQUE, CLEAN_UNIQUE, WRITE_UNIQUE:
     snoop := presence[o];
+    kind := SNP_CLEAN_INVALID;
   else
     snoop := false;
   end;
@@ -380,7 +453,7 @@ begin
       error "snoop channel busy";
     end;
     agents[o].ac.valid := true;
-    agents[o].ac.kind := op = READ_ONCE ? SNP_READ_ONCE : SNP_CLEAN_INVALID;
+    agents[o].ac.kind := kind;
     phase := H_SNOOP;
   else
     phase := H_DATA;
@@ -462,15 +535,9 @@ begin
 
   switch agents[r].opcode
   case READ_SHARED:
-    if presence[o] & !unique then
-      shared := true;
-      presence[r] := true;
-      unique := false;
-    else
-      presence[r] := true;
-      presence[o] := false;
-      unique := true;
-    end;
+    shared := presence[o];
+    presence[r] := true;
+    unique := !presence[o];
   case READ_UNIQUE, CLEAN_UNIQUE:
     presence[r] := true;
     presence[o] := false;
@@ -540,11 +607,16 @@ end;
 -- Properties
 -- ============================================================================
 
-invariant "single owner"
+invariant "at most one unique copy"
+  !(is_unique(agents[CL].state) & is_unique(agents[FB].state));
+
+invariant "no unique copy beside another copy"
   forall a: Agent do
-    (agents[a].state = UC | agents[a].state = UD)
-    -> agents[other(a)].state = I
+    is_unique(agents[a].state) -> agents[other(a)].state = I
   endforall;
+
+invariant "at most one dirty copy"
+  !(is_dirty(agents[CL].state) & is_dirty(agents[FB].state));
 
 invariant "cached copies hold the latest value"
   forall a: Agent do
@@ -554,13 +626,13 @@ invariant "cached copies hold the latest value"
 invariant "directory includes every cached copy"
   forall a: Agent do
     (agents[a].state != I -> presence[a])
-    & ((agents[a].state = UC | agents[a].state = UD)
-       -> unique & !presence[other(a)])
-  endforall;
+    & (is_unique(agents[a].state) -> unique & !presence[other(a)])
+  endforall
+  & (unique -> !(presence[CL] & presence[FB]));
 
 invariant "memory is current when no agent holds dirty data"
   (forall a: Agent do
-     agents[a].state != UD
+     !is_dirty(agents[a].state)
      & !(agents[a].busy & is_copyback(agents[a].opcode))
      & !agents[a].cr.valid
    endforall
@@ -571,6 +643,11 @@ cover "snoop waits for a copyback outside the block"
   exists a: Agent do
     agents[a].ac.valid & agents[a].busy & is_copyback(agents[a].opcode)
     & agents[a].place = OUTSIDE
+  endexists;
+
+cover "SharedClean beside SharedDirty"
+  exists a: Agent do
+    agents[a].state = SD & agents[other(a)].state = SC
   endexists;
 
 liveness "every transaction completes"
