@@ -225,7 +225,7 @@ module ha_ace_port
   logic            ar_tail_q;
   logic            ar_head_in_slot;
   port_req_t       ar_head;
-  logic [255:0]    ar_busy_q;
+  logic            ar_busy;
   logic [1:0]      ar_count_next;
 
   assign ar_head_in_slot = ar_slot_valid_q[ar_head_q];
@@ -233,7 +233,7 @@ module ha_ace_port
 
   always_comb begin
     ar_req       = ar_head;
-    ar_req.valid = (ar_head_in_slot || ar_in_valid) && !ar_busy_q[ar_head.id];
+    ar_req.valid = (ar_head_in_slot || ar_in_valid) && !ar_busy;
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_ar_slot
@@ -361,7 +361,8 @@ module ha_ace_port
   logic             aw_head_q;
   logic             aw_tail_q;
   logic             aw_head_in_slot;
-  logic [255:0]     aw_busy_q;
+  logic             aw_busy;
+  logic [ID_W-1:0]  aw_head_id;
   logic [1:0]       aw_count_next;
 
   // W completion seen against the slots
@@ -375,6 +376,7 @@ module ha_ace_port
   end
 
   assign aw_head_in_slot = aw_slot_valid_q[aw_head_q];
+  assign aw_head_id      = aw_head_in_slot ? aw_slot_q[aw_head_q].id : aw_in_req.id;
 
   // A completion in the pop cycle is shown at once. The absorbed bit is
   // shown from its register only, because the absorption search depends on
@@ -388,7 +390,7 @@ module ha_ace_port
       aw_req = aw_in_req;
     end
     aw_req.ptr   = aw_slot_line_q[aw_head_q];
-    aw_req.valid = (aw_head_in_slot || aw_in_valid) && !aw_busy_q[aw_req.id];
+    aw_req.valid = (aw_head_in_slot || aw_in_valid) && !aw_busy;
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_aw_slot
@@ -417,7 +419,7 @@ module ha_ace_port
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         aw_slot_valid_q[slot] <= 1'b0;
-        aw_slot_line_q[slot]  <= PTR_W'(ENTRIES + 2 * AGENT + slot);
+        aw_slot_line_q[slot]  <= PTR_W'(ENTRIES - EVICT_RESERVE + 2 * AGENT + slot);
       end else begin
         if (load)
           aw_slot_valid_q[slot] <= !(aw_pop && !aw_head_in_slot);
@@ -748,26 +750,71 @@ module ha_ace_port
   // ==========================================================================
 
   // An ID is busy from its pop until its last R beat or its B is taken.
+  // Each busy ID holds a tracker entry, so one register per entry that the
+  // channel can hold is enough. A busy ID is never popped again, so the
+  // stored IDs are unique and a completion clears the one that matches.
+  localparam int AR_IDS = ENTRIES - EVICT_RESERVE - 2 * AW_RESERVE;
+  localparam int AW_IDS = AR_IDS + AW_RESERVE;
+
   logic             r_last_taken;
   logic [ID_W-1:0]  r_cmd_id_q;
   logic             b_taken;
   logic [ID_W-1:0]  b_id_taken;
 
+  logic [AR_IDS-1:0] ar_id_valid_q;
+  logic [ID_W-1:0]   ar_id_busy_q [AR_IDS];
+  logic [AR_IDS-1:0] ar_id_match;
+  logic [AR_IDS-1:0] ar_id_done;
+  logic [AR_IDS-1:0] ar_id_free;
+  logic [AR_IDS-1:0] ar_id_pick;
+  logic [AW_IDS-1:0] aw_id_valid_q;
+  logic [ID_W-1:0]   aw_id_busy_q [AW_IDS];
+  logic [AW_IDS-1:0] aw_id_match;
+  logic [AW_IDS-1:0] aw_id_done;
+  logic [AW_IDS-1:0] aw_id_free;
+  logic [AW_IDS-1:0] aw_id_pick;
+
+  always_comb begin
+    for (int k = 0; k < AR_IDS; k++) begin
+      ar_id_match[k] = ar_id_valid_q[k] && ar_id_busy_q[k] == ar_head.id;
+      ar_id_done[k]  = ar_id_valid_q[k] && ar_id_busy_q[k] == r_cmd_id_q;
+    end
+    for (int k = 0; k < AW_IDS; k++) begin
+      aw_id_match[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == aw_head_id;
+      aw_id_done[k]  = aw_id_valid_q[k] && aw_id_busy_q[k] == b_id_taken;
+    end
+  end
+
+  assign ar_busy    = |ar_id_match;
+  assign aw_busy    = |aw_id_match;
+  assign ar_id_free = ~ar_id_valid_q;
+  assign aw_id_free = ~aw_id_valid_q;
+  assign ar_id_pick = ar_id_free & (~ar_id_free + 1'b1);
+  assign aw_id_pick = aw_id_free & (~aw_id_free + 1'b1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ar_busy_q <= '0;
-      aw_busy_q <= '0;
+      ar_id_valid_q <= '0;
+      aw_id_valid_q <= '0;
     end else begin
-      for (int id = 0; id < 256; id++) begin
-        if (ar_pop && ar_req.id == ID_W'(id))
-          ar_busy_q[id] <= 1'b1;
-        else if (r_last_taken && r_cmd_id_q == ID_W'(id))
-          ar_busy_q[id] <= 1'b0;
-        if (aw_pop && aw_req.id == ID_W'(id))
-          aw_busy_q[id] <= 1'b1;
-        else if (b_taken && b_id_taken == ID_W'(id))
-          aw_busy_q[id] <= 1'b0;
-      end
+      ar_id_valid_q <= (ar_id_valid_q & ~(r_last_taken ? ar_id_done : '0)) | (ar_pop ? ar_id_pick : '0);
+      aw_id_valid_q <= (aw_id_valid_q & ~(b_taken ? aw_id_done : '0)) | (aw_pop ? aw_id_pick : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < AR_IDS; k++)
+      if (ar_pop && ar_id_pick[k])
+        ar_id_busy_q[k] <= ar_req.id;
+    for (int k = 0; k < AW_IDS; k++)
+      if (aw_pop && aw_id_pick[k])
+        aw_id_busy_q[k] <= aw_head_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(ar_pop && ar_id_free == '0));
+      assert (!(aw_pop && aw_id_free == '0));
     end
   end
 

@@ -43,7 +43,7 @@ module ha_csr
   input  logic [BANKS-1:0]   parity_event,
   input  logic               cl_slverr_event,
   input  logic               fb_slverr_event,
-  input  logic               mem_abort,
+  input  logic               mem_cut_event,
   input  logic [ENTRY_W:0]   used_count,
   input  logic [ENTRY_W:0]   free_count
 );
@@ -291,16 +291,13 @@ module ha_csr
   // Interrupt status (clk)
   // ==========================================================================
 
-  logic                mem_abort_last;
   logic [STATUS_W-1:0] status_set;
   logic [STATUS_W-1:0] irq_status;
 
-  // A memory reset is recorded when it begins with the core running, so a
-  // reset of both domains together leaves the bit clear.
-  assign status_set = {mem_abort & ~mem_abort_last, fb_slverr_event, cl_slverr_event};
+  // bit 2 is set by each memory access that a memory reset cut
+  assign status_set = {mem_cut_event, fb_slverr_event, cl_slverr_event};
 
   always_ff @(posedge clk) begin
-    mem_abort_last <= mem_abort;
     if (!rst_n)
       irq_status <= '0;
     else

@@ -4,7 +4,9 @@
 
 module ha_databuf
   import ha_pkg::*;
-(
+#(
+  parameter int ENTRIES = 32
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -75,6 +77,11 @@ module ha_databuf
 
   localparam int ROWS   = 2 * BUF_LINES;
   localparam int ROW_AW = PTR_W + 1;
+
+  // Lines in use: one per tracker entry and one per AW slot. Only the lines
+  // below W_LINES ever take W rows (the eviction entries own the others).
+  localparam int LINES   = ENTRIES + 4;
+  localparam int W_LINES = ENTRIES - EVICT_RESERVE + 4;
 
   // ==========================================================================
   // Write port arbitration
@@ -183,41 +190,59 @@ module ha_databuf
   logic [BUF_LINES-1:0] full_q;
 
   for (genvar line = 0; line < BUF_LINES; line++) begin : g_line
-    logic clear_hit;
+    if (line < LINES) begin : g_used
+      logic clear_hit;
 
-    assign clear_hit = (cl_clear_valid      && cl_clear_ptr      == PTR_W'(line)) ||
-                       (fb_clear_valid      && fb_clear_ptr      == PTR_W'(line)) ||
-                       (tracker_clear_valid && tracker_clear_ptr == PTR_W'(line));
+      assign clear_hit = (cl_clear_valid      && cl_clear_ptr      == PTR_W'(line)) ||
+                         (fb_clear_valid      && fb_clear_ptr      == PTR_W'(line)) ||
+                         (tracker_clear_valid && tracker_clear_ptr == PTR_W'(line));
 
-    // a clear and a snoop row for the same line never meet, the clear wins
-    always_ff @(posedge clk) begin
-      if (clear_hit)
-        full_q[line] <= 1'b0;
-      else if ((take_cl_cd || take_fb_cd) && write_row[ROW_AW-1:1] == PTR_W'(line))
-        full_q[line] <= 1'b1;
-    end
-
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      logic w_hit;
-      logic strobe_clk;
-
-      assign w_hit = (take_cl_w || take_fb_w) && write_row == ROW_AW'(2 * line + half);
-
-      ha_clock_gate u_strobe_gate (
-        .clk         (clk),
-        .enable      (clear_hit || w_hit),
-        .test_enable (scan_en),
-        .gated_clk   (strobe_clk)
-      );
-
-      logic [31:0] stored_q;
-
-      // clear first, so a W row in the same cycle lands on the cleared line
-      always_ff @(posedge strobe_clk) begin
-        stored_q <= (clear_hit ? 32'd0 : stored_q) | (w_hit ? write_strb : 32'd0);
+      // a clear and a snoop row for the same line never meet, the clear wins
+      always_ff @(posedge clk) begin
+        if (clear_hit)
+          full_q[line] <= 1'b0;
+        else if ((take_cl_cd || take_fb_cd) && write_row[ROW_AW-1:1] == PTR_W'(line))
+          full_q[line] <= 1'b1;
       end
 
-      assign strobe_q[2 * line + half] = stored_q;
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        if (line < W_LINES) begin : g_strobe
+          logic w_hit;
+          logic strobe_clk;
+
+          assign w_hit = (take_cl_w || take_fb_w) && write_row == ROW_AW'(2 * line + half);
+
+          ha_clock_gate u_strobe_gate (
+            .clk         (clk),
+            .enable      (clear_hit || w_hit),
+            .test_enable (scan_en),
+            .gated_clk   (strobe_clk)
+          );
+
+          logic [31:0] stored_q;
+
+          // clear first, so a W row in the same cycle lands on the cleared line
+          always_ff @(posedge strobe_clk) begin
+            stored_q <= (clear_hit ? 32'd0 : stored_q) | (w_hit ? write_strb : 32'd0);
+          end
+
+          assign strobe_q[2 * line + half] = stored_q;
+        end else begin : g_no_strobe
+          assign strobe_q[2 * line + half] = '0;
+        end
+      end
+    end else begin : g_unused
+      assign full_q[line]         = 1'b0;
+      assign strobe_q[2 * line]     = '0;
+      assign strobe_q[2 * line + 1] = '0;
+    end
+  end
+
+  // W rows reach only the lines that can hold write data
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!((take_cl_w || take_fb_w) && write_row[ROW_AW-1:1] >= PTR_W'(W_LINES)));
+      assert (!(write_take && write_row[ROW_AW-1:1] >= PTR_W'(LINES)));
     end
   end
 

@@ -102,7 +102,11 @@ module ha_dir_bank
   // bank_ready is registered, so a lookup may already be chosen in the cycle
   // it is computed. That possible lookup is counted like a real one, which
   // keeps every four-cycle window at two lookups at most.
+  // The bank also closes while the parity backlog could not take eight
+  // failed ways from each of the lookups that may still come, so that no
+  // failed way goes uncounted.
   logic read_last;
+  logic parity_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,7 +114,8 @@ module ha_dir_bank
       bank_ready <= 1'b0;
     end else begin
       read_last  <= read;
-      bank_ready <= ~clearing & ~((read_last & read) | (read_last & bank_ready) | (read & bank_ready));
+      bank_ready <= ~clearing & parity_room &
+                    ~((read_last & read) | (read_last & bank_ready) | (read & bank_ready));
     end
   end
 
@@ -416,6 +421,7 @@ module ha_dir_bank
   end
 
   assign backlog_sum = 6'(parity_backlog) - 6'(parity_backlog != '0) + 6'(parity_add);
+  assign parity_room = 6'(parity_backlog) + 6'(parity_add) <= 6'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,6 +445,7 @@ module ha_dir_bank
     if (rst_n) begin
       assert (!(read && clearing));
       assert (!(commit && pend_dirty && read));
+      assert (backlog_sum <= 6'd31);
     end
   end
 

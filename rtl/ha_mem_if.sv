@@ -15,6 +15,7 @@ module ha_mem_if
   input  logic                fast_read_valid,
   input  logic [LINE_W-1:0]   fast_read_line,
   input  logic [PTR_W-1:0]    fast_read_ptr,
+  output logic                fast_read_credit,
 
   // commands from the tracker
   input  logic                cmd_valid,
@@ -71,9 +72,8 @@ module ha_mem_if
   output logic                mem_write_event
 );
 
-  localparam int QUEUE_DEPTH = MAX_ENTRIES;
+  localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_W     = $clog2(QUEUE_DEPTH);
-  localparam int CMD_LIMIT   = EVICT_RESERVE + 2 * AW_RESERVE;
   localparam int DRAIN_DEPTH = 8;
   localparam int STAGE_BEATS = 6;
 
@@ -137,9 +137,10 @@ module ha_mem_if
   // Request queue
   // ==========================================================================
 
-  // The fast path cannot be stalled. Commands are taken only while fewer
-  // than CMD_LIMIT requests wait, so the reads of the whole general pool
-  // still fit behind them.
+  // The fast path cannot be stalled, so the tracker sends a fast read only
+  // with a registered credit. The credit and the command ready both keep room
+  // for the fast reads already decided (E4, E5) and one more decided in the
+  // current cycle. A read decided without credit goes through cmd instead.
   logic [LINE_W-1:0]  queue_line_q  [QUEUE_DEPTH];
   logic [PTR_W-1:0]   queue_ptr_q   [QUEUE_DEPTH];
   logic               queue_write_q [QUEUE_DEPTH];
@@ -159,7 +160,25 @@ module ha_mem_if
                        {1'b0, queue_head_q[QUEUE_W-1:0]};
   assign queue_empty = queue_head_q == queue_tail_q;
 
-  assign cmd_ready  = rst_n && !fast_valid_q && queue_count < (QUEUE_W + 1)'(CMD_LIMIT);
+  logic [QUEUE_W+1:0] queue_room;
+  logic [QUEUE_W+1:0] queue_room_next;
+  logic               credit_q;
+
+  assign queue_room      = (QUEUE_W + 2)'(queue_count) + (QUEUE_W + 2)'(fast_read_valid) +
+                           (QUEUE_W + 2)'(credit_q);
+  assign queue_room_next = (QUEUE_W + 2)'(queue_count) + (QUEUE_W + 2)'(queue_push) +
+                           (QUEUE_W + 2)'(fast_read_valid) + (QUEUE_W + 2)'(credit_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_q <= 1'b0;
+    else
+      credit_q <= queue_room_next < (QUEUE_W + 2)'(QUEUE_DEPTH);
+  end
+
+  assign fast_read_credit = credit_q;
+
+  assign cmd_ready  = rst_n && !fast_valid_q && queue_room < (QUEUE_W + 2)'(QUEUE_DEPTH);
   assign cmd_take   = cmd_valid && cmd_ready;
   assign queue_push = fast_valid_q || cmd_take;
   assign push_line  = fast_valid_q ? fast_line_q : cmd_line;
@@ -688,6 +707,15 @@ module ha_mem_if
 
   always_ff @(posedge clk) begin
     mem_abort <= !mem_rst_n;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(queue_push && queue_count == (QUEUE_W + 1)'(QUEUE_DEPTH)));
   end
 
 endmodule

@@ -44,6 +44,7 @@ module ha_tracker
   output logic                    fast_read_valid,
   output logic [LINE_W-1:0]       fast_read_line,
   output logic [PTR_W-1:0]        fast_read_ptr,
+  input  logic                    fast_read_credit,
   output logic                    mem_cmd_valid,
   input  logic                    mem_cmd_ready,
   output logic                    mem_cmd_write,
@@ -141,6 +142,10 @@ module ha_tracker
   localparam int RESERVE_CL = GENERAL;
   localparam int RESERVE_FB = GENERAL + 1;
   localparam int EVICT_BASE = GENERAL + 2;
+
+  // Buffer lines below EVICT_BASE + 4 can hold W data: the lines of the
+  // entries that take writes and the four AW slot lines. Eviction entries
+  // never swap, so they keep the lines above, which need no strobe store.
 
   typedef logic [ENTRIES-1:0] vector_t;
 
@@ -463,12 +468,18 @@ module ha_tracker
     endcase
   end
 
-  // read-miss fast path to the memory interface
+  // read-miss fast path to the memory interface, while it has a credit
+  logic fast_issue;
+  logic fast_defer;
+
+  assign fast_issue = decide_fast && fast_read_credit;
+  assign fast_defer = decide_fast && !fast_read_credit;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       fast_read_valid <= 1'b0;
     else
-      fast_read_valid <= result.valid && !result.replay && decide_fast;
+      fast_read_valid <= result.valid && !result.replay && fast_issue;
   end
 
   always_ff @(posedge clk) begin
@@ -1149,7 +1160,7 @@ module ha_tracker
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q         <= S_FREE;
-        ptr_q           <= PTR_W'(i);
+        ptr_q           <= PTR_W'(i < EVICT_BASE ? i : i + 4);
         tail_q          <= 1'b0;
         has_successor_q <= 1'b0;
         decided_q       <= 1'b0;
@@ -1206,7 +1217,8 @@ module ha_tracker
                 state_q        <= decide_state;
                 decided_q      <= 1'b1;
                 write_own_q    <= decide_write;
-                memory_busy_q  <= decide_fast;
+                memory_busy_q  <= fast_issue;
+                read_q         <= fast_defer;
                 memory_write_q <= 1'b0;
                 shared_q       <= action.is_shared;
                 snoop_agents_q <= {action.snoop_fb, action.snoop_cl};

@@ -264,6 +264,7 @@ module rosefinch_ha
   logic                      fast_read_valid;
   logic [LINE_W-1:0]         fast_read_line;
   logic [PTR_W-1:0]          fast_read_ptr;
+  logic                      fast_read_credit;
   logic                      mem_cmd_valid;
   logic                      mem_cmd_ready;
   logic                      mem_cmd_write;
@@ -297,6 +298,7 @@ module rosefinch_ha
   logic                      fb_slverr_event;
   logic                      mem_read_event;
   logic                      mem_write_event;
+  logic                      mem_cut_event;
 
   logic                      drain_valid;
   logic                      drain_ready;
@@ -724,6 +726,7 @@ module rosefinch_ha
     .fast_read_valid     (fast_read_valid),
     .fast_read_line      (fast_read_line),
     .fast_read_ptr       (fast_read_ptr),
+    .fast_read_credit    (fast_read_credit),
     .mem_cmd_valid       (mem_cmd_valid),
     .mem_cmd_ready       (mem_cmd_ready),
     .mem_cmd_write       (mem_cmd_write),
@@ -866,7 +869,9 @@ module rosefinch_ha
   // Data buffer
   // ==========================================================================
 
-  ha_databuf u_databuf (
+  ha_databuf #(
+    .ENTRIES (TRACKER_ENTRIES)
+  ) u_databuf (
     .clk                 (clk),
     .rst_n               (core_reset_n[7]),
     .scan_en             (scan_en),
@@ -936,6 +941,7 @@ module rosefinch_ha
     .fast_read_valid  (fast_read_valid),
     .fast_read_line   (fast_read_line),
     .fast_read_ptr    (fast_read_ptr),
+    .fast_read_credit (fast_read_credit),
     .cmd_valid        (mem_cmd_valid),
     .cmd_ready        (mem_cmd_ready),
     .cmd_write        (mem_cmd_write),
@@ -984,6 +990,8 @@ module rosefinch_ha
   // Register block
   // ==========================================================================
 
+  assign mem_cut_event = (rd_done_valid && rd_done_error) || (wr_done_valid && wr_done_error);
+
   ha_csr u_csr (
     .clk             (clk),
     .rst_n           (core_reset_n[6]),
@@ -1019,7 +1027,7 @@ module rosefinch_ha
     .parity_event    (parity_error),
     .cl_slverr_event (cl_slverr_event),
     .fb_slverr_event (fb_slverr_event),
-    .mem_abort       (mem_abort),
+    .mem_cut_event   (mem_cut_event),
     .used_count      (used_count),
     .free_count      (free_count)
   );
