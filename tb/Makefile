@@ -3,7 +3,7 @@
 # ============================================================================
 
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD    := $(ROOT)/build/tb
+BUILD    ?= $(ROOT)/build/tb2
 JOBS     ?= 4
 VFLAGS   ?=
 PERIOD   ?= 1.111

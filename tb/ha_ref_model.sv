@@ -47,8 +47,14 @@ package ha_ref_model;
   ha_txn       pending [$];
 
   int          expect_mem_reads [line_t];
+  int          expect_mem_writes [line_t];
   bit          reads_loose [line_t];
+  bit          writes_loose [line_t];
   bit          mem_reads_exact;
+
+  // partial-strobe writes still to be matched by a memory write
+  ha_txn       partial_writes [$];
+  int          partial_matched;
   bit          evictions_allowed;
   int          eviction_snoops;
   int          snoop_count;
@@ -64,7 +70,11 @@ package ha_ref_model;
     tainted.delete();
     pending.delete();
     expect_mem_reads.delete();
+    expect_mem_writes.delete();
     reads_loose.delete();
+    writes_loose.delete();
+    partial_writes.delete();
+    partial_matched   = 0;
     mem_reads_exact   = 1'b1;
     evictions_allowed = 1'b0;
     eviction_snoops   = 0;
@@ -118,6 +128,15 @@ package ha_ref_model;
     return tainted.exists(set_key(line));
   endfunction
 
+  function automatic void count_write(input line_t line, input int count);
+    if (count == 0)
+      return;
+    if (expect_mem_writes.exists(line))
+      expect_mem_writes[line] += count;
+    else
+      expect_mem_writes[line] = count;
+  endfunction
+
   // more lines of the bench in this set than it has ways
   function automatic bit set_may_evict(input line_t line);
     int count;
@@ -146,6 +165,8 @@ package ha_ref_model;
     if (may_fail_all)
       txn.may_fail = 1'b1;
     pending.push_back(txn);
+    if ((txn.op == OP_WRITE_NO_SNOOP || txn.op == OP_WRITE_UNIQUE) && !txn.bad && txn.wstrb != '1)
+      partial_writes.push_back(txn);
     push_request(txn);
   endfunction
 
@@ -200,10 +221,12 @@ package ha_ref_model;
     case (txn.op)
       OP_READ_NO_SNOOP, OP_READ_ONCE: begin
         kind = AC_READ_ONCE;
-        return other && unique_flag;
+        return other;
       end
-      OP_READ_CLEAN, OP_READ_NOT_SHARED_DIRTY, OP_READ_SHARED:
-        return other && unique_flag;
+      OP_READ_CLEAN, OP_READ_NOT_SHARED_DIRTY, OP_READ_SHARED: begin
+        kind = AC_READ_SHARED;
+        return other;
+      end
       OP_READ_UNIQUE, OP_CLEAN_UNIQUE, OP_MAKE_UNIQUE,
       OP_WRITE_NO_SNOOP, OP_WRITE_UNIQUE, OP_WRITE_LINE_UNIQUE:
         return other;
@@ -225,14 +248,7 @@ package ha_ref_model;
     case (txn.op)
       OP_READ_CLEAN, OP_READ_NOT_SHARED_DIRTY, OP_READ_SHARED: begin
         next_present[r] = 1'b1;
-        if (present[o] && unique_flag) begin
-          next_present[o] = 1'b0;
-          next_unique     = 1'b1;
-        end else if (present[o]) begin
-          next_unique = 1'b0;
-        end else begin
-          next_unique = 1'b1;
-        end
+        next_unique     = !present[o];
       end
       OP_READ_UNIQUE, OP_CLEAN_UNIQUE, OP_MAKE_UNIQUE: begin
         next_present[r] = 1'b1;
@@ -275,7 +291,7 @@ package ha_ref_model;
 
     if (addr[5:0] != 6'd0)
       tb_error($sformatf("%s snoop address %h is not line aligned", agent_name(agent), addr));
-    if (kind != AC_READ_ONCE && kind != AC_CLEAN_INVALID)
+    if (kind != AC_READ_ONCE && kind != AC_READ_SHARED && kind != AC_CLEAN_INVALID)
       tb_error($sformatf("%s snoop with ACSNOOP %b, line %h", agent_name(agent), kind, rec.line));
     if (!present[agent])
       tb_error($sformatf("%s snooped for line %h, which the directory says it does not hold",
@@ -284,7 +300,7 @@ package ha_ref_model;
     // the oldest accepted request of the other agent that needs this snoop
     foreach (pending[i]) begin
       if (pending[i].agent != agent && pending[i].line == rec.line && pending[i].accepted &&
-          !pending[i].done && pending[i].snoops_ro + pending[i].snoops_ci == 0 &&
+          !pending[i].done && pending[i].snoops() == 0 &&
           expected_snoop(pending[i], present, unique_flag, needed_kind) && needed_kind == kind) begin
         rec.owner = pending[i];
         // An eviction's CleanInvalid looks the same, and the request then
@@ -293,6 +309,8 @@ package ha_ref_model;
           reads_loose[rec.line] = 1'b1;
         if (kind == AC_READ_ONCE)
           pending[i].snoops_ro++;
+        else if (kind == AC_READ_SHARED)
+          pending[i].snoops_rs++;
         else
           pending[i].snoops_ci++;
         return rec;
@@ -301,6 +319,7 @@ package ha_ref_model;
 
     if (kind == AC_CLEAN_INVALID && evictions_allowed) begin
       rec.eviction = 1'b1;
+      reads_loose[rec.line] = 1'b1;
     end else begin
       tb_error($sformatf("%s snoop %b for line %h matches no request and no eviction is possible",
                          agent_name(agent), kind, rec.line));
@@ -316,9 +335,11 @@ package ha_ref_model;
         rec.owner.snoop_error = 1'b1;
       if (crresp[CR_DT])
         rec.owner.snoop_data = 1'b1;
+      if (crresp[CR_DT] && crresp[CR_PD] && !own_write)
+        rec.owner.snoop_pass_dirty = 1'b1;
       if (own_write)
         rec.owner.snoop_absorb = 1'b1;
-      if (rec.kind == AC_READ_ONCE) begin
+      if (rec.kind == AC_READ_ONCE || rec.kind == AC_READ_SHARED) begin
         rec.owner.have_snap = 1'b1;
         rec.owner.snap      = snapshot;
       end
@@ -354,6 +375,10 @@ package ha_ref_model;
     if (txn.bad) begin
       if (resp != RESP_SLVERR)
         tb_error($sformatf("%s: unsupported request answered %b, expected SLVERR", txn.describe(), resp));
+      if (!op_is_write(txn.op) && is_shared)
+        tb_error($sformatf("%s: IsShared set on an error response", txn.describe()));
+      if (txn.snoops() != 0)
+        tb_error($sformatf("%s: unsupported request issued a snoop", txn.describe()));
       return 1'b0;
     end
 
@@ -367,58 +392,75 @@ package ha_ref_model;
       apply_directory(txn, present, unique_flag);
       if (op_is_write(txn.op))
         set_uncertain(txn.line);
+      txn.strobes_seen = 1'b1;
       return 1'b0;
     end
 
-    // a snoop answered with Error: SLVERR, the data still used
+    // a snoop answered with Error gives SLVERR, and the data is still used
     if (txn.snoop_error) begin
       if (resp != RESP_SLVERR)
         tb_error($sformatf("%s: response %b after a snoop response with Error, expected SLVERR",
                            txn.describe(), resp));
-      apply_directory(txn, present, unique_flag);
-      if (txn.op == OP_WRITE_NO_SNOOP || txn.op == OP_WRITE_UNIQUE || txn.op == OP_WRITE_LINE_UNIQUE)
-        golden[txn.line] = merge_line(golden_of(txn.line), txn.wdata, txn.wstrb);
-      return 1'b0;
-    end
-
-    if (resp != RESP_OKAY)
+    end else if (resp != RESP_OKAY) begin
       tb_error($sformatf("%s: response %b, expected OKAY", txn.describe(), resp));
+    end
     if (!op_is_write(txn.op) && pass_dirty)
       tb_error($sformatf("%s: RRESP.PassDirty set", txn.describe()));
 
-    // snoops
+    // snoops: the one the transaction table gives, of its type, or none
     needed = expected_snoop(txn, present, unique_flag, kind);
-    if (needed && txn.snoops_ro + txn.snoops_ci == 0)
+    if (needed && txn.snoops() == 0)
       tb_error($sformatf("%s: no %s snoop of the %s (presence %b unique %b)", txn.describe(),
-                         kind == AC_READ_ONCE ? "ReadOnce" : "CleanInvalid", agent_name(other),
-                         present, unique_flag));
+                         kind == AC_READ_ONCE ? "ReadOnce" : (kind == AC_READ_SHARED ? "ReadShared" : "CleanInvalid"),
+                         agent_name(other), present, unique_flag));
+    if (!needed && txn.snoops() != 0 && !reads_loose.exists(txn.line))
+      tb_error($sformatf("%s: snooped the %s, which the transaction table does not ask for (presence %b)",
+                         txn.describe(), agent_name(other), present));
 
     // data
-    if (op_reads_data(txn.op)) begin
+    if (op_reads_data(txn.op) && !txn.snoop_error) begin
       expected = txn.have_snap ? txn.snap : golden_of(txn.line);
+      // Only data read from memory settles a line that a reset left open. Snoop
+      // data may be newer than memory, whose write a memory reset can cut.
       if (is_uncertain(txn.line)) begin
         golden[txn.line] = txn.rdata;
-        uncertain.delete(txn.line);
+        if (!txn.snoop_data && !txn.snoop_absorb && !txn.may_fail)
+          uncertain.delete(txn.line);
       end else if (txn.rdata !== expected) begin
         for (int c = 0; c < 4; c++)
           if (txn.rdata[128*c +: 128] !== expected[128*c +: 128])
             tb_error($sformatf("%s: data chunk %0d is %h, expected %h", txn.describe(), c,
                                txn.rdata[128*c +: 128], expected[128*c +: 128]));
       end
-      tb_note($sformatf("%s done: snoops %0d/%0d data %0d absorb %0d", txn.describe(), txn.snoops_ro,
-                        txn.snoops_ci, txn.snoop_data, txn.snoop_absorb));
-      if (!txn.snoop_data && !txn.snoop_absorb) begin
-        if (expect_mem_reads.exists(txn.line))
-          expect_mem_reads[txn.line]++;
-        else
-          expect_mem_reads[txn.line] = 1;
-      end
     end
+    tb_note($sformatf("%s done: snoops %0d/%0d/%0d data %0d dirty %0d absorb %0d", txn.describe(), txn.snoops_ro,
+                      txn.snoops_rs, txn.snoops_ci, txn.snoop_data, txn.snoop_pass_dirty, txn.snoop_absorb));
+
+    // memory reads and writes of the request
+    if (op_reads_data(txn.op) && !txn.snoop_data && !txn.snoop_absorb) begin
+      if (expect_mem_reads.exists(txn.line))
+        expect_mem_reads[txn.line]++;
+      else
+        expect_mem_reads[txn.line] = 1;
+    end
+    case (txn.op)
+      OP_WRITE_BACK, OP_WRITE_CLEAN:
+        count_write(txn.line, present[txn.agent] && !txn.absorbed);
+      OP_WRITE_NO_SNOOP, OP_WRITE_UNIQUE, OP_WRITE_LINE_UNIQUE: begin
+        // an absorbed write may go out apart from the merged line or in it
+        count_write(txn.line, 1);
+        if (txn.snoop_absorb)
+          writes_loose[txn.line] = 1'b1;
+      end
+      OP_EVICT: ;
+      default:
+        count_write(txn.line, txn.snoop_pass_dirty || txn.snoop_absorb);
+    endcase
 
     // IsShared
     expect_shared = 1'b0;
     if (txn.op == OP_READ_CLEAN || txn.op == OP_READ_NOT_SHARED_DIRTY || txn.op == OP_READ_SHARED)
-      expect_shared = present[other] && !unique_flag;
+      expect_shared = present[other] && !txn.snoop_error;
     if (!op_is_write(txn.op) && is_shared != expect_shared)
       tb_error($sformatf("%s: IsShared %b, expected %b (presence %b unique %b)", txn.describe(),
                          is_shared, expect_shared, present, unique_flag));
@@ -428,10 +470,36 @@ package ha_ref_model;
     // non-coherent and unique writes change the line here
     if (txn.op == OP_WRITE_NO_SNOOP || txn.op == OP_WRITE_UNIQUE || txn.op == OP_WRITE_LINE_UNIQUE) begin
       golden[txn.line] = merge_line(golden_of(txn.line), txn.wdata, txn.wstrb);
-      if (txn.wstrb == '1)
+      if (txn.wstrb == '1 && !txn.may_fail)
         uncertain.delete(txn.line);
     end
     return expect_shared;
+  endfunction
+
+  // A memory write with partial strobes must be the W strobes and data of a
+  // write request whose line took no snoop data.
+  function automatic void mem_write_seen(input line_t line, input line_data_t data, input line_strb_t strb);
+    if (strb == '1)
+      return;
+    foreach (partial_writes[i]) begin
+      ha_txn txn;
+      txn = partial_writes[i];
+      if (txn.line == line && !txn.strobes_seen && txn.wstrb == strb) begin
+        txn.strobes_seen = 1'b1;
+        partial_matched++;
+        if (txn.snoop_data && !reads_loose.exists(line))
+          tb_error($sformatf("%s: memory write with the W strobes, though the line came from a snoop",
+                             txn.describe()));
+        for (int b = 0; b < 64; b++)
+          if (strb[b] && data[8*b +: 8] !== txn.wdata[8*b +: 8]) begin
+            tb_error($sformatf("%s: memory write byte %0d is %h, W data %h", txn.describe(), b,
+                               data[8*b +: 8], txn.wdata[8*b +: 8]));
+            break;
+          end
+        return;
+      end
+    end
+    tb_error($sformatf("memory write of line %h with strobes %h, which no write request carries", line, strb));
   endfunction
 
   // ==========================================================================
@@ -450,11 +518,13 @@ package ha_ref_model;
       for (int a = 0; a < 2; a++)
         state[a] = caches[a].get(line);
 
-      // single ownership
+      // single ownership, one dirty copy
       if ((state[0] == ST_UC || state[0] == ST_UD) && state[1] != ST_I)
         tb_error($sformatf("line %h: cluster unique while fabric holds it", line));
       if ((state[1] == ST_UC || state[1] == ST_UD) && state[0] != ST_I)
         tb_error($sformatf("line %h: fabric unique while cluster holds it", line));
+      if (caches[0].dirty(line) && caches[1].dirty(line))
+        tb_error($sformatf("line %h: dirty in both agents", line));
 
       // cached copies and inclusion
       present = presence(line);
@@ -468,7 +538,7 @@ package ha_ref_model;
       end
 
       // memory
-      if (check_memory && state[0] != ST_UD && state[1] != ST_UD && !is_uncertain(line)) begin
+      if (check_memory && !caches[0].dirty(line) && !caches[1].dirty(line) && !is_uncertain(line)) begin
         value = dram_value(line);
         if (value !== golden_of(line)) begin
           mismatches++;
@@ -489,7 +559,28 @@ package ha_ref_model;
         if (seen != expect_count)
           tb_error($sformatf("line %h: %0d memory reads, expected %0d", line, seen, expect_count));
       end
+
+      // memory writes
+      if (mem_reads_exact && !reads_loose.exists(line) && !writes_loose.exists(line)) begin
+        int seen;
+        int expect_count;
+        seen         = dram_writes.exists(line) ? dram_writes[line] : 0;
+        expect_count = expect_mem_writes.exists(line) ? expect_mem_writes[line] : 0;
+        if (seen != expect_count)
+          tb_error($sformatf("line %h: %0d memory writes, expected %0d", line, seen, expect_count));
+      end
     end
+
+    // every finished partial write went out with its own strobes
+    if (mem_reads_exact) begin
+      foreach (partial_writes[i]) begin
+        ha_txn txn;
+        txn = partial_writes[i];
+        if (txn.done && !txn.strobes_seen && !txn.snoop_data && !reads_loose.exists(txn.line))
+          tb_error($sformatf("%s: no memory write with its W strobes %h", txn.describe(), txn.wstrb));
+      end
+    end
+    partial_writes.delete();
   endfunction
 
 endpackage

@@ -283,6 +283,8 @@ module ha_tb_ace_agent #(
     shared_flag = txn.rresp[3];
     txn.t_done  = cycle;
     void'(complete(txn, txn.rresp[1:0], shared_flag, txn.rresp[2]));
+    if (txn.rresp[1:0] == RESP_SLVERR)
+      slverr_seen[AGENT]++;
     if (!txn.bad && txn.rresp[1:0] == RESP_OKAY) begin
       state = caches[AGENT].get(txn.line);
       case (txn.op)
@@ -293,6 +295,8 @@ module ha_tb_ace_agent #(
         OP_CLEAN_UNIQUE:
           if (state == ST_SC || state == ST_UC)
             caches[AGENT].set(txn.line, ST_UC, caches[AGENT].data[txn.line]);
+          else if (state == ST_SD || state == ST_UD)
+            caches[AGENT].set(txn.line, ST_UD, caches[AGENT].data[txn.line]);
         OP_MAKE_UNIQUE: begin
           value = rnd_line();
           caches[AGENT].set(txn.line, ST_UD, value);
@@ -362,6 +366,8 @@ module ha_tb_ace_agent #(
     writes.delete(index);
     txn.t_done = cycle;
     void'(complete(txn, bresp, 1'b0, 1'b0));
+    if (bresp == RESP_SLVERR)
+      slverr_seen[AGENT]++;
     schedule_ack(txn, 1'b1);
   endfunction
 
@@ -369,13 +375,27 @@ module ha_tb_ace_agent #(
   // Snoops
   // ==========================================================================
 
+  // one of the legal answers, or the one a test forces
+  function automatic int pick_answer(input bit dirty);
+    int pick;
+    if (snoop_answer[AGENT] != ANSWER_RANDOM)
+      return snoop_answer[AGENT];
+    pick = range(0, 99);
+    if (dirty)
+      return pick < 40 ? ANSWER_KEEP : (pick < 75 ? ANSWER_PASS : ANSWER_PASS_DROP);
+    return pick < 50 ? ANSWER_KEEP : (pick < 75 ? ANSWER_NO_DATA : ANSWER_PASS_DROP);
+  endfunction
+
   function automatic void decide_snoop();
     line_t   line;
     cstate_t state;
-    bit      invalidate;
+    cstate_t next;
+    bit      dirty;
+    int      answer;
     line            = snoop_current.line;
     state           = caches[AGENT].get(line);
-    invalidate      = snoop_current.kind == AC_CLEAN_INVALID;
+    next            = state;
+    dirty           = state == ST_UD || state == ST_SD;
     snoop_own_write = own_write_in_flight(line, 1'b0);
     snoop_snapshot  = golden_of(line);
     snoop_resp      = '0;
@@ -384,48 +404,78 @@ module ha_tb_ace_agent #(
     if (state != ST_I && !is_uncertain(line) && caches[AGENT].data[line] !== snoop_snapshot)
       tb_error($sformatf("%s copy of line %h differs from the latest value at a snoop", agent_name(AGENT), line));
 
-    if (snoop_current.kind != AC_READ_ONCE && snoop_current.kind != AC_CLEAN_INVALID) begin
+    if (snoop_current.kind != AC_READ_ONCE && snoop_current.kind != AC_READ_SHARED &&
+        snoop_current.kind != AC_CLEAN_INVALID) begin
       snoop_decided = 1'b1;
       return;
     end
 
+    answer = pick_answer(dirty);
     if (snoop_own_write) begin
       // own WriteBack or WriteClean in flight: never pass dirty
-      if (state != ST_I && chance(50))
+      if (state != ST_I && answer != ANSWER_NO_DATA && chance(50))
         snoop_resp[CR_DT] = 1'b1;
-      snoop_resp[CR_WU] = state == ST_UC;
-      snoop_resp[CR_IS] = state != ST_I && !invalidate;
-    end else begin
-      case (state)
-        ST_UD: begin
-          snoop_resp[CR_DT] = 1'b1;
-          snoop_resp[CR_WU] = 1'b1;
-          if (invalidate || chance(60)) begin
+      if (snoop_current.kind == AC_READ_SHARED && state != ST_I)
+        next = answer == ANSWER_PASS_DROP ? ST_I : ST_SC;
+    end else if (state != ST_I) begin
+      case (snoop_current.kind)
+        // the line may stay unique; passing dirty leaves it clean
+        AC_READ_ONCE: begin
+          snoop_resp[CR_DT] = dirty || answer != ANSWER_NO_DATA;
+          if (dirty && answer != ANSWER_KEEP) begin
             snoop_resp[CR_PD] = 1'b1;
-            if (!invalidate)
-              caches[AGENT].set(line, ST_UC, caches[AGENT].data[line]);
+            next = state == ST_UD ? ST_UC : ST_SC;
           end
-          snoop_resp[CR_IS] = !invalidate;
         end
-        ST_UC, ST_SC: begin
-          snoop_resp[CR_DT] = chance(50);
-          snoop_resp[CR_WU] = state == ST_UC;
-          snoop_resp[CR_IS] = !invalidate;
+        // shared after it: SharedDirty, SharedClean, or dropped
+        AC_READ_SHARED: begin
+          snoop_resp[CR_DT] = dirty || answer != ANSWER_NO_DATA;
+          if (dirty) begin
+            snoop_resp[CR_PD] = answer != ANSWER_KEEP;
+            next = answer == ANSWER_KEEP ? ST_SD : (answer == ANSWER_PASS ? ST_SC : ST_I);
+          end else begin
+            next = answer == ANSWER_PASS_DROP ? ST_I : ST_SC;
+          end
         end
-        default: ;
+        default: begin
+          snoop_resp[CR_DT] = dirty || answer != ANSWER_NO_DATA;
+          snoop_resp[CR_PD] = dirty;
+        end
       endcase
     end
+    if (snoop_current.kind == AC_CLEAN_INVALID)
+      next = ST_I;
+    if (snoop_current.kind == AC_READ_SHARED) begin
+      shared_snoops++;
+      if (next == ST_SD)
+        shared_dirty_kept++;
+    end
+
+    snoop_resp[CR_WU] = state == ST_UC || state == ST_UD;
+    snoop_resp[CR_IS] = next != ST_I;
+    if (next == ST_I)
+      caches[AGENT].drop(line);
+    else if (next != state)
+      caches[AGENT].set(line, next, caches[AGENT].data[line]);
 
     if (snoop_resp[CR_DT])
       for (int c = 0; c < 4; c++)
         cd_beats.push_back(snoop_snapshot[128*c +: 128]);
-    if (invalidate)
-      caches[AGENT].drop(line);
     if (cr_error_next) begin
       snoop_resp[CR_ERR] = 1'b1;
       cr_error_next      = 1'b0;
     end
     snoop_decided = 1'b1;
+  endfunction
+
+  // the own WriteBack or WriteClean that a snoop answer gives to the block
+  function automatic void mark_absorbed(input line_t line);
+    foreach (writes[i])
+      if (writes[i].line == line && !writes[i].done &&
+          (writes[i].op == OP_WRITE_BACK || writes[i].op == OP_WRITE_CLEAN)) begin
+        writes[i].absorbed = 1'b1;
+        return;
+      end
   endfunction
 
   // ==========================================================================
@@ -544,9 +594,15 @@ module ha_tb_ace_agent #(
           else if (pick < 95) txn = new_request(OP_EVICT, line);
         end
         ST_SC: begin
-          if      (pick < 45) txn = new_request(OP_CLEAN_UNIQUE, line);
+          if      (pick < 35) txn = new_request(OP_CLEAN_UNIQUE, line);
+          else if (pick < 45) txn = new_request(OP_MAKE_UNIQUE, line);
           else if (pick < 70) txn = new_request(OP_EVICT, line);
           else if (pick < 80) caches[AGENT].drop(line);
+        end
+        ST_SD: begin
+          if      (pick < 35) txn = new_request(OP_WRITE_BACK, line);
+          else if (pick < 60) txn = new_request(OP_WRITE_CLEAN, line);
+          else if (pick < 80) txn = new_request(OP_CLEAN_UNIQUE, line);
         end
         ST_UC: begin
           if      (pick < 30) txn = new_request(OP_EVICT, line);
@@ -563,7 +619,7 @@ module ha_tb_ace_agent #(
       return;
     case (txn.op)
       OP_WRITE_BACK, OP_EVICT: caches[AGENT].drop(line);
-      OP_WRITE_CLEAN:          caches[AGENT].set(line, ST_UC, caches[AGENT].data[line]);
+      OP_WRITE_CLEAN:          caches[AGENT].set(line, state == ST_SD ? ST_SC : ST_UC, caches[AGENT].data[line]);
       default: ;
     endcase
     issue(txn);
@@ -631,6 +687,8 @@ module ha_tb_ace_agent #(
       last_activity = cycle;
     end
     if (crvalid && crready) begin
+      if (snoop_own_write)
+        mark_absorbed(snoop_current.line);
       snoop_response(snoop_current, crresp, snoop_snapshot, snoop_own_write);
       snoop_current = null;
       snoop_decided = 1'b0;

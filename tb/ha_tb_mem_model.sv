@@ -28,6 +28,7 @@ module ha_tb_mem_model (
 );
 
   import ha_tb_pkg::*;
+  import ha_ref_model::mem_write_seen;
 
   typedef struct packed {
     logic [37:0] line;
@@ -188,6 +189,9 @@ module ha_tb_mem_model (
         value = dram_value(request.line);
         strb  = {second.strb, first.strb};
         dram[request.line] = merge_line(value, {second.data, first.data}, strb);
+        mem_write_seen(request.line, {second.data, first.data}, strb);
+        tb_note($sformatf("memory write of line %h, strobes %h, data %h...", request.line, strb,
+                          second.data[255:224]));
         if (dram_writes.exists(request.line))
           dram_writes[request.line]++;
         else
@@ -266,6 +270,7 @@ module ha_tb_mem_model (
         beat.strb = mc_wd_strb;
         beat.last = mc_wd_last;
         beats.push_back(beat);
+        tb_note($sformatf("memory write beat last %b, %0d beats held", beat.last, beats.size()));
         if (wd_beats + 1 > 2 * (write_requests + (mc_req_valid && !mc_req_ready && mc_req_write ? 1 : 0)))
           tb_error($sformatf("memory write beat %0d offered ahead of its request", wd_beats + 1));
         if (wd_beats == 0) begin

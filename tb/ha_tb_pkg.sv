@@ -33,7 +33,7 @@ package ha_tb_pkg;
     OP_BAD_WRITE
   } op_t;
 
-  typedef enum int {ST_I, ST_SC, ST_UC, ST_UD} cstate_t;
+  typedef enum int {ST_I, ST_SC, ST_UC, ST_UD, ST_SD} cstate_t;
 
   localparam int CL = 0;
   localparam int FB = 1;
@@ -45,7 +45,15 @@ package ha_tb_pkg;
   localparam int CR_WU = 4;
 
   localparam logic [3:0] AC_READ_ONCE     = 4'b0000;
+  localparam logic [3:0] AC_READ_SHARED   = 4'b0001;
   localparam logic [3:0] AC_CLEAN_INVALID = 4'b1001;
+
+  // snoop answers that a test may force on an agent
+  localparam int ANSWER_RANDOM    = -1;
+  localparam int ANSWER_KEEP      = 0;
+  localparam int ANSWER_PASS      = 1;
+  localparam int ANSWER_PASS_DROP = 2;
+  localparam int ANSWER_NO_DATA   = 3;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -238,8 +246,12 @@ package ha_tb_pkg;
 
     // snoops of the other agent that the model has given to this request
     int          snoops_ro;
+    int          snoops_rs;
     int          snoops_ci;
     bit          snoop_data;
+    bit          snoop_pass_dirty;
+    bit          absorbed;
+    bit          strobes_seen;
     bit          snoop_absorb;
     bit          snoop_error;
     bit          have_snap;
@@ -278,8 +290,12 @@ package ha_tb_pkg;
       t_accept     = 0;
       t_done       = 0;
       snoops_ro    = 0;
+      snoops_rs    = 0;
       snoops_ci    = 0;
       snoop_data   = 1'b0;
+      snoop_pass_dirty = 1'b0;
+      absorbed     = 1'b0;
+      strobes_seen = 1'b0;
       snoop_absorb = 1'b0;
       snoop_error  = 1'b0;
       have_snap    = 1'b0;
@@ -305,6 +321,10 @@ package ha_tb_pkg;
       return n % 4;
     endfunction
 
+    function int snoops();
+      return snoops_ro + snoops_rs + snoops_ci;
+    endfunction
+
     function string describe();
       return $sformatf("%s %s line %h id %0d", agent_name(agent), op_name(op), line, id);
     endfunction
@@ -327,6 +347,10 @@ package ha_tb_pkg;
 
     function void drop(input line_t line);
       state[line] = ST_I;
+    endfunction
+
+    function bit dirty(input line_t line);
+      return get(line) == ST_UD || get(line) == ST_SD;
     endfunction
 
     function void clear();
@@ -367,6 +391,10 @@ package ha_tb_pkg;
   line_data_t  dram [line_t];
   int          dram_reads [line_t];
   int          dram_writes [line_t];
+  int          snoop_answer [2];
+  int          slverr_seen [2];
+  int          shared_snoops;
+  int          shared_dirty_kept;
 
   function automatic void tb_error(input string message);
     error_count++;
@@ -397,6 +425,8 @@ package ha_tb_pkg;
     error_count = 0;
     error_limit = 20;
     verbose     = 1'b0;
+    shared_snoops     = 0;
+    shared_dirty_kept = 0;
     for (int a = 0; a < 2; a++) begin
       caches[a]          = new();
       gap_pct[a]         = 30;
@@ -408,6 +438,8 @@ package ha_tb_pkg;
       max_outstanding[a] = 12;
       bad_pct[a]         = 0;
       id_range[a]        = 8;
+      snoop_answer[a]    = ANSWER_RANDOM;
+      slverr_seen[a]     = 0;
     end
   endfunction
 

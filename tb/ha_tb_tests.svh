@@ -12,7 +12,8 @@
     txn.keep_wait = 1'b1;
     case (op)
       OP_WRITE_BACK, OP_EVICT: caches[agent].drop(line);
-      OP_WRITE_CLEAN:          caches[agent].set(line, ST_UC, caches[agent].data[line]);
+      OP_WRITE_CLEAN:          caches[agent].set(line, caches[agent].get(line) == ST_SD ? ST_SC : ST_UC,
+                                                caches[agent].data[line]);
       default: ;
     endcase
     issue(txn);
@@ -54,7 +55,7 @@
       line  = pool[i];
       dirty = 1'b0;
       for (int a = 0; a < 2; a++) begin
-        if (caches[a].get(line) == ST_UD) begin
+        if (caches[a].dirty(line)) begin
           store(line, caches[a].data[line]);
           dirty = 1'b1;
         end
@@ -168,7 +169,7 @@
       bad_pct[a]         = 1;
       store_pct[a]       = 4;
     end
-    for (int phase = 0; phase < 16; phase++) begin
+    for (int phase = 0; phase < 40; phase++) begin
       random_channels();
       run_generators(800, range(10, 60));
       if (phase % 4 == 3) begin
@@ -226,7 +227,96 @@
         tb_error($sformatf("ID 5 on the fabric port: ReadNoSnoop answered snoops_before the older ReadShared"));
       wait_idle(3000);
     end
+    shared_cases();
     check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Shared lines: every answer to a ReadShared snoop, then the lines' later use
+  // ==========================================================================
+
+  task automatic expect_memory(input ha_txn txn, input int reads, input int writes, input int reads_before,
+                               input int writes_before);
+    wait_idle(3000);
+    if (u_mem.read_count - reads_before != reads || u_mem.write_count - writes_before != writes)
+      tb_error($sformatf("%s: %0d memory reads and %0d writes, expected %0d and %0d", txn.describe(),
+                         u_mem.read_count - reads_before, u_mem.write_count - writes_before, reads, writes));
+  endtask
+
+  task automatic shared_cases();
+    ha_txn txn;
+    line_t line;
+    op_t   op;
+    int    reads_before;
+    int    writes_before;
+    for (int answer = ANSWER_KEEP; answer <= ANSWER_NO_DATA; answer++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        op   = kind == 0 ? OP_READ_SHARED : (kind == 1 ? OP_READ_CLEAN : OP_READ_NOT_SHARED_DIRTY);
+        line = make_line((answer + kind) % 4, 8'hD0 + 3 * answer + kind, 11);
+
+        // dirty in the cluster, read shared by the fabric
+        make_present(CL, line, 1'b1, 1);
+        snoop_answer[CL] = answer;
+        reads_before  = u_mem.read_count;
+        writes_before = u_mem.write_count;
+        txn = send(FB, op, line, 2);
+        wait_txn(txn, 2000);
+        snoop_answer[CL] = ANSWER_RANDOM;
+        if (txn.snoops_rs != 1 || txn.snoops() != 1 || !txn.rresp[3])
+          tb_error($sformatf("%s: %0d ReadShared snoops of %0d, IsShared %b, expected one and 1", txn.describe(),
+                             txn.snoops_rs, txn.snoops(), txn.rresp[3]));
+        expect_memory(txn, 0, answer == ANSWER_KEEP ? 0 : 1, reads_before, writes_before);
+
+        // ReadOnce of the shared line from the fabric, after a silent drop
+        caches[FB].drop(line);
+        snoop_answer[CL] = kind == 1 ? ANSWER_PASS : ANSWER_KEEP;
+        reads_before  = u_mem.read_count;
+        writes_before = u_mem.write_count;
+        txn = send(FB, kind == 2 ? OP_READ_NO_SNOOP : OP_READ_ONCE, line, 3);
+        wait_txn(txn, 2000);
+        snoop_answer[CL] = ANSWER_RANDOM;
+        if (txn.snoops_ro != 1 || txn.snoops() != 1 || txn.rresp[3])
+          tb_error($sformatf("%s: %0d ReadOnce snoops, IsShared %b, expected one and 0", txn.describe(),
+                             txn.snoops_ro, txn.rresp[3]));
+        expect_memory(txn, txn.snoop_data ? 0 : 1, txn.snoop_pass_dirty ? 1 : 0, reads_before, writes_before);
+
+        // shared again, then the fabric takes it unique and writes it
+        txn = send(FB, OP_READ_SHARED, line, 4);
+        wait_txn(txn, 2000);
+        if (!txn.rresp[3])
+          tb_error($sformatf("%s: IsShared clear with the cluster present", txn.describe()));
+        wait_idle(2000);
+        txn = send(FB, kind == 0 ? OP_CLEAN_UNIQUE : (kind == 1 ? OP_MAKE_UNIQUE : OP_READ_UNIQUE), line, 5);
+        wait_txn(txn, 2000);
+        if (txn.snoops_ci != 1)
+          tb_error($sformatf("%s: %0d CleanInvalid snoops of the cluster, expected one", txn.describe(),
+                             txn.snoops_ci));
+        wait_idle(2000);
+        if (caches[FB].get(line) == ST_UC || caches[FB].get(line) == ST_UD) begin
+          line_data_t value;
+          value = rnd_line();
+          caches[FB].set(line, ST_UD, value);
+          store(line, value);
+        end
+
+        // the cluster reads it back shared: the fabric's answer decides memory
+        snoop_answer[FB] = (answer + kind) % 3;
+        txn = send(CL, OP_READ_SHARED, line, 6);
+        wait_txn(txn, 2000);
+        snoop_answer[FB] = ANSWER_RANDOM;
+        wait_idle(2000);
+
+        // a WriteBack of a SharedDirty line, or a WriteClean, and a stale Evict
+        if (caches[FB].get(line) == ST_SD)
+          txn = send(FB, kind == 1 ? OP_WRITE_CLEAN : OP_WRITE_BACK, line, 7);
+        else if (caches[FB].get(line) == ST_SC)
+          txn = send(FB, OP_EVICT, line, 7);
+        wait_idle(2000);
+        if (caches[CL].get(line) == ST_SC)
+          txn = send(CL, OP_EVICT, line, 8);
+        wait_idle(2000);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -531,7 +621,7 @@
     wait_txn(txn, 2000);
     txn = send(FB, OP_READ_SHARED, spare, 3);
     wait_txn(txn, 2000);
-    if (txn.snoops_ci == 0)
+    if (txn.snoops_rs == 0)
       tb_error("lookup of an absent line in a set with a parity error did not snoop the cluster");
     txn = send(CL, OP_READ_UNIQUE, make_line(BANK, SET, 4), 4);
     wait_txn(txn, 2000);
@@ -577,8 +667,14 @@
     end else begin
       repeat (range(0, 40)) @(negedge clk);
     end
-    if (count >= 3000)
-      tb_error($sformatf("no memory %s beat to place a reset on", kind == 1 ? "write" : "read"));
+    if (count >= 3000) begin
+      tb_error($sformatf("no memory %s beat to place a reset on, %0d requests open", kind == 1 ? "write" : "read",
+                         pending_total()));
+      foreach (pending[i])
+        if (i < 12)
+          $display("  open: %s accepted %0d done %0d beats %0d", pending[i].describe(), pending[i].accepted,
+                   pending[i].done, pending[i].beats);
+    end
   endtask
 
   // resets are changed between edges and held for their minimum length
@@ -597,7 +693,7 @@
           if (caches[a].get(pool[i]) == ST_SC || caches[a].get(pool[i]) == ST_UC)
             caches[a].drop(pool[i]);
       foreach (pool[i])
-        if (caches[CL].get(pool[i]) != ST_UD && caches[FB].get(pool[i]) != ST_UD)
+        if (!caches[CL].dirty(pool[i]) && !caches[FB].dirty(pool[i]))
           set_uncertain(pool[i]);
     end
     if (config_port)
@@ -763,7 +859,7 @@
       make_present(CL, line, 1'b1, 1);
       read = send(FB, OP_READ_SHARED, line, 2);
       wait_txn(read, 2000);
-      if (read.snoops_ci == 0)
+      if (read.snoops_rs == 0)
         tb_error("ReadShared of a line dirty in the cluster after a core reset did not snoop it");
       generate_on[CL] = 1'b1;
       generate_on[FB] = 1'b1;
@@ -837,7 +933,7 @@
     expect_irq(1'b0, "with nothing pending");
     reg_read(REG_TRACKER_STATUS, status);
     free = int'(status[23:16]);
-    if (status[7:0] != 0 || free < 18 || free > 42)
+    if (status[7:0] != 0 || free != GENERAL_FREE)
       tb_error($sformatf("TRACKER_STATUS %h when idle", status));
     reg_expect(REG_PARITY_STATUS, 32'd0, "offset 0x014 in revision A");
     for (int b = 0; b < 4; b++)

@@ -304,7 +304,7 @@ module rosefinch_ha_tb;
   initial begin
     period_ns = 1.111;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    period_ps = longint'(period_ns * 1000.0);
     high_ps   = period_ps / 2;
     clk       = 1'b0;
     mem_clk   = 1'b0;
@@ -330,6 +330,9 @@ module rosefinch_ha_tb;
 
   // Reset lag of the block: two synchronizing stages plus the output register.
   localparam int RESET_LAG       = 4;
+
+  // general pool at the default 24 entries: 4 kept for evictions, 1 per port for AW
+  localparam int GENERAL_FREE    = 24 - 4 - 2;
   localparam int DIRECTORY_CLEAR = 256;
 
   int     core_low;
@@ -490,6 +493,8 @@ module rosefinch_ha_tb;
     finished = 1'b1;
     $display("[%0t] %0d requests completed, %0d snoops (%0d of evictions), %0d memory reads, %0d memory writes",
              $time, completed, snoop_count, eviction_snoops, u_mem.read_count, u_mem.write_count);
+    $display("[%0t] %0d ReadShared snoops, %0d lines kept SharedDirty, %0d partial memory writes matched",
+             $time, shared_snoops, shared_dirty_kept, partial_matched);
     if (error_count == 0) begin
       $display("[%0t] cycles %0d", $time, cycle);
       $display("BENCH PASS");
@@ -630,6 +635,10 @@ module rosefinch_ha_tb;
 
   task automatic cfg_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp);
     cfg_transfer(1'b1, addr, data);
+    if (addr[11:2] == 10'h002 && cfg_write_strb[0])
+      for (int a = 0; a < 2; a++)
+        if (data[a])
+          slverr_seen[a] = 0;
     resp = cfg_result_resp;
   endtask
 
@@ -727,7 +736,8 @@ module rosefinch_ha_tb;
     txn = request(agent, op, line, id);
     case (op)
       OP_WRITE_BACK, OP_EVICT: caches[agent].drop(line);
-      OP_WRITE_CLEAN:          caches[agent].set(line, ST_UC, caches[agent].data[line]);
+      OP_WRITE_CLEAN:          caches[agent].set(line, caches[agent].get(line) == ST_SD ? ST_SC : ST_UC,
+                                                caches[agent].data[line]);
       default: ;
     endcase
     issue(txn);
@@ -866,8 +876,21 @@ module rosefinch_ha_tb;
     if (counters) begin
       check_counters(!evictions_allowed);
       reg_read(REG_TRACKER_STATUS, value);
-      if (value[7:0] != 0)
-        tb_error($sformatf("TRACKER_STATUS shows %0d entries in use when idle", value[7:0]));
+      if (value[7:0] != 0 || value[23:16] != GENERAL_FREE)
+        tb_error($sformatf("TRACKER_STATUS %h when idle, expected %0d free entries of the general pool and none in use",
+                           value, GENERAL_FREE));
+      if (tainted.size() == 0)
+        for (int b = 0; b < 4; b++)
+          reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT with no flipped bit");
+      reg_expect(REG_PARITY_STATUS, 32'd0, "offset 0x014 in revision A");
+
+      // sticky status of the error responses the agents saw, and the interrupt
+      reg_expect(REG_IRQ_STATUS, {30'd0, slverr_seen[FB] != 0, slverr_seen[CL] != 0}, "IRQ_STATUS");
+      reg_write(REG_IRQ_ENABLE, 32'h3);
+      expect_irq(slverr_seen[CL] != 0 || slverr_seen[FB] != 0, "at the end of the test");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      expect_irq(1'b0, "after W1C at the end of the test");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
     end
   endtask
 

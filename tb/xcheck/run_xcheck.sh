@@ -8,7 +8,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb/xcheck
+build=$root/build/tb2/xcheck
 rtl=$root/rtl
 mkdir -p "$build"
 
