@@ -214,14 +214,26 @@ one that may change. It is set after the first synthesis to come nearest
 Parameter               Value         Meaning
 ======================  ============  =============================================
 ``TRACKER_ENTRIES``     24 to 48,     tracker entries, evictions and reserves
-                        default 32    included
+                        default 24    included
 ``EVICT_RESERVE``       4             entries kept for evictions, one per bank
 ``AW_RESERVE``          1 per port    entries kept for each port's AW requests
 ``BUF_LINES``           64            data-buffer lines of 64 bytes
 ======================  ============  =============================================
 
-The following table lists the units with their planned cell
-counts, which the first synthesis count will replace.
+The first synthesis (flow synthesis at the slow corner, ASAP7 cells with
+buffers) gave 117,790 cells and 27,961 um2 at 32 entries and 112,224 cells
+and 27,132 um2 at 24 entries, with about 23,000 flip-flops. Fewer entries
+give fewer cells over the whole range, so the default is 24, the nearest
+to the planned 50,000. The design is more than twice the planned size
+because the plan left out most of its storage: two 256-bit skid and row
+registers per channel, a whole staged line of snoop data per port, six
+staged memory beats, the 64-bit strobe store of every writable buffer line,
+and four 256-bit pending-write and bypass rows per bank. The
+storage that served no function (a 48-deep memory request queue, 256-bit
+ID-busy vectors, strobes of lines that never take write data) was then
+removed. The planned size is corrected to the measured count, which the
+README's results table gives with the run that made it. The following table
+lists the units with the plan's first estimate of their cells.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +488,7 @@ The eviction reserve is apart from the general pool and is never counted
 as free for external requests. Each port also keeps one entry that only its
 AW requests may use (``AW_RESERVE``), so a write can always enter the
 tracker. The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2
-entries, 26 at the default size. Reads use only the general pool, and an
+entries, 18 at the default size. Reads use only the general pool, and an
 AW request may also use its port's reserved entry.
 
 10 Parity

@@ -1,0 +1,92 @@
+# ============================================================================
+# Makefile  Build targets of the rosefinch_ha block
+# ============================================================================
+
+SHELL     := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+BUILD   := $(CURDIR)/build/flow
+RESULTS := $(BUILD)/results/asap7/rosefinch_ha/base
+LOGS    := $(BUILD)/logs/asap7/rosefinch_ha/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and
+# DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place cts route final check-place model bench clean-flow
+
+# ============================================================================
+# Implementation stages
+# ============================================================================
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# Placed design held to its constraints in each mode (flow is the flow's
+# own, with scan_en free), and to the floorplan and scan plan. The run
+# target pipes through tee, so the verdict is read from the log.
+check-place:
+	for mode in func shift flow; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
+	    RUN_LOG_NAME_STEM=3_6_check_place_$$mode \
+	    SIGNOFF_MODE=$$(test $$mode = flow || echo $$mode) >/dev/null; \
+	  tail -n 40 $(LOGS)/3_6_check_place_$$mode.log; \
+	  grep -q "check_place: $$mode mode clean" $(LOGS)/3_6_check_place_$$mode.log || exit 1; \
+	done
+	openroad -python -exit -no_splash tests/check_floorplan.py \
+	  --results $(RESULTS) --config flow/config.mk
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# ============================================================================
+# Models and testbench
+# ============================================================================
+
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/rosefinch_ha.toml --only lock,design,bench
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/rosefinch_ha.toml
+PLACED_ODB     := $(RESULTS)/3_place.odb
+
+.PHONY: ci ci-function ci-flow
+
+# Function checks and the flow through placement run side by side.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/ci/function
+
+ci-flow: place
+	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_ODB) --out build/ci/early

@@ -1,0 +1,106 @@
+# ============================================================================
+# config.mk  OpenROAD flow settings for rosefinch_ha in ASAP7
+# ============================================================================
+
+export DESIGN_NAME     = rosefinch_ha
+export DESIGN_NICKNAME = rosefinch_ha
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Sources, include folders and defines come from the design description.
+# The helper prints nothing when make expands it without arguments.
+design_field = $(shell python3 -c 'import json, sys; a = sys.argv[1:]; \
+  d = json.load(open(a[0])) if len(a) == 3 else {}; \
+  print(" ".join(a[2] + str(v) for v in (d.get(a[1]) or [])) if d else "")' \
+  $(DESIGN_JSON) $(1) $(2))
+
+export VERILOG_FILES        := $(call design_field,files,$(PROJECT_DIR)/)
+export VERILOG_INCLUDE_DIRS := $(call design_field,inc,$(PROJECT_DIR)/)
+export VERILOG_DEFINES      := $(call design_field,defines,-D)
+export SYNTH_HDL_FRONTEND   = slang
+export SDC_FILE             = $(FLOW_DIR)/rosefinch_ha.sdc
+
+# Slow corner for mapping. LVT comes first, so flops and clock buffers are
+# LVT; synthesis gave 10% SLVT cells in this order.
+export CORNER         = WC
+export ASAP7_USE_VT   = LVT RVT SLVT
+export ADDER_MAP_FILE =
+
+# No FSM recoding: its extraction ran over 15 minutes on this design, and state
+# registers keep their RTL names for the equivalence proof
+export SYNTH_ARGS     = -noabc -nofsm
+
+# Tracker and skid-buffer arrays stay in flops; SRAMs are instantiated
+export SYNTH_MEMORY_MAX_BITS = 16384
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# Directory and data-buffer SRAMs
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+                         $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(ASAP7_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Both timing corners in every OpenROAD step
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DONT_USE_CELLS is given on make's command line by the project Makefile,
+# because the platform overwrites it here. It adds DFFHQx4, which has no
+# scan twin.
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The outline follows from the synthesized area (outline.tcl)
+export FLOORPLAN_UTILIZATION = 0.46
+export FLOORPLAN_ASPECT      = 1.3
+export FLOORPLAN_MARGIN      = 1.08
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
+
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/resize_post.tcl
+
+# Chains per clock domain, in the order of the scan ports. The SDC gives
+# every scan port the clock of its chain from the same split.
+export SCAN_CHAIN_DOMAINS = clk:13 mem_clk:2 cfg_clk:1
+
+# ============================================================================
+# Clock tree and routing
+# ============================================================================
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
+# Every stage
+# ============================================================================
+
+export SKIP_REPORT_METRICS = 1
