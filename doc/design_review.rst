@@ -174,3 +174,18 @@ The following table lists the findings.
        and leave both present. ReadOnce snoops any present agent, because
        the holder may keep the line SharedDirty.
      - messages model, bench run ``random``
+   * - B-2
+     - The cluster holds its CR for line A until its WriteClean of A is
+       accepted on AW. The AW skid buffer is full behind a WriteUnique
+       whose ID is busy until an older WriteUnique completes, and that one
+       waits for its own snoop of the fabric, queued behind the held
+       cluster snoop in the snoop unit, which takes one command at a time.
+       The block hangs (found by the testbench's resets run in the model
+       that the mutant check builds).
+     - serious
+     - Not fixed yet. Planned: one snoop command per port in the snoop
+       unit, and a rule that a WriteBack or WriteClean is accepted past an
+       AW head held by the ID rule, so that AW acceptance never waits for
+       a snoop.
+     - bench run ``resets`` (fails in that model; listed as open)
+

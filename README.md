@@ -34,7 +34,7 @@ timing figure that involves a macro is an estimate.
 | Outline | 1.3:1, long side west-east | 1.3001 (core 278.370 x 214.110 um) | trial-place-1 |
 | Starting utilization | 46% | 45.94% | trial-place-1 |
 | SLVT share | at most 35% of cells | 6.2% after placement | trial-place-1 |
-| Cells | about 50,000 planned | 112,224 at 24 entries (before the storage reductions); planned size corrected | trial-place-1 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 86,687 at 24 entries (17,638 flip-flops, 8,600 buffers), 11,489 um2 of standard cells | synthesis of the CI run, 26f3df3 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | trial-place-1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload` in the sign-off bench check, 26f3df3 |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload` in the sign-off bench check, 26f3df3 |
@@ -55,8 +55,13 @@ Open, listed in signoff/pending or below:
 
 - Timing: the hazard-check cycle misses by 600 ps after placement
   (runs/trial_place_1.rst gives the path and the planned RTL fix).
-- The mutant check: its no-mutant run of `resets` hangs in the model read
-  by Yosys, while the Verilator bench build passes (signoff/pending).
+- A deadlock found by the testbench: a held snoop response waits for a
+  WriteClean stuck in the AW skid buffer behind a write whose ID is busy
+  until its own snoop, which waits behind the held one in the snoop unit
+  (doc/design_review.rst row B-2). The `resets` run hits it in the model
+  that the mutant check builds, so the mutant check stops on its no-mutant
+  run (signoff/pending); the bench check's build draws other stimulus and
+  passes.
 - Coverage, gate-level simulation, the clock tree, routing, GDS, the full
   sign-off run, the scan shift simulation, IR drop and the ECOs.
 - A memory reset that cuts the PassDirty memory write of a read still lets
