@@ -14,7 +14,7 @@ LOGS    := $(BUILD)/logs/asap7/rosefinch_ha/base
 # DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD) \
   NUM_CORES=$(NUM_CORES) \
@@ -81,7 +81,9 @@ PLACED_ODB     := $(RESULTS)/3_place.odb
 
 .PHONY: ci ci-function ci-flow
 
-# Function checks and the flow through placement run side by side.
+# Function checks and the flow through placement run side by side. The flow
+# itself runs one stage at a time (-j1 above), because ORFS writes each
+# stage's SDC as a side product that a parallel make does not wait for.
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
