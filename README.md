@@ -15,7 +15,7 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Placed revision A, run trial-place-1: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/placed.png)
+![Placed revision A, run ci-place-1: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/placed.png)
 
 The design is **not signed off**. Revision A is placed; the clock tree,
 routing, the full sign-off run and both ECOs (revision B) have not been run.
@@ -28,14 +28,14 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | WNS -595.9 ps, TNS -1,493 ns (placed, ideal clocks); not met | trial-place-1, 656e141 |
-| `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | -52.4 / +488.6 ps (placed) | trial-place-1, 656e141 |
-| Hold at FF | met | not run (placed hold -12.5 ps before the tree) | trial-place-1 |
-| Outline | 1.3:1, long side west-east | 1.3001 (core 278.370 x 214.110 um) | trial-place-1 |
-| Starting utilization | 46% | 45.94% | trial-place-1 |
-| SLVT share | at most 35% of cells | 6.2% after placement | trial-place-1 |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | WNS -590.5 ps, TNS -1,043 ns (placed, ideal clocks); not met | ci-place-1, b803a73 |
+| `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | -52.4 / +488.6 ps (placed) | trial-place-1, 656e141 (earlier RTL) |
+| Hold at FF | met | not run (placed hold -12.2 ps before the tree) | ci-place-1 |
+| Outline | 1.3:1, long side west-east | 1.3000 (core 261.144 x 200.880 um, die 263.952 x 203.040 um) | ci-place-1 |
+| Starting utilization | 46% | 45.94% | ci-place-1 |
+| SLVT share | at most 35% of cells | 6.2% after placement | trial-place-1 (earlier RTL) |
 | Cells | about 50,000 planned; planned size corrected to the measured count | 86,687 at 24 entries (17,638 flip-flops, 8,600 buffers), 11,489 um2 of standard cells | synthesis of the CI run, 26f3df3 |
-| Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | trial-place-1 |
+| Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | ci-place-1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload` in the sign-off bench check, 26f3df3 |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload` in the sign-off bench check, 26f3df3 |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency` |
@@ -54,7 +54,8 @@ detailed placement with its placement and floorplan checks.
 Open, listed in signoff/pending or below:
 
 - Timing: the hazard-check cycle misses by 600 ps after placement
-  (runs/trial_place_1.rst gives the path and the planned RTL fix).
+  (runs/trial_place_1.rst gives the path and the planned RTL fix; ci-place-1
+  repeats it at -590.5 ps).
 - A deadlock found by the testbench: a held snoop response waits for a
   WriteClean stuck in the AW skid buffer behind a write whose ID is busy
   until its own snoop, which waits behind the held one in the snoop unit
@@ -87,7 +88,7 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-A CI run takes about an hour on 15 cores, most of it synthesis and
+A CI run took 64 minutes on 15 cores, most of it synthesis and
 timing-driven placement of the full-size netlist, which is over the
 20-minute aim.
 
