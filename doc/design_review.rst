@@ -183,9 +183,13 @@ The following table lists the findings.
        The block hangs (found by the testbench's resets run in the model
        that the mutant check builds).
      - serious
-     - Not fixed yet. Planned: one snoop command per port in the snoop
-       unit, and a rule that a WriteBack or WriteClean is accepted past an
-       AW head held by the ID rule, so that AW acceptance never waits for
-       a snoop.
-     - bench run ``resets`` (fails in that model; listed as open)
+     - Partly fixed. The snoop unit keeps one command per port, so a held
+       cluster snoop no longer stops fabric snoops, and a write that the ID
+       check holds at the AW head is passed by the other slot when that
+       slot's ID is free and its line differs. Still open: AW stops when
+       both skid slots hold writes that the ID check holds, and a write
+       waiting behind them for a held snoop can then hang the port. This
+       case has no test yet.
+     - bench run ``resets`` in the model that the mutant check builds
+       (passes with the fix); the remaining case is listed as open
 

@@ -275,8 +275,16 @@ other.
 A port holds a request whose ID equals that of an outstanding request of
 the same channel (AR or AW) from that port. The held request waits in the
 skid buffer until the older one's last R beat or its B has been accepted.
-Requests of one channel of one port enter the block in arrival order, so a
-held request also holds every later request of that channel.
+Reads of one port enter the block in arrival order, so a held read also
+holds every later read of that port.
+
+A write held by this rule holds only writes with its own ID or its own
+line. The write behind it in the AW skid buffer enters the block first when
+its ID is not outstanding and its address lies in another line. AW then
+keeps accepting requests, so a WriteBack or WriteClean that a snoop waits
+for (section 10) is accepted while an older write waits for its B. AW
+acceptance stops only when both skid slots hold writes that wait under
+this rule.
 
 Responses with the same ID on one channel therefore come in request order,
 and responses with different IDs come in any order. AR and AW have separate

@@ -17,14 +17,24 @@ registers are given in the interface specification.
 
 Each ACE port has two-entry skid buffers on AR, AW, W, CR and CD, with
 ready outputs from registers. The port's ID check (interface
-specification, section 3.5) keeps AXI ID order with no reordering inside
-the block.
+specification, section 3.5) keeps AXI ID order, and inside the block
+requests with different IDs complete in any order.
 
 Each AW skid slot owns a data-buffer line, so W beats are written to the
 buffer as soon as their AW is in the skid buffer. When the write is
 allocated in the tracker, the slot and the entry swap lines. W beats follow
 AW order. This keeps the W channel draining while the write waits for an
 entry, so a snoop that waits for those beats cannot deadlock.
+
+A write at the head of the AW skid buffer that the ID check holds can be
+passed by the write in the other slot, if that write's ID is free and its
+line differs from the head's. The other slot is then offered to the intake
+in place of the head and refills from the pins. Without this a full skid
+buffer could refuse a WriteBack or WriteClean whose agent holds a snoop
+response until the write is accepted, while the held head waits for the B
+of an older write that waits for a snoop of the same agent. Each slot owns
+its buffer line and the W beats follow the order recorded at the pins, so
+the order in which the slots leave does not matter to the W data.
 
 The intake chooses one requester per cycle, with this priority:
 

@@ -359,9 +359,12 @@ module ha_ace_port
   logic [1:0]       aw_slot_absorbed_q;
   logic [PTR_W-1:0] aw_slot_line_q [2];
   logic             aw_head_q;
-  logic             aw_tail_q;
+  logic             aw_tail;
+  logic             aw_other;
   logic             aw_head_in_slot;
   logic             aw_busy;
+  logic             aw_other_busy;
+  logic             aw_pass;
   logic [ID_W-1:0]  aw_head_id;
   logic [1:0]       aw_count_next;
 
@@ -375,22 +378,39 @@ module ha_ace_port
                                 aw_slot_line_q[slot] == complete_ptr_q;
   end
 
+  assign aw_other        = !aw_head_q;
   assign aw_head_in_slot = aw_slot_valid_q[aw_head_q];
   assign aw_head_id      = aw_head_in_slot ? aw_slot_q[aw_head_q].id : aw_in_req.id;
+  assign aw_tail         = aw_head_in_slot ? aw_other : aw_head_q;
+
+  // The second slot passes a head held by the ID rule when its own ID is
+  // free and its line differs. A held head then fills one slot at most, so
+  // AW stays open for a WriteBack or WriteClean that a snoop waits for. A
+  // second request with the head's ID is busy itself and stays in order.
+  assign aw_pass = aw_head_in_slot && aw_busy && aw_slot_valid_q[aw_other] && !aw_other_busy &&
+                   aw_slot_q[aw_other].line != aw_slot_q[aw_head_q].line;
 
   // A completion in the pop cycle is shown at once. The absorbed bit is
   // shown from its register only, because the absorption search depends on
   // the allocation and would close a loop through the intake.
   always_comb begin
-    if (aw_head_in_slot) begin
-      aw_req          = aw_slot_q[aw_head_q];
-      aw_req.wdone    = aw_slot_wdone_q[aw_head_q] || complete_hit[aw_head_q];
-      aw_req.absorbed = aw_slot_absorbed_q[aw_head_q];
+    if (aw_pass) begin
+      aw_req          = aw_slot_q[aw_other];
+      aw_req.wdone    = aw_slot_wdone_q[aw_other] || complete_hit[aw_other];
+      aw_req.absorbed = aw_slot_absorbed_q[aw_other];
+      aw_req.ptr      = aw_slot_line_q[aw_other];
+      aw_req.valid    = 1'b1;
     end else begin
-      aw_req = aw_in_req;
+      if (aw_head_in_slot) begin
+        aw_req          = aw_slot_q[aw_head_q];
+        aw_req.wdone    = aw_slot_wdone_q[aw_head_q] || complete_hit[aw_head_q];
+        aw_req.absorbed = aw_slot_absorbed_q[aw_head_q];
+      end else begin
+        aw_req = aw_in_req;
+      end
+      aw_req.ptr   = aw_slot_line_q[aw_head_q];
+      aw_req.valid = (aw_head_in_slot || aw_in_valid) && !aw_busy;
     end
-    aw_req.ptr   = aw_slot_line_q[aw_head_q];
-    aw_req.valid = (aw_head_in_slot || aw_in_valid) && !aw_busy;
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_aw_slot
@@ -398,8 +418,8 @@ module ha_ace_port
     logic pop;
     logic slot_clk;
 
-    assign load = aw_in_valid && aw_tail_q == 1'(slot);
-    assign pop  = aw_pop && aw_head_q == 1'(slot);
+    assign load = aw_in_valid && aw_tail == 1'(slot);
+    assign pop  = aw_pop && (aw_pass ? aw_other : aw_head_q) == 1'(slot);
 
     ha_clock_gate u_gate (
       .clk         (clk),
@@ -452,7 +472,7 @@ module ha_ace_port
   end
 
   assign line_clear_valid = aw_in_valid;
-  assign line_clear_ptr   = aw_slot_line_q[aw_tail_q];
+  assign line_clear_ptr   = aw_slot_line_q[aw_tail];
 
   assign aw_count_next = 2'(aw_slot_valid_q[0]) + 2'(aw_slot_valid_q[1]) +
                          2'(aw_in_valid) - 2'(aw_pop);
@@ -477,7 +497,7 @@ module ha_ace_port
 
   always_ff @(posedge clk) begin
     if (wq_push) begin
-      wq_ptr_q[wq_wr_q]  <= aw_slot_line_q[aw_tail_q];
+      wq_ptr_q[wq_wr_q]  <= aw_slot_line_q[aw_tail];
       wq_last_q[wq_wr_q] <= aw_in_drop ? aw_in_req.len : 8'd3;
       wq_drop_q[wq_wr_q] <= aw_in_drop;
     end
@@ -503,15 +523,12 @@ module ha_ace_port
       aw_ready_q <= 1'b0;
       aw_shown_q <= 1'b0;
       aw_head_q  <= 1'b0;
-      aw_tail_q  <= 1'b0;
     end else begin
       aw_ready_q <= enabled && (aw_count_next + 2'(aw_ready_q) <= 2'd1) &&
                     (wq_count_next + 3'(aw_ready_q) <= 3'(WQ_DEPTH - 1));
       aw_shown_q <= aw_ready_q;
-      if (aw_pop)
+      if (aw_pop && !aw_pass)
         aw_head_q <= !aw_head_q;
-      if (aw_in_valid)
-        aw_tail_q <= !aw_tail_q;
     end
   end
 
@@ -770,6 +787,7 @@ module ha_ace_port
   logic [AW_IDS-1:0] aw_id_valid_q;
   logic [ID_W-1:0]   aw_id_busy_q [AW_IDS];
   logic [AW_IDS-1:0] aw_id_match;
+  logic [AW_IDS-1:0] aw_id_other;
   logic [AW_IDS-1:0] aw_id_done;
   logic [AW_IDS-1:0] aw_id_free;
   logic [AW_IDS-1:0] aw_id_pick;
@@ -781,12 +799,14 @@ module ha_ace_port
     end
     for (int k = 0; k < AW_IDS; k++) begin
       aw_id_match[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == aw_head_id;
+      aw_id_other[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == aw_slot_q[aw_other].id;
       aw_id_done[k]  = aw_id_valid_q[k] && aw_id_busy_q[k] == b_id_taken;
     end
   end
 
   assign ar_busy    = |ar_id_match;
-  assign aw_busy    = |aw_id_match;
+  assign aw_busy       = |aw_id_match;
+  assign aw_other_busy = |aw_id_other;
   assign ar_id_free = ~ar_id_valid_q;
   assign aw_id_free = ~aw_id_valid_q;
   assign ar_id_pick = ar_id_free & (~ar_id_free + 1'b1);
@@ -808,13 +828,14 @@ module ha_ace_port
         ar_id_busy_q[k] <= ar_req.id;
     for (int k = 0; k < AW_IDS; k++)
       if (aw_pop && aw_id_pick[k])
-        aw_id_busy_q[k] <= aw_head_id;
+        aw_id_busy_q[k] <= aw_req.id;
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(ar_pop && ar_id_free == '0));
       assert (!(aw_pop && aw_id_free == '0));
+      assert (!(aw_pass && aw_in_valid));
     end
   end
 

@@ -723,11 +723,30 @@ module ha_tracker
   assign snoop_open  = !snoop_out_valid || snoop_cmd_ready;
   assign memory_open = !memory_out_valid || mem_cmd_ready;
 
+  // The snoop unit holds one command per port. A command for one agent
+  // enters the output register only while that port is unclaimed, so it
+  // never waits there behind a port held by a slow snoop response. A
+  // command for both agents waits there for both ports instead, so that it
+  // cannot be starved.
+  logic [1:0] snoop_port_busy;
+  logic [1:0] snoop_claimed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      snoop_port_busy <= 2'b00;
+    else
+      snoop_port_busy <= (snoop_port_busy & ~(snoop_done_valid ? snoop_done_agents : 2'b00)) |
+                         ((snoop_cmd_valid && snoop_cmd_ready) ? snoop_cmd_agents : 2'b00);
+  end
+
+  assign snoop_claimed = snoop_port_busy | (snoop_out_valid ? snoop_cmd_agents : 2'b00);
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       case (state[i])
         S_WAKE:   line_request[i] = wake_open;
-        S_SNOOP:  line_request[i] = snoop_open && !data_wait[i];
+        S_SNOOP:  line_request[i] = snoop_open && !data_wait[i] &&
+                                    ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
         S_SEARCH: line_request[i] = 1'b1;
         S_MEMORY: line_request[i] = memory_open && !memory_busy[i] && !data_wait[i] &&
                                     (pending_write_data[i] || pending_read[i] ||
