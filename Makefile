@@ -46,18 +46,27 @@ final: route
 	$(ORFS) finish
 
 # Placed design held to its constraints in each mode (flow is the flow's
-# own, with scan_en free), and to the floorplan and scan plan. The run
-# target pipes through tee, so the verdict is read from the log.
+# own, with scan_en free), and to the floorplan and scan plan. The three
+# modes run side by side. The run target pipes through tee, so the verdict
+# is read from each log.
 check-place:
+	rm -f $(LOGS)/3_6_check_place_*.log; \
+	pids=""; \
 	for mode in func shift flow; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl \
 	    RUN_LOG_NAME_STEM=3_6_check_place_$$mode \
-	    SIGNOFF_MODE=$$(test $$mode = flow || echo $$mode) >/dev/null; \
+	    SIGNOFF_MODE=$$(test $$mode = flow || echo $$mode) >/dev/null & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done; \
+	status=0; \
+	for mode in func shift flow; do \
 	  tail -n 40 $(LOGS)/3_6_check_place_$$mode.log; \
-	  grep -q "check_place: $$mode mode clean" $(LOGS)/3_6_check_place_$$mode.log || exit 1; \
-	done
+	  grep -q "check_place: $$mode mode clean" $(LOGS)/3_6_check_place_$$mode.log || status=1; \
+	done; \
 	openroad -python -exit -no_splash tests/check_floorplan.py \
-	  --results $(RESULTS) --config flow/config.mk
+	  --results $(RESULTS) --config flow/config.mk || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
