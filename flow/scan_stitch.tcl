@@ -217,7 +217,7 @@ foreach key [dict keys $leaves] {
   set count [llength $pins]
   set leaf [tree_buffer "scan_enable_leaf_${column}_${row}" BUFx4_ASAP7_75t_R \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [new_net "scan_enable_leaf_${column}_${row}"]
+  set net [new_net "scan_enable_leaf_net_${column}_${row}"]
   [$leaf findITerm Y] connect $net
   foreach iterm $pins {
     $iterm disconnect
@@ -239,7 +239,7 @@ foreach key [dict keys $branches] {
   set count [llength $members]
   set branch [tree_buffer "scan_enable_branch_${column}_${row}" BUFx4_ASAP7_75t_R \
     [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [new_net "scan_enable_branch_${column}_${row}"]
+  set net [new_net "scan_enable_branch_net_${column}_${row}"]
   [$branch findITerm Y] connect $net
   foreach leaf $members {
     [$leaf findITerm A] connect $net
