@@ -188,8 +188,11 @@ The following table lists the findings.
        check holds at the AW head is passed by the other slot when that
        slot's ID is free and its line differs. Still open: AW stops when
        both skid slots hold writes that the ID check holds, and a write
-       waiting behind them for a held snoop can then hang the port. This
-       case has no test yet.
+       waiting behind them for a held snoop can then hang the port. The
+       rules of interface sections 3.5 and 10 allow this traffic, so the
+       fix needs a change of those rules or of the AW path.
      - bench run ``resets`` in the model that the mutant check builds
-       (passes with the fix); the remaining case is listed as open
+       (passes with the fix); bench case ``aw_held_hang`` (outside the
+       twelve runs, ``make -C tb expect-fail``) shows the remaining hang
+       and fails, listed as open
 

@@ -581,7 +581,10 @@ the other, each complete before the next begins, in the order given.
        ``mem_rst_n`` is low completes with SLVERR and sets
        ``IRQ_STATUS[2]``. Its directory update stands, so its requester may
        be snooped later for a line it does not hold. Requests queued after
-       the reset ends are served normally.
+       the reset ends are served normally. A write is answered with OKAY
+       once its rows are staged in the ``mem_clk`` domain, so a memory
+       reset that comes before the controller takes those rows loses them
+       with the writes that the controller itself holds.
    * - ``cfg_rst_n`` alone in mid-transfer
      - The register transfer is abandoned. No counter or status bit
        changes, and ``IRQ_ENABLE`` is cleared.

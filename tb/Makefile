@@ -29,7 +29,7 @@ TESTS    := test=workload test=random,seed=1 test=random,seed=2 test=order test=
 OBJ      ?= $(BUILD)/obj
 SIM      := $(OBJ)/Vrosefinch_ha_tb
 
-.PHONY: build run xcheck xcheck-bad clean
+.PHONY: build run expect-fail xcheck xcheck-bad clean
 
 build: $(SIM)
 
@@ -51,6 +51,18 @@ run: $(SIM)
 	  end=$$(date +%s.%N); \
 	  printf "%-22s %-40s %6.2f s\n" $$t "$$(grep BENCH $(BUILD)/runs/$$t.log | tail -1)" $$(echo "$$end - $$start" | bc); \
 	done
+
+# The open case of design review row B-2 hangs revision A, so this run
+# must fail. It stays out of TESTS and bench.json until the RTL changes.
+expect-fail: $(SIM)
+	mkdir -p $(BUILD)/runs
+	cd $(ROOT) && $(SIM) +test=aw_held_hang +period_ns=$(PERIOD) > $(BUILD)/runs/test=aw_held_hang.log 2>&1; \
+	result=$$(grep BENCH $(BUILD)/runs/test=aw_held_hang.log | tail -1); \
+	if [ "$$result" = "BENCH PASS" ]; then \
+	  echo "test=aw_held_hang passes: the B-2 case no longer hangs, move it into TESTS"; false; \
+	else \
+	  echo "test=aw_held_hang       $$result (expected)"; \
+	fi
 
 xcheck:
 	$(ROOT)/tb/xcheck/run_xcheck.sh

@@ -117,6 +117,10 @@ module ha_tb_ace_agent #(
   longint      last_ar_accept;
   longint      last_activity;
 
+  // W beats owed by AW requests accepted at earlier edges
+  int          w_owed;
+  int          w_lead_errors;
+
   initial begin
     ar_current      = null;
     aw_current      = null;
@@ -138,6 +142,8 @@ module ha_tb_ace_agent #(
     cr_error_next   = 1'b0;
     last_ar_accept  = 0;
     last_activity   = 0;
+    w_owed          = 0;
+    w_lead_errors   = 0;
     drive_idle();
   end
 
@@ -365,6 +371,7 @@ module ha_tb_ace_agent #(
         tb_error($sformatf("%s: B before its last W beat", txn.describe()));
     writes.delete(index);
     txn.t_done = cycle;
+    txn.rresp  = {2'b00, bresp};
     void'(complete(txn, bresp, 1'b0, 1'b0));
     if (bresp == RESP_SLVERR)
       slverr_seen[AGENT]++;
@@ -634,6 +641,7 @@ module ha_tb_ace_agent #(
       if (!in_reset)
         abandon_all();
       in_reset = 1'b1;
+      w_owed   = 0;
       arvalid <= 1'b0;
       awvalid <= 1'b0;
       wvalid  <= 1'b0;
@@ -650,7 +658,30 @@ module ha_tb_ace_agent #(
     end
   end
 
+  function automatic void w_lead(input string what);
+    w_lead_errors++;
+    if (w_lead_errors <= 3)
+      tb_error($sformatf("%s %s with no W beat owed by an accepted AW request", agent_name(AGENT), what));
+    else
+      error_count++;
+  endfunction
+
+  // wready only while an accepted write still expects beats, so W never leads its AW
+  function automatic void check_w_owed();
+    if (wready && w_owed <= 0)
+      w_lead("WREADY high");
+    if (wvalid && wready) begin
+      if (w_owed <= 0)
+        w_lead("W beat accepted");
+      w_owed--;
+    end
+    if (awvalid && awready && op_has_wdata(aw_current.op))
+      w_owed += aw_current.bad ? int'(aw_current.len) + 1 : 4;
+  endfunction
+
   task automatic cycle_body();
+    check_w_owed();
+
     // handshakes of the cycle that just ended
     if (arvalid && arready) begin
       ar_current.accepted = 1'b1;

@@ -69,6 +69,39 @@
     end
   endfunction
 
+  // Reads whose RACK the bench holds keep the lowest entries of the general
+  // pool, so that the next request of the pool takes entry count.
+  task automatic hold_entries(input int agent, input int count, ref ha_txn held [$]);
+    held.delete();
+    for (int i = 0; i < count; i++) begin
+      ha_txn txn;
+      txn          = send(agent, OP_READ_ONCE, make_line(i % 4, 8'hC8 + i / 4, 70 + agent), 200 + i);
+      txn.hold_ack = 1'b1;
+      held.push_back(txn);
+    end
+    foreach (held[i])
+      wait_txn(held[i], 3000);
+  endtask
+
+  task automatic release_entries(ref ha_txn held [$]);
+    @(negedge clk);
+    foreach (held[i])
+      held[i].hold_ack = 1'b0;
+    held.delete();
+  endtask
+
+  // a finished write whose WACK the bench holds keeps its port's AW reserve
+  task automatic hold_reserve(input int agent, output ha_txn txn);
+    txn          = send(agent, OP_WRITE_NO_SNOOP, make_line(agent, 8'hCE, 90 + agent), 250);
+    txn.hold_ack = 1'b1;
+    wait_txn(txn, 3000);
+  endtask
+
+  task automatic release_reserve(input ha_txn txn);
+    @(negedge clk);
+    txn.hold_ack = 1'b0;
+  endtask
+
   function automatic line_t fresh_line(input int bank, input int index);
     return make_line(bank, 8'hF0 + (index % 16), 100 + index / 16);
   endfunction
@@ -228,7 +261,47 @@
       wait_idle(3000);
     end
     shared_cases();
+    id_order_deep();
     check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // ID order with most of the AR ID table busy
+  // ==========================================================================
+
+  // Reads stuck behind a held fabric snoop keep count IDs busy. A second read
+  // with the last of those IDs must stay behind the first.
+  task automatic id_order_deep();
+    ha_txn stuck [$];
+    ha_txn again;
+    line_t lines [$];
+    for (int i = 0; i < 17; i++) begin
+      lines.push_back(make_line(i % 4, 8'h88 + i / 4, 31));
+      make_present(FB, lines[i], 1'b0, 1);
+    end
+    for (int count = 13; count <= 17; count++) begin
+      for (int delay = 0; delay < 2; delay++) begin
+        u_fb.cr_hold = 1'b1;
+        stuck.delete();
+        for (int i = 0; i < count; i++)
+          stuck.push_back(send(CL, OP_READ_ONCE, lines[i], 100 + i));
+        while (!stuck[count-1].accepted)
+          @(posedge clk);
+        clocks(4 + delay);
+        again = send(CL, OP_READ_ONCE, make_line(count % 4, 8'h8D, 40 + 2 * count + delay), 100 + count - 1);
+        clocks(80);
+        if (again.done)
+          tb_error($sformatf("%s answered while an older read with its ID waits for a snoop (%0d IDs busy)",
+                             again.describe(), count));
+        u_fb.cr_hold = 1'b0;
+        foreach (stuck[i])
+          wait_txn(stuck[i], 3000);
+        wait_txn(again, 3000);
+        if (again.t_done < stuck[count-1].t_done)
+          tb_error($sformatf("%s answered ahead of the older read with its ID", again.describe()));
+        wait_idle(3000);
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -323,6 +396,30 @@
   // same_set: lookups of one set at distances 1, 2 and 3
   // ==========================================================================
 
+  // Both ports read one bank at once. The intake grants the ports in turn,
+  // so neither port's reads wait for all of the other's.
+  task automatic intake_turns();
+    ha_txn cl_reads [$];
+    ha_txn fb_reads [$];
+    for (int i = 0; i < 8; i++) begin
+      cl_reads.push_back(send_held(CL, OP_READ_ONCE, make_line(0, 8'hE0 + i, 21), 40 + i));
+      fb_reads.push_back(send_held(FB, OP_READ_ONCE, make_line(0, 8'hE0 + i, 22), 40 + i));
+    end
+    @(negedge clk);
+    foreach (cl_reads[i]) begin
+      cl_reads[i].keep_wait = 1'b0;
+      fb_reads[i].keep_wait = 1'b0;
+    end
+    foreach (cl_reads[i]) begin
+      wait_txn(cl_reads[i], 3000);
+      wait_txn(fb_reads[i], 3000);
+    end
+    if (fb_reads[3].t_accept > cl_reads[7].t_accept || cl_reads[3].t_accept > fb_reads[7].t_accept)
+      tb_error($sformatf("one bank read by both ports: fourth fabric read accepted at %0d, eighth cluster read at %0d, fourth cluster read at %0d, eighth fabric read at %0d",
+                         fb_reads[3].t_accept, cl_reads[7].t_accept, cl_reads[3].t_accept, fb_reads[7].t_accept));
+    wait_idle(3000);
+  endtask
+
   task automatic test_same_set();
     ha_txn first;
     ha_txn second;
@@ -384,6 +481,7 @@
         wait_idle(3000);
       end
     end
+    intake_turns();
     check_end(1'b1);
   endtask
 
@@ -402,12 +500,120 @@
       tb_error($sformatf("%s not snooped within %0d cycles", agent_name(agent), limit));
   endtask
 
+  // ==========================================================================
+  // Snoop and write cases in every entry of the general pool
+  // ==========================================================================
+
+  // A WriteBack of one agent absorbed by the other agent's request, and a
+  // write that waits for its W beats, with the request in entry k.
+  task automatic entry_sweep_races();
+    ha_txn held [$];
+    ha_txn reserve;
+    ha_txn write;
+    ha_txn other;
+    line_t line;
+    for (int k = 0; k < 18; k++) begin
+      // fabric WriteBack absorbed by a cluster ReadUnique
+      line = make_line(k % 4, 8'h60 + k / 4, 14);
+      make_present(FB, line, 1'b1, 1);
+      hold_entries(FB, k, held);
+      write = send_held(FB, OP_WRITE_BACK, line, 2);
+      other = send_held(CL, OP_READ_UNIQUE, line, 3);
+      release_pair(other, write, 1);
+      wait_txn(write, 2000);
+      wait_txn(other, 2000);
+      release_entries(held);
+      wait_idle(3000);
+
+      // cluster WriteBack absorbed by a fabric WriteUnique
+      line = make_line(k % 4, 8'h65 + k / 4, 15);
+      make_present(CL, line, 1'b1, 1);
+      hold_reserve(FB, reserve);
+      hold_entries(CL, k, held);
+      write = send_held(CL, OP_WRITE_BACK, line, 2);
+      other = send_held(FB, OP_WRITE_UNIQUE, line, 3);
+      release_pair(other, write, 1);
+      wait_txn(other, 2000);
+
+      // the WriteBack waits on its line until the WriteUnique has its WACK
+      release_entries(held);
+      release_reserve(reserve);
+      wait_txn(write, 2000);
+      wait_idle(3000);
+
+      // cluster write whose W beats come after its AW has entered
+      hold_reserve(CL, reserve);
+      hold_entries(FB, k, held);
+      u_cl.w_hold = 1'b1;
+      write = send(CL, k % 2 == 0 ? OP_WRITE_UNIQUE : OP_WRITE_NO_SNOOP, make_line(k % 4, 8'h6A + k / 4, 16), 4);
+      while (!write.accepted)
+        @(posedge clk);
+      clocks(20);
+      u_cl.w_hold = 1'b0;
+      wait_txn(write, 2000);
+      release_entries(held);
+      release_reserve(reserve);
+      wait_idle(3000);
+    end
+  endtask
+
+  // A write in entry k waits behind a full staging area while an older
+  // write drains, and a read miss follows at once. The write's data must
+  // still reach memory.
+  task automatic entry_sweep_drain();
+    ha_txn held [$];
+    ha_txn early [$];
+    ha_txn older;
+    ha_txn write;
+    ha_txn read;
+    for (int k = 0; k < 18; k++) begin
+      hold_entries(FB, k, held);
+      u_mem.force_wd_ready = 0;
+
+      // three writes fill the staging area, a fourth waits for it
+      early.delete();
+      for (int i = 0; i < 3; i++) begin
+        early.push_back(send(CL, OP_WRITE_NO_SNOOP, make_line(i, 8'h6F, 20 + k), 10 + i));
+        wait_txn(early[i], 2000);
+        while (line_busy(CL, early[i].line))
+          @(posedge clk);
+        clocks(4);
+      end
+      older = send(CL, OP_WRITE_NO_SNOOP, make_line(3, 8'h6F, 20 + k), 13);
+      while (!older.accepted)
+        @(posedge clk);
+      clocks(10);
+      write = send(CL, OP_WRITE_UNIQUE, make_line(k % 4, 8'h7A + k / 4, 17), 14);
+      while (!write.accepted)
+        @(posedge clk);
+      clocks(20);
+
+      // two memory beats leave, so one line drains
+      @(negedge clk);
+      u_mem.force_wd_ready = 1;
+      @(posedge mem_clk);
+      @(posedge mem_clk);
+      @(negedge clk);
+      u_mem.force_wd_ready = 0;
+      wait_txn(older, 2000);
+      clocks(20);
+      read = send(CL, OP_READ_NO_SNOOP, make_line((k + 1) % 4, 8'hD8 + k / 4, 17), 15);
+      clocks(40);
+      u_mem.force_wd_ready = -1;
+      wait_txn(write, 2000);
+      wait_txn(read, 2000);
+      release_entries(held);
+      wait_idle(3000);
+    end
+  endtask
+
   task automatic test_races();
     ha_txn write;
     ha_txn read;
     ha_txn other;
     ha_txn list [$];
     line_t line;
+    line_t other_line;
     line_t victim_lines [$];
     int    snoops_before;
     quiet_channels();
@@ -442,6 +648,30 @@
     unhold(write);
     wait_txn(write, 2000);
     wait_txn(read, 2000);
+    wait_idle(2000);
+
+    // a fabric WriteBack held in its AW skid buffer by the ID rule, behind a
+    // write that waits for a held cluster snoop, when the cluster's request
+    // snoops the fabric
+    other_line = make_line(2, 8'h4B, 5);
+    line       = make_line(3, 8'h4B, 5);
+    make_present(CL, other_line, 1'b0, 1);
+    make_present(FB, line, 1'b1, 1);
+    u_cl.cr_hold  = 1'b1;
+    snoops_before = u_cl.ac_accepted;
+    other = send(FB, OP_WRITE_UNIQUE, other_line, 7);
+    wait_snoop(CL, snoops_before, 500);
+    write = send(FB, OP_WRITE_BACK, line, 7);
+    while (!write.accepted)
+      @(posedge clk);
+    clocks(10);
+    read = send(CL, OP_READ_UNIQUE, line, 4);
+    wait_txn(read, 2000);
+    if (write.done)
+      tb_error("fabric WriteBack held by the ID rule answered before the older write of its ID");
+    u_cl.cr_hold = 1'b0;
+    wait_txn(other, 2000);
+    wait_txn(write, 2000);
     wait_idle(2000);
 
     // W beats of the WriteBack behind an older write whose beats are held,
@@ -481,6 +711,9 @@
       wait_idle(2000);
     end
 
+    entry_sweep_races();
+    entry_sweep_drain();
+
     // an eviction against requests to its victim line
     evictions_allowed = 1'b1;
     for (int round = 0; round < 3; round++) begin
@@ -514,6 +747,41 @@
   // ==========================================================================
   // evict: eviction flood with four general entries free
   // ==========================================================================
+
+  // Three evictions wait for a cluster snoop response that the cluster
+  // holds. The fourth, of a fabric line, still takes an eviction entry and
+  // snoops the fabric.
+  task automatic evict_fourth();
+    ha_txn reads [$];
+    ha_txn read;
+    int    snoops_before;
+    int    count;
+    for (int bank = 0; bank < 3; bank++)
+      for (int t = 1; t <= 8; t++)
+        make_present(CL, make_line(bank, 8'hA8 + bank, t), t % 2 == 0, t);
+    for (int t = 1; t <= 8; t++)
+      make_present(FB, make_line(3, 8'hAB, t), t % 2 == 0, t);
+    wait_idle(3000);
+
+    u_cl.cr_hold  = 1'b1;
+    snoops_before = u_fb.ac_accepted;
+    for (int bank = 0; bank < 3; bank++)
+      reads.push_back(send(FB, OP_READ_SHARED, make_line(bank, 8'hA8 + bank, 9), 50 + bank));
+    foreach (reads[i])
+      wait_txn(reads[i], 2000);
+    clocks(20);
+    read = send(CL, OP_READ_SHARED, make_line(3, 8'hAB, 9), 53);
+    wait_txn(read, 2000);
+    count = 0;
+    while (u_fb.ac_accepted == snoops_before && count < 300) begin
+      @(posedge clk);
+      count++;
+    end
+    if (u_fb.ac_accepted == snoops_before)
+      tb_error("no eviction snoop of the fabric while three evictions wait for a held cluster snoop response");
+    u_cl.cr_hold = 1'b0;
+    wait_idle(5000);
+  endtask
 
   task automatic test_evict();
     logic [31:0] status;
@@ -568,6 +836,7 @@
     u_mem.hold_returns = 1'b0;
     wait_idle(5000);
     reg_expect(REG_EVICTIONS, 32'd4, "EVICTIONS");
+    evict_fourth();
     check_end(1'b1);
   endtask
 
@@ -799,6 +1068,69 @@
     final_check(1'b1);
   endtask
 
+  // Writes queued behind a full staging area and a read in flight while
+  // mem_rst_n is pulsed. Each of them completes with SLVERR. Writes that
+  // completed before the reset, with their rows already staged, are counted
+  // when the reset drops them, because no rule covers them.
+  task automatic memory_reset_queued();
+    ha_txn       staged [$];
+    ha_txn       queued [$];
+    logic [31:0] status;
+    int          aborted_before;
+    int          lost;
+    quiet_channels();
+    wait_idle(20000);
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    u_mem.force_wd_ready = 0;
+    for (int i = 0; i < 3; i++) begin
+      staged.push_back(send(CL, OP_WRITE_NO_SNOOP, make_line(i, 8'hF8, 50), 20 + i));
+      wait_txn(staged[i], 2000);
+    end
+    for (int i = 0; i < 2; i++)
+      queued.push_back(send(FB, OP_WRITE_NO_SNOOP, make_line(i, 8'hF9, 50), 20 + i));
+    u_mem.hold_returns = 1'b1;
+    queued.push_back(send(CL, OP_READ_NO_SNOOP, make_line(3, 8'hF9, 50), 30));
+    foreach (queued[i])
+      while (!queued[i].accepted)
+        @(posedge clk);
+    clocks(30);
+    foreach (queued[i]) begin
+      if (queued[i].done)
+        tb_error($sformatf("%s answered while its memory access waits", queued[i].describe()));
+      queued[i].may_fail = 1'b1;
+    end
+
+    aborted_before = aborted;
+    @(negedge clk);
+    mem_rst_n = 1'b0;
+    repeat (16) @(posedge mem_clk);
+    @(negedge clk);
+    mem_rst_n            = 1'b1;
+    u_mem.hold_returns   = 1'b0;
+    u_mem.force_wd_ready = -1;
+    foreach (queued[i]) begin
+      wait_txn(queued[i], 2000);
+      if (queued[i].rresp[1:0] != RESP_SLVERR)
+        tb_error($sformatf("%s: response %b after a memory reset cut its memory access, expected SLVERR",
+                           queued[i].describe(), queued[i].rresp[1:0]));
+    end
+    wait_idle(3000);
+    reg_read(REG_IRQ_STATUS, status);
+    if (!status[2])
+      tb_error("IRQ_STATUS[2] clear after a memory reset cut queued requests");
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    lost = 0;
+    foreach (staged[i])
+      if (dram_value(staged[i].line) !== golden_of(staged[i].line)) begin
+        lost++;
+        resync(staged[i].line);
+      end
+    $display("[%0t] memory reset dropped %0d of 3 writes that had completed with OKAY", $time, lost);
+    foreach (queued[i])
+      resync(queued[i].line);
+  endtask
+
   task automatic test_resets();
     for (int a = 0; a < 2; a++) begin
       max_outstanding[a] = 10;
@@ -824,6 +1156,7 @@
     // all three together
     reset_event(1'b1, 1'b1, 1'b1, 1, 1);
     reset_event(1'b1, 1'b1, 1'b1, 0, 0);
+    memory_reset_queued();
     check_end(1'b0);
   endtask
 
@@ -873,6 +1206,53 @@
   endtask
 
   // ==========================================================================
+  // aw_held_hang: both AW skid slots held by the ID rule ahead of a WriteClean
+  // ==========================================================================
+
+  // Not one of the default runs: it hangs revision A. The cluster holds its
+  // snoop response for line a until its WriteClean of a is accepted, and
+  // that WriteClean waits behind two writes of ID 5 in the AW skid buffer.
+  // The older write of ID 5 waits on line b behind a fabric ReadUnique,
+  // which waits for the cluster's snoop port.
+  task automatic test_aw_held_hang();
+    ha_txn shared_read;
+    ha_txn unique_read;
+    ha_txn writes [$];
+    line_t line_a;
+    line_t line_b;
+    int    snoops_before;
+    quiet_channels();
+    line_a = make_line(0, 8'h3A, 1);
+    line_b = make_line(1, 8'h3A, 1);
+    make_present(CL, line_a, 1'b1, 1);
+    make_present(CL, line_b, 1'b0, 2);
+    caches[CL].drop(line_b);
+
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, line_b, 5));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h3A, 1), 5));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(3, 8'h3A, 1), 5));
+    writes.push_back(send_held(CL, OP_WRITE_CLEAN, line_a, 6));
+    snoops_before = u_cl.ac_accepted;
+    shared_read   = send(FB, OP_READ_SHARED, line_a, 1);
+    wait_snoop(CL, snoops_before, 500);
+    unique_read = send(FB, OP_READ_UNIQUE, line_b, 2);
+    clocks(40);
+    foreach (writes[i])
+      writes[i].keep_wait = 1'b0;
+    for (int count = 0; count < 3000 && pending_total() != 0; count++)
+      @(posedge clk);
+    if (pending_total() != 0) begin
+      tb_error($sformatf("port hung: %0d of 6 requests open 3000 cycles after the writes were released, WriteClean of line a %s on AW",
+                         pending_total(), writes[3].accepted ? "accepted" : "not accepted"));
+      foreach (pending[i])
+        $display("  open: %s accepted %0d done %0d", pending[i].describe(), pending[i].accepted, pending[i].done);
+      return;
+    end
+    wait_idle(4000);
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
   // latency: read miss to memory request
   // ==========================================================================
 
@@ -910,6 +1290,61 @@
     repeat (6) @(posedge cfg_clk);
     if (irq !== value)
       tb_error($sformatf("irq is %b, expected %b, %s", irq, value, what));
+  endtask
+
+  // three writes in a row, and three reads, while B or R is held
+  task automatic register_bursts();
+    logic [11:0] addr [3];
+    logic [31:0] data [3];
+    logic [31:0] expect_data [3];
+    logic [31:0] status;
+    for (int w_first = 0; w_first < 2; w_first++) begin
+      addr = '{REG_IRQ_ENABLE, REG_HA_ID, REG_IRQ_ENABLE};
+      data = '{32'h1, 32'h7, w_first ? 32'h2 : 32'h4};
+      cfg_burst(1'b1, addr, data, w_first[0]);
+      reg_expect(REG_IRQ_ENABLE, data[2], "IRQ_ENABLE after three writes in a row");
+      addr = '{REG_IRQ_ENABLE, REG_IRQ_ENABLE, 12'h018};
+      data = '{32'h3, w_first ? 32'h5 : 32'h6, 32'h7};
+      cfg_burst(1'b1, addr, data, w_first[0]);
+      reg_expect(REG_IRQ_ENABLE, data[1], "IRQ_ENABLE after three writes in a row");
+    end
+    reg_read(REG_TRACKER_STATUS, status);
+    addr        = '{REG_HA_ID, REG_IRQ_ENABLE, REG_TRACKER_STATUS};
+    expect_data = '{32'h5246_4841, 32'h5, status};
+    cfg_burst(1'b0, addr, expect_data, 1'b0);
+    for (int i = 0; i < 3; i++)
+      if (burst_result[i] !== expect_data[i])
+        tb_error($sformatf("register read %0d of a burst at %h: %h, expected %h", i, addr[i], burst_result[i],
+                           expect_data[i]));
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // A snoop response with Error, then the request's memory write, with the
+  // request in entry k of the general pool.
+  task automatic entry_sweep_errors();
+    ha_txn held [$];
+    ha_txn reserve;
+    ha_txn txn;
+    line_t line;
+    for (int k = 0; k < 18; k++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        line = make_line(k % 4, 8'h1C + k / 4, 2 + kind);
+        make_present(CL, line, 1'b1, 1);
+        hold_reserve(FB, reserve);
+        hold_entries(CL, k, held);
+        snoop_answer[CL]   = ANSWER_PASS;
+        u_cl.cr_error_next = 1'b1;
+        txn = send(FB, kind == 0 ? OP_WRITE_UNIQUE : OP_READ_SHARED, line, 9);
+        wait_txn(txn, 2000);
+        snoop_answer[CL] = ANSWER_RANDOM;
+        if (!txn.snoop_error)
+          tb_error($sformatf("%s: snoop with Error not attributed to the request", txn.describe()));
+        release_entries(held);
+        release_reserve(reserve);
+        wait_idle(3000);
+      end
+    end
+    reg_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
   task automatic test_csr_slverr();
@@ -1044,5 +1479,7 @@
       expect_irq(1'b0, "after W1C");
     end
     reg_write(REG_IRQ_ENABLE, 32'h0);
+    entry_sweep_errors();
+    register_bursts();
     check_end(1'b1);
   endtask

@@ -621,6 +621,91 @@ module rosefinch_ha_tb;
     endcase
   end
 
+  // Bursts of three writes or three reads, issued back to back while B or R
+  // is held low, so that both skid entries of each channel fill.
+  bit          burst_post;
+  bit          burst_write;
+  bit          burst_w_first;
+  bit          burst_done;
+  logic [11:0] burst_addr [3];
+  logic [31:0] burst_data [3];
+  logic [31:0] burst_result [3];
+  logic [1:0]  burst_resp [3];
+  int          burst_addr_sent;
+  int          burst_data_sent;
+  int          burst_seen;
+  int          burst_count;
+
+  initial begin
+    burst_post = 1'b0;
+    burst_done = 1'b0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (burst_post && !burst_done) begin
+      if (burst_write) begin
+        if (cfg_awvalid && cfg_awready)
+          burst_addr_sent++;
+        if (cfg_wvalid && cfg_wready)
+          burst_data_sent++;
+        if (cfg_bvalid && cfg_bready) begin
+          burst_resp[burst_seen] = cfg_bresp;
+          burst_seen++;
+        end
+        cfg_awvalid <= burst_addr_sent < 3 && (!burst_w_first || burst_data_sent >= 2);
+        cfg_awaddr  <= burst_addr[burst_addr_sent < 3 ? burst_addr_sent : 2];
+        cfg_wvalid  <= burst_data_sent < 3;
+        cfg_wdata   <= burst_data[burst_data_sent < 3 ? burst_data_sent : 2];
+        cfg_wstrb   <= 4'hF;
+        cfg_bready  <= burst_count >= 12 && burst_seen < 3;
+      end else begin
+        if (cfg_arvalid && cfg_arready)
+          burst_addr_sent++;
+        if (cfg_rvalid && cfg_rready) begin
+          burst_result[burst_seen] = cfg_rdata;
+          burst_resp[burst_seen]   = cfg_rresp;
+          burst_seen++;
+        end
+        cfg_arvalid <= burst_addr_sent < 3;
+        cfg_araddr  <= burst_addr[burst_addr_sent < 3 ? burst_addr_sent : 2];
+        cfg_rready  <= burst_count >= 12 && burst_seen < 3;
+      end
+      burst_count++;
+      if (burst_seen == 3 || burst_count > 400) begin
+        burst_done = 1'b1;
+        cfg_awvalid <= 1'b0;
+        cfg_wvalid  <= 1'b0;
+        cfg_bready  <= 1'b0;
+        cfg_arvalid <= 1'b0;
+        cfg_rready  <= 1'b0;
+      end
+    end
+  end
+
+  task automatic cfg_burst(input bit is_write, input logic [11:0] addr [3], input logic [31:0] data [3],
+                           input bit w_first);
+    @(negedge clk);
+    burst_write     = is_write;
+    burst_w_first   = w_first;
+    burst_addr      = addr;
+    burst_data      = data;
+    burst_addr_sent = 0;
+    burst_data_sent = 0;
+    burst_seen      = 0;
+    burst_count     = 0;
+    burst_done      = 1'b0;
+    burst_post      = 1'b1;
+    while (!burst_done)
+      @(negedge clk);
+    burst_post = 1'b0;
+    @(negedge clk);
+    if (burst_seen < 3)
+      tb_error($sformatf("register %s burst: %0d of 3 responses", is_write ? "write" : "read", burst_seen));
+    for (int i = 0; i < burst_seen; i++)
+      if (burst_resp[i] != RESP_OKAY)
+        tb_error($sformatf("register %s %0d of a burst answered %b", is_write ? "write" : "read", i, burst_resp[i]));
+  endtask
+
   task automatic cfg_transfer(input bit is_write, input logic [11:0] addr, input logic [31:0] data);
     @(negedge clk);
     cfg_post_write = is_write;
@@ -964,6 +1049,7 @@ module rosefinch_ha_tb;
       "core_reset": test_core_reset();
       "latency":    test_latency();
       "csr_slverr": test_csr_slverr();
+      "aw_held_hang": test_aw_held_hang();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
