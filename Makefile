@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final signoff stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -39,11 +39,27 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 
+# The global route is a stage of its own, so that overflow is judged before
+# detailed routing starts. The router stops on any overflow that is left
+# after its congestion iterations.
 route: cts
+	$(ORFS) grt
 	$(ORFS) route
 
 final: route
 	$(ORFS) finish
+
+# Timing and area of one stage's database in one mode, for the run record.
+# Example: make stage-report STAGE=4_cts PARASITICS=placement MODE=func
+STAGE      ?= 6_final
+PARASITICS ?= $(RESULTS)/6_final.spef
+MODE       ?= func
+
+stage-report:
+	$(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl \
+	  RUN_LOG_NAME_STEM=$(STAGE)_report_$(MODE) \
+	  REPORT_STAGE=$(STAGE) REPORT_PARASITICS=$(PARASITICS) SIGNOFF_MODE=$(MODE) >/dev/null
+	grep "^stage_report:" $(LOGS)/$(STAGE)_report_$(MODE).log
 
 # Placed design held to its constraints in each mode (flow is the flow's
 # own, with scan_en free), and to the floorplan and scan plan. The three
@@ -72,6 +88,24 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every group, in both modes at the slow and fast corners, on the final
+# database, GDS and synthesized netlist that [files] names, then the own
+# checks: scan shift through every chain, SLVT share and the four-state
+# simulation
+SIGNOFF_JOBS ?= 4
+
+signoff: final
+	status=0; \
+	signoff run signoff/rosefinch_ha.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	python3 tests/scan/check_scan_shift.py --odb $(RESULTS)/6_final.odb --build build/owncheck/scan || status=1; \
+	openroad -python -exit -no_splash -threads 1 tests/check_vt.py --odb $(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) -C tb xcheck || status=1; \
+	exit $$status
+
+# ============================================================================
 # Models and testbench
 # ============================================================================
 
@@ -97,7 +131,7 @@ ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function
 
 ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_ODB) --out build/ci/early

@@ -93,11 +93,40 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/resize_post.tcl
 export SCAN_CHAIN_DOMAINS = clk:13 mem_clk:2 cfg_clk:1
 
 # ============================================================================
-# Clock tree and routing
+# Clock tree
 # ============================================================================
 
-export HOLD_SLACK_MARGIN  = 10
+# One tree for each clock port, of LVT BUFx12 with clock wires estimated on
+# M5 (cts_pre.tcl). Repair waits until the SRAMs hang on the register tree,
+# the trees are balanced and the port delays count from them (cts_post.tcl).
+# The flow unsets SDC_FILE before then, so the SDC goes under its own name.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# The SRAM inputs need 50 ps of hold at every corner, so their hold buffers
+# fill the macro channels. The margin covers the shift from estimated to
+# extracted parasitics.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Antennas are repaired in the hook after global routing, so the stock
+# repair there is skipped
+export SKIP_ANTENNA_REPAIR   = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 
 # ============================================================================
 # Every stage

@@ -1,6 +1,13 @@
 # ============================================================================
-# resize_post.tcl  Supplies of the repair buffers
+# resize_post.tcl  Setup repair and supplies after placement
 # ============================================================================
 
-# repair_design leaves its new buffers without supply connections
+# Setup repair with placement parasitics. The floorplan's repair saw no
+# wires, and the west-to-east crossing and the grant fan-out in the
+# hazard-check cycle only show once cells are placed.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
+
+# repair_design and repair_timing leave their new buffers without supply
+# connections
 global_connect
