@@ -17,8 +17,8 @@ the review. R2-1 to R2-5 are further cases, worked through the plan with
 the first fixes in place, that also held against it.
 
 Severity is *serious* where the case loses data, breaks order or hangs, and
-*minor* where it costs margin only. The benches and models in the last
-column are planned and have not run yet. Bench tests run in the top-level
+*minor* where it costs margin only. Every bench run and model named in the last
+column has run, and a row says where its case still fails. Bench tests run in the top-level
 testbench. The messages model and the pipeline model are the two Murphi
 models of the protocol.
 
@@ -108,9 +108,11 @@ The following table lists the findings.
        wire, against 1,076 ps.
      - minor
      - The tracker is placed within about 60 um of the ACE input registers
-       and the path uses LVT cells. A further miss splits the compare per
-       requester.
-     - run record of the placed timing run
+       and the path uses LVT cells. Placed timing still missed by 590 ps,
+       so the compare is split per requester ahead of the grant and the
+       absorption search has its own comparators.
+     - run records ``trial-place-1`` and ``timing-place`` (placed timing
+       at SS, still missing, listed as open)
    * - R2-1
      - An eviction ordered behind requests to its victim line that then
        miss the directory finds the line taken by them, and its dirty data

@@ -18,7 +18,10 @@ registers are given in the interface specification.
 Each ACE port has two-entry skid buffers on AR, AW, W, CR and CD, with
 ready outputs from registers. The port's ID check (interface
 specification, section 3.5) keeps AXI ID order, and inside the block
-requests with different IDs complete in any order.
+requests with different IDs complete in any order. The IDs of both skid
+slots and of the input register are checked against the busy IDs side by
+side, and the registered head pointer selects the result, so that no ID
+passes the head multiplexer in the allocation cycle.
 
 Each AW skid slot owns a data-buffer line, so W beats are written to the
 buffer as soon as their AW is in the skid buffer. When the write is
@@ -54,6 +57,12 @@ registered in the cycle before.
 
 The hazard check compares the new line address with every valid entry's in
 the allocation cycle, and the entry is written at the end of that cycle.
+The line of every requester (the AR and AW heads of both ports and the
+eviction offered by the bank slots) is compared with every entry before the
+intake's grant, and the grant then selects one of the five match vectors.
+Eviction entries have no comparators, because they are never a chain's
+tail and never decided.
+
 Each line's entries form a chain in arrival order. A new request that
 matches waits on the chain's tail, which is the youngest entry of the line,
 and becomes the new tail. A retiring entry wakes only its successor,
@@ -70,8 +79,10 @@ A bank reads both macros at E2, compares eight ways and forms the new row
 at E3 into the pending-write register. The write is posted to the next edge
 at which the bank has no read. A lookup whose set matches the pending-write
 register, or the row being formed one stage ahead, takes its row from there
-instead of the macro. A bank accepts at most two lookups in any four
-cycles.
+instead of the macro. The choice is made at E2, against the row that E3
+commits in the same cycle, and registered once per way, so each way's
+multiplexer at E3 has a select of its own. A bank accepts at most two
+lookups in any four cycles.
 
 Every way read is parity-checked at E3. A way with bad parity is written
 back as the unknown code, so each failed way raises its bank's parity event
@@ -91,6 +102,15 @@ The write's entry is marked absorbed. When it reaches the head of X's
 chain it makes its directory update, writes nothing and completes with
 OKAY.
 
+The search has comparators of its own, apart from the hazard check, and
+takes two cycles. The first compares X with every entry and with both AW
+skid slots of each port and registers the matches. The second picks the
+write, takes its buffer line and marks it absorbed. Admission to the
+tracker is closed from the cycle that loads the search to the end of the
+second, so no entry is allocated and no skid slot is popped while it runs.
+No other search is loaded during the first cycle of one. Each snoop
+completion therefore closes the intake to new entries for two cycles.
+
 A WriteBack, WriteClean or Evict whose agent's presence bit is clear when
 it reaches the head of its chain also writes nothing.
 
@@ -99,7 +119,9 @@ it reaches the head of its chain also writes nothing.
 
 The victim line of a lookup goes into the bank's eviction slot, and the
 eviction enters the intake at the highest priority with a reserved entry.
-The bank compares every lookup's line with its slot. A match leaves the row
+Its entry keeps the decided entries of the victim line as a vector, whose
+bits clear as those entries retire. The bank compares every lookup's line
+with its slot. A match leaves the row
 unchanged and the lookup replays once the eviction has finished. A lookup
 that needs a victim while the slot is busy also replays. The eviction waits
 for an entry of the victim line whose lookup was decided before the victim
@@ -116,8 +138,11 @@ pipeline model).
 ================
 
 The ``mem_clk`` domain holds only the east-edge registers and their skid
-buffers, and these hold the channel's transfer state. A write request
-leaves only once both of its ``mc_wd`` beats are staged there. The
+buffers, and these hold the channel's transfer state. The request queue's
+head is kept in binary for the counts and the write bit, and as a one-hot
+copy that selects the 45-bit head multiplexer in front of the ``mc_req``
+registers. A write request leaves only once both of its ``mc_wd`` beats
+are staged there. The
 read-return discard counter also lives there. It counts the reads outstanding when a
 core reset begins, and the ACE ports stay not ready until it is zero.
 
@@ -126,6 +151,8 @@ core reset begins, and the ACE ports stay not ready until it is zero.
 
 Each domain's reset is registered in two stages and fanned out through a
 register tree. The other domains sample a reset at the end of its tree.
+The leaf copies of a tree are kept apart in synthesis, which would
+otherwise merge them into one register for the whole domain.
 
 The cross-domain levels of the register block need care at a reset of
 either side. While either the core reset or the configuration reset is
@@ -137,7 +164,9 @@ side alone would look like a toggle and clear counters or status bits.
 ================
 
 Counters and sticky status count in the ``clk`` domain, because a one-cycle
-core event can fall between two ``cfg_clk`` edges. The register block
-samples them directly. ``HA_CTRL`` and the W1C of ``IRQ_STATUS`` reach the
+core event can fall between two ``cfg_clk`` edges. Each event counter
+selects between its value plus one and plus two, so an event reaches it as
+a select and a clock-gate enable only. The register block samples them
+directly. ``HA_CTRL`` and the W1C of ``IRQ_STATUS`` reach the
 core domain as a toggled level, never as a pulse. ``IRQ_ENABLE`` lives in
 the ``cfg_clk`` domain.

@@ -232,8 +232,18 @@ and four 256-bit pending-write and bypass rows per bank. The
 storage that served no function (a 48-deep memory request queue, 256-bit
 ID-busy vectors, strobes of lines that never take write data) was then
 removed. The planned size is corrected to the measured count, which the
-README's results table gives with the run that made it. The following table
-lists the units with the plan's first estimate of their cells.
+README's results table gives with the run that made it.
+
+The timing fix of the hazard-check cycle adds comparators: one set per
+requester ahead of the intake's grant, one set for the absorption search,
+and ID checks of both skid slots and the input register side by side in
+each port. At 24 entries the flow synthesis of run ``timing-place-3``
+gave 91,944 cells (twelve macros included) and 12,380 um2 of standard
+cells, against 86,074 cells and 11,477 um2 for the RTL of commit 0e8b338,
+so the fix costs about 6,000 cells and 900 um2.
+
+The following table lists the units with the plan's first estimate of
+their cells.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +333,10 @@ compare against up to 48 entries and allocation. The estimate is about
 1,040 ps in RVT with a 170 um wire from the input registers, which leaves
 36 ps, less than the error of the estimate. The tracker is therefore placed
 within about 60 um of the ACE input registers and the path uses LVT cells.
-If placed timing still misses, the compare is split per requester ahead of
-the multiplexer.
+Placed timing missed by 590 ps with one compare behind the multiplexer, so
+each requester's line is now compared against every entry ahead of the
+grant, and the grant selects one of the five match vectors. The absorption
+search has comparators of its own and takes two cycles.
 
 The directory macros are single-port and have no write mask, so every
 lookup is a read-modify-write of the whole 256-bit row. A bank never reads

@@ -365,7 +365,6 @@ module ha_ace_port
   logic             aw_busy;
   logic             aw_other_busy;
   logic             aw_pass;
-  logic [ID_W-1:0]  aw_head_id;
   logic [1:0]       aw_count_next;
 
   // W completion seen against the slots
@@ -380,7 +379,6 @@ module ha_ace_port
 
   assign aw_other        = !aw_head_q;
   assign aw_head_in_slot = aw_slot_valid_q[aw_head_q];
-  assign aw_head_id      = aw_head_in_slot ? aw_slot_q[aw_head_q].id : aw_in_req.id;
   assign aw_tail         = aw_head_in_slot ? aw_other : aw_head_q;
 
   // The second slot passes a head held by the ID rule when its own ID is
@@ -780,33 +778,44 @@ module ha_ace_port
 
   logic [AR_IDS-1:0] ar_id_valid_q;
   logic [ID_W-1:0]   ar_id_busy_q [AR_IDS];
-  logic [AR_IDS-1:0] ar_id_match;
+  logic [1:0]        ar_slot_busy;
+  logic              ar_in_busy;
   logic [AR_IDS-1:0] ar_id_done;
   logic [AR_IDS-1:0] ar_id_free;
   logic [AR_IDS-1:0] ar_id_pick;
   logic [AW_IDS-1:0] aw_id_valid_q;
   logic [ID_W-1:0]   aw_id_busy_q [AW_IDS];
-  logic [AW_IDS-1:0] aw_id_match;
-  logic [AW_IDS-1:0] aw_id_other;
+  logic [1:0]        aw_slot_busy;
+  logic              aw_in_busy;
   logic [AW_IDS-1:0] aw_id_done;
   logic [AW_IDS-1:0] aw_id_free;
   logic [AW_IDS-1:0] aw_id_pick;
 
+  // The ID of each slot and of the input register is checked on its own,
+  // and the registered head pointers select the result, so no ID passes
+  // through the head multiplexer on its way to the intake.
   always_comb begin
+    ar_in_busy   = 1'b0;
+    ar_slot_busy = 2'b00;
     for (int k = 0; k < AR_IDS; k++) begin
-      ar_id_match[k] = ar_id_valid_q[k] && ar_id_busy_q[k] == ar_head.id;
-      ar_id_done[k]  = ar_id_valid_q[k] && ar_id_busy_q[k] == r_cmd_id_q;
+      ar_in_busy = ar_in_busy | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_in_req.id);
+      for (int slot = 0; slot < 2; slot++)
+        ar_slot_busy[slot] = ar_slot_busy[slot] | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_slot_q[slot].id);
+      ar_id_done[k] = ar_id_valid_q[k] && ar_id_busy_q[k] == r_cmd_id_q;
     end
+    aw_in_busy   = 1'b0;
+    aw_slot_busy = 2'b00;
     for (int k = 0; k < AW_IDS; k++) begin
-      aw_id_match[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == aw_head_id;
-      aw_id_other[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == aw_slot_q[aw_other].id;
-      aw_id_done[k]  = aw_id_valid_q[k] && aw_id_busy_q[k] == b_id_taken;
+      aw_in_busy = aw_in_busy | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_in_req.id);
+      for (int slot = 0; slot < 2; slot++)
+        aw_slot_busy[slot] = aw_slot_busy[slot] | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_slot_q[slot].id);
+      aw_id_done[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == b_id_taken;
     end
   end
 
-  assign ar_busy    = |ar_id_match;
-  assign aw_busy       = |aw_id_match;
-  assign aw_other_busy = |aw_id_other;
+  assign ar_busy       = ar_head_in_slot ? ar_slot_busy[ar_head_q] : ar_in_busy;
+  assign aw_busy       = aw_head_in_slot ? aw_slot_busy[aw_head_q] : aw_in_busy;
+  assign aw_other_busy = aw_slot_busy[aw_other];
   assign ar_id_free = ~ar_id_valid_q;
   assign aw_id_free = ~aw_id_valid_q;
   assign ar_id_pick = ar_id_free & (~ar_id_free + 1'b1);

@@ -248,12 +248,19 @@ module ha_csr
     );
 
     logic [31:0] count;
+    logic [31:0] count_one;
+    logic [31:0] count_two;
+
+    // Both sums come from the register alone, so an event selects between
+    // them and never runs through the carry chain.
+    assign count_one = count + 32'd1;
+    assign count_two = count + 32'd2;
 
     always_ff @(posedge count_clk) begin
       if (!rst_n || clear_counters)
         count <= '0;
       else
-        count <= count + 32'(event_step[i]);
+        count <= event_step[i][1] ? count_two : count_one;
     end
 
     assign event_count[i] = count;

@@ -129,9 +129,8 @@ module ha_dir_bank
   logic [ENTRY_W-1:0] s2_entry;
   op_e                s2_op;
   logic               s2_agent;
-  logic               s2_match_ahead;
-  logic               s2_match_pending;
-  logic               pend_loaded;
+  logic [WAYS-1:0]    s2_use_pending;
+  logic               commit;
   logic               stage_clk;
 
   ha_clock_gate u_stage_gate (
@@ -148,25 +147,31 @@ module ha_dir_bank
       s2_valid <= read;
   end
 
-  // Bypass selects are matched here against the row in the compare stage and
-  // against the pending-write register, so the compare cycle only muxes. A
+  always_ff @(posedge stage_clk) begin
+    s2_set   <= lookup.set;
+    s2_tag   <= lookup.tag;
+    s2_entry <= lookup.entry;
+    s2_op    <= lookup.op;
+    s2_agent <= lookup.agent;
+  end
+
+  // The bypass select is settled here, against the row that the compare
+  // stage commits now or else the pending-write register, so the compare
+  // cycle only muxes. One copy per way drives that way's multiplexer. A
   // pending row already written is not bypassed, so a macro bit error is
   // seen by the next lookup of the set.
-  always_ff @(posedge stage_clk) begin
-    s2_set           <= lookup.set;
-    s2_tag           <= lookup.tag;
-    s2_entry         <= lookup.entry;
-    s2_op            <= lookup.op;
-    s2_agent         <= lookup.agent;
-    s2_match_ahead   <= s2_valid & (s2_set == lookup.set);
-    s2_match_pending <= pend_dirty & (pend_set == lookup.set);
+  for (genvar w = 0; w < WAYS; w++) begin : g_bypass
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      s2_use_pending[w] <= commit ? s2_valid & (s2_set == lookup.set) :
+                                    pend_dirty & (pend_set == lookup.set);
+    end
   end
 
   // ==========================================================================
   // Compare and modify (E2 to E3)
   // ==========================================================================
 
-  logic                   use_pending;
   logic [ROW_W-1:0]       row_in;
   dir_entry_t [WAYS-1:0]  way;
   logic [WAYS-1:0]        failed;
@@ -175,11 +180,10 @@ module ha_dir_bank
   logic [WAYS-1:0]        eligible;
   logic [WAYS-1:0]        tag_hit;
 
-  assign use_pending = pend_loaded ? s2_match_ahead : s2_match_pending;
-  assign row_in      = use_pending ? pend_row : macro_row;
-
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
+      row_in[DIR_ENTRY_W*w +: DIR_ENTRY_W] = s2_use_pending[w] ? pend_row[DIR_ENTRY_W*w +: DIR_ENTRY_W] :
+                                                                 macro_row[DIR_ENTRY_W*w +: DIR_ENTRY_W];
       way[w]      = row_in[DIR_ENTRY_W*w +: DIR_ENTRY_W];
       failed[w]   = ~entry_parity_ok(way[w]);
       unknown[w]  = entry_unknown(way[w]);
@@ -263,7 +267,6 @@ module ha_dir_bank
   logic             slot_match;
   logic             need_victim;
   logic             replay;
-  logic             commit;
   logic             take_victim;
 
   // A set whose eight ways have all failed or are unknown has no victim. The
@@ -329,10 +332,8 @@ module ha_dir_bank
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pend_dirty  <= 1'b0;
-      pend_loaded <= 1'b0;
+      pend_dirty <= 1'b0;
     end else begin
-      pend_loaded <= commit;
       if (commit) begin
         pend_dirty <= 1'b1;
       end else if (write) begin

@@ -47,7 +47,11 @@ module ha_intake
   output port_req_t           alloc_req,
   output dir_state_t          alloc_victim_state,
   output logic                alloc_wake,
-  output logic [ENTRY_W-1:0]  alloc_wake_entry
+  output logic [ENTRY_W-1:0]  alloc_wake_entry,
+
+  // every requester and its grant, for the match vectors of the tracker
+  output port_req_t [SOURCES-1:0] source_req,
+  output logic [SOURCES-1:0]  alloc_source
 );
 
   localparam int CL_AR = 0;
@@ -117,24 +121,28 @@ module ha_intake
   // ==========================================================================
 
   logic [1:0] last_grant;
+  logic [3:0] chosen;
   logic [3:0] grant;
   logic [1:0] grant_index;
 
+  // A fixed-priority pick for each value of the registered pointer, which
+  // then selects one, keeps the requests off the pointer's carry chain.
   always_comb begin
-    logic       found;
-    logic [1:0] candidate;
-    grant       = 4'b0;
-    grant_index = 2'd0;
-    found       = 1'b0;
-    for (int offset = 1; offset <= 4; offset++) begin
-      candidate = last_grant + 2'(offset);
-      if (!found && eligible[candidate]) begin
-        found       = 1'b1;
-        grant_index = candidate;
+    logic [3:0][3:0] pick;
+    for (int last = 0; last < 4; last++) begin
+      logic taken;
+      pick[last] = 4'b0;
+      taken      = 1'b0;
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (!taken && eligible[(last + offset) % 4]) begin
+          taken                           = 1'b1;
+          pick[last][(last + offset) % 4] = 1'b1;
+        end
       end
     end
-    if (found && take_external)
-      grant[grant_index] = 1'b1;
+    chosen      = pick[last_grant];
+    grant       = take_external ? chosen : 4'b0;
+    grant_index = {chosen[3] | chosen[2], chosen[3] | chosen[1]};
   end
 
   always_ff @(posedge clk) begin
@@ -171,22 +179,34 @@ module ha_intake
     victim_req.op    = OP_VICTIM;
   end
 
-  // one-hot AND-OR select
+  // One-hot AND-OR select. The tracker reads the request only when it
+  // allocates an entry, so the select skips the wake and victim gating of
+  // the grant and a victim simply takes precedence.
   always_comb begin
     alloc_req = '0;
-    if (take_victim)
-      alloc_req = alloc_req | victim_req;
-    if (grant[CL_AR])
+    if (chosen[CL_AR])
       alloc_req = alloc_req | cl_ar_req;
-    if (grant[CL_AW])
+    if (chosen[CL_AW])
       alloc_req = alloc_req | cl_aw_req;
-    if (grant[FB_AR])
+    if (chosen[FB_AR])
       alloc_req = alloc_req | fb_ar_req;
-    if (grant[FB_AW])
+    if (chosen[FB_AW])
       alloc_req = alloc_req | fb_aw_req;
-    if (take_wake)
-      alloc_req.line = alloc_req.line | wake_line;
+    if (take_victim)
+      alloc_req = victim_req;
   end
+
+  assign source_req[SOURCE_EVICT] = victim_req;
+  assign source_req[SOURCE_CL_AR] = cl_ar_req;
+  assign source_req[SOURCE_CL_AW] = cl_aw_req;
+  assign source_req[SOURCE_FB_AR] = fb_ar_req;
+  assign source_req[SOURCE_FB_AW] = fb_aw_req;
+
+  assign alloc_source[SOURCE_EVICT] = take_victim;
+  assign alloc_source[SOURCE_CL_AR] = grant[CL_AR];
+  assign alloc_source[SOURCE_CL_AW] = grant[CL_AW];
+  assign alloc_source[SOURCE_FB_AR] = grant[FB_AR];
+  assign alloc_source[SOURCE_FB_AW] = grant[FB_AW];
 
   assign alloc_valid        = take_victim || take_wake || |grant;
   assign alloc_victim       = take_victim;

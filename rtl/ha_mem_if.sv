@@ -211,15 +211,32 @@ module ha_mem_if
   end
 
   // A fast read that finds the queue empty is offered straight from E5. It
-  // is written to the queue as well and leaves it on the same edge.
-  logic              head_valid;
-  logic [LINE_W-1:0] head_line;
-  logic [PTR_W-1:0]  head_ptr;
-  logic              head_write;
+  // is written to the queue as well and leaves it on the same edge. The
+  // wide head multiplexer is selected by a one-hot copy of the head, so the
+  // binary head drives only the counts and the write bit on its way to the
+  // mem_clk registers.
+  logic [QUEUE_DEPTH-1:0] queue_head_select_q;
+  logic                   head_valid;
+  logic [LINE_W-1:0]      head_line;
+  logic [PTR_W-1:0]       head_ptr;
+  logic                   head_write;
+  logic [LINE_W-1:0]      queue_head_line;
+  logic [PTR_W-1:0]       queue_head_ptr;
+
+  always_comb begin
+    queue_head_line = '0;
+    queue_head_ptr  = '0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (queue_head_select_q[slot]) begin
+        queue_head_line = queue_head_line | queue_line_q[slot];
+        queue_head_ptr  = queue_head_ptr | queue_ptr_q[slot];
+      end
+    end
+  end
 
   assign head_valid = !queue_empty || fast_valid_q;
-  assign head_line  = queue_empty ? fast_line_q : queue_line_q[queue_head_q[QUEUE_W-1:0]];
-  assign head_ptr   = queue_empty ? fast_ptr_q  : queue_ptr_q[queue_head_q[QUEUE_W-1:0]];
+  assign head_line  = queue_empty ? fast_line_q : queue_head_line;
+  assign head_ptr   = queue_empty ? fast_ptr_q  : queue_head_ptr;
   assign head_write = !queue_empty && queue_write_q[queue_head_q[QUEUE_W-1:0]];
 
   // ==========================================================================
@@ -419,15 +436,16 @@ module ha_mem_if
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head_q <= '0;
-      queue_tail_q <= '0;
+      queue_head_q        <= '0;
+      queue_head_select_q <= QUEUE_DEPTH'(1);
+      queue_tail_q        <= '0;
     end else begin
       if (queue_push)
         queue_tail_q <= queue_step(queue_tail_q);
-      if (queue_flush_pop)
-        queue_head_q <= queue_step(queue_head_q);
-      else if (req_load)
-        queue_head_q <= head_ok ? queue_step(queue_head_q) : queue_head_q;
+      if (queue_flush_pop || (req_load && head_ok)) begin
+        queue_head_q        <= queue_step(queue_head_q);
+        queue_head_select_q <= {queue_head_select_q[QUEUE_DEPTH-2:0], queue_head_select_q[QUEUE_DEPTH-1]};
+      end
     end
   end
 

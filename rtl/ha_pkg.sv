@@ -30,6 +30,14 @@ package ha_pkg;
   localparam int AGENT_CL = 0;
   localparam int AGENT_FB = 1;
 
+  // requesters of the hazard check, one match vector each
+  localparam int SOURCES      = 5;
+  localparam int SOURCE_EVICT = 0;
+  localparam int SOURCE_CL_AR = 1;
+  localparam int SOURCE_CL_AW = 2;
+  localparam int SOURCE_FB_AR = 3;
+  localparam int SOURCE_FB_AW = 4;
+
   // ==========================================================================
   // Requests
   // ==========================================================================

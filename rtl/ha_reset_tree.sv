@@ -18,9 +18,13 @@ module ha_reset_tree #(
     second_stage <= first_stage & reset_n;
   end
 
-  // leaf copies
-  always_ff @(posedge clk) begin
-    reset_n_out <= {COPIES{second_stage}};
+  // Leaf copies. Synthesis would merge equal registers into one, which
+  // then drives the whole domain, so each copy is kept.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_leaf
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_n_out[copy] <= second_stage;
+    end
   end
 
 endmodule

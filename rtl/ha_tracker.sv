@@ -19,6 +19,8 @@ module ha_tracker
   input  dir_state_t              alloc_victim_state,
   input  logic                    alloc_wake,
   input  logic [ENTRY_W-1:0]      alloc_wake_entry,
+  input  port_req_t [SOURCES-1:0] source_req,
+  input  logic [SOURCES-1:0]      alloc_source,
   output logic [PTR_W-1:0]        alloc_swap_ptr,
 
   // admission state (registered)
@@ -241,46 +243,26 @@ module ha_tracker
   logic [LINE_W-1:0]   search_line;
   logic [1:0]          search_agents;
 
-  logic [LINE_W-1:0]   compare_line;
-  vector_t             same_line;
-  vector_t             tail_match;
   vector_t             retire_pick;
   logic                retire_fire;
 
-  // The absorption search borrows the comparators in a cycle that admits no
-  // allocation, because can_alloc_* were cleared one cycle ahead.
-  assign compare_line = search_valid ? search_line : alloc_req.line;
+  // Every requester's line is compared with every entry ahead of the grant,
+  // so the grant selects a finished match vector. Eviction entries are never
+  // tails or decided, so they need no comparator.
+  vector_t [SOURCES-1:0] source_match;
+  vector_t [SOURCES-1:0] source_tail;
+  logic [SOURCES-1:0]    source_wait;
+  logic [SOURCES-1:0]    source_bad;
+  logic [SOURCES-1:0]    source_write;
+  logic [SOURCES-1:0]    source_general;
+  logic [SOURCES-1:0]    source_issue;
+  entry_state_e [SOURCES-1:0] source_state;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      same_line[i] = valid[i] && (line[i] == compare_line);
-  end
-
-  assign tail_match = same_line & tail;
-
-  logic                alloc_new;
-  logic                alloc_write;
-  logic                alloc_bad;
-  logic                alloc_ordered;
   vector_t             free_entries;
   vector_t             general_pick;
   vector_t             evict_pick;
-  vector_t             reserve_pick;
-  logic                use_reserve;
-  vector_t             alloc_pick;
-  vector_t             alloc_enable;
-  logic [ENTRY_W-1:0]  alloc_index;
-  logic [PTR_W-1:0]    general_ptr;
-  logic [PTR_W-1:0]    evict_ptr;
-  logic                chain_wait;
-  entry_state_e        alloc_state;
-  vector_t             blocker;
-  vector_t             chain_join;
-
-  assign alloc_new     = alloc_valid && !alloc_wake;
-  assign alloc_write   = !alloc_victim && op_is_write(alloc_req.op);
-  assign alloc_bad     = !alloc_victim && ((alloc_req.op == OP_BAD_READ) || (alloc_req.op == OP_BAD_WRITE));
-  assign alloc_ordered = !alloc_victim && !alloc_bad;
+  vector_t             reserve_cl_pick;
+  vector_t             reserve_fb_pick;
 
   always_comb begin
     vector_t general_mask;
@@ -291,16 +273,100 @@ module ha_tracker
       general_mask[i] = 1'b1;
     for (int i = EVICT_BASE; i < ENTRIES; i++)
       evict_mask[i] = 1'b1;
-    free_entries = ~valid;
-    general_pick = lowest(free_entries & general_mask);
-    evict_pick   = lowest(free_entries & evict_mask);
-    reserve_pick = '0;
-    reserve_pick[alloc_agent ? RESERVE_FB : RESERVE_CL] = 1'b1;
-    use_reserve  = alloc_write && free_entries[alloc_agent ? RESERVE_FB : RESERVE_CL];
-    alloc_pick   = alloc_victim ? evict_pick : (use_reserve ? reserve_pick : general_pick);
-    alloc_enable = alloc_new ? alloc_pick : '0;
-    alloc_index  = encode(alloc_pick);
+    free_entries    = ~valid;
+    general_pick    = lowest(free_entries & general_mask);
+    evict_pick      = lowest(free_entries & evict_mask);
+    reserve_cl_pick = '0;
+    reserve_fb_pick = '0;
+    reserve_cl_pick[RESERVE_CL] = 1'b1;
+    reserve_fb_pick[RESERVE_FB] = 1'b1;
   end
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      for (int i = 0; i < ENTRIES; i++)
+        source_match[k][i] = (i < EVICT_BASE) && valid[i] && (line[i] == source_req[k].line);
+      source_bad[k]   = (k != SOURCE_EVICT) &&
+                        ((source_req[k].op == OP_BAD_READ) || (source_req[k].op == OP_BAD_WRITE));
+      source_write[k] = (k == SOURCE_CL_AW) || (k == SOURCE_FB_AW);
+      // a tail retiring in this cycle wakes the new entry at once
+      source_tail[k]  = (k == SOURCE_EVICT) ? '0 : source_match[k] & tail & ~retire_pick;
+      source_wait[k]  = |source_tail[k];
+      source_issue[k] = (k != SOURCE_EVICT) && !source_bad[k] && !source_wait[k];
+      if (k == SOURCE_EVICT)
+        source_state[k] = S_EVICT_WAIT;
+      else if (source_bad[k])
+        source_state[k] = S_RESPOND;
+      else if (source_wait[k])
+        source_state[k] = S_CHAIN;
+      else
+        source_state[k] = S_LOOKUP;
+    end
+
+    source_general               = '1;
+    source_general[SOURCE_EVICT] = 1'b0;
+    source_general[SOURCE_CL_AW] = !free_entries[RESERVE_CL];
+    source_general[SOURCE_FB_AW] = !free_entries[RESERVE_FB];
+  end
+
+  logic                alloc_new;
+  logic                alloc_write;
+  logic                alloc_bad;
+  logic                alloc_ordered;
+  logic                general_alloc;
+  logic                lookup_issue;
+  logic                chain_wait;
+  vector_t             alloc_pick;
+  vector_t             alloc_enable;
+  logic [ENTRY_W-1:0]  alloc_index;
+  entry_state_e        alloc_state;
+  vector_t             chain_join;
+  vector_t             blocker;
+  logic [PTR_W-1:0]    general_ptr;
+  logic [PTR_W-1:0]    evict_ptr;
+
+  // one-hot AND-OR select by the grant
+  logic reserve_cl_alloc;
+  logic reserve_fb_alloc;
+
+  assign general_alloc    = |(alloc_source & source_general);
+  assign reserve_cl_alloc = alloc_source[SOURCE_CL_AW] && free_entries[RESERVE_CL];
+  assign reserve_fb_alloc = alloc_source[SOURCE_FB_AW] && free_entries[RESERVE_FB];
+
+  always_comb begin
+    alloc_pick  = (general_alloc ? general_pick : '0) |
+                  (alloc_source[SOURCE_EVICT] ? evict_pick : '0) |
+                  (reserve_cl_alloc ? reserve_cl_pick : '0) |
+                  (reserve_fb_alloc ? reserve_fb_pick : '0);
+    alloc_index = (general_alloc ? encode(general_pick) : '0) |
+                  (alloc_source[SOURCE_EVICT] ? encode(evict_pick) : '0) |
+                  (reserve_cl_alloc ? ENTRY_W'(RESERVE_CL) : '0) |
+                  (reserve_fb_alloc ? ENTRY_W'(RESERVE_FB) : '0);
+    alloc_state = S_FREE;
+    chain_join  = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (alloc_source[k]) begin
+        alloc_state = entry_state_e'(alloc_state | source_state[k]);
+        if (!source_bad[k])
+          chain_join = chain_join | source_tail[k];
+      end
+    end
+    alloc_enable = alloc_pick;
+  end
+
+  // a joining request is never an eviction
+  logic [ENTRY_W-1:0] join_index;
+
+  assign join_index = reserve_cl_alloc ? ENTRY_W'(RESERVE_CL) :
+                      reserve_fb_alloc ? ENTRY_W'(RESERVE_FB) : encode(general_pick);
+
+  assign alloc_new     = |alloc_source;
+  assign alloc_write   = |(alloc_source & source_write);
+  assign alloc_bad     = |(alloc_source & source_bad);
+  assign alloc_ordered = !alloc_source[SOURCE_EVICT] && !alloc_bad;
+  assign lookup_issue  = |(alloc_source & source_issue);
+  assign chain_wait    = |(alloc_source & source_wait);
+  assign blocker       = source_match[SOURCE_EVICT] & decided & ~retire_pick;
 
   always_comb begin
     general_ptr = '0;
@@ -321,22 +387,6 @@ module ha_tracker
       alloc_swap_ptr = free_entries[RESERVE_CL] ? ptr[RESERVE_CL] : general_ptr;
   end
 
-  // a tail retiring in this cycle wakes the new entry at once
-  assign chain_wait = |(tail_match & ~retire_pick);
-  assign chain_join = (alloc_new && alloc_ordered) ? (tail_match & ~retire_pick) : '0;
-  assign blocker    = same_line & decided & ~retire_pick;
-
-  always_comb begin
-    if (alloc_victim)
-      alloc_state = S_EVICT_WAIT;
-    else if (alloc_bad)
-      alloc_state = S_RESPOND;
-    else if (chain_wait)
-      alloc_state = S_CHAIN;
-    else
-      alloc_state = S_LOOKUP;
-  end
-
   // ==========================================================================
   // Lookup register and result pipeline
   // ==========================================================================
@@ -349,7 +399,6 @@ module ha_tracker
   logic [PTR_W-1:0]    wake_out_ptr;
   logic                wake_fire;
 
-  logic                lookup_issue;
   logic [LINE_W-1:0]   lookup_line;
   logic [PTR_W-1:0]    lookup_ptr;
   logic                stage2_valid;
@@ -365,8 +414,7 @@ module ha_tracker
   op_e                 stage3_op;
   logic                stage3_agent;
 
-  assign wake_fire    = wake_out_valid && wake_ready;
-  assign lookup_issue = alloc_new && alloc_ordered && !chain_wait;
+  assign wake_fire = wake_out_valid && wake_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -524,6 +572,8 @@ module ha_tracker
   logic [1:0][1:0]        skid_emit;
   logic [1:0]             pop_emit;
 
+  localparam int AW_SOURCE [2] = '{SOURCE_CL_AW, SOURCE_FB_AW};
+
   assign skid[AGENT_CL]         = cl_aw_skid;
   assign skid[AGENT_FB]         = fb_aw_skid;
   assign w_done_valid[AGENT_CL] = cl_w_done_valid;
@@ -570,10 +620,10 @@ module ha_tracker
           end else if (skid_emit[a][s])
             skid_pending[a][s] <= 1'b0;
         end
-        // a write complete in its own pop cycle shows only in alloc_req
-        if (alloc_new && alloc_write && (alloc_agent == 1'(a)) && alloc_req.wdone) begin
+        // a write complete in its own pop cycle shows only in its request
+        if (alloc_source[AW_SOURCE[a]] && source_req[AW_SOURCE[a]].wdone) begin
           pop_pending[a]     <= 1'b1;
-          pop_pending_ptr[a] <= alloc_req.ptr;
+          pop_pending_ptr[a] <= source_req[AW_SOURCE[a]].ptr;
         end else if (pop_emit[a])
           pop_pending[a] <= 1'b0;
       end
@@ -610,10 +660,19 @@ module ha_tracker
     end
   end
 
-  vector_t             source_candidate;
-  vector_t             source_pick;
-  logic                source_in_tracker;
+  // The search has comparators of its own and takes two cycles. The first
+  // compares the snooped line with every entry and with the AW skid slots,
+  // the second picks the write and updates both sides. Admission is closed
+  // from the cycle that loads the search to the end of the second, so no
+  // entry is allocated and no skid slot is popped while it runs.
+  vector_t             holder_candidate;
+  vector_t             holder_match;
+  vector_t             holder_pick;
+  logic                holder_in_tracker;
   logic [1:0][1:0]     skid_candidate;
+  logic [1:0][1:0]     skid_match;
+  logic                search_apply;
+  logic                search_busy;
   logic                found;
   logic [PTR_W-1:0]    found_ptr;
   logic                found_agent;
@@ -623,16 +682,29 @@ module ha_tracker
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      source_candidate[i] = search_valid && same_line[i] && write_back(op[i]) && !absorbed[i] &&
-                            search_agents[agent[i]];
-    source_pick       = lowest(source_candidate);
-    source_in_tracker = |source_candidate;
+      holder_candidate[i] = (i < EVICT_BASE) && search_valid && valid[i] && (line[i] == search_line) &&
+                            write_back(op[i]) && !absorbed[i] && search_agents[agent[i]];
     for (int a = 0; a < 2; a++)
       for (int s = 0; s < 2; s++)
         skid_candidate[a][s] = search_valid && search_agents[a] && skid[a][s].valid &&
                                write_back(skid[a][s].op) && !skid[a][s].absorbed &&
                                (skid[a][s].line == search_line);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_apply <= 1'b0;
+      holder_match <= '0;
+      skid_match   <= '0;
+    end else begin
+      search_apply <= search_valid;
+      holder_match <= holder_candidate;
+      skid_match   <= skid_candidate;
+    end
+  end
+
+  assign holder_pick       = lowest(holder_match);
+  assign holder_in_tracker = |holder_match;
 
   always_comb begin
     logic [PTR_W-1:0] pick_ptr;
@@ -646,23 +718,23 @@ module ha_tracker
     cl_absorb_slot   = 1'b0;
     fb_absorb_valid  = 1'b0;
     fb_absorb_slot   = 1'b0;
-    if (source_in_tracker) begin
+    if (holder_in_tracker) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (source_pick[i]) begin
+        if (holder_pick[i]) begin
           pick_ptr   = pick_ptr | ptr[i];
           pick_agent = pick_agent | agent[i];
           pick_wait  = pick_wait | data_wait[i];
         end
       end
-    end else if (|skid_candidate[AGENT_CL]) begin
+    end else if (|skid_match[AGENT_CL]) begin
       cl_absorb_valid = 1'b1;
-      cl_absorb_slot  = !skid_candidate[AGENT_CL][0];
+      cl_absorb_slot  = !skid_match[AGENT_CL][0];
       pick_agent      = AGENT_CL[0];
       pick_ptr        = skid[AGENT_CL][cl_absorb_slot].ptr;
       pick_wait       = !skid[AGENT_CL][cl_absorb_slot].wdone;
-    end else if (|skid_candidate[AGENT_FB]) begin
+    end else if (|skid_match[AGENT_FB]) begin
       fb_absorb_valid = 1'b1;
-      fb_absorb_slot  = !skid_candidate[AGENT_FB][0];
+      fb_absorb_slot  = !skid_match[AGENT_FB][0];
       pick_agent      = AGENT_FB[0];
       pick_ptr        = skid[AGENT_FB][fb_absorb_slot].ptr;
       pick_wait       = !skid[AGENT_FB][fb_absorb_slot].wdone;
@@ -673,8 +745,8 @@ module ha_tracker
     found_wait  = pick_wait && !(event_valid[pick_agent] && (event_ptr[pick_agent] == pick_ptr));
   end
 
-  assign search_hit   = search_valid ? decode(search_entry) : '0;
-  assign absorb_entry = source_in_tracker ? source_pick : '0;
+  assign search_hit   = search_apply ? decode(search_entry) : '0;
+  assign absorb_entry = holder_pick;
 
   // ==========================================================================
   // Memory completions and acknowledges
@@ -747,7 +819,7 @@ module ha_tracker
         S_WAKE:   line_request[i] = wake_open;
         S_SNOOP:  line_request[i] = snoop_open && !data_wait[i] &&
                                     ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
-        S_SEARCH: line_request[i] = 1'b1;
+        S_SEARCH: line_request[i] = !search_valid;
         S_MEMORY: line_request[i] = memory_open && !memory_busy[i] && !data_wait[i] &&
                                     (pending_write_data[i] || pending_read[i] ||
                                      (pending_write_own[i] && !absorbed[i]));
@@ -795,6 +867,7 @@ module ha_tracker
   assign load_snoop  = line_fire && (line_state == S_SNOOP);
   assign load_memory = line_fire && (line_state == S_MEMORY);
   assign load_search = line_fire && (line_state == S_SEARCH);
+  assign search_busy = load_search || search_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1143,8 +1216,7 @@ module ha_tracker
     logic                shared_q;
     logic                snoop_data_q;
     logic                snoop_dirty_q;
-    logic                blocked_q;
-    logic [ENTRY_W-1:0]  blocker_q;
+    logic                blocked;
     logic                evict;
     logic                event_match;
     logic                memory_done;
@@ -1189,7 +1261,6 @@ module ha_tracker
         write_data_q    <= 1'b0;
         read_q          <= 1'b0;
         write_own_q     <= 1'b0;
-        blocked_q       <= 1'b0;
       end else if (alloc_enable[i]) begin
         state_q         <= alloc_state;
         tail_q          <= alloc_ordered;
@@ -1206,8 +1277,6 @@ module ha_tracker
         snoop_data_q    <= 1'b0;
         snoop_dirty_q   <= 1'b0;
         snoop_agents_q  <= alloc_victim ? {alloc_victim_state.present_fb, alloc_victim_state.present_cl} : 2'b00;
-        blocked_q       <= |blocker;
-        blocker_q       <= encode(blocker);
         data_agent_q    <= alloc_agent;
         if (alloc_write) begin
           ptr_q      <= alloc_req.ptr;
@@ -1247,7 +1316,7 @@ module ha_tracker
             if (slot_free[line_q[1:0]])
               state_q <= S_WAKE;
           S_EVICT_WAIT:
-            if (!blocked_q)
+            if (!blocked)
               state_q <= (|snoop_agents_q) ? S_SNOOP : S_MEMORY;
           S_SNOOP:
             if (line_pick[i])
@@ -1318,15 +1387,32 @@ module ha_tracker
         if (chain_join[i]) begin
           tail_q          <= 1'b0;
           has_successor_q <= 1'b1;
-          successor_q     <= alloc_index;
+          successor_q     <= join_index;
         end
 
         if (absorb_entry[i])
           absorbed_q <= 1'b1;
-
-        if (blocked_q && retire_fire && (retire_index == blocker_q))
-          blocked_q <= 1'b0;
       end
+    end
+
+    // An eviction waits for the decided entries of its line to retire. The
+    // vector is kept and cleared bit by bit, so no OR tree sits in the
+    // allocation cycle.
+    if (i >= EVICT_BASE) begin : g_blocker
+      vector_t blocker_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          blocker_q <= '0;
+        else if (alloc_enable[i])
+          blocker_q <= blocker;
+        else
+          blocker_q <= blocker_q & ~retire_pick;
+      end
+
+      assign blocked = |blocker_q;
+    end else begin : g_no_blocker
+      assign blocked = 1'b0;
     end
 
     assign state[i]              = state_q;
@@ -1359,15 +1445,23 @@ module ha_tracker
   // Admission
   // ==========================================================================
 
-  logic             general_alloc;
   logic [ENTRY_W:0] free_next;
+  logic [ENTRY_W:0] free_kept;
+  logic [ENTRY_W:0] free_taken;
+  logic [ENTRY_W:0] used_kept;
+  logic [ENTRY_W:0] used_taken;
   vector_t          valid_next;
   logic             reserve_open_cl;
   logic             reserve_open_fb;
   logic             evict_open;
 
-  assign general_alloc = alloc_new && !alloc_victim && !use_reserve;
-  assign free_next     = free_count + (ENTRY_W+1)'(retire_general) - (ENTRY_W+1)'(general_alloc);
+  // Both outcomes of the allocation are summed from registers, and the
+  // grant only selects one.
+  assign free_kept  = free_count + (ENTRY_W+1)'(retire_general);
+  assign free_taken = free_kept - (ENTRY_W+1)'(1);
+  assign free_next  = general_alloc ? free_taken : free_kept;
+  assign used_kept  = used_count - (ENTRY_W+1)'(retire_fire);
+  assign used_taken = used_kept + (ENTRY_W+1)'(1);
   assign valid_next    = (valid | alloc_enable) & ~retire_pick;
 
   always_comb begin
@@ -1378,7 +1472,7 @@ module ha_tracker
       evict_open = evict_open | !valid_next[i];
   end
 
-  // every admission closes for the cycle of an absorption search
+  // every admission closes while an absorption search runs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count       <= (ENTRY_W+1)'(GENERAL);
@@ -1388,11 +1482,13 @@ module ha_tracker
       can_alloc_victim <= 1'b0;
     end else begin
       free_count                <= free_next;
-      used_count                <= used_count + (ENTRY_W+1)'(alloc_new) - (ENTRY_W+1)'(retire_fire);
-      can_alloc_read            <= !load_search && (free_next != '0);
-      can_alloc_write[AGENT_CL] <= !load_search && ((free_next != '0) || reserve_open_cl);
-      can_alloc_write[AGENT_FB] <= !load_search && ((free_next != '0) || reserve_open_fb);
-      can_alloc_victim          <= !load_search && evict_open;
+      used_count                <= alloc_new ? used_taken : used_kept;
+      can_alloc_read            <= !search_busy && (general_alloc ? free_taken != '0 : free_kept != '0);
+      can_alloc_write[AGENT_CL] <= !search_busy && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
+                                                    reserve_open_cl);
+      can_alloc_write[AGENT_FB] <= !search_busy && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
+                                                    reserve_open_fb);
+      can_alloc_victim          <= !search_busy && evict_open;
     end
   end
 
@@ -1432,10 +1528,10 @@ module ha_tracker
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(alloc_new && !alloc_wake && !(|alloc_pick)));
-      assert (!(search_valid && alloc_new));
+      assert (!((search_valid || search_apply) && alloc_new));
       assert (!(result.valid && (!stage3_valid || (result.entry != stage3_entry))));
       assert (!(alloc_wake && (!wake_out_valid || (alloc_wake_entry != wake_out_entry))));
-      assert ((tail_match & (tail_match - 1'b1)) == '0);
+      assert ((chain_join & (chain_join - 1'b1)) == '0);
     end
   end
 

@@ -259,6 +259,8 @@ module rosefinch_ha
   dir_state_t                alloc_victim_state;
   logic                      alloc_wake;
   logic [ENTRY_W-1:0]        alloc_wake_entry;
+  port_req_t [SOURCES-1:0]   source_req;
+  logic [SOURCES-1:0]        alloc_source;
   logic [PTR_W-1:0]          alloc_swap_ptr;
 
   logic                      fast_read_valid;
@@ -689,7 +691,9 @@ module rosefinch_ha
     .alloc_req          (alloc_req),
     .alloc_victim_state (alloc_victim_state),
     .alloc_wake         (alloc_wake),
-    .alloc_wake_entry   (alloc_wake_entry)
+    .alloc_wake_entry   (alloc_wake_entry),
+    .source_req         (source_req),
+    .alloc_source       (alloc_source)
   );
 
   // ==========================================================================
@@ -709,6 +713,8 @@ module rosefinch_ha
     .alloc_victim_state  (alloc_victim_state),
     .alloc_wake          (alloc_wake),
     .alloc_wake_entry    (alloc_wake_entry),
+    .source_req          (source_req),
+    .alloc_source        (alloc_source),
     .alloc_swap_ptr      (alloc_swap_ptr),
     .can_alloc_read      (can_alloc_read),
     .can_alloc_write     (can_alloc_write),

@@ -40,13 +40,66 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - 11,740 synthesized, 86,687 cells
 
+   * - ``ci-place-2``
+     - detailed placement
+     - -609.2
+     - -1,280,698
+     - -10.0
+     - 0.194 (GPL, 1.24% of tiles)
+     - not routed
+     - 11,728 synthesized, 86,074 cells
+
+   * - ``timing-place-3``
+     - detailed placement
+     - -117.1
+     - -154,665
+     - -12.2
+     - not recorded
+     - not routed
+     - 12,380 synthesized, 91,944 cells
+
+   * - ``timing-place-5``
+     - detailed placement
+     - -48.8
+     - -25,299
+     - -12.2
+     - 0.193 (GPL, 0.96% of tiles)
+     - not routed
+     - 12,380 synthesized, 91,944 cells
+
+   * - ``signoff-1``
+     - global route, GDS without detailed route
+     - -838.5 (flow, global route)
+     - -1,914,077
+     - -60.5 (FF)
+     - 0 (global route)
+     - detailed route stopped at 42,532 violations
+     - 28,743 after the tree, 126,097 instances
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
 ``trial-place-1`` (cluster AW skid buffer to a tracker entry, -590.5 ps).
-The core is 261.144 x 200.880 um at 45.94% starting utilization. The whole
-CI run took 64 minutes.
+The whole CI run took 64 minutes.
+
+``ci-place-2`` is the flow part of the CI run on a clean checkout of commit
+4c52a35 (one command per snoop port, AW slot pass). It gave the same
+figures as a separate placement of that RTL, and the whole CI run took 26
+minutes on this machine.
+
+``timing-place-1`` to ``timing-place-5`` took the hazard-check fix through
+placement (timing_place.rst). ``timing-place-5`` adds setup repair with
+placement parasitics to the flow and is the first placement within 5% of
+the period.
+
+``signoff-1`` took the placed database of commit 0e8b338, before the
+hazard-check fix, through the clock trees and global routing. Detailed
+routing was stopped after its first iteration at 42.7 GB, so the final
+database and GDS of the run have no signal wires, and the sign-off run on
+them (signoff_1.rst) is a first pass of the configuration only.
 
 Records:
 
 - trial_place_1.rst: the first placement and its worst paths
+- timing_place.rst: the hazard-check fix, runs timing-place-1 to 5
+- signoff_1.rst: clock trees, global route and the first sign-off run
