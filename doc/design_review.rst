@@ -198,3 +198,15 @@ The following table lists the findings.
        twelve runs, ``make -C tb expect-fail``) shows the remaining hang
        and fails, listed as open
 
+   * - B-3
+     - After a memory reset alone, asserted in the second step of a write
+       transfer, every later write offers a data beat ahead of its request,
+       so the write data channel is one beat out of step. Other stimulus of the same run returns
+       stale read data after a reset. Found by the testbench's ``resets``
+       run at seed 7, and at seeds 14 and 18 on the RTL before the
+       hazard-check fix.
+     - serious
+     - Not fixed yet. The cause is not yet isolated between the staging
+       pointers of the memory interface and the bench's memory model.
+     - bench run ``resets`` at seed 7 (fails, listed as open; the twelve
+       runs use seed 1)
