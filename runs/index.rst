@@ -90,7 +90,8 @@ minutes on this machine.
 ``timing-place-1`` to ``timing-place-5`` took the hazard-check fix through
 placement (timing_place.rst). ``timing-place-5`` adds setup repair with
 placement parasitics to the flow and is the first placement within 5% of
-the period.
+the period. The CI run on a clean checkout of commit 2227523
+reproduced its figures exactly and took 23 minutes.
 
 ``signoff-1`` took the placed database of commit 0e8b338, before the
 hazard-check fix, through the clock trees and global routing. Detailed

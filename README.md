@@ -30,7 +30,7 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | WNS -48.8 ps, TNS -25.3 ns (placed, ideal clocks); within 5% of the period, not met | timing-place-5, this commit's RTL and flow |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | WNS -48.8 ps, TNS -25.3 ns (placed, ideal clocks); within 5% of the period, not met | timing-place-5; the CI run on a clean checkout of 2227523 gave the same figures |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
 | Hold at FF | met | -60.5 ps at global route on the earlier netlist | signoff-1, 0e8b338 |
 | Outline | 1.3:1, long side west-east | 1.3 (follows the synthesized area until RTL freeze) | timing-place-5 |
@@ -98,9 +98,9 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-A CI run took 26 minutes on 15 cores (ci-place-2), most of it synthesis,
-floorplan repair and timing-driven placement of the full-size netlist,
-which is over the 20-minute aim.
+A CI run took 23 minutes on 15 cores (commit 2227523), most of it
+synthesis, floorplan repair and timing-driven placement of the full-size
+netlist, which is over the 20-minute aim.
 
 ## Layout of the repository
 
