@@ -206,7 +206,11 @@ The following table lists the findings.
        run at seed 7, and at seeds 14 and 18 on the RTL before the
        hazard-check fix.
      - serious
-     - Not fixed yet. The cause is not yet isolated between the staging
-       pointers of the memory interface and the bench's memory model.
+     - Not fixed yet. At seed 7 the beats after the reset pair with their
+       requests and carry the right last flags, so the first symptom points
+       at the bench's memory model, whose running counts of requests and
+       beats are not set back by the reset. The stale reads may follow
+       from writes that the reset loses after their OKAY (interface
+       section 9). Neither is confirmed.
      - bench run ``resets`` at seed 7 (fails, listed as open; the twelve
        runs use seed 1)
