@@ -199,18 +199,28 @@ The following table lists the findings.
        and fails, listed as open
 
    * - B-3
-     - After a memory reset alone, asserted in the second step of a write
-       transfer, every later write offers a data beat ahead of its request,
-       so the write data channel is one beat out of step. Other stimulus of the same run returns
-       stale read data after a reset. Found by the testbench's ``resets``
-       run at seed 7, and at seeds 14 and 18 on the RTL before the
-       hazard-check fix.
-     - serious
-     - Not fixed yet. At seed 7 the beats after the reset pair with their
-       requests and carry the right last flags, so the first symptom points
-       at the bench's memory model, whose running counts of requests and
-       beats are not set back by the reset. The stale reads may follow
-       from writes that the reset loses after their OKAY (interface
-       section 9). Neither is confirmed.
-     - bench run ``resets`` at seed 7 (fails, listed as open; the twelve
-       runs use seed 1)
+     - The ``resets`` run failed in two ways, both faults of the testbench.
+       A memory reset cut a write request that was still waiting for
+       ``mc_req_ready`` after its first beat had been taken. The memory
+       model's running counts of write requests and beats were not set back
+       by the reset, so every later write was reported as offering a beat
+       ahead of its request. In other events an agent that held a line dirty
+       when a memory reset began gave the data to a snoop during the reset.
+       The snooping request completed with SLVERR, its memory write was
+       dropped, and a later read returned the older data from memory, which
+       the reference model did not expect. Found at seed 7, in the coverage
+       build of the sign-off run, and at seeds 14 and 18 on the RTL before
+       the hazard-check fix.
+     - minor
+     - No design change. The memory model counts beats and write requests
+       again from each memory reset. A request that completes with SLVERR
+       after a memory reset and whose snoop took dirty data now leaves its
+       line unknown to the reference model until memory is read, and clean
+       copies of the line are dropped. A write cut by the reset is treated
+       the same way. Interface section 9 now states that such data is lost. The beat check
+       still fails on RTL that keeps the write-data pointer through a memory
+       reset, and the data check on RTL that writes no snooped dirty data to
+       memory.
+     - bench run ``resets`` at seeds 1 to 40 in the plain build, also on
+       the RTL before the hazard-check fix, and the twelve runs in the
+       coverage build and in the model that the mutant check builds

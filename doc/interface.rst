@@ -578,13 +578,15 @@ the other, each complete before the next begins, in the order given.
        is never split.
    * - ``mem_rst_n`` alone with requests outstanding
      - Every transaction with a memory request queued or in flight while
-       ``mem_rst_n`` is low completes with SLVERR and sets
-       ``IRQ_STATUS[2]``. Its directory update stands, so its requester may
-       be snooped later for a line it does not hold. Requests queued after
-       the reset ends are served normally. A write is answered with OKAY
-       once its rows are staged in the ``mem_clk`` domain, so a memory
-       reset that comes before the controller takes those rows loses them
-       with the writes that the controller itself holds.
+       ``mem_rst_n`` is low completes with SLVERR and sets ``IRQ_STATUS[2]``.
+       Its directory update stands, so its requester may be snooped later for
+       a line it does not hold. Its memory write is dropped, dirty data that
+       its snoop took included, so memory keeps the older data of the line
+       while the snooped agent may keep a clean copy of the newer. Requests
+       queued after the reset ends are served normally. A write is answered
+       with OKAY once its rows are staged in the ``mem_clk`` domain, so a
+       memory reset that comes before the controller takes those rows loses
+       them with the writes that the controller itself holds.
    * - ``cfg_rst_n`` alone in mid-transfer
      - The register transfer is abandoned. No counter or status bit
        changes, and ``IRQ_ENABLE`` is cleared.

@@ -106,6 +106,15 @@ package ha_ref_model;
     uncertain[line] = 1'b1;
   endfunction
 
+  // A memory reset dropped a write of the line, so memory holds the old or the
+  // new data. Clean copies of the new data are given up, as at the reset.
+  function automatic void write_lost(input line_t line);
+    for (int a = 0; a < 2; a++)
+      if (caches[a].get(line) == ST_SC || caches[a].get(line) == ST_UC)
+        caches[a].drop(line);
+    set_uncertain(line);
+  endfunction
+
   // after a reset, memory is the only copy
   function automatic void resync(input line_t line);
     golden[line] = dram_value(line);
@@ -390,8 +399,11 @@ package ha_ref_model;
     if (resp == RESP_SLVERR && txn.may_fail) begin
       aborted++;
       apply_directory(txn, present, unique_flag);
-      if (op_is_write(txn.op))
-        set_uncertain(txn.line);
+
+      // Its snoop can take dirty data from a line still held dirty when the
+      // reset began, and that data went only to the write that the reset cut.
+      if (op_is_write(txn.op) || txn.snoop_pass_dirty || txn.snoop_absorb)
+        write_lost(txn.line);
       txn.strobes_seen = 1'b1;
       return 1'b0;
     end

@@ -91,6 +91,8 @@ module ha_tb_mem_model (
   realtime  window_end_time;
   bit       req_valid_seen;
   longint   write_requests;
+  longint   wd_beats_base;
+  longint   write_requests_base;
   longint   return_start_cycle;
 
   initial begin
@@ -121,6 +123,8 @@ module ha_tb_mem_model (
     window_end_time   = 0;
     req_valid_seen    = 1'b0;
     write_requests    = 0;
+    wd_beats_base     = 0;
+    write_requests_base = 0;
     return_start_cycle = -1;
     for (int t = 0; t < 64; t++)
       tag_busy[t] = 1'b0;
@@ -163,6 +167,11 @@ module ha_tb_mem_model (
     return_index  = -1;
     return_beat   = 0;
     stale_returns = 0;
+
+    // A beat taken beside a request still waiting for mc_req_ready is lost
+    // with that request, so the beat check starts again from here.
+    wd_beats_base       = wd_beats;
+    write_requests_base = write_requests;
   endfunction
 
   function automatic bit idle();
@@ -271,7 +280,8 @@ module ha_tb_mem_model (
         beat.last = mc_wd_last;
         beats.push_back(beat);
         tb_note($sformatf("memory write beat last %b, %0d beats held", beat.last, beats.size()));
-        if (wd_beats + 1 > 2 * (write_requests + (mc_req_valid && !mc_req_ready && mc_req_write ? 1 : 0)))
+        if (wd_beats - wd_beats_base + 1 >
+            2 * (write_requests - write_requests_base + (mc_req_valid && !mc_req_ready && mc_req_write ? 1 : 0)))
           tb_error($sformatf("memory write beat %0d offered ahead of its request", wd_beats + 1));
         if (wd_beats == 0) begin
           wd_first_cycle = cycle;
