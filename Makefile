@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final signoff stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -42,9 +42,13 @@ cts: place
 # The global route is a stage of its own, so that overflow is judged before
 # detailed routing starts. The router stops on any overflow that is left
 # after its congestion iterations.
+# Detailed routing runs on fewer threads, since it took 42.7 GB at 7 threads
+# in run signoff-1.
+ROUTE_CORES ?= 5
+
 route: cts
 	$(ORFS) grt
-	$(ORFS) route
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
 final: route
 	$(ORFS) finish
@@ -99,11 +103,18 @@ SIGNOFF_JOBS ?= 4
 
 signoff: final
 	status=0; \
+	cmp $(RESULTS)/power_sources.toml signoff/power_sources.toml || { \
+	  echo "signoff/power_sources.toml differs from the grid's feed points: make power-sources"; status=1; }; \
 	signoff run signoff/rosefinch_ha.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	python3 tests/scan/check_scan_shift.py --odb $(RESULTS)/6_final.odb --build build/owncheck/scan || status=1; \
 	openroad -python -exit -no_splash -threads 1 tests/check_vt.py --odb $(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) -C tb xcheck || status=1; \
 	exit $$status
+
+# The IR check's feed points, written by flow/power_sources.tcl after the
+# power grid, are committed with the sign-off configuration
+power-sources:
+	cp $(RESULTS)/power_sources.toml signoff/power_sources.toml
 
 # ============================================================================
 # Models and testbench

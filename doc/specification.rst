@@ -561,19 +561,43 @@ The macro area is fixed by the macro list:
    8 x 16.72 um x 84 um + 4 x 8.36 um x 33.6 um
    = 11,235.8 um2 + 1,123.6 um2 = 12,359.4 um2
 
-The following table derives the core size. The cell area is **the plan's
-estimate of 9,000 um2** and is a placeholder, to be replaced by the area of
-the first synthesis.
+The following table derives the core size that the plan gave before the
+first synthesis, from its estimate of 9,000 um2 of standard cells.
 
 ==================================  ======================================
 Quantity                            Value
 ==================================  ======================================
 Macro area                          12,359.4 um2
-Cell area (planned, placeholder)    9,000 um2
+Cell area (planned)                 9,000 um2
 Core area at 46%                    (12,359.4 + 9,000) / 0.46 = 46,434 um2
 Core height                         sqrt(46,434 / 1.3) = 189.0 um
 Core width                          1.3 x 189.0 = 245.7 um
 ==================================  ======================================
+
+13.1 RTL freeze and outline
+---------------------------
+
+The RTL is frozen at commit 2227523 (the hazard-check fix). Later RTL
+changes need a reason from a report, a review finding or a failing test,
+named in the commit. Synthesis of the frozen RTL at the slow corner gives
+91,944 cells, twelve macros included (17,684 flops), and 24,739.1 um2,
+of which 12,379.7 um2 are standard cells. The floorplan step reads
+12,630.8 um2 of standard cells, which sizes the core. The outline is fixed
+from here on (``DIE_AREA`` and ``CORE_AREA`` in the flow settings). The
+following table derives it on the 0.054 um site and the 0.27 um row.
+
+==================================  ==============================================
+Quantity                            Value
+==================================  ==============================================
+Cells and macros                    12,630.8 + 12,359.4 = 24,990.2 um2
+Core area at 46%                    24,990.2 / 0.46 = 54,326 um2
+Core height                         sqrt(54,326 / 1.3) = 204.4 um, 757 rows = 204.390 um
+Core width                          1.3 x 204.390 = 265.707 um, 4,921 sites = 265.734 um
+Core                                265.734 x 204.390 um = 54,313.4 um2 (1.3001:1)
+Utilization                         24,990.2 / 54,313.4 = 46.01%
+Margins                             1.080 um north and south, 26 sites = 1.404 um west and east
+Die                                 268.542 x 206.550 um, core from (1.404, 1.080)
+==================================  ==============================================
 
 The eight directory macros (16.72 x 84 um, pins on one vertical edge on M4)
 form one row along the north edge, bank 0 at the west. The two macros of a

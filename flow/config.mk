@@ -62,7 +62,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
-# The outline follows from the synthesized area (outline.tcl)
+# The outline is fixed at RTL freeze (specification section 13.1).
+# outline.tcl derived it from the synthesized area at 46% utilization and
+# 1.3:1, and derives it again only if these two are unset.
+export DIE_AREA  = 0 0 268.542 206.550
+export CORE_AREA = 1.404 1.080 267.138 205.470
+
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT      = 1.3
 export FLOORPLAN_MARGIN      = 1.08
@@ -115,6 +120,13 @@ export SETUP_SLACK_MARGIN = 0
 # ============================================================================
 # Routing
 # ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
+# Timing is repaired after the tree. The repair at global route had not
+# finished after 26 minutes in run signoff-1, so the last misses are left
+# to the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas are repaired in the hook after global routing, so the stock
 # repair there is skipped

@@ -15,12 +15,11 @@ proc is_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
-# Buffers of a port's tree that drive flops, reached through buffers alone.
-# Gated branches are left out, since the SRAM clocks are ungated.
-proc register_leaves {port} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set nets [list [[$block findBTerm $port] getNet]]
+# Clock gates, buffers and flops of a port's tree below a net, reached
+# through buffers alone
+proc tree_below {net} {
+  set found [dict create buffers {} gates {} flops {}]
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -29,50 +28,119 @@ proc register_leaves {port} {
         continue
       }
       set inst [$iterm getInst]
-      if {![is_buffer $inst]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set drives_flops 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          set drives_flops 1
-          break
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          dict lappend found buffers $inst
+          lappend nets $output
         }
+      } elseif {[string match ICG* $master]} {
+        dict lappend found gates $inst
+      } elseif {[string match SDFH* $master]} {
+        dict lappend found flops $inst
       }
-      if {$drives_flops} {
-        lappend leaves $inst
-      }
-      lappend nets $output
     }
   }
-  return $leaves
+  return $found
+}
+
+proc late_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
+}
+
+proc mean_flop_arrival {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [late_arrival $flop CLK]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+proc port_net {port} {
+  return [[[ord::get_db_block] findBTerm $port] getNet]
 }
 
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
-# SRAM clocks on the register trees
+# Gated branches against free registers
 # ----------------------------------------------------------------------------
 
-# Each SRAM gets a twin of the nearest leaf buffer of its port's tree,
-# placed at the SRAM's clock pin. The twin is fed one level above the leaf,
-# from the input of the leaf's own driver, because its long input wire and
-# the 25 fF clock pin otherwise clocked the SRAMs 30 to 60 ps after the
-# flops, which doubled the hold repair at the SRAM inputs.
+# The tree builder hangs the clock gates on the port's tree as plain sinks,
+# so registers behind a gate arrived up to 80 ps before the free ones and
+# the gates' own clock pins 120 to 240 ps before them. Each gate whose
+# registers are early gets a chain of tree buffers at its clock pin, one
+# for every 25 ps missing, which delays its enable check by as much.
+foreach port {clk mem_clk cfg_clk} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set tree [tree_below [port_net $port]]
+    set target [mean_flop_arrival [dict get $tree flops]]
+    set added 0
+    foreach gate [dict get $tree gates] {
+      set gated_net [[$gate findITerm GCLK] getNet]
+      if {$gated_net eq "NULL"} {
+        continue
+      }
+      set gated [dict get [tree_below $gated_net] flops]
+      if {[llength $gated] == 0} {
+        continue
+      }
+      set missing [expr {$target - [mean_flop_arrival $gated]}]
+      if {$missing < 15.0} {
+        continue
+      }
+      set count [expr {max(1, int($missing / 25.0))}]
+      lassign [$gate getLocation] x y
+      set clock_pin [get_pins "[$gate getName]/CLK"]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::tree_buffer -load_pins $clock_pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name "gate_delay_" -net_name "gate_delay_net_"
+      }
+      incr added $count
+    }
+    puts [format "cts_post: %s round %d, free registers at %.1f ps, %d gate delay buffers" $port $round $target $added]
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clocks ahead of the register trees
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs need 50 ps of hold at every corner and had 240 ps of setup
+# slack after the tree, while the read data starts the longest paths. Each
+# SRAM is therefore clocked about 100 ps before its port's mean register
+# arrival at SS. A twin of the tree buffer nearest the SRAM whose output
+# arrives early enough is placed at the clock pin and drives it alone.
+set sram_lead  100.0
+set twin_delay 35.0
 set hung 0
 foreach net [$block getNets] {
   if {![regexp {^sram_clock_pending_(.+)$} [$net getName] -> port]} {
     continue
   }
-  set leaves [register_leaves $port]
-  if {[llength $leaves] == 0} {
-    error "cts_post: the $port tree has no leaf buffer that drives flops"
+  set tree [tree_below [port_net $port]]
+  set feed_target [expr {[mean_flop_arrival [dict get $tree flops]] - $sram_lead - $twin_delay}]
+  set candidates {}
+  foreach buffer [dict get $tree buffers] {
+    set arrival [late_arrival $buffer Y]
+    if {$arrival <= $feed_target && $arrival >= $feed_target - 40.0} {
+      lappend candidates $buffer
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "cts_post: the $port tree has no buffer that arrives within 40 ps before [format %.1f $feed_target] ps"
   }
 
   set by_macro [dict create]
@@ -86,11 +154,11 @@ foreach net [$block getNets] {
 
     set nearest ""
     set best 0
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] x y
+    foreach buffer $candidates {
+      lassign [$buffer getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$nearest eq "" || $distance < $best} {
-        set nearest $leaf
+        set nearest $buffer
         set best $distance
       }
     }
@@ -107,13 +175,7 @@ foreach net [$block getNets] {
     set twin [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$hung"]
     set twin_net [odb::dbNet_create $block "sram_clock_$hung"]
     $twin_net setSigType CLOCK
-    set feed [[$nearest findITerm A] getNet]
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
-        set feed [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    [$twin findITerm A] connect $feed
+    [$twin findITerm A] connect [[$nearest findITerm Y] getNet]
     [$twin findITerm Y] connect $twin_net
     foreach iterm $iterms {
       $iterm disconnect
@@ -121,7 +183,7 @@ foreach net [$block getNets] {
     }
     $twin setLocation $x $pin_y
     $twin setPlacementStatus PLACED
-    puts [format "cts_post: %s on %s, beside leaf %s (%.1f um away)" \
+    puts [format "cts_post: %s on %s, fed by %s (%.1f um away)" \
       $macro_name $port [$nearest getName] [expr {double($best) / $dbu}]]
     incr hung
   }
@@ -133,7 +195,6 @@ if {$hung == 0} {
 
 global_connect
 detailed_placement
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -219,7 +280,18 @@ foreach corner {slow fast} {
     [sta::worst_slack -scene $corner -min]]
 }
 
-repair_timing_helper
+# No setup repair here. On the clock gates' enables, each change re-times
+# the gated branch behind them, and repair took 12 s an iteration: after 20
+# minutes it had moved WNS from -198.8 to -133.1 ps (run signoff-2). The
+# enables are left to the RTL and the routed database.
+
+# Hold repair may use the delay cells, which the platform bars together
+# with every other xp cell, so fewer cells fill the SRAM channels.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -162,6 +162,14 @@ port_budget $outside(cfg_clk) $half(cfg_clk) 0 [ports_of input cfg_rst_n] {}
 # Scan enable, counted in the core domain
 port_budget $outside(clk) $half(clk) 0 [ports_of input scan_en] {}
 
+# The flow leaves scan_en free only so that shift paths get hold repair.
+# Both modes hold it constant, and it changes only between shift and
+# capture cycles of the 100 MHz tester clock, so its setup at 900 MHz
+# binds nothing. Its tree to 17,700 flops took 330 ps after the clock tree.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [ports_of input scan_en]
+}
+
 # Scan data, each chain in its own domain
 foreach clock {clk mem_clk cfg_clk} {
   set inputs {}

@@ -2,7 +2,7 @@
 # rosefinch_ha.toml  Sign-off configuration of revision A
 # ============================================================================
 
-include = "signoff/rosefinch_ha.limits.toml"
+include = ["signoff/rosefinch_ha.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 4
 

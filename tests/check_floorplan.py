@@ -327,6 +327,33 @@ def sdc_scan_clocks(path):
     return clocks
 
 
+def next_scan_flop(net, flops):
+    """The scan flop whose SI the net reaches through buffers, or None and
+    the last net of the buffer tree, which holds the scan_out port."""
+    queue = [net]
+    visited = set()
+    last = net
+    while queue:
+        net = queue.pop(0)
+        if net.getId() in visited:
+            continue
+        visited.add(net.getId())
+        last = net
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getName() in flops and iterm.getMTerm().getName() == "SI":
+                return inst, net
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith(("BUF", "HB")):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    queue.append(output)
+        if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+            return None, net
+    return None, last
+
+
 def check_scan(block, config, sdc_path):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
@@ -349,23 +376,12 @@ def check_scan(block, config, sdc_path):
         members = []
         domains = set()
         while net is not None:
-            following = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                inst = iterm.getInst()
-                name = iterm.getMTerm().getName()
-                if inst.getName() in flops and name == "SI":
-                    following = inst.findITerm("QN").getNet()
-                    members.append(inst.getName())
-                    domains.add(clock_source(inst.findITerm("CLK")))
-                    break
-                if not inst.getMaster().getName().startswith("SDFH") and name == "A":
-                    following = inst.findITerm("Y").getNet()
-                    break
-            if following is None or len(members) > len(flops):
+            flop, net = next_scan_flop(net, flops)
+            if flop is None or len(members) > len(flops):
                 break
-            net = following
+            members.append(flop.getName())
+            domains.add(clock_source(flop.findITerm("CLK")))
+            net = flop.findITerm("QN").getNet()
         ends = [b.getName() for b in net.getBTerms()] if net is not None else []
         if f"scan_out[{chain}]" not in ends:
             fail(f"chain {chain} does not reach scan_out[{chain}]")
