@@ -41,7 +41,8 @@ The following table lists the findings.
      - A new request waits on the tail of its line's chain. A retiring
        entry wakes only its successor, even one allocated in the retiring
        cycle.
-     - pipeline model, bench run ``order``
+     - pipeline model, bench runs ``order`` and ``races`` (a waiter in
+       every entry of the general pool)
    * - DR-2
      - Two lookups of one set one cycle apart both see the old row and
        take the same free way, so a cached line loses its entry. The

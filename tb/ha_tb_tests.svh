@@ -504,8 +504,9 @@
   // Snoop and write cases in every entry of the general pool
   // ==========================================================================
 
-  // A WriteBack of one agent absorbed by the other agent's request, and a
-  // write that waits for its W beats, with the request in entry k.
+  // A WriteBack of one agent absorbed by the other agent's request, a write
+  // that waits for its W beats and a read that waits on its line, with the
+  // request in entry k.
   task automatic entry_sweep_races();
     ha_txn held [$];
     ha_txn reserve;
@@ -553,6 +554,19 @@
       wait_txn(write, 2000);
       release_entries(held);
       release_reserve(reserve);
+      wait_idle(3000);
+
+      // cluster read waiting on its line behind a fabric write
+      // The write takes its port's AW reserve, so the read that waits is the
+      // one placed in entry k, which at k = 17 is the last of the pool.
+      line = make_line(k % 4, 8'h60 + k / 4, 18);
+      hold_entries(CL, k, held);
+      write = send_held(FB, OP_WRITE_UNIQUE, line, 5);
+      other = send_held(CL, OP_READ_SHARED, line, 6);
+      release_pair(write, other, 1);
+      wait_txn(write, 2000);
+      wait_txn(other, 2000);
+      release_entries(held);
       wait_idle(3000);
     end
   endtask
