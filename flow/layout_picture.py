@@ -1,14 +1,15 @@
 # ============================================================================
-# layout_picture.py  Small PNG of a placed database
+# layout_picture.py  Small PNG of cell density or routing congestion
 # ============================================================================
-# openroad -python -exit flow/layout_picture.py DB PNG
+# openroad -python -exit flow/layout_picture.py [--congestion] DB PNG
 import struct
 import sys
 import zlib
 
 import odb
 
-db_path, png_path = sys.argv[-2], sys.argv[-1]
+congestion = "--congestion" in sys.argv
+db_path, png_path = [a for a in sys.argv[1:] if not a.startswith("-")][-2:]
 database = odb.dbDatabase.create()
 odb.read_db(database, db_path)
 block = database.getChip().getBlock()
@@ -21,7 +22,6 @@ height_um = (die.yMax() - die.yMin()) / unit
 scale = 480 / width_um
 columns = 480
 rows = int(height_um * scale) + 1
-density = [[0.0] * columns for _ in range(rows)]
 macro = [[False] * columns for _ in range(rows)]
 
 
@@ -33,34 +33,87 @@ def pixel_box(box):
     return max(x0, 0), min(x1, columns - 1), max(y0, 0), min(y1, rows - 1)
 
 
-pixel_area = (unit / scale) ** 2
 for inst in block.getInsts():
-    master = inst.getMaster()
-    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
-        continue
-    x0, x1, y0, y1 = pixel_box(inst.getBBox())
-    if master.isBlock():
+    if inst.getMaster().isBlock():
+        x0, x1, y0, y1 = pixel_box(inst.getBBox())
         for y in range(y0, y1 + 1):
             for x in range(x0, x1 + 1):
                 macro[y][x] = True
-        continue
-    box = inst.getBBox()
-    share = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / pixel_area
-    spread = (x1 - x0 + 1) * (y1 - y0 + 1)
-    for y in range(y0, y1 + 1):
-        for x in range(x0, x1 + 1):
-            density[y][x] += share / spread
 
-# rows of RGB, north at the top
+
+# Cell density, grey levels in steps of 20%
+def density_colors():
+    density = [[0.0] * columns for _ in range(rows)]
+    pixel_area = (unit / scale) ** 2
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
+            continue
+        box = inst.getBBox()
+        x0, x1, y0, y1 = pixel_box(box)
+        share = (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / pixel_area
+        spread = (x1 - x0 + 1) * (y1 - y0 + 1)
+        for y in range(y0, y1 + 1):
+            for x in range(x0, x1 + 1):
+                density[y][x] += share / spread
+
+    def color(x, y):
+        level = 255 - 40 * int(5 * min(density[y][x], 1.0))
+        return (level, level, level)
+
+    return color
+
+
+# Global-route usage over capacity of M2 to M7 in each gcell: white below
+# 50%, then yellow, orange and red by 15%, black over 100%
+def congestion_colors():
+    grid = block.getGCellGrid()
+    if grid is None:
+        sys.exit(f"layout_picture: {db_path} has no global route")
+    xs = list(grid.getGridX()) + [die.xMax()]
+    ys = list(grid.getGridY()) + [die.yMax()]
+    layers = [layer for layer in database.getTech().getLayers()
+              if layer.getType() == "ROUTING" and 2 <= layer.getRoutingLevel() <= 7]
+    fullest = {}
+    for column in range(len(xs) - 1):
+        for row in range(len(ys) - 1):
+            capacity = sum(grid.getCapacity(layer, column, row) for layer in layers)
+            usage = sum(grid.getUsage(layer, column, row) for layer in layers)
+            if capacity > 0:
+                fullest[(column, row)] = usage / capacity
+    if not fullest:
+        sys.exit(f"layout_picture: {db_path} has no routing usage")
+    share = [[0.0] * columns for _ in range(rows)]
+    for (column, row), value in fullest.items():
+        x0 = int((xs[column] - die.xMin()) / unit * scale)
+        x1 = int((xs[column + 1] - die.xMin()) / unit * scale)
+        y0 = int((ys[row] - die.yMin()) / unit * scale)
+        y1 = int((ys[row + 1] - die.yMin()) / unit * scale)
+        for y in range(max(y0, 0), min(y1, rows)):
+            for x in range(max(x0, 0), min(x1, columns)):
+                share[y][x] = value
+    print(f"layout_picture: {len(fullest)} gcells, fullest {max(fullest.values()):.2f}, "
+          f"{sum(v > 1.0 for v in fullest.values())} over capacity")
+    steps = ((0.50, (255, 255, 255)), (0.65, (255, 240, 150)), (0.80, (255, 190, 80)),
+             (1.00, (230, 80, 40)))
+
+    def color(x, y):
+        for limit, rgb in steps:
+            if share[y][x] <= limit:
+                return rgb
+        return (0, 0, 0)
+
+    return color
+
+
+color = congestion_colors() if congestion else density_colors()
+
+# rows of RGB, north at the top, macros blue
 raw = bytearray()
 for y in reversed(range(rows)):
     raw.append(0)
     for x in range(columns):
-        if macro[y][x]:
-            raw += bytes((60, 90, 170))
-        else:
-            level = 255 - 40 * int(5 * min(density[y][x], 1.0))
-            raw += bytes((level, level, level))
+        raw += bytes((60, 90, 170) if macro[y][x] else color(x, y))
 
 
 def chunk(kind, data):

@@ -76,6 +76,15 @@ clock tree exists. The records that decided something follow the table.
      - detailed route stopped at 42,532 violations
      - 28,743 after the tree, 126,097 instances
 
+   * - ``signoff-2``
+     - GDS, detailed route stopped after two iterations
+     - -251.4 (flow, extracted)
+     - -179,706
+     - -42.5 (FF)
+     - 0 (global route)
+     - 4,778 router violations
+     - 91,944 synthesized, 122,156 instances after the tree
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
@@ -99,8 +108,15 @@ routing was stopped after its first iteration at 42.7 GB, so the final
 database and GDS of the run have no signal wires, and the sign-off run on
 them (signoff_1.rst) is a first pass of the configuration only.
 
+``signoff-2`` took the frozen RTL of commit 2227523 from a clean build
+folder to GDS with the flow of commit 54d33f1 (signoff_2.rst). Its
+placement gave -13.4 ps (TNS -185.4 ps) in ``func``, which the CI run on a
+clean checkout of commit 10801c8 reproduced exactly; that CI run took 27
+minutes.
+
 Records:
 
 - trial_place_1.rst: the first placement and its worst paths
 - timing_place.rst: the hazard-check fix, runs timing-place-1 to 5
 - signoff_1.rst: clock trees, global route and the first sign-off run
+- signoff_2.rst: the frozen RTL through the clock trees, routing and GDS

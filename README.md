@@ -15,12 +15,27 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Placed revision A, run timing-place-5: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/placed.png)
+![Routed revision A, run signoff-2: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed.png)
 
-The design is **not signed off**. Revision A is placed within 5% of the
-period at the slow corner. The clock trees and global routing ran on an
-earlier netlist, detailed routing has not finished, and both ECOs
-(revision B) have not been started.
+The design is **not signed off**. The frozen RTL of revision A has been
+taken to a GDS (run signoff-2), with detailed routing stopped after two
+iterations at 4,778 violations and setup 251.4 ps short at the slow corner
+in the flow's estimate. Both ECOs (revision B) have not been started.
+[runs/congestion_grt.png](runs/congestion_grt.png) is the global-route
+congestion of that run.
+
+## RTL freeze
+
+The RTL is frozen at commit 2227523. Synthesis gives 91,944 cells, twelve
+macros included (17,684 flops), and 24,739.1 um2: 12,379.7 um2 of standard
+cells and 12,359.4 um2 of macros. The floorplan step reads 12,630.8 um2 of
+standard cells, so the core at 46% and 1.3:1 is
+(12,630.8 + 12,359.4) / 0.46 = 54,326 um2, 757 rows (204.390 um) by 4,921
+sites (265.734 um), and the die is 268.542 x 206.550 um with the core at
+(1.404, 1.080). The outline is fixed in flow/config.mk from here on, and
+the derivation is in the specification, section 13.1. Later RTL changes
+need a reason from a report, a review finding or a failing test, named in
+the commit.
 
 ## Targets and results
 
@@ -30,53 +45,57 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | WNS -48.8 ps, TNS -25.3 ns (placed, ideal clocks); within 5% of the period, not met | timing-place-5; the CI run on a clean checkout of 2227523 gave the same figures |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.4 ps, TNS -185.4 ps (ideal clocks); -199.4 ps after the tree and -263.1 ps (TNS -208.1 ns) at global route in the flow's estimate; not met | signoff-2, 54d33f1; the CI run of 10801c8 gave the same placed figures |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -60.5 ps at global route on the earlier netlist | signoff-1, 0e8b338 |
-| Outline | 1.3:1, long side west-east | 1.3 (follows the synthesized area until RTL freeze) | timing-place-5 |
-| Starting utilization | 46% | 46.01% | timing-place-5 |
-| SLVT share | at most 35% of cells | 7.59% after placement (tests/check_vt.py) | ci-place-2 database, 4c52a35 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 91,944 at 24 entries (17,684 flip-flops), 12,380 um2 of standard cells | synthesis of timing-place-5 |
-| Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | timing-place-5 |
-| Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload` in the sign-off bench check |
-| Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload` in the sign-off bench check |
-| Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency` |
-| Mutants | 85% caught | 86.7% on the RTL before the hazard-check fix; the no-mutant run now fails (see below) | signoff-1, 0e8b338 |
-| Coverage | 90% of lines and branches | 99.7% / 98.9% on the RTL before the hazard-check fix; now fails on the resets run | signoff-1, 0e8b338 |
-| Scan | 16 chains, every flop | 17,702 flops on 16 chains, shift simulated (tests/scan/check_scan_shift.py) | ci-place-2 database, 4c52a35 |
-| Static IR drop | 3% per rail | not run | |
+| Hold at FF | met | -40.0 ps in `func` (93 endpoints) and +11.4 ps in `shift` at global route | signoff-2, 54d33f1 |
+| Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
+| Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
+| SLVT share | at most 35% of cells | 9.67% of 114,680 cells at global route (tests/check_vt.py) | signoff-2, 54d33f1 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 91,944 at 24 entries (17,684 flip-flops), 12,380 um2 of standard cells; 122,156 instances after the tree | signoff-2, 54d33f1 |
+| Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
+| Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of 10801c8 |
+| Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of 10801c8 |
+| Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of 10801c8 |
+| Mutants | 85% caught | 86.7% (26 of 30) | CI run of 10801c8 |
+| Coverage | 90% of lines and branches | 99.8% / 99.2% | CI run of 10801c8 |
+| Scan | 16 chains, every flop | 17,684 flops on 16 chains (placement check); shift simulated on the ci-place-2 database (tests/scan/check_scan_shift.py) | signoff-2 placement; ci-place-2, 4c52a35 |
+| Static IR drop | 3% per rail | not run; feed points now given to the check (signoff/power_sources.toml) | |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on an unrouted database, misses in signoff/pending | signoff-1 |
+| Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on an unrouted database, misses in signoff/pending; the run on the routed database of signoff-2 is not yet recorded | signoff-1 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
-(doc/), the two Murphi models (`make model`), the full RTL, the testbench
-with its reference model (twelve runs), the constraints of both modes, the
-flow through detailed placement with its placement and floorplan checks,
-the clock-tree, routing and finishing hooks, and the own scan shift and
-SLVT checks.
+(doc/), the two Murphi models (`make model`), the full RTL, frozen at
+2227523, the testbench with its reference model (twelve runs, coverage and
+mutants passing in CI), the constraints of both modes, the flow to GDS with
+its placement and floorplan checks, the clock-tree, routing and finishing
+hooks, the IR feed points, and the own scan shift and SLVT checks.
 
 Open, listed in signoff/pending or below:
 
-- The `resets` bench run fails for some random stimulus: a memory write
-  beat offered ahead of its request, or stale read data after a reset. It
-  fails at seed 7 with this RTL and at seeds 14 and 18 with the RTL before
-  the hazard-check fix, and in the coverage and mutant builds of the
-  sign-off command, so coverage and mutants stand in signoff/pending.
-- Placed setup misses by 48.8 ps, and the first ECO's margin of two gate
-  levels on the cluster AR input of the hazard check was 70 ps short in
-  timing-place-3 (runs/timing_place.rst).
-- Detailed routing of the earlier netlist was stopped at 42.7 GB after its
-  first iteration left 42,532 violations, so there is no routed database,
-  extraction, sign-off timing, LVS or IR drop yet (runs/signoff_1.rst).
+- Setup after the tree: -251.4 ps at SS in the flow's final report (TNS
+  -179.7 ns, 3,416 endpoints), led by clock-gate enables; hold -42.5 ps at
+  FF (107 endpoints). See runs/signoff_2.rst.
+- Detailed routing stops after two iterations with 4,778 violations, most
+  on M2, so routing, LVS and DRC of the GDS cannot pass yet.
+- The sign-off run on the routed database of signoff-2 is not yet recorded,
+  so signoff/pending still holds the misses of signoff-1 on the unrouted
+  database.
+- The first ECO's margin of two gate levels on the cluster AR input of the
+  hazard check was 70 ps short in timing-place-3 (runs/timing_place.rst)
+  and has not been measured since.
 - Review row B-2 is partly fixed: AW stops when both skid slots hold writes
   that the ID check holds, and the bench case `aw_held_hang`
   (`make -C tb expect-fail`) shows the remaining hang.
-- A memory reset that cuts the PassDirty memory write of a read still lets
-  the read answer OKAY, where the interface specification asks for SLVERR;
-  the testbench tolerates it.
-- Gate-level simulation, equivalence, RTL freeze and both ECOs.
+- A memory reset that cuts the PassDirty memory write of a read was seen
+  to answer OKAY in an earlier trace, where the interface specification
+  asks for SLVERR; later traces answered SLVERR, and the case has no test
+  of its own.
+- Mutants 7 and 21 change only timing that the interface leaves free, and
+  6 and 20 were proved equivalent by an own induction proof that the
+  sign-off check's proof did not settle in its time limit.
+- Both ECOs.
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 
@@ -98,7 +117,7 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-A CI run took 23 minutes on 15 cores (commit 2227523), most of it
+A CI run took 27 minutes on 15 cores (commit 10801c8), most of it
 synthesis, floorplan repair and timing-driven placement of the full-size
 netlist, which is over the 20-minute aim.
 
@@ -112,5 +131,5 @@ netlist, which is over the 20-minute aim.
 | `flow/` | SDC, ORFS settings and Tcl hooks, layout picture generator |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, microarchitecture, integration, review |
-| `runs/` | run table, run records, layout picture (made by flow/layout_picture.py) |
+| `runs/` | run table, run records, layout and congestion pictures (made by flow/layout_picture.py) |
 | `tests/` | floorplan, scan shift and SLVT checks, and their bad inputs in `tests/cases/` |
