@@ -1,7 +1,8 @@
 # ============================================================================
 # layout_picture.py  Small PNG of cell density or routing congestion
 # ============================================================================
-# openroad -python -exit flow/layout_picture.py [--congestion] DB PNG
+# openroad -python -exit flow/layout_picture.py [--congestion | --ir CSV] DB PNG
+import csv
 import struct
 import sys
 import zlib
@@ -9,7 +10,8 @@ import zlib
 import odb
 
 congestion = "--congestion" in sys.argv
-db_path, png_path = [a for a in sys.argv[1:] if not a.startswith("-")][-2:]
+ir_path = sys.argv[sys.argv.index("--ir") + 1] if "--ir" in sys.argv else None
+db_path, png_path = [a for a in sys.argv[1:] if not a.startswith("-") and a != ir_path][-2:]
 database = odb.dbDatabase.create()
 odb.read_db(database, db_path)
 block = database.getChip().getBlock()
@@ -106,7 +108,46 @@ def congestion_colors():
     return color
 
 
-color = congestion_colors() if congestion else density_colors()
+# Static drop of one rail from the sign-off run's voltage file, worst pin in
+# each pixel: white below 1% of the 0.7 V supply, yellow to 2%, orange to
+# 2.5%, red to 3% and black over it
+def ir_colors():
+    supply = 0.7
+    drop = [[None] * columns for _ in range(rows)]
+    count = 0
+    with open(ir_path) as table:
+        for line in csv.DictReader(table):
+            volts = float(line["Voltage"])
+            value = volts if line["Terminal"] == "VSS" else supply - volts
+            x = int(float(line["X location"]) * scale)
+            y = int(float(line["Y location"]) * scale)
+            if 0 <= x < columns and 0 <= y < rows:
+                drop[y][x] = max(drop[y][x] or 0.0, value)
+                count += 1
+    if count == 0:
+        sys.exit(f"layout_picture: {ir_path} has no pin voltages")
+    worst = max(v for line in drop for v in line if v is not None)
+    print(f"layout_picture: {count} pins, worst drop {1000 * worst:.1f} mV ({100 * worst / supply:.2f}%)")
+    steps = ((0.01, (255, 255, 255)), (0.02, (255, 240, 150)), (0.025, (255, 190, 80)),
+             (0.03, (230, 80, 40)))
+
+    def color(x, y):
+        if drop[y][x] is None:
+            return (255, 255, 255)
+        for limit, rgb in steps:
+            if drop[y][x] <= limit * supply:
+                return rgb
+        return (0, 0, 0)
+
+    return color
+
+
+if ir_path:
+    color = ir_colors()
+elif congestion:
+    color = congestion_colors()
+else:
+    color = density_colors()
 
 # rows of RGB, north at the top, macros blue
 raw = bytearray()

@@ -145,11 +145,74 @@ Setup misses at 3,416 endpoints and hold at 107.
 6 Sign-off
 ==========
 
-The sign-off run on the final database (``signoff run`` with 6 jobs, the
-step of ``make signoff`` after the flow) was started once the GDS was
-written. Its verdict is not part of this record, and signoff/pending still
-holds the misses of run signoff-1, except coverage and mutants, which pass
-in CI (commit 10801c8).
+The complete sign-off run on the final database (``signoff run`` of every
+group, both modes, SS, TT and FF) ended SIGNOFF FAIL, and every miss now
+stands in signoff/pending with its figure. Its slack items are given in
+the following table, worst path first.
+
+=============  =================================  ===============================================
+Mode, corner   Setup (endpoints missing)          Hold (endpoints missing)
+=============  =================================  ===============================================
+func, SS       -251.4 ps (3,416), a tracker       -3.1 ps (2)
+               entry's field-gate enable
+func, TT       +114.1 ps                          -27.6 ps (23)
+func, FF       +208.9 ps                          -42.5 ps (107), fabric read-data row scan-in
+shift, SS      +6,374.5 ps                        -3.1 ps (2)
+shift, FF      +6,663.8 ps                        -42.5 ps (107), the same scan-in pins
+=============  =================================  ===============================================
+
+The worst setup path starts at ``u_fb_port.ar_head_q`` (clock pin at
+442 ps) and reaches ``u_tracker.g_entry[14].u_field_gate.u_icg/ENA`` at
+1,519 ps through 1,077 ps of allocation logic. The gate's own clock pin
+arrives at 270 ps, and the check needs a further 85 ps of setup::
+
+    0.4420 ^ u_fb_port.ar_head_q$_SDFFE_PN0P_/CLK (SDFHx2_ASAP7_75t_L)
+    1.5187 ^ u_tracker.g_entry[14].u_field_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+    1.3810 ^ u_tracker.g_entry[14].u_field_gate.u_icg/CLK (ICGx1_ASAP7_75t_R)
+    -0.0848  library setup time
+    -0.2514  slack (VIOLATED)
+
+The failing endpoints group as follows at SS: the tracker entries' line
+registers (804, worst -144 ps), their other fields (about 1,200), the
+data-buffer strobe registers (516, -84 ps), the port ID tables (500,
+-109 ps) and the enables of 74 clock gates (tracker fields -251 ps,
+strobes -149 ps, bank pending -150 ps, responses -143 ps). The worst hold
+path is a scan-in pin whose launching register sits behind another row's
+clock gate and is clocked 100 ps earlier, with one HB4xp67 between::
+
+    0.2229 ^ u_fb_port.g_r_row[1].row_q[215]$_DFF_P_/CLK
+    0.2946 v u_fb_port.g_r_row[0].row_q[215]$_DFF_P_/SI  (after hold30207, HB4xp67)
+    -0.0425  slack (VIOLATED), FF
+
+The other misses, in the sign-off run's own words:
+
+- ``ir``: ``drop/VDD: 5.1204 % (at most 3), 35.8 mV at
+  u_databuf.u_ram1.u_macro (232.718, 18.048)``, VSS 3.0079%. The drop map
+  (ir_vdd.png, made by flow/layout_picture.py from the run's voltage file)
+  rises from under 1% in the west to over 3% east of x = 200 um, where the
+  memory interface and the data buffer lie and the last VDD strap of M9
+  stands at x = 231.4 um.
+- ``electrical``: 548 pins over the slew limit at SS, worst the SE pins
+  of the bank clock gates at 0.48 ns (``scan_en``).
+- ``clocks``: 70 register clock pins over 60 ps at TT (worst 125.2 ps on
+  a snoop-slot leaf net), and ``u_mem_reset.first_stage`` 62.7 ps after
+  the ``mem_clk`` mean at SS, against 55.6 ps.
+- ``routing``: 2,796 markers on 1,691 nets and 300 shorts, ``lvs``: 166
+  shorts, ``drc``: 149 markers on M4 and V3 to V6, all from the two-iteration
+  route.
+- ``gatesim``: ``core_reset`` failed on the final netlist from every start.
+  The testbench asserted the core reset in the time step of a rising clock
+  edge, and the zero-delay models of the two netlists resolve that race
+  differently (the synthesised model read the new reset in both stages of
+  the synchronizer, the final model in only one). The test now asserts it
+  after a falling edge, as the other reset tests do.
+
+Structure and crossings passed once the constant outputs and unread inputs
+that the interface defines were listed with their reasons, and the three
+clocks were declared related (one source, aligned at the ports). Equivalence
+with the synthesised netlist and with the RTL, power (122.1 mW on the
+workload at TT, an estimate, since the macros are typical-only), the
+corners, parasitics, constraints and exceptions passed.
 
 7 Next
 ======
@@ -161,5 +224,6 @@ in CI (commit 10801c8).
   data-buffer strobe gates lead the setup misses after the tree (-130 to
   -230 ps in the runs of this record). They call for RTL changes (an enable one stage earlier or a
   coarser gate), since repair after the tree moved them slowly.
-- Hold at FF in ``func`` (-42.5 ps, 107 endpoints) after extraction.
-- The sign-off run's misses go to signoff/pending with their figures.
+- Hold at FF (-42.5 ps, 107 endpoints) after extraction, and the slew
+  and clock-pin misses: the fix round on the routed database (eco_1.rst).
+- IR drop: wider M8 and M9 straps in the next run.

@@ -1195,6 +1195,10 @@
       u_cl.cr_hold = 1'b1;
       u_fb.cr_hold = 1'b1;
       clocks(60);
+
+      // Assert the reset between edges. Changed at the rising edge, it races
+      // the synchronizer flops of a zero-delay netlist.
+      @(negedge clk);
       pulse_resets(1'b1, 1'b0, 1'b0);
       u_cl.cr_hold = 1'b0;
       u_fb.cr_hold = 1'b0;

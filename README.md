@@ -19,10 +19,13 @@ macros). The SoC has two instances, one per DDR5 subchannel.
 
 The design is **not signed off**. The frozen RTL of revision A has been
 taken to a GDS (run signoff-2), with detailed routing stopped after two
-iterations at 4,778 violations and setup 251.4 ps short at the slow corner
-in the flow's estimate. Both ECOs (revision B) have not been started.
+iterations, and the complete sign-off run on that database ended SIGNOFF
+FAIL with every miss in signoff/pending: setup 251.4 ps short at SS, hold
+42.5 ps short at FF, IR drop 5.12% on VDD, and the unfinished route. Both
+ECOs (revision B) have not been started.
 [runs/congestion_grt.png](runs/congestion_grt.png) is the global-route
-congestion of that run.
+congestion and [runs/ir_vdd.png](runs/ir_vdd.png) the VDD drop map of
+that run.
 
 ## RTL freeze
 
@@ -45,9 +48,9 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.4 ps, TNS -185.4 ps (ideal clocks); -199.4 ps after the tree and -263.1 ps (TNS -208.1 ns) at global route in the flow's estimate; not met | signoff-2, 54d33f1; the CI run of 10801c8 gave the same placed figures |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.4 ps, TNS -185.4 ps (ideal clocks); -251.4 ps (TNS -179.7 ns, 3,416 endpoints) in the sign-off run, led by the tracker's clock-gate enables; +114.1 ps at TT; not met | signoff-2, 3071372; the CI run of 10801c8 gave the same placed figures |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -40.0 ps in `func` (93 endpoints) and +11.4 ps in `shift` at global route | signoff-2, 54d33f1 |
+| Hold at FF | met | -42.5 ps in both modes (107 endpoints, scan-in pins behind early gated clocks) in the sign-off run; -40.0 ps at global route | signoff-2, 3071372 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 9.67% of 114,680 cells at global route (tests/check_vt.py) | signoff-2, 54d33f1 |
@@ -59,9 +62,9 @@ timing figure that involves a macro is an estimate.
 | Mutants | 85% caught | 86.7% (26 of 30) | CI run of 10801c8 |
 | Coverage | 90% of lines and branches | 99.8% / 99.2% | CI run of 10801c8 |
 | Scan | 16 chains, every flop | 17,684 flops on 16 chains (placement check); shift simulated on the ci-place-2 database (tests/scan/check_scan_shift.py) | signoff-2 placement; ci-place-2, 4c52a35 |
-| Static IR drop | 3% per rail | not run; feed points now given to the check (signoff/power_sources.toml) | |
+| Static IR drop | 3% per rail | VDD 5.12%, VSS 3.01% at the 30 and 35 feed points of the plan, worst in the south-east (an estimate, typical-only macro power); M8 and M9 are widened for the next run | signoff-2, 3071372 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on an unrouted database, misses in signoff/pending; the run on the routed database of signoff-2 is not yet recorded | signoff-1 |
+| Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on the routed database, every miss in signoff/pending, figures in runs/signoff.csv | signoff-2, 3071372 |
 
 ## What is closed and what is open
 
@@ -74,14 +77,16 @@ hooks, the IR feed points, and the own scan shift and SLVT checks.
 
 Open, listed in signoff/pending or below:
 
-- Setup after the tree: -251.4 ps at SS in the flow's final report (TNS
-  -179.7 ns, 3,416 endpoints), led by clock-gate enables; hold -42.5 ps at
-  FF (107 endpoints). See runs/signoff_2.rst.
+- Setup after the tree: -251.4 ps at SS in the sign-off run (TNS
+  -179.7 ns, 3,416 endpoints), led by clock-gate enables and the tracker
+  entries' allocation paths; hold -42.5 ps at FF (107 endpoints). See
+  runs/signoff_2.rst, section 6.
 - Detailed routing stops after two iterations with 4,778 violations, most
-  on M2, so routing, LVS and DRC of the GDS cannot pass yet.
-- The sign-off run on the routed database of signoff-2 is not yet recorded,
-  so signoff/pending still holds the misses of signoff-1 on the unrouted
-  database.
+  on M2, so routing, LVS and DRC of the GDS cannot pass yet. The fix round
+  on the routed database (`make eco`, runs/eco_1.rst) ran its fixes, but
+  its reroute ran out of memory and it is not yet part of `make signoff`.
+- IR drop, clock-pin slew at TT, the scan-enable slew at the clock gates,
+  and the port skew of the `mem_clk` reset synchronizer.
 - The first ECO's margin of two gate levels on the cluster AR input of the
   hazard check was 70 ps short in timing-place-3 (runs/timing_place.rst)
   and has not been measured since.
