@@ -9,6 +9,8 @@ NUM_CORES ?= 8
 BUILD   := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/rosefinch_ha/base
 LOGS    := $(BUILD)/logs/asap7/rosefinch_ha/base
+REPORTS := $(BUILD)/reports/asap7/rosefinch_ha/base
+ECO     := $(BUILD)/results/asap7/rosefinch_ha/eco
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and
 # DFFLQx4 have no scan twin.
@@ -20,7 +22,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final eco signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -52,6 +54,22 @@ route: cts
 
 final: route
 	$(ORFS) finish
+
+# Hold, slew and clock-pin fixes on the routed database, and a reroute of
+# the changed nets and of those the router left in violation, in a flow
+# variant of its own. Not yet part of the sign-off build: its router ran
+# out of memory at 46 GB on 5 threads in run eco-1.
+ECO_CORES               ?= 3
+ECO_ROUTE_END_ITERATION ?= 20
+
+eco: final
+	rm -f $(ECO)/5_route.odb
+	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(RESULTS)/5_route ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null
+	test -f $(ECO)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Timing and area of one stage's database in one mode, for the run record.
 # Example: make stage-report STAGE=4_cts PARASITICS=placement MODE=func

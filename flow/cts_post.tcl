@@ -285,16 +285,7 @@ foreach corner {slow fast} {
 # minutes it had moved WNS from -198.8 to -133.1 ps (run signoff-2). The
 # enables are left to the RTL and the routed database.
 
-# Hold repair may use the delay cells, which the platform bars together
-# with every other xp cell, so fewer cells fill the SRAM channels.
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
-
-detailed_placement
-check_placement -verbose
-global_connect
+source [file join [file dirname [info script]] hold_repair.tcl]
 estimate_parasitics -placement
 
 foreach corner {slow fast} {

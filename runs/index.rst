@@ -85,6 +85,15 @@ clock tree exists. The records that decided something follow the table.
      - 4,778 router violations
      - 91,944 synthesized, 122,156 instances after the tree
 
+   * - ``eco-1``
+     - fixes on the routed database of signoff-2, reroute stopped
+     - -251.4 (extracted, before the fixes)
+     - -179,706
+     - -42.5 (FF, before the fixes)
+     - 0 (global route of 7,769 cleared nets)
+     - detailed route ended out of memory
+     - 122,156 instances, 1,084 added by the fixes
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
@@ -114,9 +123,16 @@ placement gave -13.4 ps (TNS -185.4 ps) in ``func``, which the CI run on a
 clean checkout of commit 10801c8 reproduced exactly; that CI run took 27
 minutes.
 
+``eco-1`` ran the new fix round of flow/eco.tcl on the routed database of
+``signoff-2``. Reading, extraction, fixes and global route took about 15
+minutes. The detailed router then worked through the whole die and was
+ended by the kernel at 46.4 GB in its first iteration (eco_1.rst).
+
 Records:
 
 - trial_place_1.rst: the first placement and its worst paths
 - timing_place.rst: the hazard-check fix, runs timing-place-1 to 5
 - signoff_1.rst: clock trees, global route and the first sign-off run
-- signoff_2.rst: the frozen RTL through the clock trees, routing and GDS
+- signoff_2.rst: the frozen RTL through the clock trees, routing and GDS,
+  and the complete sign-off run on it
+- eco_1.rst: the first fix round on the routed database

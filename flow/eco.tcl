@@ -1,0 +1,203 @@
+# ============================================================================
+# eco.tcl  Last fixes and reroute on the routed database
+# ============================================================================
+
+# Run by the flow's "run" target in the eco variant. ECO_SOURCE names the
+# routed database of the base variant; the result goes out as this
+# variant's 5_route.odb, from which the flow's finishing steps continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+file copy -force $::env(ECO_SOURCE).odb $::env(RESULTS_DIR)/5_0_routed.odb
+file copy -force $::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/5_0_routed.sdc
+load_design 5_0_routed.odb 5_0_routed.sdc
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc timing_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s at %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  puts "eco: $label: setup endpoints failing [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_0_routed.spef
+file delete $::env(DESIGN_NAME).totCap
+
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed.spef
+}
+timing_summary "routed"
+
+# Cells as they stand, to find later what the fixes moved or resized
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins with slow edges
+# ----------------------------------------------------------------------------
+
+# A few leaf nets behind clock gates spread their registers over 30 um or
+# more, and their clock pins see up to 130 ps at SS against the 60 ps
+# allowed at TT. Such a net is split in two: a twin of its buffer, fed from
+# the same net, takes the half of the sinks on the far side.
+set slow_limit 55.0
+set split_nets {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slow_limit} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[lsearch -exact $split_nets $net] < 0} {
+    lappend split_nets $net
+  }
+}
+
+set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split 0
+foreach net $split_nets {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 4} {
+    puts "eco: clock net [$net getName] is left as it is"
+    continue
+  }
+
+  # Split along the longer side of the sinks' box
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -indices [expr {$axis == 0 ? $xs : $ys}]]
+  set far [lrange $order [expr {[llength $order] / 2}] end]
+
+  set input_net [[$driver findITerm A] getNet]
+  set twin_name "[$driver getName]_split"
+  set twin [odb::dbInst_create $block $tree_master $twin_name]
+  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach index $far {
+    set iterm [lindex $sinks $index]
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x [lindex $xs $index]
+    incr sum_y [lindex $ys $index]
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  incr split
+}
+puts "eco: $split clock nets split"
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and hold
+# ----------------------------------------------------------------------------
+
+# Changed nets take the resizer's estimate; the others keep the extraction
+repair_design_helper
+
+source [file join [file dirname [info script]] hold_repair.tcl]
+timing_summary "fixed, before the reroute"
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+
+# Every net of a new, moved or resized cell, and every net that the router
+# left in a violation, loses its wires and is routed again.
+set reroute [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set changed [dict size $reroute]
+
+set report [open $::env(ECO_SOURCE_DRC)]
+while {[gets $report line] >= 0} {
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set name [string range $source 4 end]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute $name $net
+    }
+  }
+}
+close $report
+puts "eco: [dict size $reroute] nets routed again ($changed on changed cells)"
+
+dict for {name net} $reroute {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_eco_fixed.odb
+
+# The global router leaves nets that have wires alone, so it routes exactly
+# the nets cleared above.
+source [file join [file dirname [info script]] route_pre.tcl]
+global_route -congestion_iterations 30 -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
