@@ -27,8 +27,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.00 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.400 -pitch 40.00 -offset 10.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
+
+# Each M9 landing column is two straps of the layer's 2 um maximum width,
+# 3 um apart and centred on the landing points, because one 1.6 um strap
+# left 5.1% of drop on VDD in run signoff-2. pdngen leaves out a second
+# strap that stands 1.5 um or less from the first.
+foreach offset {7.500 12.500} {
+  add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 18.000 -pitch 40.00 -offset $offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
