@@ -205,7 +205,9 @@ The other misses, in the sign-off run's own words:
   edge, and the zero-delay models of the two netlists resolve that race
   differently (the synthesised model read the new reset in both stages of
   the synchronizer, the final model in only one). The test now asserts it
-  after a falling edge, as the other reset tests do.
+  after a falling edge, as the other reset tests do, and a gate-level run
+  of the same netlists (``signoff run --only gatesim``) then passed every
+  test from every start.
 
 Structure and crossings passed once the constant outputs and unread inputs
 that the interface defines were listed with their reasons, and the three
