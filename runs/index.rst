@@ -85,6 +85,15 @@ clock tree exists. The records that decided something follow the table.
      - 4,778 router violations
      - 91,944 synthesized, 122,156 instances after the tree
 
+   * - ``gates-1``
+     - global route (trial RTL, not merged)
+     - -254.7 (flow, global route)
+     - -457,285
+     - -13.5 (FF)
+     - 0 (global route)
+     - not routed
+     - 91,709 synthesized, 12,497 hold buffers
+
    * - ``eco-1``
      - fixes on the routed database of signoff-2, reroute stopped
      - -251.4 (extracted, before the fixes)
@@ -123,6 +132,10 @@ placement gave -13.4 ps (TNS -185.4 ps) in ``func``, which the CI run on a
 clean checkout of commit 10801c8 reproduced exactly; that CI run took 27
 minutes.
 
+``gates-1`` took a trial RTL with clock-gate enables from registers and
+the widened M8 and M9 from a clean build folder to global route
+(gates_1.rst). It is not merged.
+
 ``eco-1`` ran the new fix round of flow/eco.tcl on the routed database of
 ``signoff-2``. Reading, extraction, fixes and global route took about 15
 minutes. The detailed router then worked through the whole die and was
@@ -136,3 +149,4 @@ Records:
 - signoff_2.rst: the frozen RTL through the clock trees, routing and GDS,
   and the complete sign-off run on it
 - eco_1.rst: the first fix round on the routed database
+- gates_1.rst: the trial of clock-gate enables from registers

@@ -86,7 +86,13 @@ Open, listed in signoff/pending or below:
   on the routed database (`make eco`, runs/eco_1.rst) ran its fixes, but
   its reroute ran out of memory and it is not yet part of `make signoff`.
 - IR drop, clock-pin slew at TT, the scan-enable slew at the clock gates,
-  and the port skew of the `mem_clk` reset synchronizer.
+  and the port skew of the `mem_clk` reset synchronizer. M8 and M9 are
+  widened in the flow for the next run; that grid has not yet been through
+  a drop analysis.
+- A trial RTL with clock-gate enables from registers (run gates-1,
+  runs/gates_1.rst) cleared the gate enables from the failing endpoints,
+  but the registers behind the gates lost 35 to 60 ps with a deeper tree,
+  so it is not merged.
 - The first ECO's margin of two gate levels on the cluster AR input of the
   hazard check was 70 ps short in timing-place-3 (runs/timing_place.rst)
   and has not been measured since.
