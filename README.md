@@ -73,7 +73,11 @@ Closed: the specification, interface, integration notes and review table
 2227523, the testbench with its reference model (twelve runs, coverage and
 mutants passing in CI), the constraints of both modes, the flow to GDS with
 its placement and floorplan checks, the clock-tree, routing and finishing
-hooks, the IR feed points, and the own scan shift and SLVT checks.
+hooks, the IR feed points, and the own scan shift and SLVT checks. In the
+sign-off run on the routed database, structure, crossings, equivalence
+with the synthesised netlist and the RTL, power, corners, parasitics and
+the constraint checks pass, and the gate-level simulation passes on both
+netlists since the core-reset test fix.
 
 Open, listed in signoff/pending or below:
 
@@ -123,6 +127,7 @@ package rumur.
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage, beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the whole sign-off run, scan shift simulation, SLVT share and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
+| `make eco` | the fix round on the routed database in its own flow variant (runs/eco_1.rst), outside `make signoff` |
 | `make bench` | the sign-off command's design and bench checks |
 | `make model` | both Murphi models, outside CI |
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
