@@ -19,7 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 to M7 straps are kept sparse because those layers carry signals; M8 and
 # M9 carry power only. The SoC's redistribution layer lands on the M9 straps
 # every 40 um for each rail, so the M9 pitch is 40 um with the two rails
-# 20 um apart.
+# 20 um apart. The landing points are put on the crossings of each rail's M8
+# and M9 straps (power_sources.tcl), so the M8 pitch must divide 40 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,9 +31,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.80 -of
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.00 -offset 2.000
 
 # Each M9 landing column is two straps of the layer's 2 um maximum width,
-# 3 um apart and centred on the landing points, because one 1.6 um strap
-# left 5.1% of drop on VDD in run signoff-2. pdngen leaves out a second
-# strap that stands 1.5 um or less from the first.
+# 3 um apart, and a landing point is written on each. pdngen leaves out a
+# second strap that stands 1.5 um or less from the first.
 foreach offset {7.500 12.500} {
   add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 18.000 -pitch 40.00 -offset $offset
 }

@@ -8,31 +8,66 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
 set pitch 40.0
 set lines {}
 
+proc inside {box x y} {
+  lassign $box lx ly ux uy
+  expr {$lx <= $x && $x <= $ux && $ly <= $y && $y <= $uy}
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set straps {}
+  set straps(M8) {}
+  set straps(M9) {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
-        continue
+      set layer [expr {[$wire isVia] ? "" : [[$wire getTechLayer] getName]}]
+      if {$layer in {M8 M9}} {
+        lappend straps($layer) [lmap value [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]] {
+          expr {$value / double($dbu)}
+        }]
       }
-      lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
     }
   }
-  if {[llength $straps] == 0} {
-    error "power_sources: $net_name has no M9 strap"
+  if {[llength $straps(M8)] == 0 || [llength $straps(M9)] == 0} {
+    error "power_sources: $net_name has no M8 or no M9 strap"
   }
+
+  # Landing rows
+  # Each point sits where the rail's own M8 and M9 straps cross, over their
+  # via stack. A point between two M8 straps sends all of its current along
+  # the M9 strap to the next crossing, which cost up to 22 mV on VDD in run
+  # signoff-2. The first row is the M8 strap nearest to half a pitch above
+  # the core's edge.
+  set rows [lsort -real -unique [lmap box $straps(M8) {
+    expr {([lindex $box 1] + [lindex $box 3]) / 2}
+  }]]
+  set low   [expr {[$core yMin] / double($dbu)}]
+  set high  [expr {[$core yMax] / double($dbu)}]
+  set goal  [expr {$low + $pitch / 2}]
+  set first [lindex $rows 0]
+  foreach y $rows {
+    if {abs($y - $goal) < abs($first - $goal)} {
+      set first $y
+    }
+  }
+  set count [expr {int(($high - $first) / $pitch) + 1}]
+
   set points {}
-  foreach strap [lsort -integer -index 0 $straps] {
-    lassign $strap lx ly ux uy
-    set x [expr {($lx + $ux) / 2.0 / $dbu}]
-    for {set y [expr {$pitch / 2}]} {$y * $dbu <= $uy} {set y [expr {$y + $pitch}]} {
-      if {$y * $dbu >= $ly} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+  foreach strap [lsort -real -index 0 $straps(M9)] {
+    set x [expr {([lindex $strap 0] + [lindex $strap 2]) / 2}]
+    for {set index 0} {$index < $count} {incr index} {
+      set y [expr {$first + $index * $pitch}]
+      set crossed 0
+      foreach box $straps(M8) {
+        set crossed [expr {$crossed || [inside $box $x $y]}]
       }
+      if {!$crossed || ![inside $strap $x $y]} {
+        error [format "power_sources: no %s M8-M9 crossing at (%.3f, %.3f)" $net_name $x $y]
+      }
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }
   lappend lines "sources.$net_name = \[[join $points {, }]\]"
