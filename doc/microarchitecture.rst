@@ -49,8 +49,10 @@ It chooses a request only if its bank can take a lookup on the next edge.
 An external request also needs a free entry open to it. Reads use the
 general pool, and an AW may also use its port's reserved entry. The
 registered free count is the number of free entries in the general pool,
-which excludes both reserves. The free entry is chosen from a free vector
-registered in the cycle before.
+which excludes both reserves. The lowest free entry of each pool is held
+in a one-hot register. It is found in the cycle before for both outcomes of
+that cycle's grant, taken or not, so the grant only selects one, and each
+entry's write enable is the AND of its pick bit and the grant.
 
 2 Tracker and line order
 ========================
@@ -170,3 +172,35 @@ a select and a clock-gate enable only. The register block samples them
 directly. ``HA_CTRL`` and the W1C of ``IRQ_STATUS`` reach the
 core domain as a toggled level, never as a pulse. ``IRQ_ENABLE`` lives in
 the ``cfg_clk`` domain.
+
+9 Clock-gate enables
+====================
+
+The clock pin of a gate is reached earlier in the tree than the registers
+behind it, so an enable that passes the grant or a compare misses its
+setup check after the tree is built. The gates below therefore open on a
+condition formed from registers, which holds whenever the exact enable
+does. The registers behind them may load in a cycle that needs no load,
+and in those cycles their contents are not used. An assertion in the RTL
+checks each gate against its exact enable. The following table lists the
+enables.
+
+==============================  ===================================  ==========================================
+Gate                            Exact enable                         Gate enable
+==============================  ===================================  ==========================================
+Tracker entry request fields    entry allocated                      entry is its pool's next pick, or is a
+                                                                     free AW reserve
+Tracker snoop command           snoop command picked for the line    snoop output open and any snoop command
+                                port                                 ready to leave
+Tracker R command, per port     read response picked for the port    R output open and any read response of
+                                                                     the port waiting
+Data-buffer strobe row          line clear, or W row taken for the   line clear, or W row of either port
+                                row                                  offered for the row
+Directory pending row           commit, or clearing                  lookup in the compare stage, or clearing
+==============================  ===================================  ==========================================
+
+A replayed lookup loads the pending-row register without setting it dirty.
+The bank's limit of two lookups in four cycles means that no dirty row
+waits in the register while a replay is in the compare stage and a lookup
+in the read stage, so the replay never overwrites a row still to be
+written.

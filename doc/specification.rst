@@ -503,6 +503,10 @@ tracker. The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2
 entries, 18 at the default size. Reads use only the general pool, and an
 AW request may also use its port's reserved entry.
 
+Each pool allocates its lowest-numbered free entry. An entry that retires
+is free from the next cycle on. An AW request takes its port's reserved
+entry while that entry is free and the general pool otherwise.
+
 10 Parity
 =========
 

@@ -208,13 +208,18 @@ module ha_databuf
       for (genvar half = 0; half < 2; half++) begin : g_half
         if (line < W_LINES) begin : g_strobe
           logic w_hit;
+          logic w_request;
           logic strobe_clk;
 
-          assign w_hit = (take_cl_w || take_fb_w) && write_row == ROW_AW'(2 * line + half);
+          // The gate opens for a W row offered to this row from either port,
+          // taken or not, so the write arbitration stays off its enable.
+          assign w_hit     = (take_cl_w || take_fb_w) && write_row == ROW_AW'(2 * line + half);
+          assign w_request = (cl_w_valid && {cl_w_ptr, cl_w_half} == ROW_AW'(2 * line + half)) ||
+                             (fb_w_valid && {fb_w_ptr, fb_w_half} == ROW_AW'(2 * line + half));
 
           ha_clock_gate u_strobe_gate (
             .clk         (clk),
-            .enable      (clear_hit || w_hit),
+            .enable      (clear_hit || w_request),
             .test_enable (scan_en),
             .gated_clk   (strobe_clk)
           );
@@ -225,6 +230,13 @@ module ha_databuf
           always_ff @(posedge strobe_clk) begin
             stored_q <= (clear_hit ? 32'd0 : stored_q) | (w_hit ? write_strb : 32'd0);
           end
+
+`ifndef SYNTHESIS
+          always_ff @(posedge clk) begin
+            if (rst_n)
+              assert (!w_hit || w_request);
+          end
+`endif
 
           assign strobe_q[2 * line + half] = stored_q;
         end else begin : g_no_strobe

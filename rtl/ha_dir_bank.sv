@@ -316,11 +316,19 @@ module ha_dir_bank
   // Pending-write register (E3)
   // ==========================================================================
 
+  // The gate opens for every lookup in the compare stage, committed or
+  // replayed, so that the compare result stays off its enable. A replayed
+  // lookup loads a row that is never written: the bank pacing leaves no
+  // dirty pending row with a lookup in both stages, and a pending row left
+  // from before is written in the same cycle.
+  logic pend_open;
   logic pend_clk;
+
+  assign pend_open = s2_valid | clearing;
 
   ha_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (commit | clearing),
+    .enable      (pend_open),
     .test_enable (scan_en),
     .gated_clk   (pend_clk)
   );
@@ -449,5 +457,15 @@ module ha_dir_bank
       assert (backlog_sum <= 6'd31);
     end
   end
+
+`ifndef SYNTHESIS
+  // pending gate open for every commit, and no dirty row lost to a replay
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(commit || clearing) || pend_open);
+      assert (!(s2_valid && !commit && pend_dirty && read));
+    end
+  end
+`endif
 
 endmodule

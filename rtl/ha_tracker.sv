@@ -258,24 +258,24 @@ module ha_tracker
   logic [SOURCES-1:0]    source_issue;
   entry_state_e [SOURCES-1:0] source_state;
 
+  // The lowest free entry of each pool is kept in a one-hot register, found
+  // a cycle ahead for both outcomes of the grant. The grant then only selects
+  // between two finished vectors, and each entry enable is a single AND.
   vector_t             free_entries;
   vector_t             general_pick;
   vector_t             evict_pick;
   vector_t             reserve_cl_pick;
   vector_t             reserve_fb_pick;
+  vector_t             general_mask;
+  vector_t             evict_mask;
 
   always_comb begin
-    vector_t general_mask;
-    vector_t evict_mask;
     general_mask = '0;
     evict_mask   = '0;
     for (int i = 0; i < GENERAL; i++)
       general_mask[i] = 1'b1;
     for (int i = EVICT_BASE; i < ENTRIES; i++)
       evict_mask[i] = 1'b1;
-    free_entries    = ~valid;
-    general_pick    = lowest(free_entries & general_mask);
-    evict_pick      = lowest(free_entries & evict_mask);
     reserve_cl_pick = '0;
     reserve_fb_pick = '0;
     reserve_cl_pick[RESERVE_CL] = 1'b1;
@@ -378,6 +378,38 @@ module ha_tracker
         evict_ptr = evict_ptr | ptr[i];
     end
   end
+
+  // free vector and next picks
+  vector_t free_entries_next;
+  vector_t general_kept;
+  vector_t general_taken;
+  vector_t evict_kept;
+  vector_t evict_taken;
+
+  assign free_entries_next = (free_entries & ~alloc_enable) | retire_pick;
+  assign general_kept      = (free_entries | retire_pick) & general_mask;
+  assign general_taken     = ((free_entries & ~general_pick) | retire_pick) & general_mask;
+  assign evict_kept        = (free_entries | retire_pick) & evict_mask;
+  assign evict_taken       = ((free_entries & ~evict_pick) | retire_pick) & evict_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_entries <= '1;
+      general_pick <= vector_t'(1);
+      evict_pick   <= vector_t'(1) << EVICT_BASE;
+    end else begin
+      free_entries <= free_entries_next;
+      general_pick <= general_alloc ? lowest(general_taken) : lowest(general_kept);
+      evict_pick   <= alloc_source[SOURCE_EVICT] ? lowest(evict_taken) : lowest(evict_kept);
+    end
+  end
+
+  // The request fields of the next entry of each pool take the chosen
+  // request in every cycle. Free entries hold no fields, so the gate can open
+  // from registers alone and its enable stays off the grant.
+  vector_t field_open;
+
+  assign field_open = general_pick | evict_pick | (free_entries & (reserve_cl_pick | reserve_fb_pick));
 
   // a write takes the slot's line and hands back its entry's old one
   always_comb begin
@@ -813,12 +845,23 @@ module ha_tracker
 
   assign snoop_claimed = snoop_port_busy | (snoop_out_valid ? snoop_cmd_agents : 2'b00);
 
+  // snoop commands ready to leave, from registers alone
+  vector_t snoop_ready;
+  logic    snoop_gate_open;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      snoop_ready[i] = (state[i] == S_SNOOP) && !data_wait[i] &&
+                       ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
+  end
+
+  assign snoop_gate_open = snoop_open && |snoop_ready;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       case (state[i])
         S_WAKE:   line_request[i] = wake_open;
-        S_SNOOP:  line_request[i] = snoop_open && !data_wait[i] &&
-                                    ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
+        S_SNOOP:  line_request[i] = snoop_open && snoop_ready[i];
         S_SEARCH: line_request[i] = !search_valid;
         S_MEMORY: line_request[i] = memory_open && !memory_busy[i] && !data_wait[i] &&
                                     (pending_write_data[i] || pending_read[i] ||
@@ -907,9 +950,11 @@ module ha_tracker
     .gated_clk   (wake_clk)
   );
 
+  // opens for any waiting snoop command, so the memory queue's ready that
+  // the line pick depends on stays off the enable
   ha_clock_gate u_snoop_gate (
     .clk         (clk),
-    .enable      (load_snoop),
+    .enable      (snoop_gate_open),
     .test_enable (scan_en),
     .gated_clk   (snoop_clk)
   );
@@ -997,12 +1042,24 @@ module ha_tracker
   assign r_open            = ~r_out_valid | r_ready;
   assign b_open            = ~b_out_valid | b_ready;
 
+  // read responses waiting for each port, from registers alone
+  logic [1:0][ENTRIES-1:0] read_waiting;
+  logic [1:0]              r_gate_open;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int i = 0; i < ENTRIES; i++)
+        read_waiting[a][i] = (state[i] == S_RESPOND) && !op_is_write(op[i]) && (agent[i] == 1'(a));
+      r_gate_open[a] = r_open[a] && |read_waiting[a];
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (op_is_write(op[i]))
         response_request[i] = (state[i] == S_RESPOND) && !data_wait[i] && b_open[agent[i]];
       else
-        response_request[i] = (state[i] == S_RESPOND) && r_open[agent[i]];
+        response_request[i] = read_waiting[agent[i]][i] && r_open[agent[i]];
     end
     response_pick  = round_robin(response_request, response_last);
     response_fire  = |response_request;
@@ -1086,7 +1143,7 @@ module ha_tracker
   for (genvar a = 0; a < 2; a++) begin : g_response_gate
     ha_clock_gate u_r_gate (
       .clk         (clk),
-      .enable      (load_r[a]),
+      .enable      (r_gate_open[a]),
       .test_enable (scan_en),
       .gated_clk   (r_clk[a])
     );
@@ -1231,10 +1288,10 @@ module ha_tracker
                            (wr_done_ptr == (memory_data_q ? data_ptr_q : ptr_q))));
     assign memory_error = memory_write_q ? wr_done_error : rd_done_error;
 
-    // request fields, written once at allocation
+    // request fields, written at allocation
     ha_clock_gate u_field_gate (
       .clk         (clk),
-      .enable      (alloc_enable[i]),
+      .enable      (field_open[i]),
       .test_enable (scan_en),
       .gated_clk   (field_clk)
     );
@@ -1416,7 +1473,7 @@ module ha_tracker
     end
 
     assign state[i]              = state_q;
-    assign valid[i]              = (state_q != S_FREE);
+    assign valid[i]              = !free_entries[i];
     assign line[i]               = line_q;
     assign op[i]                 = op_q;
     assign agent[i]              = agent_q;
@@ -1462,7 +1519,7 @@ module ha_tracker
   assign free_next  = general_alloc ? free_taken : free_kept;
   assign used_kept  = used_count - (ENTRY_W+1)'(retire_fire);
   assign used_taken = used_kept + (ENTRY_W+1)'(1);
-  assign valid_next    = (valid | alloc_enable) & ~retire_pick;
+  assign valid_next = ~free_entries_next;
 
   always_comb begin
     reserve_open_cl = !valid_next[RESERVE_CL];
@@ -1534,5 +1591,32 @@ module ha_tracker
       assert ((chain_join & (chain_join - 1'b1)) == '0);
     end
   end
+
+`ifndef SYNTHESIS
+  // Every clock gate is open whenever its enable before the register-driven
+  // form would be, and the registered picks follow the lowest-free rule.
+  vector_t state_free;
+  vector_t lowest_enable;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      state_free[i] = (state[i] == S_FREE);
+    lowest_enable = (general_alloc ? lowest(state_free & general_mask) : '0) |
+                    (alloc_source[SOURCE_EVICT] ? lowest(state_free & evict_mask) : '0) |
+                    (reserve_cl_alloc ? reserve_cl_pick : '0) |
+                    (reserve_fb_alloc ? reserve_fb_pick : '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (free_entries == state_free);
+      assert (alloc_enable == lowest_enable);
+      assert ((lowest_enable & ~field_open) == '0);
+      assert (!load_snoop || snoop_gate_open);
+      assert (!load_r[AGENT_CL] || r_gate_open[AGENT_CL]);
+      assert (!load_r[AGENT_FB] || r_gate_open[AGENT_FB]);
+    end
+  end
+`endif
 
 endmodule
