@@ -89,7 +89,18 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.60
+# The standard cells fill 37% of the core outside the macros and their
+# halos after placement, and 41% after the tree of run signoff-2. At the
+# platform's density of 0.60 the tracker packed its 10 um bins to 55-66%
+# while the north-west stayed under 30%, and the router's open violations
+# of signoff-2 followed the packing: 17 per bin at 50-59%, 20 to 23 at 70%
+# and over, 6 or fewer under 30%. Most were M2 end-of-line keep-out beside
+# the pins of abutting cells. One site of padding on each side spaces those
+# pins, and a density of 0.50 over the padded cells (44%) keeps every bin at
+# or under 53% in a trial placement, at the same placed slack.
+export PLACE_DENSITY                      = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/resize_post.tcl
 
