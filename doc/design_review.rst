@@ -14,7 +14,10 @@ work began, by working concrete cases through it and recomputing its
 budgets. Every finding below held against the plan and was fixed there, and
 the fixes are part of the specification. DR-1 to DR-9 are the findings of
 the review. R2-1 to R2-5 are further cases, worked through the plan with
-the first fixes in place, that also held against it.
+the first fixes in place, that also held against it. B-1 to B-3 were found
+later by the testbench. V-1 to V-6 come from a review of the AW ordering
+rule as changed for B-2, made on the specification and the RTL without
+simulation, and the rows marked open are not fixed.
 
 Severity is *serious* where the case loses data, breaks order or hangs, and
 *minor* where it costs margin only. Every bench run and model named in the last
@@ -186,18 +189,21 @@ The following table lists the findings.
        The block hangs (found by the testbench's resets run in the model
        that the mutant check builds).
      - serious
-     - Partly fixed. The snoop unit keeps one command per port, so a held
-       cluster snoop no longer stops fabric snoops, and a write that the ID
-       check holds at the AW head is passed by the other slot when that
-       slot's ID is free and its line differs. Still open: AW stops when
-       both skid slots hold writes that the ID check holds, and a write
-       waiting behind them for a held snoop can then hang the port. The
-       rules of interface sections 3.5 and 10 allow this traffic, so the
-       fix needs a change of those rules or of the AW path.
-     - bench run ``resets`` in the model that the mutant check builds
-       (passes with the fix); bench case ``aw_held_hang`` (outside the
-       twelve runs, ``make -C tb expect-fail``) shows the remaining hang
-       and fails, listed as open
+     - The snoop unit keeps one command per port, so a held cluster snoop
+       no longer stops fabric snoops. The second AW skid slot passes a
+       write that the ID rule holds whenever its own ID is free, in the
+       held write's line too, where it is then ordered first. The hang
+       cannot be removed in the AW path alone, because AXI lets an agent
+       place any number of writes with one ID, and each write ahead of the
+       copyback takes a skid slot and its data-buffer line until the older
+       write's B. Interface section 10 therefore lets an agent place a
+       WriteBack or WriteClean only while at most one of its outstanding
+       writes repeats the ID of an older one. Rows V-1 to V-6 review this
+       change, and V-4 is a hang that it does not cover.
+     - AW order model: no error with both changes, deadlock with either
+       switched off. Bench case ``aw_held_hang`` sends two held writes
+       ahead of the WriteClean, which the new rule forbids, and still
+       hangs (``make -C tb expect-fail``)
 
    * - B-3
      - The ``resets`` run failed in two ways, both faults of the testbench.
@@ -225,3 +231,76 @@ The following table lists the findings.
      - bench run ``resets`` at seeds 1 to 40 in the plain build, also on
        the RTL before the hazard-check fix, and the twelve runs in the
        coverage build and in the model that the mutant check builds
+
+   * - V-1
+     - The hold rule and the new issue rule of interface section 10
+       together can hang an agent. Two cluster writes of one ID fill the
+       skid slots behind an older write of that ID that waits for a snoop
+       of the cluster. The new rule keeps the cluster's WriteBack of Z off
+       AW, and read as written, the hold rule then makes the cluster hold
+       its response to a snoop of Z for ever, with every later snoop
+       queued behind it (found by the review of the changed rule).
+     - serious
+     - Open. The hold rules should apply from the copyback's first
+       ``AWVALID`` only, so that a copyback still kept back is answered like
+       any dirty line. The AW order model's cluster decides on a WriteClean
+       only once it is on AW, so it cannot reach this case.
+     - none yet
+
+   * - V-2
+     - A WriteBack held in the skid buffer by the ID rule can be absorbed
+       by a snoop ahead of an older WriteNoSnoop of the same line and ID.
+       Memory then ends with the older write on top, which breaks AXI
+       same-ID order (found by the review of the changed rule).
+     - serious
+     - Open. Proposed: an agent rule that no WriteNoSnoop of a line is
+       outstanding together with a WriteBack or WriteClean of that line,
+       and a sentence in interface section 9 that an absorbed copyback
+       takes effect at its snoop.
+     - none yet
+
+   * - V-3
+     - The new issue rule is not part of ACE, and nothing shows that the
+       cluster's L2 meets it. An L2 that reuses one write ID for a stream
+       brings the B-2 hang back (found by the review of the changed rule).
+     - serious
+     - Open. The cluster's use of AWID must be confirmed for integration,
+       and the fabric adapter must hold back same-ID streams ahead of a
+       copyback. The alternative is to allocate writes that the ID rule
+       holds into the tracker at once and order only their B.
+     - none yet
+
+   * - V-4
+     - AW requests take the port's reserved entry first. A WriteUnique that
+       waits for a snoop of its own agent holds it, fabric reads fill the
+       general pool, two writes with free IDs fill both skid slots, and
+       the agent's WriteBack behind them is never accepted. Every rule is
+       followed and no ID is reused (found by the review of the changed
+       rule, refining a case noted when B-2 was fixed).
+     - serious
+     - Open. Copyback acceptance must not depend on writes that can wait
+       for a snoop of their own agent. No bounded fix inside the block was
+       found while the hold rule stands. The specification's sentences
+       that a write can always enter the tracker and that a copyback is
+       always accepted were corrected.
+     - none yet
+
+   * - V-5
+     - The ID check's result selects the AW request whose line feeds the
+       hazard compare, so it lies in series with the hazard-check cycle
+       (found by the review of the changed rule).
+     - minor
+     - Open. The line compare was taken out of the pass condition, which
+       shortens the path. A match vector per slot, selected after the
+       compare, would take it out of series.
+     - placed timing of run int-1
+
+   * - V-6
+     - The issue rule's "outstanding" never ends for writes that a core
+       reset abandons, the rule did not say whether the copyback counts
+       itself, and section 3.5 said that the passing write enters the
+       block first (found by the review of the changed rule).
+     - minor
+     - Open for the first two points. Section 3.5 now says that the write
+       is offered to the intake first.
+     - none

@@ -81,10 +81,11 @@ enables, so software must enable the interrupt again after it.
 The cluster's L2 and the fabric's coherent adapter must follow the rules
 of the interface specification, section 10. They cover the holding of a
 snoop response while a WriteBack or WriteClean of the same line waits on
-AW, answering such a snoop without passing dirty, one outstanding coherent
+AW, at most one write held by the AXI ID rule ahead of such a copyback,
+answering such a snoop without passing dirty, one outstanding coherent
 transaction per line, and full strobes on WriteBack and WriteClean. A
 master that breaks the first rule loses dirty data when its write races a
-snoop. The interrupt status bits for SLVERR responses show requests that
+snoop, and one that breaks the second can stop its own AW channel. The interrupt status bits for SLVERR responses show requests that
 completed with an error, which includes every unsupported request.
 
 5 Memory controller

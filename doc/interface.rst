@@ -278,13 +278,14 @@ skid buffer until the older one's last R beat or its B has been accepted.
 Reads of one port enter the block in arrival order, so a held read also
 holds every later read of that port.
 
-A write held by this rule holds only writes with its own ID or its own
-line. The write behind it in the AW skid buffer enters the block first when
-its ID is not outstanding and its address lies in another line. AW then
-keeps accepting requests, so a WriteBack or WriteClean that a snoop waits
-for (section 10) is accepted while an older write waits for its B. AW
-acceptance stops only when both skid slots hold writes that wait under
-this rule.
+A write held by this rule holds only later writes with its own ID. The
+write behind it in the AW skid buffer is offered to the intake ahead of the
+held write whenever its own ID is not outstanding, and where both writes
+are in one line it is ordered ahead of the held write. The AW skid buffer
+has two slots. The agents keep at most one write held by this rule ahead of
+a WriteBack or WriteClean (section 10), so such a write no longer keeps a
+copyback that a snoop waits for off AW. AW can still stop when both slots
+hold writes that wait for a tracker entry (design review, row V-4).
 
 Responses with the same ID on one channel therefore come in request order,
 and responses with different IDs come in any order. AR and AW have separate
@@ -520,7 +521,8 @@ the other, each complete before the next begins, in the order given.
        second waits behind the first and sees its directory update and data.
    * - Two requests to one line in consecutive cycles
      - Serialized in arrival order. The second sees the first through the
-       hazard check.
+       hazard check. A write that passes a held write of its own port in the
+       AW skid buffer counts as the first (section 3.5).
    * - Same ID on one channel of one port
      - The second is held at the port until the first's last R beat or its
        B is accepted (section 3.5). Serialized.
@@ -602,10 +604,16 @@ The block is correct only with agents that follow ACE and these rules:
 
 - An agent holds its snoop response for line X while it has a WriteBack or
   WriteClean of X that the block has not yet accepted on AW.
+- An agent places a WriteBack or WriteClean on AW only while at most one of
+  its outstanding writes has the ID of an older outstanding write of that
+  agent. A write is outstanding from the first cycle of its ``AWVALID`` to
+  its B handshake.
 - An agent with a WriteBack or WriteClean of a line in progress answers a
   snoop to that line without passing dirty.
 - An agent has at most one outstanding coherent transaction per line.
 - WriteBack and WriteClean carry all 64 byte strobes.
 
-Where an agent breaks one of these rules, the data of the line concerned is
-undefined.
+Where an agent breaks the second rule, its AW channel can stop for ever,
+because the writes ahead of the copyback fill both AW skid slots while the
+older write of their ID waits behind the held snoop. Where an agent breaks
+one of the other rules, the data of the line concerned is undefined.

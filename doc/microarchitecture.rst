@@ -30,9 +30,9 @@ AW order. This keeps the W channel draining while the write waits for an
 entry, so a snoop that waits for those beats cannot deadlock.
 
 A write at the head of the AW skid buffer that the ID check holds can be
-passed by the write in the other slot, if that write's ID is free and its
-line differs from the head's. The other slot is then offered to the intake
-in place of the head and refills from the pins. Without this a full skid
+passed by the write in the other slot whenever that write's ID is free. In
+one line the passing write is then ordered first. The other slot is offered
+to the intake in place of the head and refills from the pins. Without this a full skid
 buffer could refuse a WriteBack or WriteClean whose agent holds a snoop
 response until the write is accepted, while the held head waits for the B
 of an older write that waits for a snoop of the same agent. Each slot owns

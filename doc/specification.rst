@@ -498,8 +498,9 @@ replay, and waiting for them would deadlock.
 
 The eviction reserve is apart from the general pool and is never counted
 as free for external requests. Each port also keeps one entry that only its
-AW requests may use (``AW_RESERVE``), so a write can always enter the
-tracker. The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2
+AW requests may use (``AW_RESERVE``), so reads alone cannot keep writes
+out of the tracker. A write that holds the reserve while it waits for a
+snoop still can (design review, row V-4). The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2
 entries, 18 at the default size. Reads use only the general pool, and an
 AW request may also use its port's reserved entry.
 

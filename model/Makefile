@@ -11,12 +11,13 @@ RUMUR      ?= rumur
 CC         ?= cc
 CFLAGS     := -O2 -mcx16
 
-MODELS     := ha_messages ha_pipeline
+MODELS     := ha_messages ha_pipeline ha_aw_order
 
 # Each finding is a model constant set to its failing value, with the error
 # that the verifier must then report
 FINDINGS := read_once_unique_only no_integration_rule stale_write_updates \
-            eviction_joins_chain no_same_cycle_wake
+            eviction_joins_chain no_same_cycle_wake aw_pass_other_line \
+            no_copyback_issue_rule
 
 read_once_unique_only.model := ha_messages
 read_once_unique_only.set   := READ_ONCE_SNOOPS_SHARED false
@@ -37,6 +38,14 @@ eviction_joins_chain.error  := request completes ahead of an older request
 no_same_cycle_wake.model    := ha_pipeline
 no_same_cycle_wake.set      := WAKE_ALLOCATED_SUCCESSOR false
 no_same_cycle_wake.error    := deadlock
+
+aw_pass_other_line.model    := ha_aw_order
+aw_pass_other_line.set      := AW_PASS_ANY_LINE false
+aw_pass_other_line.error    := deadlock
+
+no_copyback_issue_rule.model := ha_aw_order
+no_copyback_issue_rule.set   := COPYBACK_ISSUE_RULE false
+no_copyback_issue_rule.error := deadlock
 
 .PHONY: all models findings clean FORCE
 .DELETE_ON_ERROR:

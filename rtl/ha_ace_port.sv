@@ -381,12 +381,12 @@ module ha_ace_port
   assign aw_head_in_slot = aw_slot_valid_q[aw_head_q];
   assign aw_tail         = aw_head_in_slot ? aw_other : aw_head_q;
 
-  // The second slot passes a head held by the ID rule when its own ID is
-  // free and its line differs. A held head then fills one slot at most, so
-  // AW stays open for a WriteBack or WriteClean that a snoop waits for. A
-  // second request with the head's ID is busy itself and stays in order.
-  assign aw_pass = aw_head_in_slot && aw_busy && aw_slot_valid_q[aw_other] && !aw_other_busy &&
-                   aw_slot_q[aw_other].line != aw_slot_q[aw_head_q].line;
+  // The second slot passes a head held by the ID rule whenever its own ID
+  // is free, also in the head's line, where it is then ordered first. A held
+  // head fills one slot at most, so AW stays open for a WriteBack or
+  // WriteClean that a snoop waits for. A request with the head's ID is busy
+  // itself and stays behind it.
+  assign aw_pass = aw_head_in_slot && aw_busy && aw_slot_valid_q[aw_other] && !aw_other_busy;
 
   // A completion in the pop cycle is shown at once. The absorbed bit is
   // shown from its register only, because the absorption search depends on
