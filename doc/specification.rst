@@ -338,6 +338,14 @@ each requester's line is now compared against every entry ahead of the
 grant, and the grant selects one of the five match vectors. The absorption
 search has comparators of its own and takes two cycles.
 
+Only the read-miss latency of this section and the throughput goals of
+section 1 are specified. The order in which finished tracker entries
+retire, and whether an unsupported request waits for the directory bank of
+its address, change neither data, responses nor response order at the
+ports. Under contention they move a response by a few cycles, which no
+stated figure covers, so both are left to the implementation and no port
+test can tell the choices apart.
+
 The directory macros are single-port and have no write mask, so every
 lookup is a read-modify-write of the whole 256-bit row. A bank never reads
 and writes on one edge, and each lookup needs one edge of each, so a bank

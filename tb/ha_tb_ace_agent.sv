@@ -72,6 +72,8 @@ module ha_tb_ace_agent #(
   import ha_tb_pkg::*;
   import ha_ref_model::*;
 
+  localparam int STREAM = AGENT == CL ? RNG_CLUSTER : RNG_FABRIC;
+
   typedef struct packed {
     logic [127:0] data;
     logic [15:0]  strb;
@@ -268,7 +270,7 @@ module ha_tb_ace_agent #(
     if (txn.ack_delay >= 0)
       due = cycle + txn.ack_delay;
     else
-      due = cycle + range(0, ack_max_delay[AGENT]);
+      due = cycle + range(0, ack_max_delay[AGENT], STREAM);
     if (is_write) begin
       wack_queue.push_back(txn);
       wack_due.push_back(due);
@@ -304,7 +306,7 @@ module ha_tb_ace_agent #(
           else if (state == ST_SD || state == ST_UD)
             caches[AGENT].set(txn.line, ST_UD, caches[AGENT].data[txn.line]);
         OP_MAKE_UNIQUE: begin
-          value = rnd_line();
+          value = rnd_line(STREAM);
           caches[AGENT].set(txn.line, ST_UD, value);
           store(txn.line, value);
         end
@@ -387,7 +389,7 @@ module ha_tb_ace_agent #(
     int pick;
     if (snoop_answer[AGENT] != ANSWER_RANDOM)
       return snoop_answer[AGENT];
-    pick = range(0, 99);
+    pick = range(0, 99, STREAM);
     if (dirty)
       return pick < 40 ? ANSWER_KEEP : (pick < 75 ? ANSWER_PASS : ANSWER_PASS_DROP);
     return pick < 50 ? ANSWER_KEEP : (pick < 75 ? ANSWER_NO_DATA : ANSWER_PASS_DROP);
@@ -420,7 +422,7 @@ module ha_tb_ace_agent #(
     answer = pick_answer(dirty);
     if (snoop_own_write) begin
       // own WriteBack or WriteClean in flight: never pass dirty
-      if (state != ST_I && answer != ANSWER_NO_DATA && chance(50))
+      if (state != ST_I && answer != ANSWER_NO_DATA && chance(50, STREAM))
         snoop_resp[CR_DT] = 1'b1;
       if (snoop_current.kind == AC_READ_SHARED && state != ST_I)
         next = answer == ANSWER_PASS_DROP ? ST_I : ST_SC;
@@ -496,13 +498,13 @@ module ha_tb_ace_agent #(
     txn.op     = op;
     txn.line   = line;
     txn.addr   = {line, 6'd0};
-    txn.id     = 8'(range(0, id_range[AGENT] - 1));
-    txn.domain = op_non_coherent(op) ? (chance(50) ? 2'b00 : 2'b11) : (chance(80) ? 2'b01 : 2'b10);
+    txn.id     = 8'(range(0, id_range[AGENT] - 1, STREAM));
+    txn.domain = op_non_coherent(op) ? (chance(50, STREAM) ? 2'b00 : 2'b11) : (chance(80, STREAM) ? 2'b01 : 2'b10);
     if (!op_is_write(op)) begin
       txn.snoop = ar_snoop_code(op);
-      if (op_reads_data(op) && chance(25)) begin
+      if (op_reads_data(op) && chance(25, STREAM)) begin
         txn.burst     = 2'b10;
-        txn.addr[5:4] = 2'(range(0, 3));
+        txn.addr[5:4] = 2'(range(0, 3, STREAM));
       end
     end else begin
       txn.snoop = {1'b0, aw_snoop_code(op)};
@@ -513,12 +515,12 @@ module ha_tb_ace_agent #(
         txn.wstrb = '1;
       end
       OP_WRITE_LINE_UNIQUE: begin
-        txn.wdata = rnd_line();
+        txn.wdata = rnd_line(STREAM);
         txn.wstrb = '1;
       end
       OP_WRITE_UNIQUE, OP_WRITE_NO_SNOOP: begin
-        txn.wdata = rnd_line();
-        txn.wstrb = chance(40) ? '1 : {rnd(), rnd()};
+        txn.wdata = rnd_line(STREAM);
+        txn.wstrb = chance(40, STREAM) ? '1 : {rnd(STREAM), rnd(STREAM)};
       end
       default: ;
     endcase
@@ -532,10 +534,10 @@ module ha_tb_ace_agent #(
     txn      = new_request(is_write ? OP_WRITE_UNIQUE : OP_READ_SHARED, line);
     txn.op   = is_write ? OP_BAD_WRITE : OP_BAD_READ;
     txn.bad  = 1'b1;
-    kind     = range(0, 5);
+    kind     = range(0, 5, STREAM);
     case (kind)
-      0: txn.len = 8'(range(0, 2));
-      1: txn.len = 8'(range(4, 7));
+      0: txn.len = 8'(range(0, 2, STREAM));
+      1: txn.len = 8'(range(4, 7, STREAM));
       2: txn.size = 3'd3;
       3: txn.burst = 2'b00;
       4: txn.bar = 2'b01;
@@ -546,7 +548,7 @@ module ha_tb_ace_agent #(
           txn.snoop = 4'b1000;
       end
     endcase
-    txn.wdata = rnd_line();
+    txn.wdata = rnd_line(STREAM);
     txn.wstrb = '1;
     return txn;
   endfunction
@@ -558,14 +560,14 @@ module ha_tb_ace_agent #(
     line_data_t value;
     if (pool.size() == 0)
       return;
-    line  = pool[range(0, pool.size() - 1)];
+    line  = pool[range(0, pool.size() - 1, STREAM)];
     state = caches[AGENT].get(line);
     if ((state != ST_UC && state != ST_UD) || line_busy(AGENT, line) || snoop_on_line(line))
       return;
     strb  = '0;
-    for (int n = range(1, 8); n > 0; n--)
-      strb[range(0, 63)] = 1'b1;
-    value = merge_line(caches[AGENT].data[line], rnd_line(), strb);
+    for (int n = range(1, 8, STREAM); n > 0; n--)
+      strb[range(0, 63, STREAM)] = 1'b1;
+    value = merge_line(caches[AGENT].data[line], rnd_line(STREAM), strb);
     caches[AGENT].set(line, ST_UD, value);
     store(line, value);
   endfunction
@@ -577,15 +579,15 @@ module ha_tb_ace_agent #(
     ha_txn   txn;
     if (pool.size() == 0 || outstanding(AGENT) >= max_outstanding[AGENT])
       return;
-    line  = pool[range(0, pool.size() - 1)];
+    line  = pool[range(0, pool.size() - 1, STREAM)];
     if (line_busy(AGENT, line) || snoop_on_line(line))
       return;
     state = caches[AGENT].get(line);
     txn   = null;
-    if (chance(bad_pct[AGENT])) begin
-      txn = bad_request(line, chance(50));
+    if (chance(bad_pct[AGENT], STREAM)) begin
+      txn = bad_request(line, chance(50, STREAM));
     end else begin
-      pick = range(0, 99);
+      pick = range(0, 99, STREAM);
       case (state)
         ST_I: begin
           if      (pick < 22) txn = new_request(OP_READ_SHARED, line);
@@ -729,9 +731,9 @@ module ha_tb_ace_agent #(
 
     // own activity
     if (generate_on[AGENT]) begin
-      if (chance(store_pct[AGENT]))
+      if (chance(store_pct[AGENT], STREAM))
         local_store();
-      if (chance(generate_pct[AGENT]))
+      if (chance(generate_pct[AGENT], STREAM))
         random_request();
     end
 
@@ -758,7 +760,7 @@ module ha_tb_ace_agent #(
 
     // AR
     if (ar_current == null && ar_waiting.size() > 0) begin
-      if (!ar_waiting[0].keep_wait && !chance(gap_pct[AGENT]))
+      if (!ar_waiting[0].keep_wait && !chance(gap_pct[AGENT], STREAM))
         ar_current = ar_waiting.pop_front();
     end
     if (ar_current != null) begin
@@ -778,7 +780,7 @@ module ha_tb_ace_agent #(
 
     // AW, with its W beats queued behind those of older writes
     if (aw_current == null && aw_waiting.size() > 0)
-      if (!aw_waiting[0].keep_wait && !chance(gap_pct[AGENT]))
+      if (!aw_waiting[0].keep_wait && !chance(gap_pct[AGENT], STREAM))
         aw_current = aw_waiting.pop_front();
     if (aw_current != null) begin
       if (!aw_current.aw_driven) begin
@@ -812,7 +814,7 @@ module ha_tb_ace_agent #(
     end
 
     // W
-    if (w_beats.size() > 0 && !w_hold && (wvalid && !wready ? 1'b1 : !chance(gap_pct[AGENT]))) begin
+    if (w_beats.size() > 0 && !w_hold && (wvalid && !wready ? 1'b1 : !chance(gap_pct[AGENT], STREAM))) begin
       wvalid <= 1'b1;
       wdata  <= w_beats[0].data;
       wstrb  <= w_beats[0].strb;
@@ -822,9 +824,9 @@ module ha_tb_ace_agent #(
     end
 
     // readies
-    rready  <= chance(ready_pct[AGENT]);
-    bready  <= chance(ready_pct[AGENT]);
-    acready <= chance(ready_pct[AGENT]);
+    rready  <= chance(ready_pct[AGENT], STREAM);
+    bready  <= chance(ready_pct[AGENT], STREAM);
+    acready <= chance(ready_pct[AGENT], STREAM);
 
     // snoop responses, in AC order
     if (snoop_current == null && snoops.size() > 0) begin
@@ -836,7 +838,7 @@ module ha_tb_ace_agent #(
       if (!own_write_in_flight(snoop_current.line, 1'b1))
         decide_snoop();
     end
-    if (snoop_current != null && snoop_decided && (crvalid || !chance(gap_pct[AGENT]))) begin
+    if (snoop_current != null && snoop_decided && (crvalid || !chance(gap_pct[AGENT], STREAM))) begin
       crvalid <= 1'b1;
       crresp  <= snoop_resp;
     end else begin
@@ -844,7 +846,7 @@ module ha_tb_ace_agent #(
     end
 
     // CD
-    if (cd_beats.size() > 0 && (cdvalid && !cdready ? 1'b1 : !chance(gap_pct[AGENT]))) begin
+    if (cd_beats.size() > 0 && (cdvalid && !cdready ? 1'b1 : !chance(gap_pct[AGENT], STREAM))) begin
       cdvalid <= 1'b1;
       cddata  <= cd_beats[0];
       cdlast  <= cd_beats.size() == 1;

@@ -215,7 +215,7 @@ module ha_tb_mem_model (
         entry.line  = request.line;
         entry.tag   = request.tag;
         entry.data  = dram_value(request.line);
-        entry.due   = cycle + range(latency_min, latency_max);
+        entry.due   = cycle + range(latency_min, latency_max, RNG_MEMORY);
         entry.stale = request.stale;
         returns.push_back(entry);
         if (dram_reads.exists(request.line))
@@ -242,7 +242,7 @@ module ha_tb_mem_model (
     end
     if (candidates.size() == 0)
       return -1;
-    return candidates[range(0, candidates.size() - 1)];
+    return candidates[range(0, candidates.size() - 1, RNG_MEMORY)];
   endfunction
 
   always @(posedge mem_clk) begin
@@ -317,7 +317,7 @@ module ha_tb_mem_model (
         if (return_index >= 0)
           return_start_cycle = cycle;
       end
-      if (return_index >= 0 && (mc_rd_valid && !mc_rd_ready ? 1'b1 : !chance(rd_gap_pct))) begin
+      if (return_index >= 0 && (mc_rd_valid && !mc_rd_ready ? 1'b1 : !chance(rd_gap_pct, RNG_MEMORY))) begin
         mc_rd_valid <= 1'b1;
         mc_rd_data  <= returns[return_index].data[256*return_beat +: 256];
         mc_rd_tag   <= returns[return_index].tag;
@@ -326,11 +326,11 @@ module ha_tb_mem_model (
         mc_rd_valid <= 1'b0;
       end
 
-      mc_req_ready <= chance(req_ready_pct);
+      mc_req_ready <= chance(req_ready_pct, RNG_MEMORY);
       if (force_wd_ready >= 0)
         mc_wd_ready <= force_wd_ready[0];
       else
-        mc_wd_ready <= chance(wd_ready_pct);
+        mc_wd_ready <= chance(wd_ready_pct, RNG_MEMORY);
     end
   end
 

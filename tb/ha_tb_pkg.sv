@@ -151,41 +151,55 @@ package ha_tb_pkg;
   // Random numbers
   // ==========================================================================
 
-  // Own generator, so that every simulator and every netlist run sees the
-  // same sequence for a seed.
-  longint unsigned rng_state;
+  // One generator state per process that draws numbers: the test program,
+  // each agent, the memory model and the register master. The order in which
+  // a simulator runs the processes of one time step differs between the RTL
+  // and each netlist, so a shared state would hand each process other numbers.
+  localparam int RNG_MAIN    = 0;
+  localparam int RNG_CLUSTER = 1;
+  localparam int RNG_FABRIC  = 2;
+  localparam int RNG_MEMORY  = 3;
+  localparam int RNG_CONFIG  = 4;
+  localparam int RNG_STREAMS = 5;
+
+  longint unsigned rng_state [RNG_STREAMS];
 
   function automatic void rng_seed(input int unsigned seed);
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    if (rng_state == 0)
-      rng_state = 64'd1;
+    longint unsigned x;
+    for (int s = 0; s < RNG_STREAMS; s++) begin
+      x = 64'h9E37_79B9_7F4A_7C15 * (longint'(seed) * RNG_STREAMS + s + 1);
+      x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+      x = x ^ (x >> 31);
+      rng_state[s] = x == 0 ? 64'd1 : x;
+    end
   endfunction
 
-  function automatic int unsigned rnd();
+  function automatic int unsigned rnd(input int stream = RNG_MAIN);
     longint unsigned x;
-    x = rng_state;
+    x = rng_state[stream];
     x = x ^ (x >> 12);
     x = x ^ (x << 25);
     x = x ^ (x >> 27);
-    rng_state = x;
+    rng_state[stream] = x;
     x = x * 64'h2545_F491_4F6C_DD1D;
     return x[63:32];
   endfunction
 
-  function automatic int range(input int low, input int high);
+  function automatic int range(input int low, input int high, input int stream = RNG_MAIN);
     if (high <= low)
       return low;
-    return low + int'(rnd() % (high - low + 1));
+    return low + int'(rnd(stream) % (high - low + 1));
   endfunction
 
-  function automatic bit chance(input int percent);
-    return int'(rnd() % 100) < percent;
+  function automatic bit chance(input int percent, input int stream = RNG_MAIN);
+    return int'(rnd(stream) % 100) < percent;
   endfunction
 
-  function automatic line_data_t rnd_line();
+  function automatic line_data_t rnd_line(input int stream = RNG_MAIN);
     line_data_t value;
     for (int i = 0; i < 16; i++)
-      value[32*i +: 32] = rnd();
+      value[32*i +: 32] = rnd(stream);
     return value;
   endfunction
 

@@ -69,9 +69,14 @@
     end
   endfunction
 
-  // Reads whose RACK the bench holds keep the lowest entries of the general
-  // pool, so that the next request of the pool takes entry count.
+  // Reads whose RACK the bench holds keep count entries of the general pool
+  // busy. The tracker chooses which entries they take, so a sweep over count
+  // covers every fill level of the pool rather than a given entry.
+  int reserves_held;
+
   task automatic hold_entries(input int agent, input int count, ref ha_txn held [$]);
+    logic [31:0] status;
+    int          free;
     held.delete();
     for (int i = 0; i < count; i++) begin
       ha_txn txn;
@@ -81,6 +86,14 @@
     end
     foreach (held[i])
       wait_txn(held[i], 3000);
+
+    // a held write may sit in its port's reserve or in the general pool
+    reg_read(REG_TRACKER_STATUS, status);
+    free = int'(status[23:16]);
+    if (int'(status[7:0]) != count + reserves_held || free > GENERAL_FREE - count ||
+        free < GENERAL_FREE - count - reserves_held)
+      tb_error($sformatf("TRACKER_STATUS %h with %0d reads and %0d writes held, expected %0d entries in use",
+                         status, count, reserves_held, count + reserves_held));
   endtask
 
   task automatic release_entries(ref ha_txn held [$]);
@@ -90,16 +103,18 @@
     held.delete();
   endtask
 
-  // a finished write whose WACK the bench holds keeps its port's AW reserve
+  // a finished write whose WACK the bench holds keeps one entry open to its port's writes
   task automatic hold_reserve(input int agent, output ha_txn txn);
     txn          = send(agent, OP_WRITE_NO_SNOOP, make_line(agent, 8'hCE, 90 + agent), 250);
     txn.hold_ack = 1'b1;
     wait_txn(txn, 3000);
+    reserves_held++;
   endtask
 
   task automatic release_reserve(input ha_txn txn);
     @(negedge clk);
     txn.hold_ack = 1'b0;
+    reserves_held--;
   endtask
 
   function automatic line_t fresh_line(input int bank, input int index);
@@ -251,7 +266,7 @@
       end
       third.keep_wait = 1'b0;
       while (line_busy(CL, line))
-        @(posedge clk);
+        @(negedge clk);
       fourth = send(CL, OP_READ_ONCE, line, 5);
       wait_txn(second, 3000);
       wait_txn(third, 3000);
@@ -286,7 +301,7 @@
         for (int i = 0; i < count; i++)
           stuck.push_back(send(CL, OP_READ_ONCE, lines[i], 100 + i));
         while (!stuck[count-1].accepted)
-          @(posedge clk);
+          @(negedge clk);
         clocks(4 + delay);
         again = send(CL, OP_READ_ONCE, make_line(count % 4, 8'h8D, 40 + 2 * count + delay), 100 + count - 1);
         clocks(80);
@@ -493,7 +508,7 @@
     int count;
     count = 0;
     while ((agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted) == snoops_before && count < limit) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end
     if (count >= limit)
@@ -501,12 +516,12 @@
   endtask
 
   // ==========================================================================
-  // Snoop and write cases in every entry of the general pool
+  // Snoop and write cases at every fill level of the general pool
   // ==========================================================================
 
   // A WriteBack of one agent absorbed by the other agent's request, a write
-  // that waits for its W beats and a read that waits on its line, with the
-  // request in entry k.
+  // that waits for its W beats and a read that waits on its line, with k
+  // entries of the general pool busy.
   task automatic entry_sweep_races();
     ha_txn held [$];
     ha_txn reserve;
@@ -548,7 +563,7 @@
       u_cl.w_hold = 1'b1;
       write = send(CL, k % 2 == 0 ? OP_WRITE_UNIQUE : OP_WRITE_NO_SNOOP, make_line(k % 4, 8'h6A + k / 4, 16), 4);
       while (!write.accepted)
-        @(posedge clk);
+        @(negedge clk);
       clocks(20);
       u_cl.w_hold = 1'b0;
       wait_txn(write, 2000);
@@ -557,8 +572,8 @@
       wait_idle(3000);
 
       // cluster read waiting on its line behind a fabric write
-      // The write takes its port's AW reserve, so the read that waits is the
-      // one placed in entry k, which at k = 17 is the last of the pool.
+      // At k = 17 one general entry is left. The write may take it or its
+      // port's reserve, and the read then waits for an entry or on its line.
       line = make_line(k % 4, 8'h60 + k / 4, 18);
       hold_entries(CL, k, held);
       write = send_held(FB, OP_WRITE_UNIQUE, line, 5);
@@ -571,9 +586,9 @@
     end
   endtask
 
-  // A write in entry k waits behind a full staging area while an older
-  // write drains, and a read miss follows at once. The write's data must
-  // still reach memory.
+  // With k entries of the general pool busy, a write waits behind a full
+  // staging area while an older write drains, and a read miss follows at
+  // once. The write's data must still reach memory.
   task automatic entry_sweep_drain();
     ha_txn held [$];
     ha_txn early [$];
@@ -590,16 +605,16 @@
         early.push_back(send(CL, OP_WRITE_NO_SNOOP, make_line(i, 8'h6F, 20 + k), 10 + i));
         wait_txn(early[i], 2000);
         while (line_busy(CL, early[i].line))
-          @(posedge clk);
+          @(negedge clk);
         clocks(4);
       end
       older = send(CL, OP_WRITE_NO_SNOOP, make_line(3, 8'h6F, 20 + k), 13);
       while (!older.accepted)
-        @(posedge clk);
+        @(negedge clk);
       clocks(10);
       write = send(CL, OP_WRITE_UNIQUE, make_line(k % 4, 8'h7A + k / 4, 17), 14);
       while (!write.accepted)
-        @(posedge clk);
+        @(negedge clk);
       clocks(20);
 
       // two memory beats leave, so one line drains
@@ -677,7 +692,7 @@
     wait_snoop(CL, snoops_before, 500);
     write = send(FB, OP_WRITE_BACK, line, 7);
     while (!write.accepted)
-      @(posedge clk);
+      @(negedge clk);
     clocks(10);
     read = send(CL, OP_READ_UNIQUE, line, 4);
     wait_txn(read, 2000);
@@ -788,7 +803,7 @@
     wait_txn(read, 2000);
     count = 0;
     while (u_fb.ac_accepted == snoops_before && count < 300) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end
     if (u_fb.ac_accepted == snoops_before)
@@ -826,7 +841,7 @@
         break;
       fill.push_back(send(CL, OP_READ_SHARED, make_line(index % 4, 8'hB0 + index / 4, 1), index));
       while (!fill[fill.size()-1].accepted)
-        @(posedge clk);
+        @(negedge clk);
       clocks(12);
       index++;
     end
@@ -838,7 +853,7 @@
       flood.push_back(send(FB, OP_READ_SHARED, make_line(bank, 8'h90 + bank, 9), bank));
     count = 0;
     while (eviction_snoops < 4 && count < 3000) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
     end
     if (eviction_snoops < 4)
@@ -983,7 +998,7 @@
       cfg_rst_n = 1'b0;
     if (core || memory) begin
       mem_reads_exact = 1'b0;
-      repeat (16) @(posedge clk);
+      repeat (15) @(negedge clk);
     end else begin
       repeat (8) @(posedge cfg_clk);
     end
@@ -1106,7 +1121,7 @@
     queued.push_back(send(CL, OP_READ_NO_SNOOP, make_line(3, 8'hF9, 50), 30));
     foreach (queued[i])
       while (!queued[i].accepted)
-        @(posedge clk);
+        @(negedge clk);
     clocks(30);
     foreach (queued[i]) begin
       if (queued[i].done)
@@ -1172,6 +1187,94 @@
     reset_event(1'b1, 1'b1, 1'b1, 0, 0);
     memory_reset_queued();
     check_end(1'b0);
+  endtask
+
+  // ==========================================================================
+  // mem_reset_dirty: a memory reset cuts the write of a read's dirty snoop data
+  // ==========================================================================
+
+  // The other agent holds the line dirty and passes it to the read. Three
+  // writes fill the memory staging area first, so the read's own memory
+  // write is still queued when mem_rst_n is pulsed. The read must complete
+  // with SLVERR and memory must keep the older data.
+  task automatic test_mem_reset_dirty();
+    ha_txn       fill [$];
+    ha_txn       read;
+    ha_txn       again;
+    line_t       line;
+    line_data_t  old_value;
+    logic [31:0] status;
+    op_t         op;
+    int          requester;
+    int          owner;
+    int          writes_before;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+    for (int kind = 0; kind < 3; kind++) begin
+      op        = kind == 0 ? OP_READ_SHARED : (kind == 1 ? OP_READ_ONCE : OP_READ_UNIQUE);
+      requester = kind == 1 ? CL : FB;
+      owner     = 1 - requester;
+      line      = make_line(kind, 8'h5C, 60);
+      make_present(owner, line, 1'b1, 1);
+      wait_idle(3000);
+      old_value     = dram_value(line);
+      writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+      reg_write(REG_IRQ_STATUS, 32'h7);
+
+      // staging area full
+      u_mem.force_wd_ready = 0;
+      fill.delete();
+      for (int i = 0; i < 3; i++) begin
+        fill.push_back(send(CL, OP_WRITE_NO_SNOOP, make_line(i, 8'h5D, 60 + kind), 20 + i));
+        wait_txn(fill[i], 2000);
+        writes_loose[fill[i].line] = 1'b1;
+      end
+
+      // the read, with its memory write queued behind the staging area
+      snoop_answer[owner] = ANSWER_PASS;
+      read = send(requester, op, line, 5);
+      while (!read.accepted)
+        @(negedge clk);
+      clocks(40);
+      snoop_answer[owner] = ANSWER_RANDOM;
+      if (!read.snoop_pass_dirty)
+        tb_error($sformatf("%s: the %s did not pass the dirty line", read.describe(), agent_name(owner)));
+      if (read.done)
+        tb_error($sformatf("%s answered %b while its memory write waits for the staging area",
+                           read.describe(), read.rresp[1:0]));
+      read.may_fail = 1'b1;
+
+      @(negedge clk);
+      mem_rst_n = 1'b0;
+      repeat (16) @(negedge clk);
+      mem_rst_n            = 1'b1;
+      u_mem.force_wd_ready = -1;
+      wait_txn(read, 2000);
+      if (read.rresp[1:0] != RESP_SLVERR)
+        tb_error($sformatf("%s: response %b after a memory reset cut its write of the passed dirty line, expected SLVERR",
+                           read.describe(), read.rresp[1:0]));
+      wait_idle(3000);
+
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[2:0] != (3'b100 | (3'b001 << requester)))
+        tb_error($sformatf("IRQ_STATUS %h after a memory reset cut a %s read", status, agent_name(requester)));
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      if (dram_value(line) !== old_value || (dram_writes.exists(line) ? dram_writes[line] : 0) != writes_before)
+        tb_error($sformatf("%s: memory written although the reset cut the write", read.describe()));
+
+      // memory is the only copy again, and the next read is served from it
+      foreach (fill[i])
+        resync(fill[i].line);
+      resync(line);
+      clear_counters();
+      again = send(requester, OP_READ_ONCE, line, 6);
+      wait_txn(again, 2000);
+      if (again.rresp[1:0] != RESP_OKAY)
+        tb_error($sformatf("%s: response %b after the memory reset", again.describe(), again.rresp[1:0]));
+      wait_idle(3000);
+    end
+    check_end(1'b1);
   endtask
 
   // ==========================================================================
@@ -1258,7 +1361,7 @@
     foreach (writes[i])
       writes[i].keep_wait = 1'b0;
     for (int count = 0; count < 3000 && pending_total() != 0; count++)
-      @(posedge clk);
+      @(negedge clk);
     if (pending_total() != 0) begin
       tb_error($sformatf("port hung: %0d of 6 requests open 3000 cycles after the writes were released, WriteClean of line a %s on AW",
                          pending_total(), writes[3].accepted ? "accepted" : "not accepted"));
@@ -1286,7 +1389,7 @@
       txn = send(i % 2, op, make_line(i % 4, 8'h60 + i, 3), i);
       count = 0;
       while ((!txn.accepted || mc_req_rise < 0) && count < 100) begin
-        @(posedge clk);
+        @(negedge clk);
         count++;
       end
       delay = mc_req_rise - txn.t_accept;
@@ -1337,8 +1440,8 @@
     reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
-  // A snoop response with Error, then the request's memory write, with the
-  // request in entry k of the general pool.
+  // A snoop response with Error, then the request's memory write, with k
+  // entries of the general pool busy.
   task automatic entry_sweep_errors();
     ha_txn held [$];
     ha_txn reserve;

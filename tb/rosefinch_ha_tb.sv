@@ -13,12 +13,12 @@ module rosefinch_ha_tb;
   // Signals
   // ==========================================================================
 
-  logic         clk;
-  logic         mem_clk;
-  logic         cfg_clk;
-  logic         rst_n;
-  logic         mem_rst_n;
-  logic         cfg_rst_n;
+  logic         clk       = 1'b0;
+  logic         mem_clk   = 1'b0;
+  logic         cfg_clk   = 1'b0;
+  logic         rst_n     = 1'b0;
+  logic         mem_rst_n = 1'b0;
+  logic         cfg_rst_n = 1'b0;
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
@@ -560,7 +560,7 @@ module rosefinch_ha_tb;
   always @(posedge cfg_clk) begin
     case (cfg_phase)
       0: begin
-        if (cfg_post && !cfg_finished && cfg_rst_n && !chance(cfg_gap_pct)) begin
+        if (cfg_post && !cfg_finished && cfg_rst_n && !chance(cfg_gap_pct, RNG_CONFIG)) begin
           if (cfg_post_write) begin
             cfg_awvalid <= 1'b1;
             cfg_awaddr  <= cfg_post_addr;
@@ -588,12 +588,12 @@ module rosefinch_ha_tb;
           end
           if (cfg_aw_done && cfg_w_done) begin
             cfg_phase = 2;
-            cfg_bready <= chance(cfg_ready_pct);
+            cfg_bready <= chance(cfg_ready_pct, RNG_CONFIG);
           end
         end else if (cfg_arvalid && cfg_arready) begin
           cfg_arvalid <= 1'b0;
           cfg_phase = 2;
-          cfg_rready <= chance(cfg_ready_pct);
+          cfg_rready <= chance(cfg_ready_pct, RNG_CONFIG);
         end
       end
       default: begin
@@ -604,7 +604,7 @@ module rosefinch_ha_tb;
             cfg_phase       = 0;
             cfg_bready <= 1'b0;
           end else begin
-            cfg_bready <= chance(cfg_ready_pct);
+            cfg_bready <= chance(cfg_ready_pct, RNG_CONFIG);
           end
         end else begin
           if (cfg_rvalid && cfg_rready) begin
@@ -614,7 +614,7 @@ module rosefinch_ha_tb;
             cfg_phase       = 0;
             cfg_rready <= 1'b0;
           end else begin
-            cfg_rready <= chance(cfg_ready_pct);
+            cfg_rready <= chance(cfg_ready_pct, RNG_CONFIG);
           end
         end
       end
@@ -775,8 +775,11 @@ module rosefinch_ha_tb;
   // Bench helpers
   // ==========================================================================
 
+  // The test program waits on falling edges only. Its changes then reach the
+  // agents and models at the next rising edge whatever order the simulator
+  // runs the processes of that edge in, which differs between netlists.
   task automatic clocks(input int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   function automatic void pool_add(input line_t line);
@@ -833,7 +836,7 @@ module rosefinch_ha_tb;
     int count;
     count = 0;
     while (!txn.done) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
       if (count > limit) begin
         tb_error($sformatf("%s not answered after %0d cycles", txn.describe(), limit));
@@ -853,7 +856,7 @@ module rosefinch_ha_tb;
     count = 0;
     quiet = 0;
     while (quiet < 40) begin
-      @(posedge clk);
+      @(negedge clk);
       quiet = bench_idle() ? quiet + 1 : 0;
       count++;
       if (count > limit) begin
@@ -870,7 +873,7 @@ module rosefinch_ha_tb;
     int count;
     count = 0;
     while (!(cl_arready && fb_arready)) begin
-      @(posedge clk);
+      @(negedge clk);
       count++;
       if (count > limit) begin
         tb_error($sformatf("ACE ports not ready %0d cycles after reset", limit));
@@ -886,7 +889,7 @@ module rosefinch_ha_tb;
     txn = send(agent, OP_READ_UNIQUE, line, id);
     wait_txn(txn, 3000);
     while (line_busy(agent, line))
-      @(posedge clk);
+      @(negedge clk);
     if (dirty) begin
       value = rnd_line();
       caches[agent].set(line, ST_UD, value);
@@ -979,16 +982,19 @@ module rosefinch_ha_tb;
     end
   endtask
 
-  // all three resets at once, longer than their minimum
+  // All three resets at once, longer than their minimum. They are released
+  // between edges, because a release at a rising edge races the first reset
+  // stage of a zero-delay netlist behind its clock buffers.
   task automatic power_on_reset();
     rst_n     = 1'b0;
     mem_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (24) @(posedge cfg_clk);
-    rst_n     <= 1'b1;
-    mem_rst_n <= 1'b1;
-    cfg_rst_n <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    mem_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    @(negedge clk);
   endtask
 
   `include "ha_tb_tests.svh"
@@ -1012,6 +1018,8 @@ module rosefinch_ha_tb;
     cfg_write_strb  = 4'hF;
     for (int i = 0; i < 8; i++)
       counter_base[i] = 0;
+    reserves_held   = 0;
+    fresh_count     = 0;
     scan_en         = 1'b0;
     scan_in         = '0;
     cfg_awvalid     = 1'b0;
@@ -1049,6 +1057,7 @@ module rosefinch_ha_tb;
       "core_reset": test_core_reset();
       "latency":    test_latency();
       "csr_slverr": test_csr_slverr();
+      "mem_reset_dirty": test_mem_reset_dirty();
       "aw_held_hang": test_aw_held_hang();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
