@@ -44,9 +44,10 @@ cts: place
 # The global route is a stage of its own, so that overflow is judged before
 # detailed routing starts. The router stops on any overflow that is left
 # after its congestion iterations.
-# Detailed routing runs on fewer threads, since it took 42.7 GB at 7 threads
-# in run signoff-1.
-ROUTE_CORES ?= 5
+# The detailed router's memory does not grow with its threads (13.4 GB at
+# 2 threads and 15.1 GB at 5 at the first tenth of iteration 0,
+# runs/drt_memory.rst).
+ROUTE_CORES ?= 10
 
 route: cts
 	$(ORFS) grt

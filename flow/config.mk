@@ -139,11 +139,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # to the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Detailed routing stops after iterations 0 and 1 (the router counts the
-# end iteration in). In run signoff-2 they took 49 and 70 minutes at up to
-# 43 GB and left 34,945 and then 4,778 violations, so a full route did not
-# fit the run. The violations stand in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed router works in windows sized from the global-routing
+# cells, and its memory grew with the windows' halos to 40 GB in run
+# signoff-2. Its windows are built from cells of twice the size, which
+# halved that memory (runs/drt_memory.rst). It routes to its own end.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/droute_pre.tcl
 
 # Antennas are repaired in the hook after global routing, so the stock
 # repair there is skipped
