@@ -14,7 +14,7 @@ work began, by working concrete cases through it and recomputing its
 budgets. Every finding below held against the plan and was fixed there, and
 the fixes are part of the specification. DR-1 to DR-9 are the findings of
 the review. R2-1 to R2-5 are further cases, worked through the plan with
-the first fixes in place, that also held against it. B-1 to B-3 were found
+the first fixes in place, that also held against it. B-1 to B-4 were found
 later by the testbench. V-1 to V-6 come from a review of the AW ordering
 rule as changed for B-2, made on the specification and the RTL without
 simulation, and the rows marked open are not fixed.
@@ -201,9 +201,12 @@ The following table lists the findings.
        writes repeats the ID of an older one. Rows V-1 to V-6 review this
        change, and V-4 is a hang that it does not cover.
      - AW order model: no error with both changes, deadlock with either
-       switched off. Bench case ``aw_held_hang`` sends two held writes
-       ahead of the WriteClean, which the new rule forbids, and still
-       hangs (``make -C tb expect-fail``)
+       switched off. Bench run ``aw_pass_same_line`` (one held write, a
+       free-ID write in its line and the WriteClean) passes and hangs on
+       RTL with the earlier pass condition. Bench case ``aw_held_hang``
+       sends two held writes ahead of the WriteClean, which the new rule
+       forbids, and still hangs (``make -C tb expect-fail``). The agents'
+       monitor flags a copyback placed against the rule
 
    * - B-3
      - The ``resets`` run failed in two ways, both faults of the testbench.
@@ -231,6 +234,21 @@ The following table lists the findings.
      - bench run ``resets`` at seeds 1 to 40 in the plain build, also on
        the RTL before the hazard-check fix, and the twelve runs in the
        coverage build and in the model that the mutant check builds
+
+   * - B-4
+     - With the bench's agents holding copybacks back under the new issue
+       rule, random seed 3 fails a data check. The cluster answered a
+       ReadOnce snoop with data, kept the line dirty, stored to it and
+       placed a WriteBack before the fabric's ReadNoSnoop of the line
+       finished. The read returned the WriteBack's data, and the
+       reference model expected the snoop data (found by the testbench).
+     - serious until classified
+     - Open. Both orders are consistent, and the reference model accepts
+       the written data only when the copyback is already in flight at
+       the snoop. Interface section 9 must decide which the read may
+       return, and the model follows it.
+     - bench ``random`` at seed 3, outside the runs; seeds 1 to 60 other
+       than 3 pass
 
    * - V-1
      - The hold rule and the new issue rule of interface section 10

@@ -24,7 +24,7 @@ TB       := $(ROOT)/tb/ha_tb_fault_pkg.sv \
 
 TESTS    := test=workload test=random,seed=1 test=random,seed=2 test=order test=same_set \
             test=races test=evict test=parity test=resets test=core_reset test=latency \
-            test=csr_slverr test=mem_reset_dirty
+            test=csr_slverr test=mem_reset_dirty test=aw_pass_same_line
 
 OBJ      ?= $(BUILD)/obj
 SIM      := $(OBJ)/Vrosefinch_ha_tb
@@ -52,14 +52,17 @@ run: $(SIM)
 	  printf "%-22s %-40s %6.2f s\n" $$t "$$(grep BENCH $(BUILD)/runs/$$t.log | tail -1)" $$(echo "$$end - $$start" | bc); \
 	done
 
-# The open case of design review row B-2 hangs revision A, so this run
-# must fail. It stays out of TESTS and bench.json until the RTL changes.
+# aw_held_hang places a WriteClean behind two writes that repeat an older
+# write's ID, which interface section 10 forbids. The run must fail, and the
+# bench's issue-rule check must be among its errors.
 expect-fail: $(SIM)
 	mkdir -p $(BUILD)/runs
 	cd $(ROOT) && $(SIM) +test=aw_held_hang +period_ns=$(PERIOD) > $(BUILD)/runs/test=aw_held_hang.log 2>&1; \
 	result=$$(grep BENCH $(BUILD)/runs/test=aw_held_hang.log | tail -1); \
 	if [ "$$result" = "BENCH PASS" ]; then \
-	  echo "test=aw_held_hang passes: the B-2 case no longer hangs, move it into TESTS"; false; \
+	  echo "test=aw_held_hang passes: traffic outside the issue rule went unreported"; false; \
+	elif ! grep -q "placed on AW while" $(BUILD)/runs/test=aw_held_hang.log; then \
+	  echo "test=aw_held_hang       $$result, without the issue-rule error"; false; \
 	else \
 	  echo "test=aw_held_hang       $$result (expected)"; \
 	fi

@@ -123,6 +123,9 @@ module ha_tb_ace_agent #(
   int          w_owed;
   int          w_lead_errors;
 
+  // copybacks generated regardless of the issue rule
+  bit          issue_rule_off;
+
   initial begin
     ar_current      = null;
     aw_current      = null;
@@ -146,6 +149,7 @@ module ha_tb_ace_agent #(
     last_activity   = 0;
     w_owed          = 0;
     w_lead_errors   = 0;
+    issue_rule_off  = $test$plusargs("break_issue_rule");
     drive_idle();
   end
 
@@ -214,6 +218,40 @@ module ha_tb_ace_agent #(
           (writes[i].op == OP_WRITE_BACK || writes[i].op == OP_WRITE_CLEAN))
         return 1'b1;
     return 1'b0;
+  endfunction
+
+  // writes that repeat the ID of an older write in the list
+  function automatic int id_repeats(input logic [7:0] ids [$]);
+    int count;
+    count = 0;
+    foreach (ids[i])
+      for (int j = 0; j < i; j++)
+        if (ids[j] == ids[i]) begin
+          count++;
+          break;
+        end
+    return count;
+  endfunction
+
+  // ID repeats among the writes accepted, on AW or queued for it
+  function automatic int write_id_repeats();
+    logic [7:0] ids [$];
+    foreach (writes[i])
+      ids.push_back(writes[i].id);
+    if (aw_current != null)
+      ids.push_back(aw_current.id);
+    foreach (aw_waiting[i])
+      ids.push_back(aw_waiting[i].id);
+    if (AGENT == CL) begin
+      foreach (request_queue_cl[i])
+        if (op_is_write(request_queue_cl[i].op))
+          ids.push_back(request_queue_cl[i].id);
+    end else begin
+      foreach (request_queue_fb[i])
+        if (op_is_write(request_queue_fb[i].op))
+          ids.push_back(request_queue_fb[i].id);
+    end
+    return id_repeats(ids);
   endfunction
 
   function automatic bit snoop_on_line(input line_t line);
@@ -626,6 +664,15 @@ module ha_tb_ace_agent #(
     end
     if (txn == null)
       return;
+
+    // Keep a copyback back while two writes ahead of it repeat an older
+    // write's ID. Writes can only leave that list, so the rule still holds
+    // when the copyback reaches AW. It is dropped before the cache changes,
+    // so the line stays dirty and a snoop takes its data, which avoids the
+    // held snoop response of design review row V-1.
+    if ((txn.op == OP_WRITE_BACK || txn.op == OP_WRITE_CLEAN) && !issue_rule_off && write_id_repeats() > 1)
+      return;
+
     case (txn.op)
       OP_WRITE_BACK, OP_EVICT: caches[AGENT].drop(line);
       OP_WRITE_CLEAN:          caches[AGENT].set(line, state == ST_SD ? ST_SC : ST_UC, caches[AGENT].data[line]);
@@ -876,6 +923,39 @@ module ha_tb_ace_agent #(
       end
     end
   endtask
+
+  // ==========================================================================
+  // Copyback issue rule
+  // ==========================================================================
+
+  // Write IDs from the first AWVALID cycle to the B handshake, in AW order.
+  // Taken from the pins, so the check is independent of the queues above.
+  logic [7:0]  issue_ids [$];
+  bit          aw_offered;
+
+  initial aw_offered = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      issue_ids.delete();
+      aw_offered = 1'b0;
+    end else begin
+      if (awvalid && !aw_offered) begin
+        if ((awsnoop == 3'b010 || awsnoop == 3'b011) && id_repeats(issue_ids) > 1)
+          tb_error($sformatf("%s %s of line %h with ID %0d placed on AW while %0d outstanding writes repeat an older write's ID",
+                             agent_name(AGENT), awsnoop == 3'b010 ? "WriteClean" : "WriteBack", awaddr[43:6], awid,
+                             id_repeats(issue_ids)));
+        issue_ids.push_back(awid);
+      end
+      aw_offered = awvalid && !awready;
+      if (bvalid && bready)
+        for (int i = 0; i < issue_ids.size(); i++)
+          if (issue_ids[i] == bid) begin
+            issue_ids.delete(i);
+            break;
+          end
+    end
+  end
 
   function automatic bit idle();
     return ar_current == null && aw_current == null && ar_waiting.size() == 0 && aw_waiting.size() == 0 &&

@@ -1330,11 +1330,13 @@
   // aw_held_hang: both AW skid slots held by the ID rule ahead of a WriteClean
   // ==========================================================================
 
-  // Not one of the default runs: it hangs revision A. The cluster holds its
-  // snoop response for line a until its WriteClean of a is accepted, and
-  // that WriteClean waits behind two writes of ID 5 in the AW skid buffer.
-  // The older write of ID 5 waits on line b behind a fabric ReadUnique,
-  // which waits for the cluster's snoop port.
+  // Not one of the default runs. The cluster places its WriteClean behind
+  // two writes that repeat the ID of an older write, which interface section
+  // 10 forbids, so the bench reports the issue rule and the port may hang.
+  // The cluster holds its snoop response for line a until its WriteClean of
+  // a is accepted, and that WriteClean waits behind two writes of ID 5 in the
+  // AW skid buffer. The older write of ID 5 waits on line b behind a fabric
+  // ReadUnique, which waits for the cluster's snoop port.
   task automatic test_aw_held_hang();
     ha_txn shared_read;
     ha_txn unique_read;
@@ -1370,6 +1372,69 @@
       return;
     end
     wait_idle(4000);
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // aw_pass_same_line: a free-ID write passes a held write of its own line
+  // ==========================================================================
+
+  // The setup of aw_held_hang with one write held by the ID rule ahead of
+  // the WriteClean, which the issue rule allows. The WriteNoSnoop of ID 7
+  // behind it is in the held write's line, so only a pass in that line frees
+  // the second skid slot for the WriteClean.
+  task automatic test_aw_pass_same_line();
+    ha_txn shared_read;
+    ha_txn unique_read;
+    ha_txn held_write;
+    ha_txn passing_write;
+    ha_txn check_read;
+    ha_txn writes [$];
+    line_t line_a;
+    line_t line_b;
+    line_t line_c;
+    int    snoops_before;
+    quiet_channels();
+    line_a = make_line(0, 8'h3B, 1);
+    line_b = make_line(1, 8'h3B, 1);
+    line_c = make_line(2, 8'h3B, 1);
+    make_present(CL, line_a, 1'b1, 1);
+    make_present(CL, line_b, 1'b0, 2);
+    caches[CL].drop(line_b);
+
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, line_b, 5));
+    held_write    = send_held(CL, OP_WRITE_UNIQUE, line_c, 5);
+    passing_write = send_held(CL, OP_WRITE_NO_SNOOP, line_c, 7);
+    writes.push_back(held_write);
+    writes.push_back(passing_write);
+    writes.push_back(send_held(CL, OP_WRITE_CLEAN, line_a, 6));
+    snoops_before = u_cl.ac_accepted;
+    shared_read   = send(FB, OP_READ_SHARED, line_a, 1);
+    wait_snoop(CL, snoops_before, 500);
+    unique_read = send(FB, OP_READ_UNIQUE, line_b, 2);
+    clocks(40);
+    foreach (writes[i])
+      writes[i].keep_wait = 1'b0;
+    for (int count = 0; count < 3000 && pending_total() != 0; count++)
+      @(negedge clk);
+    if (pending_total() != 0) begin
+      tb_error($sformatf("port hung: %0d of 6 requests open 3000 cycles after the writes were released, WriteClean of line a %s on AW",
+                         pending_total(), writes[3].accepted ? "accepted" : "not accepted"));
+      foreach (pending[i])
+        $display("  open: %s accepted %0d done %0d", pending[i].describe(), pending[i].accepted, pending[i].done);
+      return;
+    end
+
+    // line c: the passing write first, the held write on top
+    wait_idle(4000);
+    if (passing_write.t_done > held_write.t_done)
+      tb_error($sformatf("%s answered at cycle %0d, after %s at cycle %0d", passing_write.describe(),
+                         passing_write.t_done, held_write.describe(), held_write.t_done));
+    if (dram_value(line_c) !== held_write.wdata)
+      tb_error($sformatf("line %h: memory %h..., expected the data of %s", line_c, dram_value(line_c) >> 384,
+                         held_write.describe()));
+    check_read = send(FB, OP_READ_ONCE, line_c, 3);
+    wait_txn(check_read, 2000);
     check_end(1'b1);
   endtask
 

@@ -1059,6 +1059,7 @@ module rosefinch_ha_tb;
       "csr_slverr": test_csr_slverr();
       "mem_reset_dirty": test_mem_reset_dirty();
       "aw_held_hang": test_aw_held_hang();
+      "aw_pass_same_line": test_aw_pass_same_line();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
