@@ -24,7 +24,7 @@ TB       := $(ROOT)/tb/ha_tb_fault_pkg.sv \
 
 TESTS    := test=workload test=random,seed=1 test=random,seed=2 test=order test=same_set \
             test=races test=evict test=parity test=resets test=core_reset test=latency \
-            test=csr_slverr test=mem_reset_dirty test=aw_pass_same_line
+            test=csr_slverr
 
 OBJ      ?= $(BUILD)/obj
 SIM      := $(OBJ)/Vrosefinch_ha_tb

@@ -277,6 +277,7 @@
     end
     shared_cases();
     id_order_deep();
+    aw_pass_same_line_case();
     check_end(1'b1);
   endtask
 
@@ -1197,7 +1198,7 @@
   // writes fill the memory staging area first, so the read's own memory
   // write is still queued when mem_rst_n is pulsed. The read must complete
   // with SLVERR and memory must keep the older data.
-  task automatic test_mem_reset_dirty();
+  task automatic mem_reset_dirty_cases();
     ha_txn       fill [$];
     ha_txn       read;
     ha_txn       again;
@@ -1274,6 +1275,10 @@
         tb_error($sformatf("%s: response %b after the memory reset", again.describe(), again.rresp[1:0]));
       wait_idle(3000);
     end
+  endtask
+
+  task automatic test_mem_reset_dirty();
+    mem_reset_dirty_cases();
     check_end(1'b1);
   endtask
 
@@ -1383,7 +1388,7 @@
   // the WriteClean, which the issue rule allows. The WriteNoSnoop of ID 7
   // behind it is in the held write's line, so only a pass in that line frees
   // the second skid slot for the WriteClean.
-  task automatic test_aw_pass_same_line();
+  task automatic aw_pass_same_line_case();
     ha_txn shared_read;
     ha_txn unique_read;
     ha_txn held_write;
@@ -1435,11 +1440,15 @@
                          held_write.describe()));
     check_read = send(FB, OP_READ_ONCE, line_c, 3);
     wait_txn(check_read, 2000);
+  endtask
+
+  task automatic test_aw_pass_same_line();
+    aw_pass_same_line_case();
     check_end(1'b1);
   endtask
 
   // ==========================================================================
-  // latency: read miss to memory request
+  // latency: read miss to memory request, then writes beside held evictions
   // ==========================================================================
 
   task automatic test_latency();
@@ -1465,6 +1474,7 @@
       wait_txn(txn, 1000);
       wait_idle(1000);
     end
+    eviction_entry_writes();
     check_end(1'b1);
   endtask
 
@@ -1667,5 +1677,71 @@
     reg_write(REG_IRQ_ENABLE, 32'h0);
     entry_sweep_errors();
     register_bursts();
+    mem_reset_dirty_cases();
     check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Writes offered while eviction entries are busy
+  // ==========================================================================
+
+  // Three evictions wait for a cluster snoop response that the cluster
+  // holds, and a fabric write is offered before each of them and once after.
+  // The free eviction entry next in line sees every request that passes, so
+  // each of the four meets a write. A fourth eviction then writes a dirty
+  // fabric victim back to memory while the cluster still holds.
+  task automatic eviction_entry_writes();
+    ha_txn       reads [$];
+    ha_txn       write;
+    ha_txn       read;
+    logic [31:0] status;
+    int          snoops_before;
+    int          writes_before;
+    int          count;
+    evictions_allowed = 1'b1;
+    for (int bank = 0; bank < 3; bank++)
+      for (int t = 1; t <= 8; t++)
+        make_present(CL, make_line(bank, 8'h70 + bank, t), t % 2 == 0, t);
+    for (int t = 1; t <= 8; t++)
+      make_present(FB, make_line(3, 8'h73, t), 1'b1, t);
+    wait_idle(3000);
+
+    // one write with each count of waiting evictions
+    u_cl.cr_hold = 1'b1;
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0) begin
+        reads.push_back(send(FB, OP_READ_SHARED, make_line(step - 1, 8'h6F + step, 9), 56 + step));
+        wait_txn(reads[step-1], 2000);
+        clocks(20);
+      end
+      reg_read(REG_TRACKER_STATUS, status);
+      if (int'(status[7:0]) != step)
+        tb_error($sformatf("TRACKER_STATUS %h with %0d evictions waiting", status, step));
+      write = send(FB, OP_WRITE_NO_SNOOP, make_line(step, 8'h78, 5), 60 + step);
+      wait_txn(write, 2000);
+      clocks(20);
+    end
+
+    // the dirty victim goes to memory before the cluster answers
+    snoop_answer[FB] = ANSWER_PASS;
+    snoops_before    = u_fb.ac_accepted;
+    writes_before    = u_mem.write_count;
+    read             = send(CL, OP_READ_SHARED, make_line(3, 8'h73, 9), 59);
+    wait_txn(read, 2000);
+    count = 0;
+    while ((u_fb.ac_accepted == snoops_before || u_mem.write_count == writes_before) && count < 500) begin
+      @(negedge clk);
+      count++;
+    end
+    if (u_fb.ac_accepted == snoops_before)
+      tb_error("no eviction snoop of the fabric while three evictions wait for a held cluster snoop response");
+    else if (u_mem.write_count == writes_before)
+      tb_error("dirty fabric victim not written to memory while three evictions wait");
+    clocks(50);
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[7:0]) != 3)
+      tb_error($sformatf("TRACKER_STATUS %h after the fourth eviction, expected the three held ones", status));
+    u_cl.cr_hold     = 1'b0;
+    snoop_answer[FB] = ANSWER_RANDOM;
+    wait_idle(5000);
   endtask
