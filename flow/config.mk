@@ -113,19 +113,37 @@ export SCAN_CHAIN_DOMAINS = clk:13 mem_clk:2 cfg_clk:1
 # ============================================================================
 
 # One tree for each clock port, of LVT BUFx12 with clock wires estimated on
-# M5 (cts_pre.tcl). Repair waits until the SRAMs hang on the register tree,
-# the trees are balanced and the port delays count from them (cts_post.tcl).
-# The flow unsets SDC_FILE before then, so the SDC goes under its own name.
+# M5 (cts_pre.tcl). Repair waits until the SRAMs and clock gates hang on the
+# register tree, the trees are balanced, the scan chains follow the leaves
+# and the port delays count from the tree (cts_post.tcl). The flow unsets
+# SDC_FILE before then, so the SDC goes under its own name.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export BLOCK_SDC_FILE         = $(SDC_FILE)
 
-# The SRAM inputs need 50 ps of hold at every corner, so their hold buffers
-# fill the macro channels. The margin covers the shift from estimated to
-# extracted parasitics.
-export HOLD_SLACK_MARGIN  = 15
+# Leaves of at most 12 registers within 30 um. The builder still leaves
+# some leaves of small gated branches over 80 um wide (the snoop slots),
+# whose clock pins exceed 60 ps of slew at TT.
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 30
+
+# Hold margin from the shift of hold slack at FF between placement
+# estimates (4_cts) and extraction (6_final) of run signoff-2, over the
+# endpoints repaired to the margin (estimated slack 15 to 25 ps):
+#
+#   endpoints                          count   99th percentile   largest
+#   D pins                             1,700   15.4 ps           20.2 ps
+#   SI, launched on another leaf       2,784   22.1 ps           47.5 ps
+#   SI, launched on its own leaf       2,355    1.8 ps            6.3 ps
+#
+# The margin is the 99th percentile of the first two together (16.1 ps).
+# Launch and capture clocks of a same-leaf pair share every wire, so their
+# shift stays small and hold_repair.tcl gives them 7 ps. The SRAM inputs
+# need 50 ps of hold at every corner, so their hold buffers fill the macro
+# channels.
+export HOLD_SLACK_MARGIN  = 16
 export SETUP_SLACK_MARGIN = 0
 
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_post.tcl  SRAM clocks, tree balance and repair after the tree
+# cts_post.tcl  Gates, SRAMs, scan order and repair after the tree
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
@@ -57,12 +57,81 @@ proc mean_flop_arrival {flops} {
   return [expr {$sum / [llength $flops]}]
 }
 
+proc middle_arrival {inst pin corner} {
+  set vertex [lindex [[get_pins "[$inst getName]/$pin"] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    return [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  error "cts_post: [$inst getName]/$pin has no clock"
+}
+
+proc port_register {flop} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc port_net {port} {
   return [[[ord::get_db_block] findBTerm $port] getNet]
 }
 
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [load_count $output] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {double(abs($xa - $xb) + abs($ya - $yb)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 set_propagated_clock [all_clocks]
@@ -115,6 +184,72 @@ foreach port {clk mem_clk cfg_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Free registers far from the mean
+# ----------------------------------------------------------------------------
+
+# Registers on port paths must be clocked within 55.6 ps of their clock's
+# mean. A free register that a port drives and that is clocked more than
+# 30 ps away, such as a reset synchronizer placed by its port, moves to the
+# nearest leaf whose registers arrive within 10 ps of the mean, and is
+# placed beside it.
+set stray_limit 30.0
+set moved_flops 0
+foreach port {clk mem_clk cfg_clk} {
+  set tree [tree_below [port_net $port]]
+  set mean [mean_clock_arrival $port slow]
+  set leaves {}
+  foreach buffer [dict get $tree buffers] {
+    set flops {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops [$iterm getInst]
+      }
+    }
+    if {[llength $flops] < 2} {
+      continue
+    }
+    set sum 0.0
+    foreach flop $flops {
+      set sum [expr {$sum + [middle_arrival $flop CLK slow]}]
+    }
+    if {abs($sum / [llength $flops] - $mean) < 10.0} {
+      lappend leaves $buffer
+    }
+  }
+  foreach flop [dict get $tree flops] {
+    if {![port_register $flop]} {
+      continue
+    }
+    set arrival [middle_arrival $flop CLK slow]
+    if {abs($arrival - $mean) <= $stray_limit} {
+      continue
+    }
+    set nearest ""
+    foreach leaf $leaves {
+      if {$nearest eq "" || [distance $leaf $flop] < [distance $nearest $flop]} {
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq ""} {
+      error "cts_post: no $port leaf near the mean for [$flop getName]"
+    }
+    lassign [$nearest getLocation] x y
+    $flop setLocation $x $y
+    set clock_pin [$flop findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$nearest findITerm Y] getNet]
+    puts [format "cts_post: %s clocked at %.1f ps against the %s mean of %.1f ps, moved to %s" \
+      [$flop getName] $arrival $port $mean [$nearest getName]]
+    incr moved_flops
+  }
+}
+if {$moved_flops} {
+  remove_unloaded_buffers
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clocks ahead of the register trees
 # ----------------------------------------------------------------------------
 
@@ -134,6 +269,9 @@ foreach net [$block getNets] {
   set feed_target [expr {[mean_flop_arrival [dict get $tree flops]] - $sram_lead - $twin_delay}]
   set candidates {}
   foreach buffer [dict get $tree buffers] {
+    if {[string match "gate_clock_buffer_*" [$buffer getName]]} {
+      continue
+    }
     set arrival [late_arrival $buffer Y]
     if {$arrival <= $feed_target && $arrival >= $feed_target - 40.0} {
       lappend candidates $buffer
@@ -263,6 +401,197 @@ foreach clock {clk mem_clk cfg_clk} {
 }
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# Chains were stitched by position before the tree, so many scan-in pins
+# were clocked tens of ps after the flop that feeds them, and hold repair
+# put a delay cell on most of them. Each chain keeps its own flops, and so
+# its domain, and is walked again leaf by leaf: flops of one leaf net in a
+# row, nearest first, and between leaves the nearest one whose clock lets
+# no scan-in pin be clocked more than 5 ps after the flop that feeds it
+# (else the nearest). At the fast corner a
+# flop's QN to the next flop's SI on the same leaf has at least 14.9 ps of
+# hold slack (run signoff-2), so 5 ps of skew leaves it clear of the margin.
+proc scan_input_after {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+
+proc early_arrival {inst pin} {
+  return [get_property [get_pins "[$inst getName]/$pin"] arrival_min_rise]
+}
+
+set scan_skew 5.0
+set wire_before 0.0
+set wire_after 0.0
+set same_leaf 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  set heads [scan_input_after $head]
+  if {[llength $heads] != 1} {
+    error "cts_post: scan_in\[$chain\] reaches [llength $heads] scan inputs"
+  }
+  set head_net [[lindex $heads 0] getNet]
+  set next [lindex $heads 0]
+  while {1} {
+    set flop [$next getInst]
+    lappend members $flop
+    set output [[$flop findITerm QN] getNet]
+    set following [scan_input_after $output]
+    if {[llength $following] == 0} {
+      break
+    }
+    if {[llength $following] > 1 || [llength $members] > 20000} {
+      error "cts_post: chain $chain forks or loops after [$flop getName]"
+    }
+    set next [lindex $following 0]
+  }
+  set tail ""
+  set nets [list $output]
+  while {$tail eq "" && [llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match "scan_out_buffer_*" [$inst getName]]} {
+        set tail $iterm
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {$tail eq ""} {
+    error "cts_post: chain $chain does not end at its scan_out buffer"
+  }
+
+  # Leaves of the chain, with their arrival and centre
+  set leaves [dict create]
+  foreach flop $members {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set groups {}
+  dict for {leaf flops} $leaves {
+    set sum 0.0
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      set sum [expr {$sum + [early_arrival $flop CLK]}]
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $flops]
+    lappend groups [list [expr {$sum / $count}] [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops]
+  }
+
+  # The walk starts at the scan_out buffer and runs back to scan_in, so the
+  # last flop sits by its port: a chain that ended across the die missed
+  # the output budget by 338 ps.
+  lassign [[$tail getInst] getLocation] at_x at_y
+  set at_arrival -1e9
+  set ordered {}
+  while {[llength $groups]} {
+    set pick -1
+    set pick_distance 0
+    set fallback -1
+    set fallback_distance 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] arrival x y
+      set span [expr {abs($x - $at_x) + abs($y - $at_y)}]
+      if {$fallback < 0 || $span < $fallback_distance} {
+        set fallback $index
+        set fallback_distance $span
+      }
+      if {$arrival >= $at_arrival - $scan_skew && ($pick < 0 || $span < $pick_distance)} {
+        set pick $index
+        set pick_distance $span
+      }
+    }
+    if {$pick < 0} {
+      set pick $fallback
+    }
+    lassign [lindex $groups $pick] at_arrival group_x group_y flops
+    set groups [lreplace $groups $pick $pick]
+    while {[llength $flops]} {
+      set nearest 0
+      set nearest_distance -1
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        lassign [[lindex $flops $index] getLocation] x y
+        set span [expr {abs($x - $at_x) + abs($y - $at_y)}]
+        if {$nearest_distance < 0 || $span < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $span
+        }
+      }
+      set flop [lindex $flops $nearest]
+      set flops [lreplace $flops $nearest $nearest]
+      lassign [$flop getLocation] at_x at_y
+      lappend ordered $flop
+    }
+  }
+
+  set ordered [lreverse $ordered]
+
+  # No chain ends on a synchronizer's first stage
+  if {[port_register [lindex $ordered end]] && [llength $ordered] > 1} {
+    set ordered [linsert [lrange $ordered 0 end-2] end [lindex $ordered end] [lindex $ordered end-1]]
+  }
+
+  set previous ""
+  foreach flop $members {
+    if {$previous ne ""} {
+      set wire_before [expr {$wire_before + [distance $previous $flop]}]
+    }
+    set previous $flop
+  }
+
+  set previous ""
+  foreach flop $ordered {
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    if {$previous eq ""} {
+      $scan_input connect $head_net
+    } else {
+      $scan_input connect [[$previous findITerm QN] getNet]
+      set wire_after [expr {$wire_after + [distance $previous $flop]}]
+      if {[[$previous findITerm CLK] getNet] eq [[$flop findITerm CLK] getNet]} {
+        incr same_leaf
+      }
+    }
+    set previous $flop
+  }
+  $tail disconnect
+  $tail connect [[$previous findITerm QN] getNet]
+  puts [format "cts_post: chain %d, %d flops on %d leaves" $chain [llength $ordered] [dict size $leaves]]
+}
+puts [format "cts_post: scan chains reordered, %d links within a leaf, %.0f um of links before and %.0f um after" \
+  $same_leaf $wire_before $wire_after]
+remove_unloaded_buffers
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree, then repair

@@ -173,8 +173,13 @@ if {$chain != 16} {
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# Leaves drive the SE pins of one 10 um square, branches the leaves of a
-# 40 um square, and the buffered scan_en port drives the branches.
+# Every SE pin, of the flops and of the clock gates, hangs on a tree sized
+# by load. Pins are split in halves across the longer side until a group's
+# pins and estimated wire stay under 60 fF within 50 um, and each group
+# gets the smallest buffer that drives its load (BUFx8 up to 48 fF). The
+# leaf buffers are grouped the same way, under 40 fF within 90 um and twice
+# as far each level up, until one buffer is left for the port. Fixed squares
+# had given the clock gates' SE pins 0.48 ns of slew at SS (limit 0.32).
 set pending [$block findNet scan_enable_pending]
 if {$pending eq "NULL"} {
   error "scan_stitch: the scan enable pins are not waiting on scan_enable_pending"
@@ -184,70 +189,158 @@ if {$scan_enable eq "NULL"} {
   set scan_enable [new_net scan_enable_port]
   [$block findBTerm scan_en] connect $scan_enable
 }
-set port_loads [$scan_enable getITerms]
-if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getMTerm] getName] eq "A"} {
-  set scan_enable [[[lindex $port_loads 0] getInst] findITerm Y]
-  set scan_enable [$scan_enable getNet]
+
+# Clock gates' SE pins from the port's net, through any buffers on it
+set gate_pins {}
+set port_buffers {}
+set nets [list $scan_enable]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend port_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+foreach iterm $gate_pins {
+  $iterm disconnect
+  $iterm connect $pending
 }
 
-proc tree_buffer {name master_name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $inst
+# Buffers left without loads go, the last found first
+foreach inst [lreverse $port_buffers] {
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
-set leaves [dict create]
+# Loads as {x y fF object}, in dbu
+set ::wire_capacitance 0.18
+proc group_load {items} {
+  set x_min 1e18
+  set x_max -1e18
+  set y_min 1e18
+  set y_max -1e18
+  set load 0.0
+  foreach item $items {
+    lassign $item x y capacitance
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+    set load [expr {$load + $capacitance}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {double($x_max - $x_min) / $dbu}]
+  set height [expr {double($y_max - $y_min) / $dbu}]
+  set wire [expr {$width + $height + 0.7 * sqrt([llength $items] * $width * $height)}]
+  return [list [expr {$load + $::wire_capacitance * $wire}] [expr {max($width, $height)}]]
+}
+
+proc split_groups {items limit span} {
+  lassign [group_load $items] load extent
+  if {[llength $items] <= 1 || ($load <= $limit && $extent <= $span)} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $half end] $limit $span]]
+}
+
+proc driver_for {load} {
+  foreach {limit master} {12 BUFx2_ASAP7_75t_R 24 BUFx4_ASAP7_75t_R 48 BUFx8_ASAP7_75t_R} {
+    if {$load <= $limit} {
+      return $master
+    }
+  }
+  return BUFx12_ASAP7_75t_R
+}
+
+# Pin capacitance from Liberty, once a master
+proc pin_capacitance {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  set pin [[$iterm getMTerm] getName]
+  if {![info exists ::pin_capacitance($master/$pin)]} {
+    set ::pin_capacitance($master/$pin) \
+      [get_property [lindex [get_lib_pins "*/$master/$pin"] 0] capacitance]
+  }
+  return $::pin_capacitance($master/$pin)
+}
+
+set items {}
 foreach iterm [$pending getITerms] {
   lassign [[$iterm getInst] getLocation] x y
-  dict lappend leaves [list [expr {$x / (10 * $dbu)}] [expr {$y / (10 * $dbu)}]] $iterm
+  lappend items [list $x $y [pin_capacitance $iterm] $iterm]
 }
 
-set branches [dict create]
-foreach key [dict keys $leaves] {
-  lassign $key column row
-  set pins [dict get $leaves $key]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+set level 0
+set counts {}
+while {1} {
+  if {$level == 0} {
+    set groups [split_groups $items 60 50]
+  } else {
+    set groups [split_groups $items 40 [expr {90 << ($level - 1)}]]
   }
-  set count [llength $pins]
-  set leaf [tree_buffer "scan_enable_leaf_${column}_${row}" BUFx4_ASAP7_75t_R \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [new_net "scan_enable_leaf_net_${column}_${row}"]
-  [$leaf findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  dict lappend branches [list [expr {$column / 4}] [expr {$row / 4}]] $leaf
-}
 
-foreach key [dict keys $branches] {
-  lassign $key column row
-  set members [dict get $branches $key]
-  set sum_x 0
-  set sum_y 0
-  foreach leaf $members {
-    lassign [$leaf getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+  # Groups too far apart to merge under the limits take one driver
+  if {$level > 0 && [llength $groups] == [llength $items]} {
+    set groups [list $items]
   }
-  set count [llength $members]
-  set branch [tree_buffer "scan_enable_branch_${column}_${row}" BUFx4_ASAP7_75t_R \
-    [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  set net [new_net "scan_enable_branch_net_${column}_${row}"]
-  [$branch findITerm Y] connect $net
-  foreach leaf $members {
-    [$leaf findITerm A] connect $net
+  set next {}
+  set index 0
+  foreach group $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 0]
+      incr sum_y [lindex $item 1]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set master [driver_for [lindex [group_load $group] 0]]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "scan_enable_${level}_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [new_net "scan_enable_net_${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend next [list $x $y [pin_capacitance [$buffer findITerm A]] [$buffer findITerm A]]
+    incr index
   }
-  [$branch findITerm A] connect $scan_enable
+  lappend counts [llength $groups]
+  set items $next
+  incr level
+  if {[llength $items] == 1} {
+    break
+  }
 }
+[lindex $items 0 3] connect $scan_enable
 odb::dbNet_destroy $pending
-puts "scan_stitch: scan enable tree of [dict size $branches] branches and [dict size $leaves] leaves"
+puts "scan_stitch: scan enable tree of [join [lreverse $counts] { + }] buffers from the port down"
 
 # Supplies of the new buffers
 global_connect

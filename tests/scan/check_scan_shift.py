@@ -506,6 +506,67 @@ def trace_chains(netlist, library):
 
 
 # ----------------------------------------------------------------------------
+# Chain domains
+# ----------------------------------------------------------------------------
+
+def chain_domains(config):
+    with open(config) as source:
+        match = re.search(r"^export\s+SCAN_CHAIN_DOMAINS\s*=\s*(.+)$", source.read(), re.MULTILINE)
+    if match is None:
+        stop(f"no SCAN_CHAIN_DOMAINS in {config}")
+    domains = []
+    for entry in match.group(1).split():
+        clock, count = entry.split(":")
+        domains += [clock] * int(count)
+    if len(domains) != CHAINS:
+        stop(f"SCAN_CHAIN_DOMAINS gives {len(domains)} chains, the design has {CHAINS}")
+    return domains
+
+
+# Every flop of a chain is clocked from the port that SCAN_CHAIN_DOMAINS
+# names for it, through buffers, inverters and clock gates
+def check_domains(netlist, library, chains, domains):
+    drivers = {}
+    for name, (cell, pins) in netlist.instances.items():
+        directions = library[cell]["directions"]
+        for pin, bits in pins.items():
+            if directions.get(pin) == "output":
+                for bit in bits:
+                    drivers[bit] = (name, pin)
+    sources = {target: value for target, value in netlist.assigns}
+
+    def clock_port(bit):
+        for _ in range(64):
+            if bit in CLOCKS:
+                return bit
+            if bit in sources:
+                bit = sources[bit]
+                continue
+            if bit not in drivers:
+                return None
+            name, _ = drivers[bit]
+            cell, pins = netlist.instances[name]
+            entry = library[cell]
+            if entry["kind"] == "clock gate":
+                bit = pins["CLK"][0]
+            elif entry["inverting"] is not None:
+                bit = pins[entry["input"]][0]
+            else:
+                return None
+        return None
+
+    for chain, (members, _) in sorted(chains.items()):
+        found = {}
+        for flop in members:
+            _, pins = netlist.instances[flop]
+            port = clock_port(pins["CLK"][0]) if pins.get("CLK") else None
+            found.setdefault(port, flop)
+        if set(found) != {domains[chain]}:
+            listed = ", ".join(f"{port} ({flop})" for port, flop in found.items())
+            fail(f"chain {chain} should hold only {domains[chain]} flops, holds {listed}")
+
+
+# ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
 
@@ -606,6 +667,8 @@ def main():
     parser.add_argument("--build", default="build/owncheck/scan")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--config", default=os.path.join(os.path.dirname(os.path.dirname(HERE)),
+                                                         "flow", "config.mk"))
     arguments = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -638,6 +701,7 @@ def main():
     library = build_cell_models(flow_home, build)
     sources = complete_library(netlist, library, project, build)
     chains, flops, buffers, gates = trace_chains(netlist, library)
+    check_domains(netlist, library, chains, chain_domains(arguments.config))
     on_chains = sum(len(members) for members, _ in chains.values())
     print(f"check_scan_shift: {flops} flops, {on_chains} on {len(chains)} traced chains, "
           f"{buffers} buffers and inverters between them, {gates} clock gates")
