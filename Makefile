@@ -146,6 +146,62 @@ bench:
 	signoff run signoff/rosefinch_ha.toml --only lock,design,bench
 
 # ============================================================================
+# Revision B
+# ============================================================================
+
+# Patched copies of the sources, each with a design description that names
+# its own files, so that the flow, the bench and signoff read the copy.
+# eco2_alone is revision A with ECO 2 only.
+ECO_SRC    := build/eco
+ECO_COPIES := eco1:1 eco2:1,2 eco2_alone:2
+
+.PHONY: eco-src eco-bench
+
+eco-src:
+	set -e; for copy in $(ECO_COPIES); do \
+	  dir=$(ECO_SRC)/$${copy%%:*}_src; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl tb $$dir/; \
+	  for n in $$(echo $${copy#*:} | tr , ' '); do \
+	    patch -s -p1 --no-backup-if-mismatch -d $$dir < eco/eco$$n.patch; \
+	  done; \
+	  sed -e "s|\"rtl/|\"$$dir/rtl/|g; s|\"tb/|\"$$dir/tb/|g; s|\"tb\"|\"$$dir/tb\"|g; s|\"rtl\"|\"$$dir/rtl\"|g" \
+	    design.json > $$dir/design.json; \
+	done
+
+# ============================================================================
+# Bench
+# ============================================================================
+
+# The twelve runs of each copy must pass. The patched bench on revision A's
+# RTL must fail each new case, alone and in the run that carries it.
+ECO_NEW_CASES := test=pool test=races test=parity_status test=parity
+REVISION_A_RTL = $(CURDIR)/rtl/ha_pkg.sv $(filter-out $(CURDIR)/rtl/ha_pkg.sv,$(wildcard $(CURDIR)/rtl/*.sv))
+
+eco-bench: eco-src
+	set -e; for copy in $(ECO_COPIES); do \
+	  name=$${copy%%:*}; \
+	  rm -rf $(ECO_SRC)/tb_$$name/runs; \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC)/$${name}_src/tb run BUILD=$(CURDIR)/$(ECO_SRC)/tb_$$name; \
+	done
+	rm -rf $(ECO_SRC)/tb_revision_a/runs
+	$(MAKE) --no-print-directory -C $(ECO_SRC)/eco2_src/tb run BUILD=$(CURDIR)/$(ECO_SRC)/tb_revision_a \
+	  RTL="$(REVISION_A_RTL)" TESTS="$(ECO_NEW_CASES)"
+	status=0; \
+	for copy in $(ECO_COPIES); do \
+	  name=$${copy%%:*}; \
+	  count=$$(ls $(ECO_SRC)/tb_$$name/runs/*.log 2>/dev/null | wc -l); \
+	  [ $$count -eq 12 ] || { echo "$$name: $$count runs, expected 12"; status=1; }; \
+	  for log in $(ECO_SRC)/tb_$$name/runs/*.log; do \
+	    [ "$$(grep BENCH $$log | tail -1)" = "BENCH PASS" ] || { echo "$$log: not passed"; status=1; }; \
+	  done; \
+	done; \
+	for run in $(ECO_NEW_CASES); do \
+	  log=$(ECO_SRC)/tb_revision_a/runs/$$run.log; \
+	  grep -q "^BENCH FAIL" $$log || { echo "$$log: revision A not caught"; status=1; }; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -22,7 +22,7 @@ simulation, and the rows marked open are not fixed.
 Severity is *serious* where the case loses data, breaks order or hangs, and
 *minor* where it costs margin only. Every bench run and model named in the last
 column has run, and a row says where its case still fails. Bench tests run in the top-level
-testbench. The messages model and the pipeline model are the two Murphi
+testbench. The messages model, the pipeline model and the AW order model are the Murphi
 models of the protocol.
 
 The following table lists the findings.

@@ -33,3 +33,6 @@ between the processor cluster and the FPGA fabric, one flat ASAP7 block at
    * - `Design review <design_review.html>`_
      - failing cases found against the architecture plan, their fixes and
        the tests that cover them
+   * - `Revision B <revision_b.html>`_
+     - the two functional ECOs, their registers and ports, tests, build
+       from revision A's database and equivalence

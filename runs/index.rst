@@ -103,6 +103,52 @@ clock tree exists. The records that decided something follow the table.
      - detailed route ended out of memory
      - 122,156 instances, 1,084 added by the fixes
 
+   * - ``drt-gcell``
+     - iteration 0 of the detailed route of signoff-2 with doubled global
+       cells (memory trial)
+     - not timed
+     - not timed
+     - not timed
+     - 0 (global route of signoff-2)
+     - 44,317 router violations after iteration 0 (34,945 in signoff-2)
+     - peak 19.4 GB against 40.2 GB
+
+   * - ``cts-3``
+     - clock trees on the placed database of signoff-2 (flow trial)
+     - -291.6 (flow, placement, after the tree)
+     - -299,400
+     - +11.3 (FF)
+     - not routed
+     - not routed
+     - 4,883 hold cells
+
+   * - ``cts-4a``
+     - clock trees of the current RTL, scripts of signoff-2, no hold repair
+     - -93.5 (flow, placement, after the tree)
+     - -81,091
+     - -117.9 (SS, no repair)
+     - 0 (global route, no hold cells)
+     - not routed
+     - 92,391 synthesized, 109,716 instances after the tree
+
+   * - ``cts-4b``
+     - clock trees of the current RTL with the tap buffers of cts-3
+     - -163.6 (flow, placement, after the tree)
+     - -277,739
+     - +11.1 (FF)
+     - not routed
+     - not routed
+     - 114,484 instances, 5,747 hold cells
+
+   * - ``int-1``
+     - global route of the current RTL and flow
+     - -169.8 (flow, global route)
+     - -432,222
+     - -6.3 (FF, global route)
+     - 0 (global route)
+     - not routed
+     - 90,734 synthesized, 112,773 instances, 4,143 hold cells
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
@@ -141,6 +187,14 @@ the widened M8 and M9 from a clean build folder to global route
 minutes. The detailed router then worked through the whole die and was
 ended by the kernel at 46.4 GB in its first iteration (eco_1.rst).
 
+``drt-gcell`` and the other memory trials ran the detailed router on the
+global-route database of ``signoff-2`` (drt_memory.rst). ``cts-3`` took
+the placed database of ``signoff-2``, ``cts-4a`` and ``cts-4b`` one placed
+database of the current RTL through the clock-tree stage (cts_3.rst).
+``int-1`` took the current RTL and flow to global route (int_1.rst), and
+the CI run on a clean checkout of c34f5ea reproduced its placement
+(-13.2 ps) in 24 minutes.
+
 Records:
 
 - trial_place_1.rst: the first placement and its worst paths
@@ -150,3 +204,7 @@ Records:
   and the complete sign-off run on it
 - eco_1.rst: the first fix round on the routed database
 - gates_1.rst: the trial of clock-gate enables from registers
+- drt_memory.rst: where the detailed router's memory goes, runs drt-*
+- ir_1.rst: the feed points on the strap crossings
+- cts_3.rst: clock-tree trials cts-3, cts-4a and cts-4b
+- int_1.rst: the current RTL and flow to global route

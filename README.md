@@ -17,15 +17,20 @@ macros). The SoC has two instances, one per DDR5 subchannel.
 
 ![Routed revision A, run signoff-2: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed.png)
 
-The design is **not signed off**. The frozen RTL of revision A has been
-taken to a GDS (run signoff-2), with detailed routing stopped after two
-iterations, and the complete sign-off run on that database ended SIGNOFF
-FAIL with every miss in signoff/pending: setup 251.4 ps short at SS, hold
-42.5 ps short at FF, IR drop 5.12% on VDD, and the unfinished route. Both
-ECOs (revision B) have not been started.
-[runs/congestion_grt.png](runs/congestion_grt.png) is the global-route
-congestion and [runs/ir_vdd.png](runs/ir_vdd.png) the VDD drop map of
-that run.
+The design is **not signed off**. Revision A was taken to a GDS once (run
+signoff-2), with detailed routing stopped after two iterations, and the
+complete sign-off run on that database ended with every miss in
+signoff/pending. Since then the clock-gate enables come from registers,
+the B-2 hang is fixed for agents that follow a new issue rule, and the
+current RTL and flow have been run to global route (run int-1): setup
+-169.8 ps at SS there (-263.1 ps in signoff-2), hold -6.3 ps at FF with a
+third of the delay cells, and no overflow. With the feeds moved onto the
+strap crossings, the IR check passes at 1.72% (VDD) on the signoff-2
+database. Detailed routing has not run on the current flow, and both ECOs
+(revision B) exist only as a trial.
+[runs/congestion_int1.png](runs/congestion_int1.png) is the global-route
+congestion of int-1, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
+the VDD drop with the feeds and straps drawn over it.
 
 ## RTL freeze
 
@@ -48,71 +53,88 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.4 ps, TNS -185.4 ps (ideal clocks); -251.4 ps (TNS -179.7 ns, 3,416 endpoints) in the sign-off run, led by the tracker's clock-gate enables; +114.1 ps at TT; not met | signoff-2, 3071372; the CI run of 10801c8 gave the same placed figures |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.2 ps, TNS -267 ps (ideal clocks); -143.6 ps after the tree, -169.8 ps (TNS -432 ns, 5,928 endpoints) at global route, led by the hazard check and the scan outputs; not met. Sign-off run of signoff-2: -251.4 ps | int-1, c34f5ea (the CI run of c34f5ea gave the same placed figures); signoff-2, 3071372 |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -42.5 ps in both modes (107 endpoints, scan-in pins behind early gated clocks) in the sign-off run; -40.0 ps at global route | signoff-2, 3071372 |
+| Hold at FF | met | -6.3 ps at global route (6 endpoints) with 4,143 delay cells; -42.5 ps in the sign-off run of signoff-2 with 12,339 | int-1, c34f5ea; signoff-2, 3071372 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 9.67% of 114,680 cells at global route (tests/check_vt.py) | signoff-2, 54d33f1 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 91,944 at 24 entries (17,684 flip-flops), 12,380 um2 of standard cells; 122,156 instances after the tree | signoff-2, 54d33f1 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 90,734 at synthesis of the current RTL; 112,773 instances after the tree | int-1, 6685a35 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
-| Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of 10801c8 |
-| Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of 10801c8 |
-| Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of 10801c8 |
-| Mutants | 85% caught | 86.7% (26 of 30) | CI run of 10801c8 |
-| Coverage | 90% of lines and branches | 99.8% / 99.2% | CI run of 10801c8 |
+| Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
+| Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
+| Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
+| Mutants | 85% caught | 86.7% (26 of 30), control logic 85% (17 of 20) | CI run of c34f5ea |
+| Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
 | Scan | 16 chains, every flop | 17,684 flops on 16 chains (placement check); shift simulated on the ci-place-2 database (tests/scan/check_scan_shift.py) | signoff-2 placement; ci-place-2, 4c52a35 |
-| Static IR drop | 3% per rail | VDD 5.12%, VSS 3.01% at the 30 and 35 feed points of the plan, worst in the south-east (an estimate, typical-only macro power); M8 and M9 are widened for the next run | signoff-2, 3071372 |
+| Static IR drop | 3% per rail | VDD 1.72%, VSS 1.79% with the feeds on the M8-M9 crossings, on the signoff-2 database with the current grid (an estimate, typical-only macro power); 5.12% and 3.01% in the sign-off run of signoff-2 | ir-1, 5087b40; signoff-2, 3071372 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
 | Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on the routed database, every miss in signoff/pending, figures in runs/signoff.csv | signoff-2, 3071372 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
-(doc/), the two Murphi models (`make model`), the full RTL, frozen at
-2227523, the testbench with its reference model (twelve runs, coverage and
-mutants passing in CI), the constraints of both modes, the flow to GDS with
-its placement and floorplan checks, the clock-tree, routing and finishing
-hooks, the IR feed points, and the own scan shift and SLVT checks. In the
-sign-off run on the routed database, structure, crossings, equivalence
-with the synthesised netlist and the RTL, power, corners, parasitics and
-the constraint checks pass, and the gate-level simulation passes on both
-netlists since the core-reset test fix.
+(doc/), the three Murphi models (`make model`), the RTL of revision A
+(frozen at 2227523, changed since for the gate enables, the allocation
+pick and B-2, each with its reason in the commit), the testbench with its
+reference model (twelve runs, coverage and mutants passing in CI), the
+constraints of both modes, the flow to GDS with its placement and
+floorplan checks, the clock-tree, routing and finishing hooks, the IR feed
+points, and the own scan shift and SLVT checks. In the sign-off run of
+signoff-2, structure, crossings, equivalence with the synthesised netlist
+and the RTL, power, corners, parasitics and the constraint checks pass,
+and the gate-level simulation passes on both netlists since the
+core-reset test fix. These have not been run again on the current RTL
+beyond CI.
 
 Open, listed in signoff/pending or below:
 
-- Setup after the tree: -251.4 ps at SS in the sign-off run (TNS
-  -179.7 ns, 3,416 endpoints), led by clock-gate enables and the tracker
-  entries' allocation paths; hold -42.5 ps at FF (107 endpoints). See
-  runs/signoff_2.rst, section 6.
-- Detailed routing stops after two iterations with 4,778 violations, most
-  on M2, so routing, LVS and DRC of the GDS cannot pass yet. The fix round
-  on the routed database (`make eco`, runs/eco_1.rst) ran its fixes, but
-  its reroute ran out of memory and it is not yet part of `make signoff`.
-- IR drop, clock-pin slew at TT, the scan-enable slew at the clock gates,
-  and the port skew of the `mem_clk` reset synchronizer. M8 and M9 are
-  widened in the flow for the next run; that grid has not yet been through
-  a drop analysis.
-- A trial RTL with clock-gate enables from registers (run gates-1,
-  runs/gates_1.rst) cleared the gate enables from the failing endpoints,
-  but the registers behind the gates lost 35 to 60 ps with a deeper tree,
-  so it is not merged.
-- The first ECO's margin of two gate levels on the cluster AR input of the
-  hazard check was 70 ps short in timing-place-3 (runs/timing_place.rst)
-  and has not been measured since.
-- Review row B-2 is partly fixed: AW stops when both skid slots hold writes
-  that the ID check holds, and the bench case `aw_held_hang`
-  (`make -C tb expect-fail`) shows the remaining hang.
-- A memory reset that cuts the PassDirty memory write of a read was seen
-  to answer OKAY in an earlier trace, where the interface specification
-  asks for SLVERR; later traces answered SLVERR, and the case has no test
-  of its own.
-- Mutants 7 and 21 change only timing that the interface leaves free, and
-  6 and 20 were proved equivalent by an own induction proof that the
-  sign-off check's proof did not settle in its time limit.
-- Both ECOs.
+- Setup after the tree. The register-driven clock-gate enables took the
+  gates out of the failing endpoints, and after the tree the worst path is
+  now the hazard check of E1: an AW skid register behind its slot gate,
+  the ID check that selects the AW request (review row V-5), then the
+  compare against every entry, 1,048 ps of logic and 100 ps of skew
+  (-93.5 ps at SS in run cts-4a, runs/cts_3.rst). The gated branches are
+  not yet balanced to the free registers, and setup repair after the tree
+  and at global route is still off. Run int-1 gives the current figures
+  (runs/index.rst).
+- Hold at FF needs 5,700 delay cells after the tree (12,339 in
+  signoff-2), not the tenth that was aimed at. The cells sit on scan
+  inputs across leaf boundaries and on D pins behind unbalanced gates.
+- Detailed routing has not run on the current flow. Its memory is halved
+  by coarser routing windows (runs/drt_memory.rst), and it now runs to the
+  router's own end, but no route has converged yet, so routing, LVS and
+  DRC of a GDS cannot pass yet. The fix round on the routed database
+  (`make eco`, runs/eco_1.rst) is not part of `make signoff`.
+- Clock-pin slew at TT on the leaves of small gated branches (65 pins over
+  60 ps in run cts-3); the scan-enable tree sized by load has been checked
+  on a placed database only.
+- IR drop passes the ir check at 1.72% and 1.79% on the database of
+  signoff-2 with the current grid (runs/ir_1.rst); the pending row stays
+  until a full run confirms it.
+- Review rows V-1 to V-4 (serious) from the review of the changed AW
+  ordering rule are open, V-4 a hang with every agent rule followed, and
+  row B-4 (a read that returns a later WriteBack's data at random seed 3
+  with the copyback rule obeyed) needs a decision in interface section 9.
+  `aw_held_hang` sends traffic that the new rule forbids and still hangs
+  (`make -C tb expect-fail`).
+- The first ECO's margin on the cluster AR input of the hazard check has
+  not been measured since timing-place-3.
+- Both ECOs. Their specification (doc/revision_b.rst), RTL and test
+  patches and scripts exist, and `make eco-bench` passes. The scripts ran
+  through global route on a copy of the signoff-2 database only, detailed
+  routing of the changed nets is not written, and the equivalence proof
+  failed on 27 flops whose names synthesis generates (copies of read
+  pointers, which `-nordff` in synthesis avoids).
+- Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
+  7 and 20 change only timing that the ports do not show (specification,
+  section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
+  1 decides), and 6 (a bit of the memory interface's read count) has
+  neither a test nor a proof in the tree.
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
+- The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
+  from the typical-only models) are above the specification's 6 and 3 mW.
 
 ## Building
 
@@ -129,11 +151,12 @@ package rumur.
 | `make place` | synthesis, floorplan, placement and the placement checks |
 | `make eco` | the fix round on the routed database in its own flow variant (runs/eco_1.rst), outside `make signoff` |
 | `make bench` | the sign-off command's design and bench checks |
-| `make model` | both Murphi models, outside CI |
+| `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
+| `make model` | the three Murphi models, outside CI |
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-A CI run took 27 minutes on 15 cores (commit 10801c8), most of it
+A CI run took 24 minutes on 15 cores (commit c34f5ea), most of it
 synthesis, floorplan repair and timing-driven placement of the full-size
 netlist, which is over the 20-minute aim.
 
