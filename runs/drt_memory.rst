@@ -60,3 +60,23 @@ violations against 34,945 with the small cells, so the coarser guides cost
 the first iteration some quality. Whether the route converges as fast has
 not been measured yet. drt-gcell took 65 minutes, beside other runs, and
 is not comparable in time with signoff-2.
+
+4 Iteration 0 on run int-1
+==========================
+
+Iteration 0 on the global-route database of int-1 (placement at density
+0.50 with padding, doubled cells, 7 threads beside a CI run) ended with
+38,924 violations in 40 minutes at a peak of 20.4 GB. The following table
+compares the violations of iteration 0.
+
+=========================  ===========  ===========  ===========
+Violations                 signoff-2    drt-gcell    int-1
+=========================  ===========  ===========  ===========
+Total                      34,945       44,317       38,924
+M2 end-of-line keep-out    9,483        not read     6,837
+M2 shorts                  2,407        not read     1,509
+=========================  ===========  ===========  ===========
+
+The padding took 28% of the M2 keep-out violations away against the
+small cells, and the total stays 11% above signoff-2. The iterations
+after the first have not been run.

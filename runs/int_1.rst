@@ -65,4 +65,5 @@ keeps its hot area over the tracker.
   repair back on after the tree and at global route.
 - Take the ID check out of series with the hazard compare (review row
   V-5).
-- Detailed routing was not started on this run.
+- Iteration 0 of the detailed route ran on this database as a trial
+  (38,924 violations, drt_memory.rst, section 4); no full route was run.
