@@ -136,6 +136,44 @@ power-sources:
 	cp $(RESULTS)/power_sources.toml signoff/power_sources.toml
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of a finished database, under build/views/NAME. The database is not
+# rebuilt here, so run final (or eco) first. Revision B gives its own
+# results, for example: make views VIEWS_RESULTS=$(ECO) VIEWS_NAME=b
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_NAME    ?= a
+VIEWS_CORES   ?= 2
+VIEWS_DIR     := $(CURDIR)/build/views/$(VIEWS_NAME)
+VIEWS_FILES   := rosefinch_ha.gds rosefinch_ha.spef rosefinch_ha.v rosefinch_ha_power.v \
+                 rosefinch_ha.lef rosefinch_ha_func.sdc rosefinch_ha_shift.sdc \
+                 rosefinch_ha_ss.lib rosefinch_ha_ff.lib
+
+VIEWS_RUN = $(ORFS) run NUM_CORES=$(VIEWS_CORES) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+  LOG_DIR=$(VIEWS_DIR)/logs VIEWS_RESULTS=$(VIEWS_RESULTS) VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views
+
+views:
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/rosefinch_ha.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/rosefinch_ha.spef
+	$(VIEWS_RUN) VIEWS_STEP=netlist RUN_LOG_NAME_STEM=netlist >/dev/null
+	$(VIEWS_RUN) VIEWS_STEP=abstract RUN_LOG_NAME_STEM=abstract >/dev/null
+	$(VIEWS_RUN) VIEWS_STEP=sdc SIGNOFF_MODE=func RUN_LOG_NAME_STEM=sdc_func >/dev/null
+	$(VIEWS_RUN) VIEWS_STEP=sdc SIGNOFF_MODE=shift RUN_LOG_NAME_STEM=sdc_shift >/dev/null
+	$(VIEWS_RUN) VIEWS_STEP=model VIEWS_CORNER=slow RUN_LOG_NAME_STEM=model_ss >/dev/null
+	$(VIEWS_RUN) VIEWS_STEP=model VIEWS_CORNER=fast RUN_LOG_NAME_STEM=model_ff >/dev/null
+	status=0; \
+	for file in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "views: $$file missing or empty"; status=1; }; \
+	done; \
+	grep -h "^views:" $(VIEWS_DIR)/logs/*.log; \
+	exit $$status
+
+# ============================================================================
 # Models and testbench
 # ============================================================================
 

@@ -308,10 +308,15 @@ The following table lists the findings.
        hazard compare, so it lies in series with the hazard-check cycle
        (found by the review of the changed rule).
      - minor
-     - Open. The line compare was taken out of the pass condition, which
-       shortens the path. A match vector per slot, selected after the
-       compare, would take it out of series.
-     - placed timing of run int-1
+     - Fixed. The ID checks of both slots and of the input register are
+       computed a cycle ahead and registered, so the pass decision and the
+       head multiplexer start from flops. In run int-1 the busy table
+       started 2,771 of the failing endpoints after the tree, worst
+       -135.3 ps, through the check, the pass select and the line
+       multiplexer.
+     - Every bench run asserts that each registered check equals the
+       check against the current table; placed and tree timing of run
+       int-2
 
    * - V-6
      - The issue rule's "outstanding" never ends for writes that a core

@@ -20,8 +20,12 @@ ready outputs from registers. The port's ID check (interface
 specification, section 3.5) keeps AXI ID order, and inside the block
 requests with different IDs complete in any order. The IDs of both skid
 slots and of the input register are checked against the busy IDs side by
-side, and the registered head pointer selects the result, so that no ID
-passes the head multiplexer in the allocation cycle.
+side, a cycle ahead: each check compares the ID that its register holds
+next with the table as it stands next, and the result is registered. The
+registered head pointer selects the result, so that no ID compare lies in
+series with the head multiplexer, the pass decision or the hazard compare
+in the allocation cycle. An assertion compares each registered result with
+the check against the current table in every bench run.
 
 Each AW skid slot owns a data-buffer line, so W beats are written to the
 buffer as soon as their AW is in the skid buffer. When the write is

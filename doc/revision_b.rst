@@ -359,5 +359,6 @@ Synthesis must therefore run with ``-nordff`` added to ``SYNTH_ARGS``
 ports. The arrays are then read through multiplexers from the named
 pointers, the 27 copies are not made, and every other flop keeps its name.
 The setting must hold for revision A's database that the ECOs start from
-and for both resyntheses. The signoff-2 database was built without it and
-still holds the copies, so it cannot be the start of an ECO proof.
+and for both resyntheses. The flow sets it from run int-2 on. The signoff-2
+and int-1 databases were built without it and still hold the copies, so
+neither can be the start of an ECO proof.

@@ -35,8 +35,11 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 
 # No FSM recoding: its extraction ran over 15 minutes on this design, and state
-# registers keep their RTL names for the equivalence proof
-export SYNTH_ARGS     = -noabc -nofsm
+# registers keep their RTL names for the equivalence proof. No register is
+# merged into a memory's read port: such a merge copies the read pointer
+# into a flop with a numbered name, which no equivalence proof of an ECO can
+# match (revision B specification, equivalence section).
+export SYNTH_ARGS     = -noabc -nofsm -nordff
 
 # Tracker and skid-buffer arrays stay in flops; SRAMs are instantiated
 export SYNTH_MEMORY_MAX_BITS = 16384
@@ -126,6 +129,9 @@ export BLOCK_SDC_FILE         = $(SDC_FILE)
 # Leaves of at most 12 registers within 30 um. The builder still leaves
 # some leaves of small gated branches over 80 um wide (the snoop slots),
 # whose clock pins exceed 60 ps of slew at TT.
+# Iterations of the setup repair after the tree (cts_post.tcl)
+export CTS_SETUP_REPAIR_ITERATIONS = 150
+
 export CTS_CLUSTER_SIZE     = 12
 export CTS_CLUSTER_DIAMETER = 30
 

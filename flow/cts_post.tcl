@@ -609,10 +609,19 @@ foreach corner {slow fast} {
     [sta::worst_slack -scene $corner -min]]
 }
 
-# No setup repair here. On the clock gates' enables, each change re-times
-# the gated branch behind them, and repair took 12 s an iteration: after 20
-# minutes it had moved WNS from -198.8 to -133.1 ps (run signoff-2). The
-# enables are left to the RTL and the routed database.
+# Setup repair against the built tree, ahead of hold repair. In run
+# signoff-2 each change on a clock gate's enable re-timed the gated branch
+# behind it and repair crawled (-198.8 to -133.1 ps in 20 minutes). With
+# register-driven gate enables, the same repair on run int-1's tree took
+# -140.3 to -68.6 ps in its first 30 iterations and to -59.4 ps in 90,
+# at about 18 s an iteration after the first 30 (runs/int_1.rst). It stops
+# after CTS_SETUP_REPAIR_ITERATIONS, and the routed database takes the
+# rest. Its time is logged for the run record.
+set repair_start [clock seconds]
+repair_timing_helper -setup -skip_last_gasp -max_iterations $::env(CTS_SETUP_REPAIR_ITERATIONS)
+puts [format "cts_post: setup repair took %d s" [expr {[clock seconds] - $repair_start}]]
+detailed_placement
+estimate_parasitics -placement
 
 source [file join [file dirname [info script]] hold_repair.tcl]
 estimate_parasitics -placement

@@ -791,27 +791,111 @@ module ha_ace_port
   logic [AW_IDS-1:0] aw_id_free;
   logic [AW_IDS-1:0] aw_id_pick;
 
-  // The ID of each slot and of the input register is checked on its own,
-  // and the registered head pointers select the result, so no ID passes
-  // through the head multiplexer on its way to the intake.
+  // The ID of each slot and of the input register is checked a cycle ahead,
+  // against the ID that the register holds next and the table as it stands
+  // next, and the result is registered. The hazard check and the tracker
+  // fields then see the ID rule from flops, and no ID compare lies in series
+  // with the head multiplexer (review row V-5). A newly taken ID is always
+  // written to a free table entry, so the table's next state needs no merge.
+  logic [ID_W-1:0]   ar_in_id_next;
+  logic [ID_W-1:0]   aw_in_id_next;
+  logic [ID_W-1:0]   ar_slot_id_next [2];
+  logic [ID_W-1:0]   aw_slot_id_next [2];
+  logic              ar_in_busy_next;
+  logic              aw_in_busy_next;
+  logic [1:0]        ar_slot_busy_next;
+  logic [1:0]        aw_slot_busy_next;
+  logic [AR_IDS-1:0] ar_id_keep;
+  logic [AW_IDS-1:0] aw_id_keep;
+
+  assign ar_in_id_next = ar_ready_q ? arid : ar_id_q;
+  assign aw_in_id_next = aw_ready_q ? awid : aw_id_q;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_id_next
+    assign ar_slot_id_next[slot] = (ar_in_valid && ar_tail_q == 1'(slot)) ? ar_id_q : ar_slot_q[slot].id;
+    assign aw_slot_id_next[slot] = (aw_in_valid && aw_tail == 1'(slot))   ? aw_id_q : aw_slot_q[slot].id;
+  end
+
   always_comb begin
-    ar_in_busy   = 1'b0;
-    ar_slot_busy = 2'b00;
     for (int k = 0; k < AR_IDS; k++) begin
-      ar_in_busy = ar_in_busy | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_in_req.id);
-      for (int slot = 0; slot < 2; slot++)
-        ar_slot_busy[slot] = ar_slot_busy[slot] | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_slot_q[slot].id);
       ar_id_done[k] = ar_id_valid_q[k] && ar_id_busy_q[k] == r_cmd_id_q;
+      ar_id_keep[k] = ar_id_valid_q[k] && !(r_last_taken && ar_id_done[k]);
     end
-    aw_in_busy   = 1'b0;
-    aw_slot_busy = 2'b00;
     for (int k = 0; k < AW_IDS; k++) begin
-      aw_in_busy = aw_in_busy | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_in_req.id);
-      for (int slot = 0; slot < 2; slot++)
-        aw_slot_busy[slot] = aw_slot_busy[slot] | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_slot_q[slot].id);
       aw_id_done[k] = aw_id_valid_q[k] && aw_id_busy_q[k] == b_id_taken;
+      aw_id_keep[k] = aw_id_valid_q[k] && !(b_taken && aw_id_done[k]);
+    end
+    ar_in_busy_next   = ar_pop && ar_req.id == ar_in_id_next;
+    aw_in_busy_next   = aw_pop && aw_req.id == aw_in_id_next;
+    ar_slot_busy_next = '0;
+    aw_slot_busy_next = '0;
+    for (int slot = 0; slot < 2; slot++) begin
+      ar_slot_busy_next[slot] = ar_pop && ar_req.id == ar_slot_id_next[slot];
+      aw_slot_busy_next[slot] = aw_pop && aw_req.id == aw_slot_id_next[slot];
+    end
+    for (int k = 0; k < AR_IDS; k++) begin
+      ar_in_busy_next = ar_in_busy_next | (ar_id_keep[k] && ar_id_busy_q[k] == ar_in_id_next);
+      for (int slot = 0; slot < 2; slot++)
+        ar_slot_busy_next[slot] = ar_slot_busy_next[slot] | (ar_id_keep[k] && ar_id_busy_q[k] == ar_slot_id_next[slot]);
+    end
+    for (int k = 0; k < AW_IDS; k++) begin
+      aw_in_busy_next = aw_in_busy_next | (aw_id_keep[k] && aw_id_busy_q[k] == aw_in_id_next);
+      for (int slot = 0; slot < 2; slot++)
+        aw_slot_busy_next[slot] = aw_slot_busy_next[slot] | (aw_id_keep[k] && aw_id_busy_q[k] == aw_slot_id_next[slot]);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_in_busy   <= 1'b0;
+      aw_in_busy   <= 1'b0;
+      ar_slot_busy <= 2'b00;
+      aw_slot_busy <= 2'b00;
+    end else begin
+      ar_in_busy   <= ar_in_busy_next;
+      aw_in_busy   <= aw_in_busy_next;
+      ar_slot_busy <= ar_slot_busy_next;
+      aw_slot_busy <= aw_slot_busy_next;
+    end
+  end
+
+  // The registered results equal the compare against the table as it
+  // stands, in every cycle after reset
+`ifndef SYNTHESIS
+  logic       ar_in_busy_now;
+  logic       aw_in_busy_now;
+  logic [1:0] ar_slot_busy_now;
+  logic [1:0] aw_slot_busy_now;
+  logic       busy_checked_q;
+
+  always_comb begin
+    ar_in_busy_now   = 1'b0;
+    aw_in_busy_now   = 1'b0;
+    ar_slot_busy_now = 2'b00;
+    aw_slot_busy_now = 2'b00;
+    for (int k = 0; k < AR_IDS; k++) begin
+      ar_in_busy_now = ar_in_busy_now | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_id_q);
+      for (int slot = 0; slot < 2; slot++)
+        ar_slot_busy_now[slot] = ar_slot_busy_now[slot] | (ar_id_valid_q[k] && ar_id_busy_q[k] == ar_slot_q[slot].id);
+    end
+    for (int k = 0; k < AW_IDS; k++) begin
+      aw_in_busy_now = aw_in_busy_now | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_id_q);
+      for (int slot = 0; slot < 2; slot++)
+        aw_slot_busy_now[slot] = aw_slot_busy_now[slot] | (aw_id_valid_q[k] && aw_id_busy_q[k] == aw_slot_q[slot].id);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    busy_checked_q <= rst_n;
+    if (rst_n && busy_checked_q) begin
+      assert (!ar_in_valid || ar_in_busy == ar_in_busy_now);
+      assert (!aw_in_valid || aw_in_busy == aw_in_busy_now);
+      for (int slot = 0; slot < 2; slot++) begin
+        assert (!ar_slot_valid_q[slot] || ar_slot_busy[slot] == ar_slot_busy_now[slot]);
+        assert (!aw_slot_valid_q[slot] || aw_slot_busy[slot] == aw_slot_busy_now[slot]);
+      end
+    end
+  end
+`endif
 
   assign ar_busy       = ar_head_in_slot ? ar_slot_busy[ar_head_q] : ar_in_busy;
   assign aw_busy       = aw_head_in_slot ? aw_slot_busy[aw_head_q] : aw_in_busy;

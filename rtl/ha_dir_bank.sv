@@ -180,18 +180,31 @@ module ha_dir_bank
   logic [WAYS-1:0]        eligible;
   logic [WAYS-1:0]        tag_hit;
 
+  // Each way is decoded from the macro row and from the pending row side by
+  // side, and the bypass select picks the decoded result, so the select
+  // drives the last multiplexer of the way's decode rather than the first
+  // (run int-1: the select's fanout and the parity tree behind it were
+  // the slowest path of the bank). The result is that of decoding the
+  // selected row.
+  dir_entry_t [WAYS-1:0]  macro_way;
+  dir_entry_t [WAYS-1:0]  pend_way;
+
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      row_in[DIR_ENTRY_W*w +: DIR_ENTRY_W] = s2_use_pending[w] ? pend_row[DIR_ENTRY_W*w +: DIR_ENTRY_W] :
-                                                                 macro_row[DIR_ENTRY_W*w +: DIR_ENTRY_W];
+      macro_way[w] = macro_row[DIR_ENTRY_W*w +: DIR_ENTRY_W];
+      pend_way[w]  = pend_row[DIR_ENTRY_W*w +: DIR_ENTRY_W];
+      row_in[DIR_ENTRY_W*w +: DIR_ENTRY_W] = s2_use_pending[w] ? pend_way[w] : macro_way[w];
       way[w]      = row_in[DIR_ENTRY_W*w +: DIR_ENTRY_W];
-      failed[w]   = ~entry_parity_ok(way[w]);
-      unknown[w]  = entry_unknown(way[w]);
-      free[w]     = entry_free(way[w]);
+      failed[w]   = s2_use_pending[w] ? ~entry_parity_ok(pend_way[w]) : ~entry_parity_ok(macro_way[w]);
+      unknown[w]  = s2_use_pending[w] ? entry_unknown(pend_way[w])    : entry_unknown(macro_way[w]);
+      free[w]     = s2_use_pending[w] ? entry_free(pend_way[w])       : entry_free(macro_way[w]);
       eligible[w] = ~failed[w] & ~unknown[w];
-      tag_hit[w]  = ~failed[w] & (way[w].present_cl | way[w].present_fb) & (way[w].tag == s2_tag);
+      tag_hit[w]  = ~failed[w] &
+                    (s2_use_pending[w] ? (pend_way[w].present_cl | pend_way[w].present_fb) & (pend_way[w].tag == s2_tag)
+                                       : (macro_way[w].present_cl | macro_way[w].present_fb) & (macro_way[w].tag == s2_tag));
     end
   end
+
 
   // hit way and its state
   logic            hit;

@@ -857,6 +857,31 @@ module ha_tracker
 
   assign snoop_gate_open = snoop_open && |snoop_ready;
 
+  // The wake and search gates open for any entry in their state while their
+  // output register is free, a superset of the loads that the line pick
+  // makes, so that the round robin stays off their enables (run int-1: the
+  // pick's state reached the search gate 131 ps late after the tree). A
+  // register loaded without its valid is read by no one: wake_out_* is read
+  // only with wake_out_valid, when the wake gate is shut, and search_* only
+  // with search_valid, when the search gate is shut, and in the cycle after
+  // it, whose edge is the first that can load them again.
+  logic any_wake;
+  logic any_search;
+  logic wake_gate_open;
+  logic search_gate_open;
+
+  always_comb begin
+    any_wake   = 1'b0;
+    any_search = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      any_wake   = any_wake   | (state[i] == S_WAKE);
+      any_search = any_search | (state[i] == S_SEARCH);
+    end
+  end
+
+  assign wake_gate_open   = wake_open && any_wake;
+  assign search_gate_open = !search_valid && any_search;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       case (state[i])
@@ -945,7 +970,7 @@ module ha_tracker
 
   ha_clock_gate u_wake_gate (
     .clk         (clk),
-    .enable      (load_wake),
+    .enable      (wake_gate_open),
     .test_enable (scan_en),
     .gated_clk   (wake_clk)
   );
@@ -968,7 +993,7 @@ module ha_tracker
 
   ha_clock_gate u_search_gate (
     .clk         (clk),
-    .enable      (load_search),
+    .enable      (search_gate_open),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
@@ -1613,6 +1638,8 @@ module ha_tracker
       assert (alloc_enable == lowest_enable);
       assert ((lowest_enable & ~field_open) == '0);
       assert (!load_snoop || snoop_gate_open);
+      assert (!load_wake || wake_gate_open);
+      assert (!load_search || search_gate_open);
       assert (!load_r[AGENT_CL] || r_gate_open[AGENT_CL]);
       assert (!load_r[AGENT_FB] || r_gate_open[AGENT_FB]);
     end

@@ -1,0 +1,162 @@
+.. ============================================================================
+.. views_1.rst  Hand-off views of revision A
+.. ============================================================================
+
+=============================================
+Run views-1: hand-off views of revision A
+=============================================
+
+1 Run
+=====
+
+The views of revision A were written from the final database of run
+signoff-2 (``6_final.odb`` of the base variant) with 2 threads::
+
+    make views VIEWS_RESULTS=/var/cache/rosefinch-ha/build/flow/results/asap7/rosefinch_ha/base VIEWS_NAME=a
+
+The target copies the GDS and the SPEF and then runs flow/views.tcl through
+the flow's ``run`` target in six OpenROAD sessions, one for each step. Each
+session loads the flow's own library lists (``SLOW_LIB_FILES`` or
+``FAST_LIB_FILES``, the SRAM views included). The SDC of each mode is
+written from a session with both corners and the SPEF loaded and the tree
+marked as built, so that the port delays refer to the routed tree. Each
+timing model is written in a session with its own corner alone, from the
+func SDC with its 1,224 ``set_driving_cell`` lines removed. The run took
+9 minutes and passed its end check.
+
+2 Views
+=======
+
+The following files were written under ``build/views/a``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Size (bytes)
+     - Source
+   * - ``rosefinch_ha.gds``
+     - 165,665,656
+     - copy of ``6_final.gds``
+   * - ``rosefinch_ha.spef``
+     - 203,580,209
+     - copy of ``6_final.spef``
+   * - ``rosefinch_ha.v``
+     - 14,632,153
+     - ``write_verilog`` without physical-only cells
+   * - ``rosefinch_ha_power.v``
+     - 29,906,285
+     - ``write_verilog -include_pwr_gnd``, every cell
+   * - ``rosefinch_ha.lef``
+     - 312,276
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``rosefinch_ha_func.sdc``
+     - 872,900
+     - ``write_sdc``, func mode
+   * - ``rosefinch_ha_shift.sdc``
+     - 894,895
+     - ``write_sdc``, shift mode
+   * - ``rosefinch_ha_ss.lib``
+     - 1,546,569
+     - ``write_timing_model``, SS libraries, func mode
+   * - ``rosefinch_ha_ff.lib``
+     - 1,543,534
+     - ``write_timing_model``, FF libraries, func mode
+
+The netlist without power pins is identical to the flow's ``6_final.v``.
+The abstract has 2,035 pins, the supplies on M9 among them, and blocks M1
+to M9 in full. The flow extracts one SPEF only (OpenRCX with the
+platform's single rule set), so both corners read that file.
+
+3 Time per step
+===============
+
+The following times are each session's own, from the libraries to the
+written view. The two copies took under a minute together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Step
+     - Time (s)
+   * - netlist
+     - 13
+   * - abstract
+     - 19
+   * - SDC, func
+     - 139
+   * - SDC, shift
+     - 160
+   * - model, SS
+     - 99
+   * - model, FF
+     - 97
+
+4 Timing models
+===============
+
+Both models hold 783 clock-to-output arcs, 1,175 setup and 1,175 hold
+checks, and the insertion delay of the three clocks. The first entry of
+``irq`` (from ``cfg_clk``, at 1.44 fF) differs by corner as expected::
+
+    rosefinch_ha_ss.lib  nom_voltage 0.63, nom_temperature 100
+      pin("irq") rising_edge cell_rise  values("529.74139,533.90942,541.53101, ...
+    rosefinch_ha_ff.lib  nom_voltage 0.77, nom_temperature 0
+      pin("irq") rising_edge cell_rise  values("310.36859,312.35352,315.91052, ...
+
+A second FF model was written once from the func SDC with its drivers left
+in, to size the effect of the driving cell. The following table compares a
+few of its values (rise, ps) with the delivered FF model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Value at FF
+     - With drivers
+     - Delivered
+   * - ``irq`` clock to output, 1.44 fF
+     - 314.9
+     - 310.4
+   * - ``clk`` min_clock_tree_path
+     - 192.3
+     - 184.2
+   * - ``clk`` max_clock_tree_path
+     - 321.0
+     - 312.7
+   * - ``mc_rd_last`` hold
+     - 153.1
+     - 149.0
+
+At FF the driver adds 4 to 8 ps to every arc, less than the 25 ps that the
+sign-off tool's notes give for ASAP7 (likely at SS, which was not measured).
+
+5 Failures seen
+===============
+
+The target was run twice on bad inputs. With no ``6_final.odb`` in the
+result folder, the netlist session stopped at ``read_db`` and the target
+failed after 11 s::
+
+    [ERROR ORD-0007] /work/wt/views/build/views_bad_input/6_final.odb does not exist.
+    make: *** [Makefile:165: views] Error 2
+
+With an empty ``6_final.gds`` every session passed and the end check
+failed::
+
+    views: rosefinch_ha.gds missing or empty
+    make: *** [Makefile:169: views] Error 1
+
+6 Not checked
+=============
+
+The models were not compared with flat timing of the block, and the
+multi-corner fault of ``write_timing_model`` was not reproduced here. The
+models carry the SDC's derates (0.95 and 1.05, and 0.90 and 1.10 on the
+SRAMs), so a top that derates the block's cell again would count them
+twice. No shift-mode model was written. The abstract was not read by a
+top-level router, the netlists were not simulated or compared by LVS, and
+the SDCs were not read back by ``signoff``. The GDS and SPEF were checked
+only for size.
