@@ -56,19 +56,22 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Hold, slew and clock-pin fixes on the routed database, and a reroute of
-# the changed nets and of those the router left in violation, in a flow
-# variant of its own. Not yet part of the sign-off build: its router ran
-# out of memory at 46 GB on 5 threads in run eco-1.
-ECO_CORES               ?= 3
+# Setup, hold, slew and clock-pin fixes on the routed database, and a
+# reroute of the changed nets and of those the router left in violation, in
+# a flow variant of its own. Not yet part of the sign-off build: its router
+# ran out of memory at 46 GB on 5 threads in run eco-1, before the routing
+# windows were doubled (runs/drt_memory.rst).
+ECO_CORES               ?= 10
 ECO_ROUTE_END_ITERATION ?= 20
+ECO_SETUP_ITERATIONS    ?= 300
 
 eco: final
 	rm -f $(ECO)/5_route.odb
 	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SOURCE=$(RESULTS)/5_route ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt \
-	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+	  ECO_SETUP_REPAIR_ITERATIONS=$(ECO_SETUP_ITERATIONS) >/dev/null
 	test -f $(ECO)/5_route.odb
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 

@@ -129,6 +129,12 @@ puts "eco: $split clock nets split"
 # Changed nets take the resizer's estimate; the others keep the extraction
 repair_design_helper
 
+# Setup moved by 88 ps between the tree and global route in run int-2, and
+# the global route is not repaired, so setup is repaired here against the
+# extraction, ahead of hold
+repair_timing_helper -setup -skip_last_gasp -max_iterations $::env(ECO_SETUP_REPAIR_ITERATIONS)
+detailed_placement
+
 source [file join [file dirname [info script]] hold_repair.tcl]
 timing_summary "fixed, before the reroute"
 
@@ -185,6 +191,8 @@ global_route -congestion_iterations 30 -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Routing windows of twice the global cell, as in the base flow
+source [file join [file dirname [info script]] droute_pre.tcl]
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \

@@ -149,6 +149,24 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - 90,734 synthesized, 112,773 instances, 4,143 hold cells
 
+   * - ``int-2``
+     - detailed route (running)
+     - -88.0 (flow, global route); -0.5 after the tree
+     - -15,434
+     - -25.1 (FF, global route)
+     - 0 (global route)
+     - 39,057 router violations after iteration 0
+     - 90,009 synthesized, 108,127 instances, 4,090 hold cells
+
+   * - ``views-1``
+     - hand-off views of the signoff-2 database
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - nine views (views_1.rst)
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
@@ -193,7 +211,16 @@ the placed database of ``signoff-2``, ``cts-4a`` and ``cts-4b`` one placed
 database of the current RTL through the clock-tree stage (cts_3.rst).
 ``int-1`` took the current RTL and flow to global route (int_1.rst), and
 the CI run on a clean checkout of c34f5ea reproduced its placement
-(-13.2 ps) in 24 minutes.
+(-13.2 ps) in 24 minutes. Its detailed route was run as a trial to the
+second iteration (38,924 violations after iteration 0 and 4,324 after
+iteration 1, 41 minutes each on 7 threads, 23.7 GB peak) and stopped for
+int-2. A trial of setup repair on its tree reached -56.4 ps after 370
+iterations.
+
+``int-2`` took the registered ID checks and setup repair after the tree
+from synthesis to detailed routing (int_2.rst). ``views-1`` wrote the
+hand-off views of the signoff-2 database with ``make views``
+(views_1.rst).
 
 Records:
 
@@ -208,3 +235,5 @@ Records:
 - ir_1.rst: the feed points on the strap crossings
 - cts_3.rst: clock-tree trials cts-3, cts-4a and cts-4b
 - int_1.rst: the current RTL and flow to global route
+- int_2.rst: registered ID checks and setup repair after the tree
+- views_1.rst: the hand-off views of the signoff-2 database

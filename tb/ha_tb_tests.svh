@@ -239,6 +239,7 @@
     ha_txn fourth;
     line_t line;
     quiet_channels();
+    aw_id_back_to_back();
     for (int offset = -4; offset <= 5; offset++) begin
       line = make_line((offset + 4) % 4, 8'h30 + offset + 4, 9);
       make_present(CL, line, 1'b1, 5);
@@ -316,6 +317,60 @@
         if (again.t_done < stuck[count-1].t_done)
           tb_error($sformatf("%s answered ahead of the older read with its ID", again.describe()));
         wait_idle(3000);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // AW ID repeated back to back on both ports
+  // ==========================================================================
+
+  // The second write is accepted on the pins in the cycle the intake takes
+  // the first from the AW input register, so the second's ID check must
+  // count an ID that enters the table on the same edge. The first write
+  // waits for a snoop that the other agent holds, and no B of their ID may
+  // come before the snoop response, in either line choice. The agent
+  // matches a B to the oldest write of its ID, so an early B of the second
+  // write shows as the first being done.
+  task automatic aw_id_back_to_back();
+    ha_txn first;
+    ha_txn second;
+    line_t line;
+    line_t second_line;
+    int    other;
+    int    snoops_before;
+    quiet_channels();
+    for (int agent = CL; agent <= FB; agent++) begin
+      other = 1 - agent;
+      for (int same_line = 0; same_line < 2; same_line++) begin
+        line        = make_line(2 * agent + same_line, 8'h3C, 1);
+        second_line = same_line ? line : make_line(2 * agent + same_line, 8'h3D, 1);
+        make_present(other, line, 1'b0, 3);
+        if (other == CL)
+          u_cl.cr_hold = 1'b1;
+        else
+          u_fb.cr_hold = 1'b1;
+        snoops_before = other == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+
+        first  = send(agent, OP_WRITE_UNIQUE, line, 11);
+        second = send(agent, OP_WRITE_NO_SNOOP, second_line, 11);
+        wait_snoop(other, snoops_before, 500);
+        clocks(40);
+        if (first.done || second.done)
+          tb_error($sformatf("%s ID 11: B while the older write with that ID waits for a snoop of line %h",
+                             agent_name(agent), line));
+
+        u_cl.cr_hold = 1'b0;
+        u_fb.cr_hold = 1'b0;
+        wait_txn(first, 3000);
+        wait_txn(second, 3000);
+        if (first.done && second.done && second.t_done <= first.t_done)
+          tb_error($sformatf("%s answered at cycle %0d, not after %s at cycle %0d", second.describe(),
+                             second.t_done, first.describe(), first.t_done));
+        wait_idle(3000);
+        if (same_line && dram_value(line) !== second.wdata)
+          tb_error($sformatf("line %h: memory %h..., expected the data of %s", line, dram_value(line) >> 384,
+                             second.describe()));
       end
     end
   endtask

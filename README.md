@@ -21,12 +21,13 @@ The design is **not signed off**. Revision A was taken to a GDS once (run
 signoff-2), with detailed routing stopped after two iterations, and the
 complete sign-off run on that database ended with every miss in
 signoff/pending. Since then the clock-gate enables come from registers,
-the B-2 hang is fixed for agents that follow a new issue rule, and the
-current RTL and flow have been run to global route (run int-1): setup
--169.8 ps at SS there (-263.1 ps in signoff-2), hold -6.3 ps at FF with a
-third of the delay cells, and no overflow. With the feeds moved onto the
-strap crossings, the IR check passes at 1.72% (VDD) on the signoff-2
-database. Detailed routing has not run on the current flow, and both ECOs
+the B-2 hang is fixed for agents that follow a new issue rule, the ports'
+ID checks are registered a cycle ahead, and setup is repaired after the
+tree. Run int-2 took the current RTL and flow to -0.5 ps of setup after
+the tree and -88.0 ps at global route (-169.8 ps in int-1, -263.1 ps in
+signoff-2), with no overflow, and is in detailed routing
+(runs/int_2.rst). With the feeds moved onto the strap crossings, the IR
+check passes at 1.72% (VDD) on the signoff-2 database. Both ECOs
 (revision B) exist only as a trial.
 [runs/congestion_int1.png](runs/congestion_int1.png) is the global-route
 congestion of int-1, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -53,18 +54,18 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -13.2 ps, TNS -267 ps (ideal clocks); -143.6 ps after the tree, -169.8 ps (TNS -432 ns, 5,928 endpoints) at global route, led by the hazard check and the scan outputs; not met. Sign-off run of signoff-2: -251.4 ps | int-1, c34f5ea (the CI run of c34f5ea gave the same placed figures); signoff-2, 3071372 |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -3.9 ps, TNS -8 ps (ideal clocks); -0.5 ps after the tree and its repair, -88.0 ps (TNS -15.4 ns) at global route, led by the SRAM write-mask inputs; not met. Sign-off run of signoff-2: -251.4 ps | int-2, 6b667fb; signoff-2, 3071372 |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -6.3 ps at global route (6 endpoints) with 4,143 delay cells; -42.5 ps in the sign-off run of signoff-2 with 12,339 | int-1, c34f5ea; signoff-2, 3071372 |
+| Hold at FF | met | -25.1 ps at global route (2 endpoints, `fb_awid` into its input register) with 4,090 delay cells; -42.5 ps in the sign-off run of signoff-2 with 12,339 | int-2, 6b667fb; signoff-2, 3071372 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 9.67% of 114,680 cells at global route (tests/check_vt.py) | signoff-2, 54d33f1 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 90,734 at synthesis of the current RTL; 112,773 instances after the tree | int-1, 6685a35 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 90,009 at synthesis of the current RTL; 108,127 instances at global route | int-2, 6b667fb |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
-| Mutants | 85% caught | 86.7% (26 of 30), control logic 85% (17 of 20) | CI run of c34f5ea |
+| Mutants | 85% caught | 86.7% (26 of 30), control logic 85% (17 of 20) | `signoff run --only mutants` on the working tree of this commit |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
 | Scan | 16 chains, every flop | 17,684 flops on 16 chains (placement check); shift simulated on the ci-place-2 database (tests/scan/check_scan_shift.py) | signoff-2 placement; ci-place-2, 4c52a35 |
 | Static IR drop | 3% per rail | VDD 1.72%, VSS 1.79% with the feeds on the M8-M9 crossings, on the signoff-2 database with the current grid (an estimate, typical-only macro power); 5.12% and 3.01% in the sign-off run of signoff-2 | ir-1, 5087b40; signoff-2, 3071372 |
@@ -89,18 +90,15 @@ beyond CI.
 
 Open, listed in signoff/pending or below:
 
-- Setup after the tree. The register-driven clock-gate enables took the
-  gates out of the failing endpoints, and after the tree the worst path is
-  now the hazard check of E1: an AW skid register behind its slot gate,
-  the ID check that selects the AW request (review row V-5), then the
-  compare against every entry, 1,048 ps of logic and 100 ps of skew
-  (-93.5 ps at SS in run cts-4a, runs/cts_3.rst). The gated branches are
-  not yet balanced to the free registers, and setup repair after the tree
-  and at global route is still off. Run int-1 gives the current figures
-  (runs/index.rst).
-- Hold at FF needs 5,700 delay cells after the tree (12,339 in
-  signoff-2), not the tenth that was aimed at. The cells sit on scan
-  inputs across leaf boundaries and on D pins behind unbalanced gates.
+- Setup. After the tree and its repair the worst path is -0.5 ps, and at
+  global route -88.0 ps over the SRAM write-mask inputs and the tracker's
+  state, which the flow does not repair there (run int-2,
+  runs/int_2.rst). The fix stage on the routed database now repairs setup
+  as well, and has not run on int-2 yet. The gated branches are still
+  balanced only by gate delay strings (115 ps of setup skew in `clk`).
+- Hold at FF needs 4,090 delay cells after the tree (12,339 in
+  signoff-2), not the tenth that was aimed at, and two fabric ID pins miss
+  by 21.5 ps.
 - Detailed routing has not run on the current flow. Its memory is halved
   by coarser routing windows (runs/drt_memory.rst), and it now runs to the
   router's own end, but no route has converged yet, so routing, LVS and
@@ -130,7 +128,12 @@ Open, listed in signoff/pending or below:
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
   1 decides), and 6 (a bit of the memory interface's read count) has
-  neither a test nor a proof in the tree.
+  neither a test nor a proof in the tree. Of the 20 control-logic mutants
+  17 are caught (bar 14). The survivors are 104 (a lost reset of one
+  entry's memory-write flag), 106 (one entry of the fabric port's AW ID
+  table forgotten by the registered ID checks, which no run fills deep
+  enough to reach) and 95 (the absorption search's found flag, caught
+  until the new same-ID case moved the order run's timing).
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 - The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
@@ -150,6 +153,7 @@ package rumur.
 | `make signoff` | the flow to GDS, the whole sign-off run, scan shift simulation, SLVT share and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
 | `make eco` | the fix round on the routed database in its own flow variant (runs/eco_1.rst), outside `make signoff` |
+| `make views` | the hand-off views of a finished database under build/views (runs/views_1.rst) |
 | `make bench` | the sign-off command's design and bench checks |
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
 | `make model` | the three Murphi models, outside CI |
