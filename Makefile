@@ -243,6 +243,84 @@ eco-bench: eco-src
 	exit $$status
 
 # ============================================================================
+# Revision B databases
+# ============================================================================
+
+# Each copy is synthesised as revision A is, into a flow variant of its own
+# (eco1_synth, eco2_synth, eco2_alone_synth), whose netlist is files.synth
+# of the copy's sign-off configuration. The three can run side by side
+# (make -j3 eco-synth).
+ECO_RESULTS := $(BUILD)/results/asap7/rosefinch_ha
+ECO_NAMES   := $(foreach copy,$(ECO_COPIES),$(firstword $(subst :, ,$(copy))))
+
+.PHONY: eco-synth eco-flop-names eco1-grt eco2-grt eco2-alone-grt eco-equiv
+
+eco-synth: $(ECO_NAMES:%=eco-synth-%)
+
+eco-synth-%: eco-src
+	rm -rf $(ECO_RESULTS)/$*_synth $(BUILD)/logs/asap7/rosefinch_ha/$*_synth
+	$(ORFS) synth FLOW_VARIANT=$*_synth NUM_CORES=1 \
+	  DESIGN_JSON=$(CURDIR)/$(ECO_SRC)/$*_src/design.json >/dev/null
+	test -s $(ECO_RESULTS)/$*_synth/1_2_yosys.v
+
+# Every register that has its name in revision A's netlist must keep it in
+# each resynthesis, because the equivalence proof pairs flops by name. A
+# flop with a generated name (_159701_) has none.
+ECO_FLOPS_CHECKED ?= $(ECO_NAMES:%=$(ECO_RESULTS)/%_synth/1_2_yosys.v)
+
+flop_names = awk '$$1 ~ /DFF.*_ASAP7_/ && $$2 ~ /\$$_/ { sub(/^\\/, "", $$2); sub(/\$$_.*/, "", $$2); print $$2 }' $(1) | sort -u
+
+eco-flop-names:
+	@status=0; \
+	$(call flop_names,$(RESULTS)/1_2_yosys.v) > $(ECO_RESULTS)/flops_a.txt; \
+	for netlist in $(ECO_FLOPS_CHECKED); do \
+	  test -s $$netlist || { echo "$$netlist: missing"; status=1; continue; }; \
+	  generated=$$(awk '$$1 ~ /DFF.*_ASAP7_/ && $$2 !~ /\$$_/ { print $$2 }' $$netlist); \
+	  missing=$$($(call flop_names,$$netlist) | comm -23 $(ECO_RESULTS)/flops_a.txt -); \
+	  added=$$($(call flop_names,$$netlist) | comm -13 $(ECO_RESULTS)/flops_a.txt -); \
+	  echo "$$netlist: $$(echo $$generated | wc -w) generated, $$(echo $$missing | wc -w) of revision A missing, new: $$(echo $$added)"; \
+	  [ -z "$$generated$$missing" ] || { echo $$generated $$missing | fmt | sed "s/^/  /" | head -5; status=1; }; \
+	done; \
+	exit $$status
+
+# Each ECO runs on a copy of its start database in a flow variant of its
+# own and ends at global routing (5_2_eco_grt). ECO 1 and ECO 2 alone start
+# from revision A, ECO 2 from ECO 1's result, which is its global route
+# until the changed nets can be routed in detail.
+ECO_START_STAGE ?= 6_final
+
+eco1-grt:
+	rm -f $(ECO_RESULTS)/eco1/5_2_eco_grt.odb
+	$(ORFS) run FLOW_VARIANT=eco1 NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	test -f $(ECO_RESULTS)/eco1/5_2_eco_grt.odb
+
+eco2-grt:
+	rm -f $(ECO_RESULTS)/eco2/5_2_eco_grt.odb
+	$(ORFS) run FLOW_VARIANT=eco2 NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(ECO_RESULTS)/eco1/5_2_eco_grt >/dev/null
+	test -f $(ECO_RESULTS)/eco2/5_2_eco_grt.odb
+
+eco2-alone-grt:
+	rm -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
+	$(ORFS) run FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	test -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
+
+# Equivalence of each ECO database with its resynthesis. The stage is that
+# of the ECO database that is judged.
+ECO_EQUIV_STAGE ?= 6_final
+ECO_EQUIV_CORES ?= 3
+
+eco-equiv:
+	status=0; \
+	for name in eco1 eco2; do \
+	  signoff run signoff/rosefinch_ha_$$name.toml --only equiv -j $(ECO_EQUIV_CORES) -D stage=$(ECO_EQUIV_STAGE) \
+	    --out build/signoff/$${name}_equiv || status=1; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -242,29 +242,34 @@ following table lists the cells that each ECO adds or changes.
 ======  ===============================  ==========================================
 ECO     Added                            Changed connections
 ======  ===============================  ==========================================
-1       3 gates                          the ``can_alloc_read`` input of the
-                                         cluster's read term
-2       5 scan flops, 46 gates, 7 delay  D of ``irq`` and of ``rdata[2:0]``, the
+1       3 gates                          the ``can_alloc_read`` inputs of the
+                                         cluster's read terms
+2       5 scan flops, 47 gates, 9 delay  D of ``irq`` and of ``rdata[2:0]``, the
         cells                            SI pins of two chain neighbours
 ======  ===============================  ==========================================
 
-ECO 1 finds the gates that ``u_tracker.can_alloc_read`` feeds. The one
-whose other inputs come only from the cluster port's AR registers is the
-cluster's read term, and its ``can_alloc_read`` pin moves to a new gate
-that also stalls at four or fewer free entries (from the QN pins of
-``u_tracker.free_count``). The free count is a register, so the new gates
-run beside the port and bank terms, and the term gains one level only on
-the path from ``can_alloc_read``.
+ECO 1 finds the gates that ``u_tracker.can_alloc_read`` feeds. Those whose
+other inputs come only from the cluster port's AR registers are the
+cluster's read terms, of which synthesis makes two, and their
+``can_alloc_read`` pins move to a new gate that also stalls at four or
+fewer free entries (from the QN pins of ``u_tracker.free_count``). The
+free count is a register, so the new gates run beside the port and bank
+terms, and the term gains one level only on the path from
+``can_alloc_read``.
 
 ECO 2 builds the address decodes from ``u_csr.aw_head`` and
 ``u_csr.ar_head``, the write condition from the skid counts, ``bvalid``
 and ``w_head``, and the status from the four ``parity_error`` registers of
-the banks. Offset 0x014 read 0 in revision A, so its fields are ORed into
-the D pins of ``u_csr.rdata[2:0]``, and the status into the D pin of
-``u_csr.irq``. The resets are taken from the buffer of each reset tree
-nearest to the register block. The read data flops are clocked behind the
-gated read clock, up to 170 ps after the status flops, so each field
-passes two delay cells and the interrupt path one, to meet hold.
+the banks. Each of these flops drives one wire to the register block,
+through an inverter placed beside it, and the choice of the lowest bank
+reads only the inverted events. Offset 0x014 read 0 in revision A, so its
+fields are ORed into the D pins of ``u_csr.rdata[2:0]``, and the status
+into the D pin of ``u_csr.irq``. The resets are taken from the buffer of
+each reset tree nearest to the register block. The read data flops are
+clocked behind the gated read clock, up to 170 ps after the status flops,
+so each field passes two delay cells and the interrupt path one, to meet
+hold. The toggle into ``clk`` also passes two, where revision A's toggles
+pass one, because it missed hold at FF by 18 ps without them.
 
 A new flop takes the clock net and scan enable net of an existing flop of
 the same domain in the register block (``w1c_seen[0]`` for ``clk``,
@@ -295,6 +300,29 @@ ECO 2 uses no cell or net of ECO 1. Applied to revision A's database, with
 ``eco/eco2.patch`` applied alone to revision A's sources, it gives a design
 with the parity status and revision A's admission. The patch applies
 without ECO 1, with line offsets in the testbench and no fuzz.
+
+4.4 Build steps
+---------------
+
+Every result lies under ``build/flow/results/asap7/rosefinch_ha`` in a
+flow variant of its own, where the sign-off configurations' ``[files]``
+find it. Revision A's database is taken from ``base``. The following table
+lists the make targets of revision B.
+
+==================  ==============================  =======================================
+Target              Writes                          From
+==================  ==============================  =======================================
+``eco-src``         ``build/eco/NAME_src``          the sources and both patches
+``eco-synth``       ``NAME_synth/1_2_yosys.v``      each copy, with the flow's synthesis
+``eco-flop-names``  nothing                         the three netlists and revision A's
+``eco1-grt``        ``eco1/5_2_eco_grt.odb``        ``base`` at ``ECO_START_STAGE``
+``eco2-grt``        ``eco2/5_2_eco_grt.odb``        ``eco1/5_2_eco_grt.odb``
+``eco2-alone-grt``  ``eco2_alone/5_2_eco_grt.odb``  ``base`` at ``ECO_START_STAGE``
+``eco-equiv``       ``build/signoff/NAME_equiv``    the ECO database at ``ECO_EQUIV_STAGE``
+==================  ==============================  =======================================
+
+``eco-flop-names`` fails when a flop of a resynthesis has a generated name
+or a register of revision A is missing from it.
 
 5 Sign-off of the ECOs
 ======================
@@ -359,6 +387,7 @@ Synthesis must therefore run with ``-nordff`` added to ``SYNTH_ARGS``
 ports. The arrays are then read through multiplexers from the named
 pointers, the 27 copies are not made, and every other flop keeps its name.
 The setting must hold for revision A's database that the ECOs start from
-and for both resyntheses. The flow sets it from run int-2 on. The signoff-2
-and int-1 databases were built without it and still hold the copies, so
-neither can be the start of an ECO proof.
+and for both resyntheses. The flow sets it from run int-2 on, and the
+resyntheses of both copies keep every register of int-2's netlist under
+its name. The signoff-2 and int-1 databases were built without it and
+still hold the copies, so neither can be the start of an ECO proof.

@@ -67,7 +67,13 @@ scan_flop {u_csr.parity_toggle$_SDFFE_PN0P_} $toggle_next $cfg_neighbour $toggle
 # Toggle into clk
 # ----------------------------------------------------------------------------
 
+# The toggle is launched on cfg_clk and caught on clk without a delay
+# cell, which missed hold at FF by 18 ps at global route. Revision A's
+# toggles pass one delay cell, so this one passes two to reach the margin.
 set toggle     [gate INVx1_ASAP7_75t_R toggle [dict create A $toggle_n]]
+foreach stage {a b} {
+  set toggle [gate HB4xp67_ASAP7_75t_R toggle_hold_$stage [dict create A $toggle]]
+}
 set seen_n     [scan_flop {u_csr.parity_seen$_DFF_P_} $toggle $clk_neighbour]
 set same       [gate XNOR2x1_ASAP7_75t_R toggle_same [dict create A $toggle_n B $seen_n]]
 set clear      [gate NOR3x2_ASAP7_75t_R parity_clear [dict create A $same B $core_reset C $cfg_reset]]
@@ -76,20 +82,25 @@ set clear      [gate NOR3x2_ASAP7_75t_R parity_clear [dict create A $same B $cor
 # Status and bank (clk)
 # ----------------------------------------------------------------------------
 
+# Each bank's flop drives one wire to the register block, through an
+# inverter placed beside it, and the priority below reads only the inverted
+# events. Banks 2 and 3 lie about 146 um from the block, hence x5.
 set events {}
 for {set bank 0} {$bank < 4} {incr bank} {
-  lappend events [gate INVx3_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
+  lappend events [gate INVx5_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
 }
 set any [gate OR4x1_ASAP7_75t_R any_event [dict create A [lindex $events 0] B [lindex $events 1] \
                                               C [lindex $events 2] D [lindex $events 3]]]
 set any_n [gate INVx1_ASAP7_75t_R any_event_n [dict create A $any]]
 
 # lowest failing bank
-set upper_first [gate AO21x1_ASAP7_75t_R upper_first [dict create A1 [lindex $event_n 2] A2 [lindex $events 3] \
-                                                         B [lindex $events 1]]]
-set first_0 [gate AND2x2_ASAP7_75t_R first_0 [dict create A [lindex $event_n 0] B $upper_first]]
-set upper   [gate OR2x2_ASAP7_75t_R upper_event [dict create A [lindex $events 2] B [lindex $events 3]]]
-set first_1 [gate AND3x1_ASAP7_75t_R first_1 [dict create A [lindex $event_n 0] B [lindex $event_n 1] C $upper]]
+set event_2_n   [gate INVx1_ASAP7_75t_R event_2_n [dict create A [lindex $events 2]]]
+set odd_first_n [gate AOI21x1_ASAP7_75t_R odd_first [dict create A1 $event_2_n A2 [lindex $events 3] \
+                                                        B [lindex $events 1]]]
+set first_0     [gate NOR2x1_ASAP7_75t_R first_0 [dict create A [lindex $events 0] B $odd_first_n]]
+set upper_none  [gate NOR2x1_ASAP7_75t_R upper_none [dict create A [lindex $events 2] B [lindex $events 3]]]
+set first_1     [gate NOR3x1_ASAP7_75t_R first_1 [dict create A [lindex $events 0] B [lindex $events 1] \
+                                                    C $upper_none]]
 
 # failed: set by any event, kept until a clear; reopened by a clear
 set failed_n    [inverted_net parity_failed]

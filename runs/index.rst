@@ -158,6 +158,15 @@ clock tree exists. The records that decided something follow the table.
      - 39,057 router violations after iteration 0
      - 90,009 synthesized, 108,127 instances, 4,090 hold cells
 
+   * - ``eco-2``
+     - both ECOs on int-2's global route, equivalence
+     - -81.9 (flow, global route, ECO 2 on ECO 1)
+     - not read
+     - -31.3 (FF, global route)
+     - 0 (global route)
+     - not routed
+     - 3 and 61 cells added, none moved
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -218,7 +227,9 @@ int-2. A trial of setup repair on its tree reached -56.4 ps after 370
 iterations.
 
 ``int-2`` took the registered ID checks and setup repair after the tree
-from synthesis to detailed routing (int_2.rst). ``views-1`` wrote the
+from synthesis to detailed routing (int_2.rst). ``eco-2`` applied both
+ECOs to a copy of int-2's global route and proved each against its
+resynthesis (eco_2.rst). ``views-1`` wrote the
 hand-off views of the signoff-2 database with ``make views``
 (views_1.rst).
 
@@ -237,3 +248,4 @@ Records:
 - int_1.rst: the current RTL and flow to global route
 - int_2.rst: registered ID checks and setup repair after the tree
 - views_1.rst: the hand-off views of the signoff-2 database
+- eco_2.rst: both ECOs on int-2 through global route, with equivalence

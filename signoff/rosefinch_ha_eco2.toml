@@ -10,10 +10,12 @@ patience = 4
 # (architecture, clocks), as in revision A.
 related_clocks = [["clk", "mem_clk", "cfg_clk"]]
 
-# The database stage may be set to an earlier one of the ECO (-D
-# stage=5_2_eco_grt) for its logic checks before routing is finished.
+# The stages of the ECO database and of its start may be set to earlier
+# ones (-D stage=5_2_eco_grt -D start=5_2_eco_grt) for the logic and frozen
+# checks before routing is finished.
 [vars]
 stage = "6_final"
+start = "6_final"
 
 # The synthesized netlist is that of the patched RTL, synthesized again for
 # the equivalence proof. The layout is the ECO's own database.
@@ -27,7 +29,7 @@ gds   = "build/flow/results/asap7/rosefinch_ha/eco2/6_final.gds"
 # ============================================================================
 
 [frozen]
-start  = "build/flow/results/asap7/rosefinch_ha/eco1/6_final.odb"
+start  = "build/flow/results/asap7/rosefinch_ha/eco1/$start.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 except = ["u_csr.parity_toggle*", "u_csr.parity_seen*", "u_csr.parity_failed*", "u_csr.parity_bank*"]

@@ -278,6 +278,7 @@
     end
     shared_cases();
     id_order_deep();
+    aw_id_order_deep();
     aw_pass_same_line_case();
     check_end(1'b1);
   endtask
@@ -372,6 +373,96 @@
           tb_error($sformatf("line %h: memory %h..., expected the data of %s", line, dram_value(line) >> 384,
                              second.describe()));
       end
+    end
+  endtask
+
+  // ==========================================================================
+  // AW ID table filled entry by entry on both ports
+  // ==========================================================================
+
+  task automatic hold_snoops(input int agent, input bit value);
+    if (agent == CL)
+      u_cl.cr_hold = value;
+    else
+      u_fb.cr_hold = value;
+  endtask
+
+  // lets the agent answer the snoop at the head of its queue, and no other
+  task automatic answer_one_snoop(input int agent);
+    int count;
+    @(negedge clk);
+    hold_snoops(agent, 1'b0);
+    count = 0;
+    while (!(agent == CL ? u_cl.snoop_decided : u_fb.snoop_decided) && count < 500) begin
+      @(negedge clk);
+      count++;
+    end
+    hold_snoops(agent, 1'b1);
+    if (count >= 500)
+      tb_error($sformatf("%s has no snoop to answer", agent_name(agent)));
+  endtask
+
+  // WriteUniques of distinct IDs wait for snoops that the other agent holds
+  // and take the port's AW ID entries in order. The table has one entry for
+  // each tracker entry open to the port's writes (the general pool and the
+  // port's reserved entry), so the last write fills it. A WriteNoSnoop that
+  // repeats the first one's ID follows it at once and waits in a skid slot
+  // while the later writes pass it. The snoops are then answered one at a
+  // time in AC order, and before each answer a WriteNoSnoop repeats the ID
+  // of the write that waits for it, which holds the lowest busy entry. Its
+  // B must not come before that answer. The agent matches a B to the oldest
+  // write of its ID, so an early B shows as the older write being done.
+  task automatic aw_id_order_deep();
+    localparam int IDS = GENERAL_FREE + 1;
+    ha_txn stuck [$];
+    ha_txn reads [$];
+    ha_txn again;
+    line_t lines [$];
+    int    other;
+    quiet_channels();
+    for (int agent = CL; agent <= FB; agent++) begin
+      other = 1 - agent;
+      lines.delete();
+      reads.delete();
+      stuck.delete();
+      for (int i = 0; i < IDS; i++) begin
+        lines.push_back(make_line(i % 4, 8'h90 + i / 4, 32 + agent));
+        reads.push_back(send(other, OP_READ_UNIQUE, lines[i], 60 + i));
+      end
+      foreach (reads[i])
+        wait_txn(reads[i], 3000);
+      wait_idle(3000);
+
+      // fill
+      hold_snoops(other, 1'b1);
+      stuck.push_back(send(agent, OP_WRITE_UNIQUE, lines[0], 40));
+      again = send(agent, OP_WRITE_NO_SNOOP, make_line(0, 8'h95, 32 + agent), 40);
+      for (int i = 1; i < IDS; i++)
+        stuck.push_back(send(agent, OP_WRITE_UNIQUE, lines[i], 40 + i));
+      while (!stuck[IDS-1].accepted)
+        @(negedge clk);
+
+      // one entry per answer
+      for (int k = 0; k < IDS; k++) begin
+        if (k > 0) begin
+          again = send(agent, OP_WRITE_NO_SNOOP, make_line(k % 4, 8'h95 + k / 4, 32 + agent), 40 + k);
+          while (!again.accepted)
+            @(negedge clk);
+        end
+        clocks(30);
+        for (int i = k; i < IDS; i++)
+          if (stuck[i].done)
+            tb_error($sformatf("%s: B of ID %0d while %s waits for a snoop of line %h (%0d AW IDs busy)",
+                               agent_name(agent), 40 + i, stuck[i].describe(), lines[i], IDS - k));
+        answer_one_snoop(other);
+        wait_txn(stuck[k], 2000);
+        wait_txn(again, 2000);
+        if (again.done && again.t_done <= stuck[k].t_done)
+          tb_error($sformatf("%s answered at cycle %0d, not after %s at cycle %0d", again.describe(),
+                             again.t_done, stuck[k].describe(), stuck[k].t_done));
+      end
+      hold_snoops(other, 1'b0);
+      wait_idle(3000);
     end
   endtask
 

@@ -28,7 +28,8 @@ the tree and -88.0 ps at global route (-169.8 ps in int-1, -263.1 ps in
 signoff-2), with no overflow, and is in detailed routing
 (runs/int_2.rst). With the feeds moved onto the strap crossings, the IR
 check passes at 1.72% (VDD) on the signoff-2 database. Both ECOs
-(revision B) exist only as a trial.
+(revision B) pass equivalence on a copy of int-2's global route
+(runs/eco_2.rst) and are not yet routed in detail.
 [runs/congestion_int1.png](runs/congestion_int1.png) is the global-route
 congestion of int-1, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
 the VDD drop with the feeds and straps drawn over it.
@@ -119,21 +120,26 @@ Open, listed in signoff/pending or below:
 - The first ECO's margin on the cluster AR input of the hazard check has
   not been measured since timing-place-3.
 - Both ECOs. Their specification (doc/revision_b.rst), RTL and test
-  patches and scripts exist, and `make eco-bench` passes. The scripts ran
-  through global route on a copy of the signoff-2 database only, detailed
-  routing of the changed nets is not written, and the equivalence proof
-  failed on 27 flops whose names synthesis generates (copies of read
-  pointers, which `-nordff` in synthesis avoids).
+  patches and scripts exist, and `make eco-bench` passes. On a copy of
+  int-2's global route (run eco-2, runs/eco_2.rst) ECO 1 adds 3 cells and
+  ECO 2 61, none moved, and `signoff run --only equiv` passes for both
+  against the patched RTL synthesised again with `-nordff`, as do `rtl`
+  and `frozen`. Detailed routing of the changed nets, and so the final
+  databases and the full sign-off runs of both, are not written yet.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
   1 decides), and 6 (a bit of the memory interface's read count) has
   neither a test nor a proof in the tree. Of the 20 control-logic mutants
-  17 are caught (bar 14). The survivors are 104 (a lost reset of one
-  entry's memory-write flag), 106 (one entry of the fabric port's AW ID
-  table forgotten by the registered ID checks, which no run fills deep
-  enough to reach) and 95 (the absorption search's found flag, caught
-  until the new same-ID case moved the order run's timing).
+  17 are caught (bar 14) in the check run on commit e9a6df0's tree. The
+  survivors are 104 (a lost reset of one entry's memory-write flag), 106
+  (one entry of the fabric port's AW ID table forgotten by the registered
+  ID checks), which the deep AW ID case added since catches at every
+  entry of both ports in hand-made copies, and 95 (the absorption
+  search's found flag). 95 changes a register that is read only while an
+  entry waits for its own W data, which no search entry does; the check
+  proved it equivalent in one run and left the proof undecided in the
+  next.
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 - The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
@@ -156,6 +162,8 @@ package rumur.
 | `make views` | the hand-off views of a finished database under build/views (runs/views_1.rst) |
 | `make bench` | the sign-off command's design and bench checks |
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
+| `make eco-synth`, `make eco-flop-names` | synthesis of the three patched copies, and the check that every register of revision A keeps its name in each |
+| `make eco1-grt`, `make eco2-grt`, `make eco2-alone-grt`, `make eco-equiv` | the ECO scripts through global route, and the equivalence item of both ECO configurations (runs/eco_2.rst) |
 | `make model` | the three Murphi models, outside CI |
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
