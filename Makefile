@@ -253,7 +253,7 @@ eco-bench: eco-src
 ECO_RESULTS := $(BUILD)/results/asap7/rosefinch_ha
 ECO_NAMES   := $(foreach copy,$(ECO_COPIES),$(firstword $(subst :, ,$(copy))))
 
-.PHONY: eco-synth eco-flop-names eco1-grt eco2-grt eco2-alone-grt eco-equiv
+.PHONY: eco-synth eco-flop-names eco1-grt eco2-grt eco2-alone-grt eco1-route eco2-route eco2-alone-route eco-equiv
 
 eco-synth: $(ECO_NAMES:%=eco-synth-%)
 
@@ -284,10 +284,10 @@ eco-flop-names:
 	exit $$status
 
 # Each ECO runs on a copy of its start database in a flow variant of its
-# own and ends at global routing (5_2_eco_grt). ECO 1 and ECO 2 alone start
-# from revision A, ECO 2 from ECO 1's result, which is its global route
-# until the changed nets can be routed in detail.
-ECO_START_STAGE ?= 6_final
+# own. ECO 1 and ECO 2 alone start from revision A, ECO 2 from ECO 1's
+# result. The grt targets end at global routing (5_2_eco_grt), which serves
+# the equivalence proof.
+ECO_START_STAGE ?= 5_route
 
 eco1-grt:
 	rm -f $(ECO_RESULTS)/eco1/5_2_eco_grt.odb
@@ -306,6 +306,37 @@ eco2-alone-grt:
 	$(ORFS) run FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
 	test -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
+
+# The route targets go on to a detailed route of the whole die, fill and
+# the variant's 5_route, from which the flow's finishing steps write
+# 6_final and its GDS. The router routes every guided net again, in 25 GB
+# with the doubled windows whatever the change, so only one of them may run
+# at a time.
+ECO_ROUTE_CORES ?= 6
+
+ECO_ROUTE = $(ORFS) run NUM_CORES=$(ECO_ROUTE_CORES) RUN_LOG_NAME_STEM=5_3_eco_route \
+  ECO_DETAILED_ROUTE=1 ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+
+eco1-route:
+	rm -f $(ECO_RESULTS)/eco1/5_route.* $(ECO_RESULTS)/eco1/6_*
+	$(ECO_ROUTE) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
+	  ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	test -f $(ECO_RESULTS)/eco1/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+
+eco2-route:
+	rm -f $(ECO_RESULTS)/eco2/5_route.* $(ECO_RESULTS)/eco2/6_*
+	$(ECO_ROUTE) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
+	  ECO_SOURCE=$(ECO_RESULTS)/eco1/5_route >/dev/null
+	test -f $(ECO_RESULTS)/eco2/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+
+eco2-alone-route:
+	rm -f $(ECO_RESULTS)/eco2_alone/5_route.* $(ECO_RESULTS)/eco2_alone/6_*
+	$(ECO_ROUTE) FLOW_VARIANT=eco2_alone RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
+	  ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	test -f $(ECO_RESULTS)/eco2_alone/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 # Equivalence of each ECO database with its resynthesis. The stage is that
 # of the ECO database that is judged.

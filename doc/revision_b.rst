@@ -287,11 +287,24 @@ and is then released. The fillers are removed first. The wires of every
 net whose pins changed are removed, and the global router, which leaves
 routed nets alone, routes exactly those nets.
 
-Detailed routing of the whole block needs over 40 GB, so the changed nets
-must be routed in a session that holds every other net as special wiring,
-and their wires then put into the database, before fill and the flow's
-finishing steps. The scripts end at global routing, and that step is not
-yet written.
+The detailed router then routes the die, in the routing windows of twice
+the global cell that the base flow uses. It takes every net that has a
+guide, the untouched ones included, and routes it again from its guide
+and its old wires. Its memory and the time of its first iteration are
+therefore those of the base flow's route however small the change (for
+ECO 1 on 6 threads, 25 GB and 20 minutes for iteration 0), and only one
+ECO may be routed at a time. The thread count
+(``ECO_ROUTE_CORES``, 6 by default) and the last iteration
+(``ECO_ROUTE_END_ITERATION``) are set by the Makefile. The router can stop
+with DRT-1231 on a pin that it cannot reach, also on an untouched net. The
+wires of the nets named in its log are then removed and the route is run
+again, at most three times in all. Fill cells are placed, the supplies
+connected, and the result is written as the variant's ``5_route.odb`` and
+``5_route.sdc``, from which the flow's finishing steps write
+``6_final.odb`` and ``6_final.gds``. In its first trial the route of
+ECO 1 had not converged after 60 minutes (1,663 violations after
+iteration 1, nearly all M1 and M2 spacing), so no ECO has a final
+database yet.
 
 4.3 Revision A with ECO 2 alone
 -------------------------------
@@ -306,20 +319,25 @@ without ECO 1, with line offsets in the testbench and no fuzz.
 
 Every result lies under ``build/flow/results/asap7/rosefinch_ha`` in a
 flow variant of its own, where the sign-off configurations' ``[files]``
-find it. Revision A's database is taken from ``base``. The following table
+find it. Revision A's database is taken from ``base`` at
+``ECO_START_STAGE``, which is ``5_route`` by default. ``6_final`` serves as
+well, because the scripts remove the fill cells first. The following table
 lists the make targets of revision B.
 
-==================  ==============================  =======================================
-Target              Writes                          From
-==================  ==============================  =======================================
-``eco-src``         ``build/eco/NAME_src``          the sources and both patches
-``eco-synth``       ``NAME_synth/1_2_yosys.v``      each copy, with the flow's synthesis
-``eco-flop-names``  nothing                         the three netlists and revision A's
-``eco1-grt``        ``eco1/5_2_eco_grt.odb``        ``base`` at ``ECO_START_STAGE``
-``eco2-grt``        ``eco2/5_2_eco_grt.odb``        ``eco1/5_2_eco_grt.odb``
-``eco2-alone-grt``  ``eco2_alone/5_2_eco_grt.odb``  ``base`` at ``ECO_START_STAGE``
-``eco-equiv``       ``build/signoff/NAME_equiv``    the ECO database at ``ECO_EQUIV_STAGE``
-==================  ==============================  =======================================
+====================  ==================================  =======================================
+Target                Writes                              From
+====================  ==================================  =======================================
+``eco-src``           ``build/eco/NAME_src``              the sources and both patches
+``eco-synth``         ``NAME_synth/1_2_yosys.v``          each copy, with the flow's synthesis
+``eco-flop-names``    nothing                             the three netlists and revision A's
+``eco1-grt``          ``eco1/5_2_eco_grt.odb``            ``base`` at ``ECO_START_STAGE``
+``eco2-grt``          ``eco2/5_2_eco_grt.odb``            ``eco1/5_2_eco_grt.odb``
+``eco2-alone-grt``    ``eco2_alone/5_2_eco_grt.odb``      ``base`` at ``ECO_START_STAGE``
+``eco1-route``        ``eco1/6_final.odb`` and GDS        ``base`` at ``ECO_START_STAGE``
+``eco2-route``        ``eco2/6_final.odb`` and GDS        ``eco1/5_route.odb``
+``eco2-alone-route``  ``eco2_alone/6_final.odb`` and GDS  ``base`` at ``ECO_START_STAGE``
+``eco-equiv``         ``build/signoff/NAME_equiv``        the ECO database at ``ECO_EQUIV_STAGE``
+====================  ==================================  =======================================
 
 ``eco-flop-names`` fails when a flop of a resynthesis has a generated name
 or a register of revision A is missing from it.

@@ -593,6 +593,14 @@ puts [format "cts_post: scan chains reordered, %d links within a leaf, %.0f um o
 remove_unloaded_buffers
 estimate_parasitics -placement
 
+# The reordered chains and the moved port registers bring new long wires
+# that no placement repair has seen: in run int-2 they left 45 pins over
+# the slew limit at SS (scan inputs) and the mem_clk reset synchronizer's
+# first stage driving 55 fF, against 46 fF allowed.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Constraints against the built tree, then repair
 # ----------------------------------------------------------------------------

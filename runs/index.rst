@@ -150,13 +150,22 @@ clock tree exists. The records that decided something follow the table.
      - 90,734 synthesized, 112,773 instances, 4,143 hold cells
 
    * - ``int-2``
-     - detailed route (running)
-     - -88.0 (flow, global route); -0.5 after the tree
-     - -15,434
-     - -25.1 (FF, global route)
+     - GDS and the whole sign-off run
+     - -77.4 (func, SS, sign-off)
+     - -5,744
+     - -23.6 (SS), -21.1 (FF)
      - 0 (global route)
-     - 39,057 router violations after iteration 0
-     - 90,009 synthesized, 108,127 instances, 4,090 hold cells
+     - 0 router violations; DRC, LVS pass
+     - 89,997 synthesized, 100,651 placed cells, 15,473.5 um2
+
+   * - ``int-2c``
+     - int-2's placement through the tree, with repair after the chain reorder
+     - -0.5 (flow, placement, after the tree)
+     - -0.5
+     - -21.5 (SS)
+     - not routed
+     - not routed
+     - 0 slew and capacitance violations (50 and 1 in int-2)
 
    * - ``eco-2``
      - both ECOs on int-2's global route, equivalence
@@ -166,6 +175,15 @@ clock tree exists. The records that decided something follow the table.
      - 0 (global route)
      - not routed
      - 3 and 61 cells added, none moved
+
+   * - ``eco-3``
+     - ECO 1's detailed route on int-2's routed database, stopped
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 1,663 router violations after iteration 1
+     - 3 cells added, none moved
 
    * - ``views-1``
      - hand-off views of the signoff-2 database
@@ -227,7 +245,9 @@ int-2. A trial of setup repair on its tree reached -56.4 ps after 370
 iterations.
 
 ``int-2`` took the registered ID checks and setup repair after the tree
-from synthesis to detailed routing (int_2.rst). ``eco-2`` applied both
+from synthesis to GDS and the whole sign-off run (int_2.rst); its fix
+stage's reroute failed. ``int-2c`` reran its tree step with repair after
+the chain reorder. ``eco-2`` applied both
 ECOs to a copy of int-2's global route and proved each against its
 resynthesis (eco_2.rst). ``views-1`` wrote the
 hand-off views of the signoff-2 database with ``make views``
@@ -249,3 +269,4 @@ Records:
 - int_2.rst: registered ID checks and setup repair after the tree
 - views_1.rst: the hand-off views of the signoff-2 database
 - eco_2.rst: both ECOs on int-2 through global route, with equivalence
+- eco_3.rst: ECO 1's detailed route on int-2's routed database

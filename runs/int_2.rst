@@ -86,10 +86,100 @@ The congestion map at global route (congestion_int2.png) keeps the hot
 area over the tracker, south-west of the directory row, with no global
 cell over capacity and M2 and M3 at 51% and 50% usage.
 
-3 Next
+4 Detailed route
+================
+
+The detailed route ran to the router's own end on 11 threads, in the
+doubled windows of flow/droute_pre.tcl, and left no violation. It took
+1 hour 38 minutes at a peak of 26.2 GB (resident 26.8 GB). The following
+table gives the router's count after each iteration.
+
+=========  ==========  =======  =========================
+Iteration  Violations  Minutes  Kind
+=========  ==========  =======  =========================
+0          39,057      30.4     first route
+1          4,383       28.9     optimization
+2          3,493       22.4     optimization
+3          69          12.6     optimization
+4          1           0.7      guides tiles
+5          1           0.5      guides tiles
+6          0           0.5      stubborn tiles
+=========  ==========  =======  =========================
+
+The routed design has 1,141,191 um of signal wire (M2 214,328, M3
+369,644, M4 256,296, M5 140,218, M6 145,156 and M7 15,548 um). With the
+extracted parasitics the fix stage read setup -77.4 ps (TNS -5,746 ps) at
+SS and hold -19.3 ps at SS and -19.1 ps at FF, against -88.0 ps and
+-25.1 ps at global route.
+
+5 Fix stage
+===========
+
+The fix stage of flow/eco.tcl ran on the routed database (``make eco``'s
+recipe, 10 threads). On the extracted parasitics it split 31 clock leaf
+nets, repaired slew and capacitance (21 buffers, 7 resized), then setup
+and then hold. Setup repair used no buffer: 178 cells were resized, 162 of
+them to a faster Vt, in 144 s. Before the reroute it read::
+
+    eco: fixed, before the reroute at slow: setup 0.1 ps (tns 0.0), hold 16.4 ps (tns 0.0)
+    eco: fixed, before the reroute at fast: setup 211.7 ps (tns 0.0), hold 10.8 ps (tns 0.0)
+    eco: fixed, before the reroute: setup endpoints failing 0, hold 0
+    eco: 1477 nets routed again (1477 on changed cells)
+
+The reroute did not work. The global router routed the 1,477 cleared nets
+(37,170 um), but the detailed router, given the database with the other
+101,112 nets still wired, counted 1,282,577 violations at half of its
+first iteration, and the kernel ended it at 29.8 GB. Its first iteration
+on the whole design had counted 4,674 at the same point. The router does
+not take the existing wires as they are here, and the stage must reroute
+incrementally (``global_route -start_incremental`` and
+``-end_incremental`` around the changes, as for a metal-only ECO). That
+has not been tried yet. The signoff-2 database's fix round (run eco-1)
+failed in its router too.
+
+6 Sign-off run
+==============
+
+The whole sign-off run (``signoff run signoff/rosefinch_ha.toml -j 5``) on
+int-2's final database took 61 minutes at a peak of 11.9 GB and ended
+SIGNOFF FAIL. Routing, LVS, DRC and IR passed, and failed only because
+their signoff-2 rows were still pending; those rows are gone now. The
+following table gives the items that still miss.
+
+=======================  =========================================  =================================
+Item                     int-2                                      signoff-2
+=======================  =========================================  =================================
+slack setup, func SS     -77.4 ps, 469 endpoints                    -251.4 ps, 3,416 endpoints
+slack hold               -23.6 ps SS, -21.1 ps FF, 2 endpoints      -42.5 ps FF, 107 endpoints
+clocks, slew at TT       111 pins over 60 ps, worst 145.9 ps        70 pins, worst 125.2 ps
+electrical, slew         45 pins at SS, worst 0.757 ns              548 pins, worst 0.48 ns
+electrical, capacitance  u_mem_reset.first_stage 55.3 fF (46.1)     none
+routing                  0 markers, 0 shorts                        2,796 markers, 300 shorts
+LVS, DRC                 pass (DRC on 114 of 567 windows)           166 shorts, 149 markers
+IR drop                  VDD 1.72%, VSS 1.79%                       5.12%, 3.01%
+port skew, mem_clk       pass                                       62.7 ps (55.6)
+=======================  =========================================  =================================
+
+Structure, crossings, equivalence, RTL equivalence, gate-level
+simulation, bench, coverage, mutants (26 of 30, and 19 of 20 in control
+logic), power (121.1 mW, 100.7 mW of it the typical-only SRAM models, an
+estimate), corners, parasitics, SDC and the constraint checks passed.
+The record item failed against the signoff-2 figures of runs/signoff.csv,
+which now holds this run's figures (copied from the run's report.json).
+The two hold misses and the setup misses are those the fix stage
+repaired before its reroute (section 5).
+
+7 Next
 ======
 
-- Route to the router's end and extract (section 4, when run).
-- Run the fix stage on the routed database with setup repair added
-  (flow/eco.tcl), for the SRAM write-mask paths and the two hold misses.
-- End chain 14 at a flop near its port.
+- Rework the fix stage's reroute to be incremental and run it again: the
+  repairs themselves close setup and hold on this database.
+- The scan inputs over the slew limit and the reset synchronizer's
+  capacitance (section 6) come from wires that the chain reorder and the
+  stray-register move make after placement repair. cts_post.tcl now runs
+  repair_design after both. A rerun of the tree step on int-2's placement
+  with it (run int-2c, 4 threads, 14 minutes for cts_post.tcl) inserted
+  43 buffers and resized 11 cells on 22 nets, and read 0 slew and 0
+  capacitance violations after the tree at placement estimates, against
+  50 and 1 on int-2's tree; setup and hold after repair were unchanged
+  (-0.5 ps, -21.5 ps). It has not been routed.

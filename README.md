@@ -15,24 +15,23 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Routed revision A, run signoff-2: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed.png)
+![Routed revision A, run int-2: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_int2.png)
 
-The design is **not signed off**. Revision A was taken to a GDS once (run
-signoff-2), with detailed routing stopped after two iterations, and the
-complete sign-off run on that database ended with every miss in
-signoff/pending. Since then the clock-gate enables come from registers,
-the B-2 hang is fixed for agents that follow a new issue rule, the ports'
-ID checks are registered a cycle ahead, and setup is repaired after the
-tree. Run int-2 took the current RTL and flow to -0.5 ps of setup after
-the tree and -88.0 ps at global route (-169.8 ps in int-1, -263.1 ps in
-signoff-2), with no overflow, and is in detailed routing
-(runs/int_2.rst). With the feeds moved onto the strap crossings, the IR
-check passes at 1.72% (VDD) on the signoff-2 database. Both ECOs
+The design is **not signed off**. Run int-2 took the current RTL and flow
+from a clean build folder to GDS, with the detailed route at zero
+violations, and the whole sign-off run on it ended SIGNOFF FAIL with five
+items open, each in signoff/pending: setup -77.4 ps (469 endpoints), hold
+-23.6 ps (two fabric ID pins), 111 clock pins over 60 ps of slew at TT,
+45 scan-in pins over the slew limit and one reset flop over its
+capacitance. Routing, LVS, DRC, IR drop (1.72%), equivalence, gate-level
+simulation and the function checks pass (runs/int_2.rst). The fix stage
+on the routed database repaired setup to +0.1 ps and hold to +16.4 ps,
+but its reroute failed, so those repairs are not in a GDS yet. Both ECOs
 (revision B) pass equivalence on a copy of int-2's global route
 (runs/eco_2.rst) and are not yet routed in detail.
-[runs/congestion_int1.png](runs/congestion_int1.png) is the global-route
-congestion of int-1, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
-the VDD drop with the feeds and straps drawn over it.
+[runs/congestion_int2.png](runs/congestion_int2.png) is the global-route
+congestion of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
+the VDD drop of run ir-1 with the feeds and straps drawn over it.
 
 ## RTL freeze
 
@@ -55,23 +54,23 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | placed -3.9 ps, TNS -8 ps (ideal clocks); -0.5 ps after the tree and its repair, -88.0 ps (TNS -15.4 ns) at global route, led by the SRAM write-mask inputs; not met. Sign-off run of signoff-2: -251.4 ps | int-2, 6b667fb; signoff-2, 3071372 |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | -77.4 ps (469 endpoints, TNS -5.74 ns) in the sign-off run, led by the tracker state into its lookup register and the SRAM write-mask inputs; not met. Placed -3.9 ps (ideal clocks), -0.5 ps after the tree and its repair, +0.1 ps after the fix stage's repairs on the routed database (not rerouted) | int-2, 6b667fb |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -25.1 ps at global route (2 endpoints, `fb_awid` into its input register) with 4,090 delay cells; -42.5 ps in the sign-off run of signoff-2 with 12,339 | int-2, 6b667fb; signoff-2, 3071372 |
+| Hold at FF | met | -21.1 ps at FF, -23.6 ps at SS (2 endpoints, `fb_awid[3]` and `fb_awid[5]` into their input register) in the sign-off run, with 4,090 delay cells (12,339 in signoff-2); not met | int-2, 6b667fb |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
-| SLVT share | at most 35% of cells | 9.67% of 114,680 cells at global route (tests/check_vt.py) | signoff-2, 54d33f1 |
+| SLVT share | at most 35% of cells | 11.19% of 100,651 cells, 8.7% of cell area, on the final database (tests/check_vt.py) | int-2, 6b667fb |
 | Cells | about 50,000 planned; planned size corrected to the measured count | 90,009 at synthesis of the current RTL; 108,127 instances at global route | int-2, 6b667fb |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
-| Mutants | 85% caught | 86.7% (26 of 30), control logic 85% (17 of 20) | `signoff run --only mutants` on the working tree of this commit |
+| Mutants | 85% caught | 86.7% (26 of 30), control logic 95% (19 of 20) | sign-off run of int-2, bench of c7c71c1 |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
-| Scan | 16 chains, every flop | 17,684 flops on 16 chains (placement check); shift simulated on the ci-place-2 database (tests/scan/check_scan_shift.py) | signoff-2 placement; ci-place-2, 4c52a35 |
-| Static IR drop | 3% per rail | VDD 1.72%, VSS 1.79% with the feeds on the M8-M9 crossings, on the signoff-2 database with the current grid (an estimate, typical-only macro power); 5.12% and 3.01% in the sign-off run of signoff-2 | ir-1, 5087b40; signoff-2, 3071372 |
+| Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | int-2, 6b667fb |
+| Static IR drop | 3% per rail | VDD 1.72%, VSS 1.79% in the sign-off run (an estimate: typical-only macro power) | int-2, 6b667fb |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | SIGNOFF FAIL on the routed database, every miss in signoff/pending, figures in runs/signoff.csv | signoff-2, 3071372 |
+| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF FAIL, open items slack, clocks (slew at TT) and electrical (slew, capacitance), each in signoff/pending; figures in runs/signoff.csv. B: equivalence only | int-2, 6b667fb; eco-2 |
 
 ## What is closed and what is open
 
@@ -91,55 +90,57 @@ beyond CI.
 
 Open, listed in signoff/pending or below:
 
-- Setup. After the tree and its repair the worst path is -0.5 ps, and at
-  global route -88.0 ps over the SRAM write-mask inputs and the tracker's
-  state, which the flow does not repair there (run int-2,
-  runs/int_2.rst). The fix stage on the routed database now repairs setup
-  as well, and has not run on int-2 yet. The gated branches are still
-  balanced only by gate delay strings (115 ps of setup skew in `clk`).
-- Hold at FF needs 4,090 delay cells after the tree (12,339 in
-  signoff-2), not the tenth that was aimed at, and two fabric ID pins miss
-  by 21.5 ps.
-- Detailed routing has not run on the current flow. Its memory is halved
-  by coarser routing windows (runs/drt_memory.rst), and it now runs to the
-  router's own end, but no route has converged yet, so routing, LVS and
-  DRC of a GDS cannot pass yet. The fix round on the routed database
-  (`make eco`, runs/eco_1.rst) is not part of `make signoff`.
-- Clock-pin slew at TT on the leaves of small gated branches (65 pins over
-  60 ps in run cts-3); the scan-enable tree sized by load has been checked
-  on a placed database only.
-- IR drop passes the ir check at 1.72% and 1.79% on the database of
-  signoff-2 with the current grid (runs/ir_1.rst); the pending row stays
-  until a full run confirms it.
+- Setup, hold and slew of revision A (signoff/pending). The fix stage on
+  the routed database (flow/eco.tcl) repairs setup to +0.1 ps and hold to
+  +16.4 ps at SS, but its reroute of the 1,477 changed nets failed: the
+  detailed router counted 1.28 million violations with the other nets
+  still wired and ran out of memory at 29.8 GB (runs/int_2.rst, section
+  5). The reroute must become incremental. Until then `make eco` is not
+  part of `make signoff`.
+- Clock-pin slew at TT on the leaves of small gated branches (111 pins
+  over 60 ps, worst 145.9 ps), which the fix stage splits, and scan-in
+  wires and a moved reset flop made after placement repair, which
+  cts_post.tcl now repairs (0 slew and capacitance violations after the
+  tree in run int-2c, at placement estimates only). The
+  gated branches are balanced only by gate delay strings (115 ps of setup
+  skew in `clk`), and hold needs 4,090 delay cells, not the tenth aimed at.
+- `make signoff` from a clean checkout has not been timed in one piece.
+  Run int-2's stages add up to about 3 hours 20 minutes on this machine:
+  synthesis to placement 19 minutes, the tree 20, global route 4, the
+  detailed route 98 on 11 threads (26.2 GB), finishing 9 and the sign-off
+  run 61.
 - Review rows V-1 to V-4 (serious) from the review of the changed AW
   ordering rule are open, V-4 a hang with every agent rule followed, and
   row B-4 (a read that returns a later WriteBack's data at random seed 3
   with the copyback rule obeyed) needs a decision in interface section 9.
   `aw_held_hang` sends traffic that the new rule forbids and still hangs
   (`make -C tb expect-fail`).
-- The first ECO's margin on the cluster AR input of the hazard check has
-  not been measured since timing-place-3.
+- The first ECO's margin: its new stall paths into the hazard check have
+  +72.6 ps at global route in run eco-2; not yet measured on a routed ECO
+  database.
 - Both ECOs. Their specification (doc/revision_b.rst), RTL and test
   patches and scripts exist, and `make eco-bench` passes. On a copy of
   int-2's global route (run eco-2, runs/eco_2.rst) ECO 1 adds 3 cells and
   ECO 2 61, none moved, and `signoff run --only equiv` passes for both
   against the patched RTL synthesised again with `-nordff`, as do `rtl`
-  and `frozen`. Detailed routing of the changed nets, and so the final
-  databases and the full sign-off runs of both, are not written yet.
+  and `frozen`. The scripts now go on to a detailed route (`make
+  eco1-route`), but on int-2's routed database the router reworked the
+  whole die and still had 1,663 violations after two iterations and an
+  hour on 6 threads (run eco-3, runs/eco_3.rst), so no ECO has a final
+  database or a full sign-off run yet.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
   1 decides), and 6 (a bit of the memory interface's read count) has
   neither a test nor a proof in the tree. Of the 20 control-logic mutants
-  17 are caught (bar 14) in the check run on commit e9a6df0's tree. The
-  survivors are 104 (a lost reset of one entry's memory-write flag), 106
-  (one entry of the fabric port's AW ID table forgotten by the registered
-  ID checks), which the deep AW ID case added since catches at every
-  entry of both ports in hand-made copies, and 95 (the absorption
-  search's found flag). 95 changes a register that is read only while an
-  entry waits for its own W data, which no search entry does; the check
-  proved it equivalent in one run and left the proof undecided in the
-  next.
+  19 are caught in the sign-off run of int-2. The survivor is 104 (a lost
+  reset of one entry's memory-write flag). Mutant 106 (one entry of the
+  fabric port's AW ID table forgotten by the registered ID checks) is now
+  caught by the deep AW ID case. Mutant 95 (the absorption search's found
+  flag) changes a register that is read only while an entry waits for its
+  own W data, which no searching entry does; the check set it aside in
+  the last run, proved it equivalent in an earlier one and left it
+  undecided in another.
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 - The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
