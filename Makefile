@@ -10,7 +10,8 @@ BUILD   := $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results/asap7/rosefinch_ha/base
 LOGS    := $(BUILD)/logs/asap7/rosefinch_ha/base
 REPORTS := $(BUILD)/reports/asap7/rosefinch_ha/base
-ECO     := $(BUILD)/results/asap7/rosefinch_ha/eco
+FIX     := $(BUILD)/results/asap7/rosefinch_ha/fix
+FIX_REPORTS := $(BUILD)/reports/asap7/rosefinch_ha/fix
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and
 # DFFLQx4 have no scan twin.
@@ -22,7 +23,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final eco signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final fix signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -57,23 +58,43 @@ final: route
 	$(ORFS) finish
 
 # Setup, hold, slew and clock-pin fixes on the routed database, and a
-# reroute of the changed nets and of those the router left in violation, in
-# a flow variant of its own. Not yet part of the sign-off build: its router
-# ran out of memory at 46 GB on 5 threads in run eco-1, before the routing
-# windows were doubled (runs/drt_memory.rst).
-ECO_CORES               ?= 10
+# detailed route of the nets that they changed with every other net held
+# (flow/route_held.tcl), in a flow variant of its own whose 6_final is
+# revision A's database.
+FIX_CORES               ?= 12
 ECO_ROUTE_END_ITERATION ?= 20
 ECO_SETUP_ITERATIONS    ?= 300
 
-eco: final
-	rm -f $(ECO)/5_route.odb
-	$(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(RESULTS)/5_route ECO_SOURCE_DRC=$(REPORTS)/5_route_drc.rpt \
+# Up to two further routes, each in a session of its own, of the nets that
+# the route left in a violation (flow/route_again.tcl); $(1) is the
+# variant, $(2) the thread count, $(3) a name for the logs
+ROUTE_AGAIN = for round in 2 3; do \
+	  $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(2) RUN_SCRIPT=$(CURDIR)/flow/route_again.tcl \
+	    RUN_LOG_NAME_STEM=5_6_route_again_$(3)_$$round \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null || exit 1; \
+	done
+
+# One pass of flow/fix.tcl: $(1) pass number, $(2) start database without
+# suffix, $(3) the start's router violation report. The repairs of a pass
+# see the changed nets at estimated parasitics, and their reroute moves
+# setup by up to 100 ps (run fix-3), so a second pass repairs on the
+# extraction of the first pass's routing.
+FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$(1) \
+	  EXTRACT_DB=$(2) EXTRACT_SPEF=$(FIX)/5_0_pass$(1).spef >/dev/null && \
+	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/fix.tcl RUN_LOG_NAME_STEM=5_4_fix_$(1) \
+	  ECO_SOURCE=$(2) ECO_SOURCE_DRC=$(3) ECO_SOURCE_SPEF=$(FIX)/5_0_pass$(1).spef \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
-	  ECO_SETUP_REPAIR_ITERATIONS=$(ECO_SETUP_ITERATIONS) >/dev/null
-	test -f $(ECO)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	  ECO_SETUP_REPAIR_ITERATIONS=$(ECO_SETUP_ITERATIONS) >/dev/null && \
+	test -f $(FIX)/5_route.odb && \
+	$(call ROUTE_AGAIN,fix,$(FIX_CORES),$(1))
+
+fix: final
+	rm -f $(FIX)/5_route.odb $(FIX)/6_*
+	$(call FIX_PASS,1,$(RESULTS)/5_route,$(REPORTS)/5_route_drc.rpt)
+	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt)
+	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
 
 # Timing and area of one stage's database in one mode, for the run record.
 # Example: make stage-report STAGE=4_cts PARASITICS=placement MODE=func
@@ -117,19 +138,30 @@ clean-flow:
 # Sign-off
 # ============================================================================
 
-# Every group, in both modes at the slow and fast corners, on the final
-# database, GDS and synthesized netlist that [files] names, then the own
-# checks: scan shift through every chain, SLVT share and the four-state
-# simulation
-SIGNOFF_JOBS ?= 4
+# Revision A (the fix variant), ECO 1 on it, ECO 2 on ECO 1 (revision B)
+# and ECO 2 on revision A (revision B without ECO 1): every group of each
+# configuration, in both modes at the slow and fast corners, on the
+# database, GDS and synthesized netlist that its [files] names. Three runs
+# go side by side (about 12 GB each). Then the own checks on each
+# database: scan shift through every chain and the SLVT share, and the
+# four-state simulation.
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_CONFIGS := rosefinch_ha rosefinch_ha_eco1 rosefinch_ha_eco2 rosefinch_ha_eco2_alone
+SIGNOFF_DBS      = $(FIX)/6_final.odb $(ECO_RESULTS)/eco1/6_final.odb $(ECO_RESULTS)/eco2/6_final.odb \
+                   $(ECO_RESULTS)/eco2_alone/6_final.odb
 
-signoff: final
-	status=0; \
+signoff: fix eco-synth eco1-route eco2-route eco2-alone-route
+	mkdir -p build/signoff; status=0; \
 	cmp $(RESULTS)/power_sources.toml signoff/power_sources.toml || { \
 	  echo "signoff/power_sources.toml differs from the grid's feed points: make power-sources"; status=1; }; \
-	signoff run signoff/rosefinch_ha.toml -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	python3 tests/scan/check_scan_shift.py --odb $(RESULTS)/6_final.odb --build build/owncheck/scan || status=1; \
-	openroad -python -exit -no_splash -threads 1 tests/check_vt.py --odb $(RESULTS)/6_final.odb || status=1; \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P 3 -I{} sh -c \
+	  'signoff run signoff/{}.toml -j $(SIGNOFF_JOBS) --out build/signoff/{} > build/signoff/{}.log 2>&1' || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 60 build/signoff/$$config.log; done; \
+	for odb in $(SIGNOFF_DBS); do \
+	  name=$$(basename $$(dirname $$odb)); \
+	  python3 tests/scan/check_scan_shift.py --odb $$odb --build build/owncheck/scan_$$name || status=1; \
+	  openroad -python -exit -no_splash -threads 1 tests/check_vt.py --odb $$odb || status=1; \
+	done; \
 	$(MAKE) -C tb xcheck || status=1; \
 	exit $$status
 
@@ -143,9 +175,10 @@ power-sources:
 # ============================================================================
 
 # Views of a finished database, under build/views/NAME. The database is not
-# rebuilt here, so run final (or eco) first. Revision B gives its own
-# results, for example: make views VIEWS_RESULTS=$(ECO) VIEWS_NAME=b
-VIEWS_RESULTS ?= $(RESULTS)
+# rebuilt here, so run fix (or the ECO route targets) first. Revision B
+# gives its own results, for example:
+# make views VIEWS_RESULTS=$(ECO_RESULTS)/eco2 VIEWS_NAME=b
+VIEWS_RESULTS ?= $(FIX)
 VIEWS_NAME    ?= a
 VIEWS_CORES   ?= 2
 VIEWS_DIR     := $(CURDIR)/build/views/$(VIEWS_NAME)
@@ -287,12 +320,13 @@ eco-flop-names:
 # own. ECO 1 and ECO 2 alone start from revision A, ECO 2 from ECO 1's
 # result. The grt targets end at global routing (5_2_eco_grt), which serves
 # the equivalence proof.
-ECO_START_STAGE ?= 5_route
+ECO_START ?= $(FIX)/5_route
+ECO_CORES ?= 10
 
 eco1-grt:
 	rm -f $(ECO_RESULTS)/eco1/5_2_eco_grt.odb
 	$(ORFS) run FLOW_VARIANT=eco1 NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(ECO_START) >/dev/null
 	test -f $(ECO_RESULTS)/eco1/5_2_eco_grt.odb
 
 eco2-grt:
@@ -304,15 +338,13 @@ eco2-grt:
 eco2-alone-grt:
 	rm -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
 	$(ORFS) run FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(ECO_START) >/dev/null
 	test -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
 
-# The route targets go on to a detailed route of the whole die, fill and
-# the variant's 5_route, from which the flow's finishing steps write
-# 6_final and its GDS. The router routes every guided net again, in 25 GB
-# with the doubled windows whatever the change, so only one of them may run
-# at a time.
-ECO_ROUTE_CORES ?= 6
+# The route targets go on to a detailed route of the changed nets with every
+# other net held (flow/route_held.tcl), fill and the variant's 5_route, from
+# which the flow's finishing steps write 6_final and its GDS.
+ECO_ROUTE_CORES ?= 12
 
 ECO_ROUTE = $(ORFS) run NUM_CORES=$(ECO_ROUTE_CORES) RUN_LOG_NAME_STEM=5_3_eco_route \
   ECO_DETAILED_ROUTE=1 ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
@@ -320,8 +352,9 @@ ECO_ROUTE = $(ORFS) run NUM_CORES=$(ECO_ROUTE_CORES) RUN_LOG_NAME_STEM=5_3_eco_r
 eco1-route:
 	rm -f $(ECO_RESULTS)/eco1/5_route.* $(ECO_RESULTS)/eco1/6_*
 	$(ECO_ROUTE) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
-	  ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	  ECO_SOURCE=$(ECO_START) >/dev/null
 	test -f $(ECO_RESULTS)/eco1/5_route.odb
+	$(call ROUTE_AGAIN,eco1,$(ECO_ROUTE_CORES),eco1)
 	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 eco2-route:
@@ -329,13 +362,15 @@ eco2-route:
 	$(ECO_ROUTE) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
 	  ECO_SOURCE=$(ECO_RESULTS)/eco1/5_route >/dev/null
 	test -f $(ECO_RESULTS)/eco2/5_route.odb
+	$(call ROUTE_AGAIN,eco2,$(ECO_ROUTE_CORES),eco2)
 	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 eco2-alone-route:
 	rm -f $(ECO_RESULTS)/eco2_alone/5_route.* $(ECO_RESULTS)/eco2_alone/6_*
 	$(ECO_ROUTE) FLOW_VARIANT=eco2_alone RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
-	  ECO_SOURCE=$(RESULTS)/$(ECO_START_STAGE) >/dev/null
+	  ECO_SOURCE=$(ECO_START) >/dev/null
 	test -f $(ECO_RESULTS)/eco2_alone/5_route.odb
+	$(call ROUTE_AGAIN,eco2_alone,$(ECO_ROUTE_CORES),eco2_alone)
 	$(ORFS) FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 # Equivalence of each ECO database with its resynthesis. The stage is that

@@ -12,9 +12,15 @@ file copy -force $::env(ECO_SOURCE).odb $::env(RESULTS_DIR)/5_0_start.odb
 file copy -force $::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/5_0_start.sdc
 load_design 5_0_start.odb 5_0_start.sdc
 set_wire_rc -clock -layer M5
+# load_design does not set the platform's dont-use list; each flow stage does
+set_dont_use $::env(DONT_USE_CELLS)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# Nets as they stand, to find later every net whose pins changed
+source [file join [file dirname $::env(PRE_DETAIL_ROUTE_TCL)] route_held.tcl]
+set net_before [net_signatures]
 
 # ----------------------------------------------------------------------------
 # Queries
@@ -343,95 +349,21 @@ proc report_new_paths {} {
 # Detailed route, fill and output
 # ----------------------------------------------------------------------------
 
-proc global_cell_width {} {
-  set cells [[$::block getGCellGrid] getGridX]
-  return [expr {[lindex $cells 1] - [lindex $cells 0]}]
-}
-
-# Nets of the pins named in the router's access messages of a log, each
-# pin written as instance/terminal
-proc unreachable_nets {log} {
-  set nets [dict create]
-  set file [open $log]
-  while {[gets $file line] >= 0} {
-    if {![string match *DRT-1231* $line] && ![string match -nocase "*access point*" $line]} {
-      continue
-    }
-    foreach word [split $line] {
-      set word [string trim $word ".,:;()'\""]
-      set net [$::block findNet $word]
-      if {$net eq "NULL" && [string first / $word] > 0} {
-        set iterm [$::block findITerm $word]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-# The detailed router takes every net that has a guide, untouched ones
-# included, and routes it again from its guide, so its time and memory are
-# those of the base flow's route whatever the change. It can stop with
-# DRT-1231 on a pin that it cannot reach, also on an untouched net. The
-# wires of the nets named in its log are then removed and the route is run
-# again.
+# The touched nets, and any other net whose pins changed, lose their wires
+# and are routed again with every other net held (flow/route_held.tcl).
 proc route_detailed {} {
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-                      -output_maze $::env(RESULTS_DIR)/maze.log \
-                      -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-                      -drc_report_iter_step 5 -verbose 1]
+  set route [dict merge $::touched_nets [changed_nets $::net_before]]
   set_thread_count $::env(NUM_CORES)
-  set global_width [global_cell_width]
+  route_changed $route [changed_cells $::net_before] 5_3_eco_droute 1 \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 -verbose 1
 
-  for {set attempt 1} {1} {incr attempt} {
-    # Windows of twice the global cell, as in the base flow. A global
-    # route in between may set the cells back, so they are doubled only
-    # while they are at the global router's width.
-    if {[global_cell_width] == $global_width} {
-      source $::env(PRE_DETAIL_ROUTE_TCL)
-    }
-
-    set log $::env(LOG_DIR)/5_3_eco_droute_$attempt.log
-    if {![catch {tee -file $log [list detailed_route {*}$arguments]} message]} {
-      break
-    }
-    if {$message ne "DRT-1231" || $attempt == 3} {
-      error "$::eco_name: detailed route stopped with $message (attempt $attempt)"
-    }
-
-    set nets [unreachable_nets $log]
-    if {[dict size $nets] == 0} {
-      error "$::eco_name: DRT-1231 in $log names no net"
-    }
-    set unguided 0
-    dict for {name net} $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      if {[llength [$net getGuides]] == 0} {
-        incr unguided
-      }
-    }
-    puts "$::eco_name: DRT-1231, wires of [dict size $nets] nets removed: [dict keys $nets]"
-    if {$unguided > 0} {
-      global_route -congestion_iterations 30 -verbose
-    }
-  }
-
-  if {![design_is_routed]} {
-    error "$::eco_name: nets are left unrouted"
-  }
   set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type} [read $report]]
   close $report
-  puts "$::eco_name: detailed route done in $attempt attempts, $violations violations left"
+  puts "$::eco_name: detailed route of [dict size $route] nets, $violations violations left"
 }
 
 # Fill goes in once the wires are down, as in the base flow's route stage

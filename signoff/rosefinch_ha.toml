@@ -14,8 +14,8 @@ related_clocks = [["clk", "mem_clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/rosefinch_ha/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/rosefinch_ha/base/6_final.odb"
-gds   = "build/flow/results/asap7/rosefinch_ha/base/6_final.gds"
+odb   = "build/flow/results/asap7/rosefinch_ha/fix/6_final.odb"
+gds   = "build/flow/results/asap7/rosefinch_ha/fix/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -11,7 +11,7 @@ patience = 4
 related_clocks = [["clk", "mem_clk", "cfg_clk"]]
 
 # The stages of the ECO database and of its start may be set to earlier
-# ones (-D stage=5_2_eco_grt -D start=5_1_grt) for the logic and frozen
+# ones (-D stage=5_2_eco_grt -D start=5_route) for the logic and frozen
 # checks before routing is finished.
 [vars]
 stage = "6_final"
@@ -29,7 +29,7 @@ gds   = "build/flow/results/asap7/rosefinch_ha/eco1/6_final.gds"
 # ============================================================================
 
 [frozen]
-start  = "build/flow/results/asap7/rosefinch_ha/base/$start.odb"
+start  = "build/flow/results/asap7/rosefinch_ha/fix/$start.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 reason = "a functional ECO on the routed database: macros, pins, the power grid and the clock tree stay, new cells are placed around locked ones"

@@ -1,10 +1,11 @@
 # ============================================================================
-# eco.tcl  Last fixes and reroute on the routed database
+# fix.tcl  Last fixes and reroute on the routed database
 # ============================================================================
 
-# Run by the flow's "run" target in the eco variant. ECO_SOURCE names the
-# routed database of the base variant; the result goes out as this
-# variant's 5_route.odb, from which the flow's finishing steps continue.
+# Run by the flow's "run" target in the fix variant (make fix). ECO_SOURCE
+# names the routed database of the base variant; the result goes out as
+# this variant's 5_route.odb, from which the flow's finishing steps write
+# revision A's 6_final.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -12,6 +13,10 @@ file copy -force $::env(ECO_SOURCE).odb $::env(RESULTS_DIR)/5_0_routed.odb
 file copy -force $::env(ECO_SOURCE).sdc $::env(RESULTS_DIR)/5_0_routed.sdc
 load_design 5_0_routed.odb 5_0_routed.sdc
 set_wire_rc -clock -layer M5
+# Each stage of the flow sets the platform's dont-use list itself, and
+# load_design does not: without it, the first pass of run fix-3 repaired a
+# long reset wire with HB1xp67 delay cells (-111.9 ps after the reroute)
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -29,24 +34,19 @@ proc timing_summary {label} {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The start's extraction comes from a session of its own (extract.tcl,
+# ECO_SOURCE_SPEF), since extraction reorders the wires of the database
 remove_fillers
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_0_routed.spef
-file delete $::env(DESIGN_NAME).totCap
 
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed.spef
+  read_spef -corner $corner $::env(ECO_SOURCE_SPEF)
 }
 timing_summary "routed"
 
-# Cells as they stand, to find later what the fixes moved or resized
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
+# Nets as they stand, to find later which nets the fixes changed
+source [file join [file dirname [info script]] route_held.tcl]
+set signatures [net_signatures]
 
 # ----------------------------------------------------------------------------
 # Clock pins with slow edges
@@ -101,9 +101,14 @@ foreach net $split_nets {
   set far [lrange $order [expr {[llength $order] / 2}] end]
 
   set input_net [[$driver findITerm A] getNet]
-  set twin_name "[$driver getName]_split"
-  set twin [odb::dbInst_create $block $tree_master $twin_name]
-  set twin_net [odb::dbNet_create $block "[$net getName]_split"]
+  # A later pass may split a leaf again, so the names take a number
+  set suffix split
+  for {set n 2} {[$block findInst "[$driver getName]_$suffix"] ne "NULL" ||
+                 [$block findNet "[$net getName]_$suffix"] ne "NULL"} {incr n} {
+    set suffix split$n
+  }
+  set twin [odb::dbInst_create $block $tree_master "[$driver getName]_$suffix"]
+  set twin_net [odb::dbNet_create $block "[$net getName]_$suffix"]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $input_net
   [$twin findITerm Y] connect $twin_net
@@ -142,22 +147,11 @@ timing_summary "fixed, before the reroute"
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# Every net of a new, moved or resized cell, and every net that the router
-# left in a violation, loses its wires and is routed again.
-set reroute [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
-    }
-  }
-}
+# Every net whose pins changed (new, resized or moved cells, split clock
+# leaves, removed buffers) loses its wires and is routed again, with every
+# other net held as it is (route_held.tcl). So are the nets that the
+# router left in a violation.
+set reroute [changed_nets $signatures]
 set changed [dict size $reroute]
 
 set report [open $::env(ECO_SOURCE_DRC)]
@@ -171,30 +165,13 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-puts "eco: [dict size $reroute] nets routed again ($changed on changed cells)"
-
-dict for {name net} $reroute {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+puts "eco: [dict size $reroute] nets routed again ($changed with changed pins)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_eco_fixed.odb
 
-# The global router leaves nets that have wires alone, so it routes exactly
-# the nets cleared above.
-source [file join [file dirname [info script]] route_pre.tcl]
-global_route -congestion_iterations 30 -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-# Routing windows of twice the global cell, as in the base flow
-source [file join [file dirname [info script]] droute_pre.tcl]
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+route_changed $reroute [changed_cells $signatures] 5_4_eco_droute 1 \
+  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
