@@ -359,14 +359,15 @@ SDC, ``shift``  block constraints     as revision A         mode ``shift``
 ==============  ====================  ====================  ==================
 
 The SRAM layouts are not part of the platform, so the twelve macros are
-empty cells in the GDS. The current flow has not yet completed detailed
-routing, so revision A's routed timing and the views that depend on it are
-not yet measured. The only final database of revision A is that of run
-signoff-2, whose detailed routing stopped after two iterations and which
-predates the current RTL and flow. The ECO scripts end at
-global routing, and the routing of the changed nets is not yet written
-(revision B document, section 4.2), so no view of revision B exists and its
-timing is not yet measured.
+empty cells in the GDS. Revision A's final database is that of the fix
+stage (``make fix``, flow variant ``fix``): the routed database of the
+flow with its last setup, hold, slew and clock-pin repairs and the changed
+nets routed again (runs/fix_2.rst). Revision B's is that of ECO 2 applied
+to ECO 1 (``make eco2-route``, variant ``eco2``), and a revision B without
+ECO 1 is ECO 2 applied to revision A (``make eco2-alone-route``, variant
+``eco2_alone``). Each is handed off with ``make views VIEWS_RESULTS=...``
+pointing at its variant's results. The open sign-off items of each
+revision are listed in the README and in signoff/pending.
 
 10.3 ECO 1 approval
 -------------------
@@ -380,6 +381,6 @@ ECO 2 alone.
 ECO 2 uses no cell or net of ECO 1, so it can be applied to revision A's
 database with only the ECO 2 patch on revision A's sources, which gives the
 parity status with revision A's admission (revision B document, section
-4.3). That copy is benched with the others, but the sign-off configuration
-of ECO 2 starts from the ECO 1 database, so a build without ECO 1 still
-needs a configuration of its own.
+4.3). That copy is benched with the others, and its database is signed
+off with the configuration ``rosefinch_ha_eco2_alone`` (revision B's
+limits, frozen against revision A's database).

@@ -185,6 +185,42 @@ clock tree exists. The records that decided something follow the table.
      - 1,663 router violations after iteration 1
      - 3 cells added, none moved
 
+   * - ``fix-2``
+     - trials of the held-net reroute on int-2's routed database
+     - not read
+     - not read
+     - not read
+     - not read
+     - 2 router violations after 20 iterations, then lost (fix_2.rst)
+     - 1,513 nets routed again
+
+   * - ``eco-4``
+     - ECO 1 on int-2's routed database, held-net route, GDS
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0 router violations; LVS passes, 2 corner-spacing violations
+     - 3 cells added, none moved, 12 nets routed
+
+   * - ``fix-3``
+     - two fix passes on int-2's routed database, GDS and the sign-off run
+     - -28.6 (func, SS, finishing report)
+     - -553.2
+     - -2.1 (FF)
+     - 0 (global route)
+     - 0 router violations after the second routes
+     - 1,513 and 248 nets routed again
+
+   * - ``eco-5``
+     - ECO 1 and ECO 2 on fix-3's database, GDS and the sign-off runs
+     - -28.8 (func, SS, ECO 1, finishing report)
+     - -561.0
+     - -2.1 (FF)
+     - 0 (global route)
+     - 0 router violations
+     - 3 and 61 cells added, 12 and 104 nets routed
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -253,6 +289,13 @@ resynthesis (eco_2.rst). ``views-1`` wrote the
 hand-off views of the signoff-2 database with ``make views``
 (views_1.rst).
 
+``fix-2`` tried the reroute of the fix stage's changed nets with every
+other net held on int-2's routed database, and ``eco-4`` the same route
+for ECO 1 (fix_2.rst, eco_4.rst). ``fix-3`` ran the two passes of ``make
+fix`` on int-2's routed database and the finishing steps; its final
+database is revision A's. ``eco-5`` applied ECO 1 and ECO 2 to it
+(eco_4.rst). The sign-off runs of fix-3 and eco-5 are in signoff_3.rst.
+
 Records:
 
 - trial_place_1.rst: the first placement and its worst paths
@@ -270,3 +313,8 @@ Records:
 - views_1.rst: the hand-off views of the signoff-2 database
 - eco_2.rst: both ECOs on int-2 through global route, with equivalence
 - eco_3.rst: ECO 1's detailed route on int-2's routed database
+- fix_2.rst: the fix stage's reroute with the other nets held, runs fix-2
+  and fix-3
+- eco_4.rst: the ECO routes with the other nets held, runs eco-4 and eco-5
+- signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1, revision
+  B and ECO 2 alone (eco-5)

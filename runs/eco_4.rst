@@ -1,0 +1,95 @@
+.. ============================================================================
+.. eco_4.rst  ECO routes with every other net held
+.. ============================================================================
+
+=======================================================
+Runs eco-4 and eco-5: ECO routes with the other nets held
+=======================================================
+
+1 Change
+========
+
+The ECO scripts' detailed route (``route_detailed`` in eco/eco_steps.tcl)
+now routes the touched nets and any other net whose pins changed with
+every other net held, as the fix stage does (flow/route_held.tcl,
+fix_2.rst section 2). The Makefile's route targets then run
+flow/route_again.tcl up to twice for the nets of any violation left. The
+scripts set the platform's dont-use list after loading the database.
+
+2 Run eco-4: ECO 1 on int-2's routed database
+=============================================
+
+ECO 1 ran on int-2's routed database (``make eco1-route`` with
+``ECO_START`` at int-2's base ``5_route``, 3 threads) to check the held
+route before revision A's final database existed. It added its 3 cells,
+moved none, and routed the 12 nets that they touch: the detailed route
+took 1 minute 39 seconds at a peak of 7.6 GB and ended with no router
+violation, against 20 minutes an iteration and 1,663 violations after two
+iterations in run eco-3, which routed the whole die again.
+
+``signoff run --only routing,lvs`` on its final database:
+
+- ``lvs`` passed (7 of 7 items), so the held nets' wires came back whole;
+- ``routing`` failed with two corner-spacing violations that the router
+  had not reported, each between a net of the ECO and a held net::
+
+      Corner Spacing/M2: _003177_ and _061198_ at 60.962 170.505 um
+      Corner Spacing/M3: _003179_ and net18476 at 60.435 170.443 um
+
+The router checks a routed net against a held net's special wiring, but
+not for this rule. flow/route_again.tcl therefore also takes a sign-off
+routing check's violation list (``ROUTE_AGAIN_SIGNOFF``) and routes both
+nets of each entry again. OpenROAD's own checker (``drt::check_drc``)
+was tried as a stand-in: on a box around the two markers it reported
+nothing, and on the whole die it was ended by the kernel at 49 GB, so it
+is not used.
+
+3 Run eco-5: both ECOs on revision A's final database
+=====================================================
+
+ECO 1 ran on the final database of run fix-3 (``make eco1-route``, 12
+threads), ECO 2 on ECO 1's result (``make eco2-route``), and ECO 2 alone
+on fix-3 (``make eco2-alone-route``, 8 threads).
+
+ECO 1 added 3 cells and moved none, and routed 12 nets in 46 seconds of
+detailed routing (peak 13.0 GB; 32 violations after the first iteration,
+none after the second). The whole target took 12 minutes with the
+finishing steps. Its new paths had +281.1 ps of setup and +69.6 ps of hold
+at global-route estimates. The finishing step's report read -28.8 ps of
+setup at SS (TNS -561.0 ps, 61 endpoints) against -28.6 ps (60
+endpoints) for fix-3, and -2.1 ps of hold at FF as in fix-3.
+
+Revision A's margin on the cluster AR input, which ECO 1's stall joins,
+was measured on fix-3's final database with its extraction (OpenROAD, SS,
+``func``): the worst path from the ``cl_ar*`` ports ends at
+``u_cl_port.ar_in_busy`` with +5.8 ps, the address registers have +220
+ps, and the worst path from the port's AR registers into the tracker
+ends at an entry's ``decided_q`` with -6.8 ps, one of the allocation
+paths that fix-3 leaves open (fix_2.rst section 4).
+
+ECO 2 added its 61 cells, moved none, and routed 104 nets (0 router
+violations). Its finishing report read the same setup and hold as ECO 1.
+ECO 2 alone on fix-3 was ended by the kernel in its detailed route, when
+three sign-off runs and the route together used the machine's 47 GB; it
+was not run again on fix-3.
+
+The sign-off runs of eco-5 (signoff_3.rst, section 4) found, besides the
+drawing errors inherited from fix-3:
+
+- ECO 2: two shorts, ``_003645_`` to ``eco2_toggle_next`` to
+  ``net18545``, and ``_015560_`` into the inside of the new flop
+  ``u_csr.parity_seen``, whose held M2 wire crosses the cell; seven nets
+  with open or partial parasitics (``scan_enable_net_0_190``,
+  ``clknet_leaf_112_clk_regs``, ``eco2_parity_failed_n``,
+  ``eco2_parity_bank_0_n``, ``eco2_bank_0_next`` and two more); one
+  scan-in pin 0.3222 ns against 0.32 ns.
+- ECO 1 and ECO 2: ``frozen`` and ``equiv`` pass (3 and 61 cells added,
+  none moved).
+
+A held wire cannot move, and the router does not check it against a cell
+placed under it. The route now also takes every routed net with a wire
+or via on M1 or M2 over a new, moved or resized cell
+(``nets_over_cells`` in flow/route_held.tcl): 16 nets over ECO 2's 61
+cells. That route was started on eco-5's ECO 1 database and stopped,
+since that database carries fix-3's drawing errors; it has not been run
+to the end.
