@@ -2,9 +2,9 @@
 .. eco_4.rst  ECO routes with every other net held
 .. ============================================================================
 
-=======================================================
-Runs eco-4 and eco-5: ECO routes with the other nets held
-=======================================================
+========================================================
+Runs eco-4 to eco-6: ECO routes with the other nets held
+========================================================
 
 1 Change
 ========
@@ -93,3 +93,44 @@ or via on M1 or M2 over a new, moved or resized cell
 cells. That route was started on eco-5's ECO 1 database and stopped,
 since that database carries fix-3's drawing errors; it has not been run
 to the end.
+
+4 Run eco-6: both ECOs on run fix-4
+====================================
+
+``make eco1-route`` and ``make eco2-route`` ran on fix-4's final
+database (6 threads each, beside the sign-off groups of fix-4). ECO 1
+added its 3 cells and routed its 12 nets and the 3 routed nets over its
+new cells, ECO 2 its 61 cells and its 104 nets and the 16 routed nets over
+its cells; neither moved an existing cell, and both routes ended with no
+router violation. The targets took 11 and 12 minutes with the finishing
+steps. The finishing step's report of revision B read -17.3 ps of setup
+at SS (13 endpoints) and -1.3 ps of hold at FF, as for fix-4.
+
+Sign-off groups on these databases (``--only``, checkout of commit
+c859744):
+
+==================  ==============================  ==============================
+Group               ECO 1 on fix-4                  Revision B on fix-4
+==================  ==============================  ==============================
+``frozen``          pass (8 items)                  pass (9 items)
+``equiv``           pass                            pass
+``lvs``             pass (7 items)                  pass (7 items); the two
+                                                    shorts of eco-5 are gone
+``slack``           setup -17.3 ps (12 ep.),         as ECO 1
+                    hold -1.3 ps at FF, as fix-4
+``electrical``      not run                         one scan-in pin
+                                                    (``u_cl_port.g_cd_stage[3].
+                                                    beat_q[8]``) at 0.3224 ns
+                                                    against 0.32 ns, as in eco-5
+``parasitics``      not run                         seven nets with no or partial
+                                                    parasitics, the same as in
+                                                    eco-5 (``scan_enable_net_0_
+                                                    190``, ``clknet_leaf_112_
+                                                    clk_regs``, three ``eco2_*``
+                                                    nets and two more), though
+                                                    LVS traces them whole; not
+                                                    traced
+==================  ==============================  ==============================
+
+The other groups, ``drc`` and ``routing`` among them, were not run on
+the ECO databases.

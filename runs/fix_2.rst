@@ -2,9 +2,9 @@
 .. fix_2.rst  Reroute of the changed nets with every other net held
 .. ============================================================================
 
-=================================================================
-Runs fix-2 and fix-3: reroute of the changed nets, others held
-=================================================================
+=============================================================
+Runs fix-2 to fix-4: reroute of the changed nets, others held
+=============================================================
 
 1 Cause
 =======
@@ -180,3 +180,36 @@ run's DRC (signoff_3.rst, section 3). The committed flow extracts in a
 session of its own (flow/extract.tcl) that reads the database and never
 writes it, and flow/fix.tcl reads that SPEF; the final timing comes from
 the finishing step's report. That flow has not yet been run in full.
+
+6 Run fix-4: the committed flow
+===============================
+
+Run fix-4 ran ``make fix``'s recipe of commit 7b32cb7 on a copy of int-2's
+routed database (12 threads): each pass extracts in a session of its own,
+sets the dont-use list, and routes the changed nets with the routed nets
+over changed cells, every other net held. Both passes and the finishing
+steps took 42 minutes.
+
+=============================  ======================  ======================
+Figure                         pass 1                  pass 2
+=============================  ======================  ======================
+Start, setup at SS             -77.4 ps, 469 ep.       -40.0 ps, 73 ep.
+Start, hold at FF              -19.1 ps, 2 ep.         -5.5 ps, 4 ep.
+Repairs                        31 leaves split, 21     9 leaves split, 2
+                               buffers and 7 resized   buffers, 32 resized
+                               (slew), 172 resized     (setup), 35 hold
+                               (setup), 65 hold        buffers
+                               buffers
+Repaired, estimated            +0.1 ps, hold +10.8 ps  +0.1 ps, hold +8.3 ps
+Nets routed                    1,512 changed and 767   235 changed and 140
+                               over 656 changed cells  over 95 changed cells
+Detailed route                 12.4 min, 26.8 GB;      6.9 min, 24.7 GB;
+                               4,564, 641, 414, 13,    1,061, 127, 86, 4, 4,
+                               1, 1, 0 violations      0 violations
+=============================  ======================  ======================
+
+Neither pass left a router violation, so neither second route ran. The
+finishing step's report read -17.3 ps of setup at SS (TNS -105.7 ps, 13
+endpoints) and -1.3 ps of hold at FF (one endpoint). The final DEF has no
+net that ends in a point without extension (6,447 in fix-3's), and
+178,548 patches against int-2's 178,552.

@@ -221,6 +221,24 @@ clock tree exists. The records that decided something follow the table.
      - 0 router violations
      - 3 and 61 cells added, 12 and 104 nets routed
 
+   * - ``fix-4``
+     - the committed fix stage (two passes) on int-2's routed database, GDS
+     - -17.3 (func, SS, sign-off groups)
+     - -105.1
+     - -1.3 (FF)
+     - 0 (global route)
+     - 0 router violations; LVS passes, 145 DRC and 668 routing-rule markers
+     - 2,279 and 375 nets routed again
+
+   * - ``eco-6``
+     - ECO 1 and ECO 2 on fix-4's database, GDS
+     - -17.3 (func, SS, sign-off groups)
+     - -105.2
+     - -1.3 (FF)
+     - 0 (global route)
+     - 0 router violations; LVS passes
+     - 3 and 61 cells added, none moved
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -295,6 +313,9 @@ for ECO 1 (fix_2.rst, eco_4.rst). ``fix-3`` ran the two passes of ``make
 fix`` on int-2's routed database and the finishing steps; its final
 database is revision A's. ``eco-5`` applied ECO 1 and ECO 2 to it
 (eco_4.rst). The sign-off runs of fix-3 and eco-5 are in signoff_3.rst.
+``fix-4`` ran the committed ``make fix`` (extraction in its own session)
+on int-2's routed database, and ``eco-6`` both ECOs on it; the sign-off
+groups run on them are in signoff_4.rst and eco_4.rst.
 
 Records:
 
@@ -314,7 +335,8 @@ Records:
 - eco_2.rst: both ECOs on int-2 through global route, with equivalence
 - eco_3.rst: ECO 1's detailed route on int-2's routed database
 - fix_2.rst: the fix stage's reroute with the other nets held, runs fix-2
-  and fix-3
-- eco_4.rst: the ECO routes with the other nets held, runs eco-4 and eco-5
-- signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1, revision
-  B and ECO 2 alone (eco-5)
+  to fix-4
+- eco_4.rst: the ECO routes with the other nets held, runs eco-4 to eco-6
+- signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1 and
+  revision B (eco-5)
+- signoff_4.rst: the sign-off groups run on fix-4

@@ -1,0 +1,62 @@
+.. ============================================================================
+.. signoff_4.rst  Sign-off groups on run fix-4
+.. ============================================================================
+
+=====================================
+Sign-off groups on run fix-4
+=====================================
+
+1 Run
+=====
+
+``signoff run signoff/rosefinch_ha.toml -j 8 --only
+lvs,drc,routing,slack,clocks,electrical,parasitics,equiv`` ran on the final
+database of run fix-4 (the committed ``make fix`` on int-2's routed
+database, fix_2.rst section 6), from a checkout of commit c859744. It is
+a partial run (SIGNOFF PARTIAL at best): the groups that fix-3 failed or
+that the fix stage changes. The other groups were not run on fix-4.
+
+2 Result
+========
+
+==================  ==============================================================
+Group               Result
+==================  ==============================================================
+``equiv``           pass (6 items)
+``lvs``             every item passes; the group failed only on the pending row
+                    of gds/wires, which fix-3 needed and fix-4 does not
+``electrical``      pass (13 items)
+``parasitics``      pass (3 items)
+``slack``           setup -17.3 ps at SS in ``func`` (12 of 37,279 endpoints,
+                    0.105 ns in all), ``u_tracker.snoop_cmd_valid`` to
+                    ``u_tracker.mem_cmd_ptr[1]``; hold -1.3 ps at FF in both modes
+                    (one endpoint, ``u_tracker.lookup_line[13]`` to
+                    ``u_snoop.g_slot[1].agents_q[0]``'s SI)
+``drc``             gds/wires passes; M2.S.6 30, M3.S.6 101 (corner-to-corner
+                    spacing) and M4.S.2 14 markers in 114 of 567 windows.
+                    V1.M2.EN.2, 25,350 in fix-3, is gone
+``routing``         corner spacing on M2 to M5 (182, 316, 21, 6), end-of-line
+                    keep-out on M2 to M5 (108), end-of-line spacing on M3 to M5
+                    (26), metal spacing on M4 (6); 7,823 corner-spacing markers
+                    in fix-3
+``clocks``          not finished when this record was written (a timing audit
+                    still ran after 36 minutes); fix-3's figures stand
+==================  ==============================================================
+
+3 Cause of the remaining routing markers
+========================================
+
+With the wires no longer reordered, the router's patches survive and
+the drawing items pass. The markers that remain are corner spacing,
+end-of-line keep-out and spacing, and a few metal spacings between pairs
+of nets. The four pairs traced (``_000971_`` and ``_049344_``,
+``_002650_`` and ``net21739``, ``_000121_`` and ``_000119_``, ``_008841_``
+and ``_008855_``) each pair a net whose DEF differs from int-2's, so
+routed again by the fix stage, with one whose DEF is int-2's, so held.
+The router checks a routed net against the held nets' special wiring for
+shorts and most spacing, but not for every rule: corner and end-of-line
+spacing and some metal spacing escape it, as ECO 1's trial showed on two
+nets (eco_4.rst, section 2). flow/route_again.tcl can route
+both nets of each listed pair again from a sign-off routing list
+(``ROUTE_AGAIN_SIGNOFF``); that has not been run, and it would meet the
+same limit against the nets that it holds.

@@ -15,30 +15,29 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Routed revision A, run fix-3: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix3.png)
+![Routed revision A, run fix-4: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix4.png)
 
 The design is **not signed off**. Revision A's database is run int-2's
-routed database after two passes of the fix stage (run fix-3,
-runs/fix_2.rst), which repair setup, hold, slew and slow clock leaves on
-the extraction and route only the changed nets, every other net held.
-Its sign-off run (runs/signoff_3.rst) ends SIGNOFF FAIL. Setup improved
-from -77.4 to -28.6 ps (60 endpoints, the tracker's allocation paths),
-hold from -23.6 to -2.1 ps (two scan-shift endpoints at FF), and the slew
-and capacitance items now pass; equivalence with the synthesized
-netlist, gate-level simulation, IR drop, power and the function checks
-pass. The RTL item failed on this netlist (two outputs and 5,082
-registers reported different, 40 registers without a partner), though
-the equivalence item passes and the same synthesized netlist matched the
-RTL in int-2's run; it has not been traced. But fix-3's wiring is
-damaged: the fix stage extracted the database in the session that saved
-it, and the extractor's reordering of the wires dropped the router's
-patches (25,350 enclosures of V1 by M2 broken) and left ten wires 6 nm
-short in the GDS; the routing rules also count 7,823 corner-spacing
-markers, not traced one by one. The flow now extracts in a session of its own;
-run fix-4 repeats the two passes with it and is not yet recorded.
-Revision B (both ECOs on fix-3, run eco-5) has routed databases whose
-sign-off runs pass equivalence and the frozen-layout check and carry the
-same wiring errors (section Release 1.0).
+routed database after the two passes of the fix stage (`make fix`),
+which repair setup, hold, slew and slow clock leaves on the extraction
+and route only the changed nets, every other net held (runs/fix_2.rst).
+Run fix-4 ran the committed fix stage in 42 minutes. The sign-off groups
+run on it (runs/signoff_4.rst) give setup -17.3 ps (12 endpoints) and
+hold -1.3 ps at FF (one scan-shift endpoint), against -77.4 and -23.6 ps
+before the fix stage; LVS, equivalence, slew, capacitance and
+parasitics pass. DRC (145 corner and horizontal spacing markers) and the
+routing rules (668 corner, end-of-line and metal spacing markers) fail
+between nets that the fix stage routed and nets that it held, since the
+router does not check every rule against held wiring. The clock group
+had not finished on fix-4 when this was written; fix-3 had 14 clock pins
+over 60 ps at TT and one mem_clk port-skew register over its limit.
+The first run of the fix stage, fix-3, extracted inside its own session;
+its whole sign-off run (runs/signoff_3.rst, SIGNOFF FAIL) showed that
+the extractor's reordering of the wires dropped the router's patches
+(25,350 enclosures of V1 by M2), and that the RTL item failed on its
+netlist, not traced. Revision B (both ECOs on fix-3, run eco-5, and on
+fix-4) has routed databases whose sign-off runs pass equivalence and
+the frozen-layout check (section Release 1.0).
 [runs/congestion_int2.png](runs/congestion_int2.png) is the global-route
 congestion of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
 the VDD drop of run ir-1 with the feeds and straps drawn over it.
@@ -64,9 +63,9 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | -28.6 ps (60 endpoints, TNS -0.553 ns) in the sign-off run, the tracker's allocation paths (cluster AW skid and snoop agents into the entry state); not met. int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-3 on int-2 (RTL of 6b667fb) |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | -17.3 ps (12 endpoints, TNS -0.105 ns) in the sign-off groups run on fix-4, `u_tracker.snoop_cmd_valid` to `u_tracker.mem_cmd_ptr[1]` and the tracker's allocation paths; not met. fix-3: -28.6 ps (60 endpoints); int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-4 on int-2 (RTL of 6b667fb, flow of 7b32cb7) |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -2.1 ps at FF (2 scan-shift endpoints, `u_tracker.snoop_cmd_agents[1]` into the next flop's SI) in the sign-off run; not met. int-2: -21.1 ps at FF, -23.6 ps at SS | fix-3 on int-2 |
+| Hold at FF | met | -1.3 ps at FF (1 scan-shift endpoint, `u_tracker.lookup_line[13]` into the next flop's SI) in the sign-off groups run on fix-4; not met. fix-3: -2.1 ps; int-2: -21.1 ps at FF, -23.6 ps at SS | fix-4 on int-2 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 11.32% of 101,036 cells on the final database (tests/check_vt.py) | fix-3 on int-2 |
@@ -80,7 +79,7 @@ timing figure that involves a macro is an estimate.
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-3 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (12.6 mV; an estimate: typical-only macro power); power 121.2 mW, 100.7 mW of it the macros | fix-3 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF FAIL (setup and hold, clock-pin slew at TT and one port-skew register, the wiring: lvs gds/wires, drc rules, routing rules, and the RTL item), each in signoff/pending; figures in runs/signoff.csv. ECO 1 and B: runs stopped after equivalence, frozen layout and the drawing items had failed as for A (runs/signoff_3.rst) | fix-3 on int-2; eco-5 |
+| Sign-off | SIGNOFF PASS for A and B | A: fix-3's whole run SIGNOFF FAIL (runs/signoff_3.rst); on fix-4, the groups run leave setup, hold, DRC and routing rules open (clocks not finished; fix-3: slew at TT and one port-skew register), each in signoff/pending, and pass LVS, equivalence, electrical and parasitics (runs/signoff_4.rst). B on fix-4: equivalence, frozen layout and LVS pass, setup and hold as A, one slew pin and seven nets with partial parasitics; no whole run | fix-3, fix-4 on int-2 |
 
 ## What is closed and what is open
 
@@ -100,36 +99,40 @@ simulation, the bench, coverage, mutants and the goals pass
 
 Open, listed in signoff/pending or below:
 
-- Setup of revision A, -28.6 ps on 60 endpoints after the fix stage: the
-  tracker's allocation paths carry about 1,000 ps of logic (the AW ID
-  compare as an OR tree, then the allocation pick), and the tracker
-  entries' clock arrives 90 ps before the cluster port's skid registers.
-  Each fix pass repairs to zero on estimated wires and loses 20 to 30 ps
-  when its changed nets are routed around the held ones (runs/fix_2.rst).
-  Next: repair to a margin of that size, cut the allocation cone's depth
-  in the RTL, and balance the gated branches in the tree.
-- Hold of revision A, -2.1 ps at FF on two scan-shift endpoints.
-- The wiring of fix-3 (runs/signoff_3.rst, section 3): fix.tcl extracted
-  in the session that saved the database, and the extractor's reordering
-  of the wires dropped the router's patches and shortened ten wire ends
-  (lvs gds/wires, drc rules, routing rules). The flow now extracts in a
-  session of its own (flow/extract.tcl); run fix-4 repeats the fix stage
-  with it and has no sign-off run yet.
-- The held-net route leaves wires that the router does not check against
-  cells placed under them (two shorts of ECO 2 in run eco-5) nor for
-  corner spacing (two violations of ECO 1 in run eco-4). Nets over new,
-  moved or resized cells are now routed with the changed ones, and
-  flow/route_again.tcl takes a sign-off routing check's list; neither has
-  a complete run yet.
+- Setup of revision A, -17.3 ps on 12 endpoints after the fix stage
+  (fix-4): the tracker's allocation and snoop-command paths carry about
+  1,000 ps of logic (the AW ID compare as an OR tree, then the allocation
+  pick), and the tracker entries' clock arrives up to 90 ps before the
+  cluster port's skid registers. Each fix pass repairs to zero on
+  estimated wires and loses 20 to 40 ps when its changed nets are routed
+  around the held ones (runs/fix_2.rst). Next: repair to a margin of that
+  size, cut the allocation cone's depth in the RTL, and balance the gated
+  branches in the tree.
+- Hold of revision A, -1.3 ps at FF on one scan-shift endpoint (fix-4).
+- DRC (145 markers) and routing rules (668) of fix-4, between nets that
+  the fix stage routed and nets that it held: the router does not check
+  every rule (corner and end-of-line spacing, some metal spacing) against
+  held wiring (runs/signoff_4.rst). flow/route_again.tcl can route the
+  listed pairs again from a sign-off routing list; not yet run. Holding
+  fewer nets around the changed ones is the other way.
+- fix-3's wiring (runs/signoff_3.rst, section 3): fix.tcl extracted in
+  the session that saved the database, and the reordering dropped the
+  router's patches; fixed in the flow (flow/extract.tcl) and gone in
+  fix-4.
+- The RTL item failed on fix-3's netlist (2 outputs, 5,082 registers
+  reported different, 40 registers without a partner) while equivalence
+  with the synthesized netlist passed; not traced, not run on fix-4.
+- Revision B on fix-4: one scan-in slew pin at 0.3224 ns against 0.32 ns
+  and seven nets with partial parasitics (runs/eco_4.rst, section 4).
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Run int-2's stages add up to about 3 hours 20 minutes (synthesis
   to placement 19 minutes, the tree 20, global route 4, detailed route 98
-  on 11 threads at 26.2 GB, finishing 9), the two fix passes to about 70
-  minutes with their finishing steps, each ECO route to 12 to 15 minutes,
-  and each sign-off run to about an hour (three side by side).
-- Clock-pin slew at TT (14 register clock pins over 60 ps in fix-3, worst 146.4 ps, against 111 in int-2; and `u_mem_reset.second_stage` 58.6 ps after the mean of the `mem_clk` port registers, against 55.6 ps): the fix stage splits the slow
-  leaves of small gated branches (31 and 9 leaves in fix-3's passes). The
-  gated branches are balanced only by gate delay strings.
+  on 11 threads at 26.2 GB, finishing 9), the fix stage to 42 minutes
+  (fix-4), each ECO route to 11 to 15 minutes, and each sign-off run to
+  one or two hours (three side by side).
+- Clock-pin slew at TT (14 register clock pins over 60 ps in fix-3, worst 146.4 ps, against 111 in int-2; not yet read on fix-4) and `u_mem_reset.second_stage` 58.6 ps after the mean of the `mem_clk` port registers in fix-3, against 55.6 ps: the fix stage splits the slow
+  leaves of small gated branches (31 and 9 leaves in each run's passes).
+  The gated branches are balanced only by gate delay strings.
 - Review rows V-1 to V-4 (serious) from the review of the changed AW
   ordering rule are open, V-4 a hang with every agent rule followed, and
   row B-4 (a read that returns a later WriteBack's data at random seed 3
@@ -141,16 +144,14 @@ Open, listed in signoff/pending or below:
   worst from the cluster port's AR registers into the tracker -6.8 ps, one
   of the open allocation paths. ECO 1's own stall paths had +281.1 ps at
   global route in run eco-5 (runs/eco_4.rst).
-- Both ECOs. Their scripts now route the touched nets with every other
-  net held: on fix-3, ECO 1 added 3 cells and routed 12 nets in 46
-  seconds of detailed routing, ECO 2 61 cells and 104 nets, none moved,
-  with no router violation (run eco-5, runs/eco_4.rst). Their sign-off
-  runs pass `equiv` and `frozen`, and were stopped once the drawing items
-  had failed as for A; ECO 2 also had two shorts into or across its new
-  cells and seven nets with open parasitics. ECO 2 alone on revision A
-  (configuration `rosefinch_ha_eco2_alone`) has not been routed to the
+- Both ECOs. Their scripts now route the touched nets and the routed
+  nets over their new cells with every other net held: on fix-4, ECO 1
+  added 3 cells and ECO 2 61, none moved, with no router violation, and
+  `frozen`, `equiv` and `lvs` pass for both (runs/eco_4.rst, section 4);
+  no whole sign-off run of either has been made. ECO 2 alone on revision
+  A (configuration `rosefinch_ha_eco2_alone`) has not been routed to the
   end. No view of revision B has been built; those of revision A were
-  built on fix-3 (`make views`, all nine files).
+  built on fix-3 (`make views`, all nine files), not yet on fix-4.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
@@ -171,8 +172,10 @@ Open, listed in signoff/pending or below:
 
 ## Release 1.0
 
-Release 1.0 is **not declared**: neither revision is signed off, and the
-databases of this commit carry the drawing errors above.
+Release 1.0 is **not declared**: neither revision is signed off. The
+best databases are those of run fix-4 (revision A) and of both ECOs on
+it (revision B); their DRC and routing-rule markers between routed and
+held nets, setup and hold remain.
 
 - Revision A is the RTL of this repository built by the flow (`make
   fix`: the flow's routed database and the two fix passes).
@@ -184,17 +187,20 @@ databases of this commit carry the drawing errors above.
   approved by the processor team; without it, revision B is ECO 2 on
   revision A (doc/integration.rst, section 10.3).
 
-| Target | Revision A (fix-3) | Revision B (eco-5) |
+| Target | Revision A (fix-4) | Revision B (both ECOs on fix-4) |
 |---|---|---|
-| Setup at SS, `clk` | -28.6 ps, 60 endpoints | -28.8 ps, 61 endpoints |
-| Hold at FF | -2.1 ps, 2 endpoints | -2.1 ps, 2 endpoints |
+| Setup at SS, `clk` | -17.3 ps, 12 endpoints | -17.3 ps, 12 endpoints |
+| Hold at FF | -1.3 ps, 1 endpoint | -1.3 ps, 1 endpoint |
 | Cells added by the ECOs, cells moved | - | 3 + 61, none moved (`frozen` passes) |
-| Equivalence | with the synthesized netlist passes; the RTL item fails, not traced | passes for ECO 1 and for B against their patched RTL; RTL item not reached |
-| Wiring (LVS gds/wires, DRC, routing rules) | fails: the reordered wires lost the router's patches, 25,350 enclosures of V1 by M2 and 1,579 other DRC markers, 7,823 corner-spacing markers, ten wires 6 nm short | LVS gds/wires fails as A (DRC and routing not reached); B also two shorts |
-| Sign-off | SIGNOFF FAIL | runs stopped after the items above |
+| Equivalence | with the synthesized netlist passes (the RTL item failed on fix-3's netlist, not traced; not run on fix-4) | passes for ECO 1 and for B against their patched RTL |
+| LVS | passes | passes |
+| DRC, routing rules | 145 DRC and 668 routing-rule markers between routed and held nets | not run |
+| Electrical, parasitics | pass | one scan-in pin 0.3224 ns against 0.32 ns; seven nets with partial parasitics, not traced |
+| Sign-off | no whole run; fix-3's whole run: SIGNOFF FAIL | no whole run |
 
-The figures are from the sign-off runs of runs/signoff_3.rst, on this
-commit's scripts as recorded there.
+The figures of A are from runs/signoff_4.rst (fix-4) and
+runs/signoff_3.rst (fix-3), those of B from the sign-off groups run on
+the ECO databases of fix-4 (runs/eco_4.rst, section 4).
 
 ## Building
 
