@@ -13,8 +13,9 @@ Sign-off groups on run fix-4
 lvs,drc,routing,slack,clocks,electrical,parasitics,equiv`` ran on the final
 database of run fix-4 (the committed ``make fix`` on int-2's routed
 database, fix_2.rst section 6), from a checkout of commit c859744. It is
-a partial run (SIGNOFF PARTIAL at best): the groups that fix-3 failed or
-that the fix stage changes. The other groups were not run on fix-4.
+a partial run: the groups that fix-3 failed or that the fix stage
+changes. It ended SIGNOFF FAIL (drc, lvs and clocks failed, routing and
+slack open) in 44 minutes. The other groups were not run on fix-4.
 
 2 Result
 ========
@@ -39,8 +40,11 @@ Group               Result
                     keep-out on M2 to M5 (108), end-of-line spacing on M3 to M5
                     (26), metal spacing on M4 (6); 7,823 corner-spacing markers
                     in fix-3
-``clocks``          not finished when this record was written (a timing audit
-                    still ran after 36 minutes); fix-3's figures stand
+``clocks``          slew at TT: 9 register clock pins over 60 ps (14 in fix-3,
+                    111 in int-2), worst 114.5 ps at
+                    ``u_snoop.cl_snoop_line[35]``; the ``mem_clk`` port skew
+                    that fix-3 broke passes (its pending row must go); the
+                    group ended after 2,624 s
 ==================  ==============================================================
 
 3 Cause of the remaining routing markers

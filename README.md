@@ -28,9 +28,8 @@ before the fix stage; LVS, equivalence, slew, capacitance and
 parasitics pass. DRC (145 corner and horizontal spacing markers) and the
 routing rules (668 corner, end-of-line and metal spacing markers) fail
 between nets that the fix stage routed and nets that it held, since the
-router does not check every rule against held wiring. The clock group
-had not finished on fix-4 when this was written; fix-3 had 14 clock pins
-over 60 ps at TT and one mem_clk port-skew register over its limit.
+router does not check every rule against held wiring, and 9 register
+clock pins are over 60 ps of slew at TT (111 in int-2).
 The first run of the fix stage, fix-3, extracted inside its own session;
 its whole sign-off run (runs/signoff_3.rst, SIGNOFF FAIL) showed that
 the extractor's reordering of the wires dropped the router's patches
@@ -79,7 +78,7 @@ timing figure that involves a macro is an estimate.
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-3 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (12.6 mV; an estimate: typical-only macro power); power 121.2 mW, 100.7 mW of it the macros | fix-3 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: fix-3's whole run SIGNOFF FAIL (runs/signoff_3.rst); on fix-4, the groups run leave setup, hold, DRC and routing rules open (clocks not finished; fix-3: slew at TT and one port-skew register), each in signoff/pending, and pass LVS, equivalence, electrical and parasitics (runs/signoff_4.rst). B on fix-4: equivalence, frozen layout and LVS pass, setup and hold as A, one slew pin and seven nets with partial parasitics; no whole run | fix-3, fix-4 on int-2 |
+| Sign-off | SIGNOFF PASS for A and B | A: fix-3's whole run SIGNOFF FAIL (runs/signoff_3.rst); on fix-4, the groups run leave setup, hold, clock-pin slew at TT, DRC and routing rules open, each in signoff/pending, and pass LVS, equivalence, electrical and parasitics (runs/signoff_4.rst). B on fix-4: equivalence, frozen layout and LVS pass, setup and hold as A, one slew pin and seven nets with partial parasitics; no whole run | fix-3, fix-4 on int-2 |
 
 ## What is closed and what is open
 
@@ -130,7 +129,7 @@ Open, listed in signoff/pending or below:
   on 11 threads at 26.2 GB, finishing 9), the fix stage to 42 minutes
   (fix-4), each ECO route to 11 to 15 minutes, and each sign-off run to
   one or two hours (three side by side).
-- Clock-pin slew at TT (14 register clock pins over 60 ps in fix-3, worst 146.4 ps, against 111 in int-2; not yet read on fix-4) and `u_mem_reset.second_stage` 58.6 ps after the mean of the `mem_clk` port registers in fix-3, against 55.6 ps: the fix stage splits the slow
+- Clock-pin slew at TT (9 register clock pins over 60 ps in fix-4, worst 114.5 ps, against 14 in fix-3 and 111 in int-2; the `mem_clk` port skew that fix-3 broke passes in fix-4): the fix stage splits the slow
   leaves of small gated branches (31 and 9 leaves in each run's passes).
   The gated branches are balanced only by gate delay strings.
 - Review rows V-1 to V-4 (serious) from the review of the changed AW
