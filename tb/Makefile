@@ -52,20 +52,32 @@ run: $(SIM)
 	  printf "%-22s %-40s %6.2f s\n" $$t "$$(grep BENCH $(BUILD)/runs/$$t.log | tail -1)" $$(echo "$$end - $$start" | bc); \
 	done
 
-# aw_held_hang places a WriteClean behind two writes that repeat an older
-# write's ID, which interface section 10 forbids. The run must fail, and the
-# bench's issue-rule check must be among its errors.
+# Runs that must fail, each with its own error. aw_held_hang places a
+# WriteClean behind two writes that repeat an older write's ID, which the
+# interface specification forbids (section 10), and the bench's issue-rule
+# check must report it. mem_reset_drain finds reads answered OKAY although a
+# memory reset dropped their write of passed dirty data, where the interface
+# specification asks for SLVERR (section 9).
+EXPECT_FAIL := "aw_held_hang|placed on AW while" "mem_reset_drain|never reached memory, expected SLVERR"
+
 expect-fail: $(SIM)
 	mkdir -p $(BUILD)/runs
-	cd $(ROOT) && $(SIM) +test=aw_held_hang +period_ns=$(PERIOD) > $(BUILD)/runs/test=aw_held_hang.log 2>&1; \
-	result=$$(grep BENCH $(BUILD)/runs/test=aw_held_hang.log | tail -1); \
-	if [ "$$result" = "BENCH PASS" ]; then \
-	  echo "test=aw_held_hang passes: traffic outside the issue rule went unreported"; false; \
-	elif ! grep -q "placed on AW while" $(BUILD)/runs/test=aw_held_hang.log; then \
-	  echo "test=aw_held_hang       $$result, without the issue-rule error"; false; \
-	else \
-	  echo "test=aw_held_hang       $$result (expected)"; \
-	fi
+	cd $(ROOT) && status=0; \
+	for pair in $(EXPECT_FAIL); do \
+	  test=$${pair%%|*}; \
+	  error=$${pair#*|}; \
+	  log=$(BUILD)/runs/test=$$test.log; \
+	  $(SIM) +test=$$test +period_ns=$(PERIOD) > $$log 2>&1; \
+	  result=$$(grep BENCH $$log | tail -1); \
+	  if [ "$$result" = "BENCH PASS" ]; then \
+	    printf "%-22s passes, but is listed to fail\n" test=$$test; status=1; \
+	  elif ! grep -q "$$error" $$log; then \
+	    printf "%-22s %s, without the error \"%s\"\n" test=$$test "$$result" "$$error"; status=1; \
+	  else \
+	    printf "%-22s %s (expected)\n" test=$$test "$$result"; \
+	  fi; \
+	done; \
+	exit $$status
 
 xcheck:
 	$(ROOT)/tb/xcheck/run_xcheck.sh

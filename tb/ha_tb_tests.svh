@@ -1429,6 +1429,99 @@
   endtask
 
   // ==========================================================================
+  // mem_reset_drain: a memory reset on each cycle of a passed line's drain
+  // ==========================================================================
+
+  // As mem_reset_dirty, but the staging area is let go first and mem_rst_n
+  // falls step cycles later. The steps walk the reset over the read's memory
+  // write in the queue, in the drain to the staging area, on the memory
+  // interface and after it. A read that has no R beat when the reset falls
+  // and whose line never reaches memory must complete with SLVERR.
+  task automatic mem_reset_drain_cases();
+    ha_txn       fill [$];
+    ha_txn       read;
+    line_t       line;
+    op_t         op;
+    int          requester;
+    int          owner;
+    int          writes_before;
+    int          beats_before;
+    longint      reset_cycle;
+    bit          written;
+    string       outcome;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 20; step++) begin
+        op        = kind == 0 ? OP_READ_SHARED : OP_READ_ONCE;
+        requester = kind == 0 ? FB : CL;
+        owner     = 1 - requester;
+        line      = make_line(step % 4, 8'hB0 + 8'(step / 4), 70 + kind);
+        make_present(owner, line, 1'b1, 1);
+        wait_idle(3000);
+        writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+        reg_write(REG_IRQ_STATUS, 32'h7);
+
+        // staging area full
+        u_mem.force_wd_ready = 0;
+        fill.delete();
+        for (int i = 0; i < 3; i++) begin
+          fill.push_back(send(CL, OP_WRITE_NO_SNOOP, make_line(i, 8'h5F, 70), 20 + i));
+          wait_txn(fill[i], 2000);
+          writes_loose[fill[i].line] = 1'b1;
+        end
+
+        // the read, with its memory write queued behind the staging area
+        snoop_answer[owner] = ANSWER_PASS;
+        read = send(requester, op, line, 5);
+        while (!read.accepted)
+          @(negedge clk);
+        clocks(40);
+        snoop_answer[owner] = ANSWER_RANDOM;
+        if (!read.snoop_pass_dirty)
+          tb_error($sformatf("%s: the %s did not pass the dirty line", read.describe(), agent_name(owner)));
+        read.may_fail      = 1'b1;
+        writes_loose[line] = 1'b1;
+
+        // staging area let go, reset step cycles later
+        @(negedge clk);
+        u_mem.force_wd_ready = 1;
+        repeat (step) @(negedge clk);
+        mem_rst_n    = 1'b0;
+        reset_cycle  = cycle;
+        beats_before = read.beats;
+        repeat (16) @(negedge clk);
+        mem_rst_n            = 1'b1;
+        u_mem.force_wd_ready = -1;
+        wait_txn(read, 2000);
+        wait_idle(3000);
+
+        written = (dram_writes.exists(line) ? dram_writes[line] : 0) != writes_before;
+        if (written)
+          outcome = "written to memory";
+        else
+          outcome = "not in memory";
+        $display("[%0t] step %0d: %s answered %b, %0d R beats before mem_rst_n fell, last beat %0d cycles after, line %s",
+                 $time, step, read.describe(), read.rresp[1:0], beats_before, read.t_done - reset_cycle, outcome);
+        if (beats_before == 0 && !written && read.rresp[1:0] != RESP_SLVERR)
+          tb_error($sformatf("%s: response %b, though mem_rst_n fell at step %0d before its R and its write of the passed dirty line never reached memory, expected SLVERR",
+                             read.describe(), read.rresp[1:0], step));
+        reg_write(REG_IRQ_STATUS, 32'h7);
+
+        // memory is the only copy again
+        resync_all();
+        clear_counters();
+      end
+    end
+  endtask
+
+  task automatic test_mem_reset_drain();
+    mem_reset_drain_cases();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
   // core_reset: agents drop everything with the core reset
   // ==========================================================================
 

@@ -1058,6 +1058,7 @@ module rosefinch_ha_tb;
       "latency":    test_latency();
       "csr_slverr": test_csr_slverr();
       "mem_reset_dirty": test_mem_reset_dirty();
+      "mem_reset_drain": test_mem_reset_drain();
       "aw_held_hang": test_aw_held_hang();
       "aw_pass_same_line": test_aw_pass_same_line();
       default:      tb_error($sformatf("unknown test %s", test_name));

@@ -138,6 +138,14 @@ Open, listed in signoff/pending or below:
   with the copyback rule obeyed) needs a decision in interface section 9.
   `aw_held_hang` sends traffic that the new rule forbids and still hangs
   (`make -C tb expect-fail`).
+- A read that took dirty data from a snoop is answered OKAY although a
+  memory reset drops its write of that data, where interface section 9
+  asks for SLVERR. Bench case `mem_reset_drain` lets the full staging
+  registers drain and lowers `mem_rst_n` 0 to 19 cycles later. At 1 to 8
+  cycles the read has no R beat yet when the reset falls, its line never
+  reaches memory, and it completes with OKAY on both ports, so the case
+  fails (`make -C tb expect-fail`). At 0 cycles, and with the write still
+  queued (`mem_reset_dirty`, inside the `csr_slverr` run), it gets SLVERR.
 - The first ECO's margin. On fix-3's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +5.8 ps, and the
   worst from the cluster port's AR registers into the tracker -6.8 ps, one
