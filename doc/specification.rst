@@ -346,6 +346,15 @@ ports. Under contention they move a response by a few cycles, which no
 stated figure covers, so both are left to the implementation and no port
 test can tell the choices apart.
 
+Neither choice can move a stated figure. The read-miss path of the table
+above contains no retirement and no unsupported request. An unsupported
+request makes no lookup, and a bank closes to lookups only for a few cycles
+at a time, so such a request waits no longer than that. One finished entry
+retires in every cycle in which any has finished, whatever the order. The
+workloads of section 1 never have two requests to one line outstanding, so
+no waiter is woken earlier or later, and the free count that the request
+rate and the write bandwidth depend on is the same for every order.
+
 The directory macros are single-port and have no write mask, so every
 lookup is a read-modify-write of the whole 256-bit row. A bank never reads
 and writes on one edge, and each lookup needs one edge of each, so a bank
