@@ -23,7 +23,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final fix signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final fix fix-repair signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -74,15 +74,46 @@ ROUTE_AGAIN = for round in 2 3; do \
 	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null || exit 1; \
 	done
 
+# While nets are held, the router misses corner and end-of-line spacing
+# between them and the nets that it routes (runs/fix_2.rst, section 7).
+# Once they are released, its rule check reads the variant's routing strip
+# by strip (flow/route_check.tcl, 19 GB a strip at a quarter of the die),
+# and route_again.tcl routes both nets of each pair that it finds again,
+# with the others held. In run fix-5 a round took 22 minutes and left two
+# thirds of the pairs, so one round runs. A round that finds no pair ends
+# the loop; $(1) is the variant, $(2) the thread count, $(3) a name for
+# the logs, $(4) the script that routes the pairs.
+CHECK_STRIPS ?= 4
+CLEAN_ROUNDS ?= 1
+ROUTE_CLEAN = for round in $$(seq 1 $(CLEAN_ROUNDS)); do \
+	  reports=""; \
+	  for strip in $$(seq 0 $$(($(CHECK_STRIPS) - 1))); do \
+	    report=$(BUILD)/reports/asap7/rosefinch_ha/$(1)/5_7_check_$(3)_$${round}_$$strip.rpt; \
+	    $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(2) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
+	      RUN_LOG_NAME_STEM=5_7_check_$(3)_$${round}_$$strip \
+	      CHECK_DB=$(BUILD)/results/asap7/rosefinch_ha/$(1)/5_route CHECK_STRIP=$$strip \
+	      CHECK_STRIPS=$(CHECK_STRIPS) CHECK_REPORT=$$report >/dev/null || exit 1; \
+	    reports="$$reports $$report"; \
+	  done; \
+	  $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(2) RUN_SCRIPT=$(CURDIR)/flow/$(4).tcl \
+	    RUN_LOG_NAME_STEM=5_7_$(4)_$(3)_$$round ROUTE_AGAIN_CHECK="$$reports" \
+	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null || exit 1; \
+	  grep -q "^$(4): no violations" \
+	    $(BUILD)/logs/asap7/rosefinch_ha/$(1)/5_7_$(4)_$(3)_$$round.log && break; \
+	done; true
+
 # One pass of flow/fix.tcl: $(1) pass number, $(2) start database without
-# suffix, $(3) the start's router violation report. The repairs of a pass
-# see the changed nets at estimated parasitics, and their reroute moves
-# setup by up to 100 ps (run fix-3), so a second pass repairs on the
-# extraction of the first pass's routing.
+# suffix, $(3) the start's router violation report, $(4) the setup margin
+# in ps. The repairs of a pass see the changed nets at estimated
+# parasitics, and their reroute moves setup by up to 100 ps (run fix-3),
+# so a second pass repairs on the extraction of the first pass's routing. Pass 2 of run fix-4 lost 17 ps
+# in the reroute of its 375 nets. The third pass changes fewer and repairs
+# setup to a margin of part of that loss.
+FIX_LAST_SETUP_MARGIN ?= 8
 FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$(1) \
 	  EXTRACT_DB=$(2) EXTRACT_SPEF=$(FIX)/5_0_pass$(1).spef >/dev/null && \
-	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) SETUP_SLACK_MARGIN=$(4) \
 	  RUN_SCRIPT=$(CURDIR)/flow/fix.tcl RUN_LOG_NAME_STEM=5_4_fix_$(1) \
 	  ECO_SOURCE=$(2) ECO_SOURCE_DRC=$(3) ECO_SOURCE_SPEF=$(FIX)/5_0_pass$(1).spef \
 	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
@@ -92,9 +123,19 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 
 fix: final
 	rm -f $(FIX)/5_route.odb $(FIX)/6_*
-	$(call FIX_PASS,1,$(RESULTS)/5_route,$(REPORTS)/5_route_drc.rpt)
-	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt)
+	$(call FIX_PASS,1,$(RESULTS)/5_route,$(REPORTS)/5_route_drc.rpt,0)
+	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,0)
+	$(call FIX_PASS,3,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,$(FIX_LAST_SETUP_MARGIN))
+	$(call ROUTE_CLEAN,fix,$(FIX_CORES),fix,route_again)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
+
+# Trial: the pairs that the rule check finds routed with every other net
+# unheld and without guides (flow/route_repair.tcl), so that the router
+# checks them against every rule. Not part of make fix: its first round on
+# fix-5 took more than an hour a router iteration (runs/fix_2.rst,
+# section 7).
+fix-repair:
+	$(call ROUTE_CLEAN,fix,$(FIX_CORES),repair,route_repair)
 
 # Timing and area of one stage's database in one mode, for the run record.
 # Example: make stage-report STAGE=4_cts PARASITICS=placement MODE=func

@@ -69,8 +69,21 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+proc move_to_sinks {driver sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $driver setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $driver setPlacementStatus PLACED
+}
+
 set tree_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split 0
+set moved 0
 foreach net $split_nets {
   set driver ""
   set sinks {}
@@ -81,8 +94,16 @@ foreach net $split_nets {
       lappend sinks $iterm
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 4} {
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     puts "eco: clock net [$net getName] is left as it is"
+    continue
+  }
+
+  # A leaf of two or three registers can lie 90 um from its buffer (run
+  # fix-4, 114.5 ps at TT). Its buffer is moved to them instead.
+  if {[llength $sinks] < 4} {
+    move_to_sinks $driver $sinks
+    incr moved
     continue
   }
 
@@ -112,20 +133,24 @@ foreach net $split_nets {
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect $input_net
   [$twin findITerm Y] connect $twin_net
-  set sum_x 0
-  set sum_y 0
+  set far_sinks {}
   foreach index $far {
     set iterm [lindex $sinks $index]
     $iterm disconnect
     $iterm connect $twin_net
-    incr sum_x [lindex $xs $index]
-    incr sum_y [lindex $ys $index]
+    lappend far_sinks $iterm
   }
-  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $twin setPlacementStatus PLACED
+  move_to_sinks $twin $far_sinks
+
+  # The buffer goes to the near half, which can lie far from it too
+  set near_sinks {}
+  foreach index [lrange $order 0 [expr {[llength $order] / 2 - 1}]] {
+    lappend near_sinks [lindex $sinks $index]
+  }
+  move_to_sinks $driver $near_sinks
   incr split
 }
-puts "eco: $split clock nets split"
+puts "eco: $split clock nets split, $moved leaf buffers moved to their registers"
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and hold

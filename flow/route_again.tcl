@@ -11,7 +11,8 @@
 # and NET at X Y um"), whose nets are routed again too: the router does
 # not see every rule against a held wire (two corner-spacing violations
 # on M2 and M3 in ECO 1's trial route, run eco-4). Without violations it
-# changes nothing.
+# changes nothing. ROUTE_AGAIN_CHECK names the rule check's reports in
+# the same way.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_held.tcl]
@@ -32,7 +33,12 @@ if {[info exists ::env(ROUTE_AGAIN_SIGNOFF)] && $::env(ROUTE_AGAIN_SIGNOFF) ne "
   }
   close $file
 }
-if {[llength $sources] == 0 && [llength $signoff_nets] == 0} {
+
+set check_reports {}
+if {[info exists ::env(ROUTE_AGAIN_CHECK)]} {
+  set check_reports $::env(ROUTE_AGAIN_CHECK)
+}
+if {[llength $sources] == 0 && [llength $signoff_nets] == 0 && [llength $check_reports] == 0} {
   puts "route_again: no violations in $report"
   exit
 }
@@ -42,11 +48,22 @@ set nets [violation_nets $report]
 foreach name $signoff_nets {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} {
+    # The list writes bus bits unescaped
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
     error "route_again: no net $name"
   }
   if {![$net isSpecial]} {
     dict set nets $name $net
   }
+}
+set pairs [check_pair_nets $check_reports]
+puts "route_again: [dict size $pairs] nets in pairs of the rule check"
+set nets [dict merge $nets $pairs]
+if {[dict size $nets] == 0} {
+  puts "route_again: no violations in $report or the rule check"
+  exit
 }
 puts "route_again: [dict size $nets] nets: [dict keys $nets]"
 
