@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =============================================================
-Runs fix-2 to fix-4: reroute of the changed nets, others held
+Runs fix-2 to fix-5: reroute of the changed nets, others held
 =============================================================
 
 1 Cause
@@ -213,3 +213,82 @@ finishing step's report read -17.3 ps of setup at SS (TNS -105.7 ps, 13
 endpoints) and -1.3 ps of hold at FF (one endpoint). The final DEF has no
 net that ends in a point without extension (6,447 in fix-3's), and
 178,548 patches against int-2's 178,552.
+
+7 Run fix-5: a third pass and the rule check
+============================================
+
+Fix-4 left three kinds of miss that the fix stage makes itself. Register
+clock pins over the slew limit sat on leaves whose buffer stayed where
+the split had left it (``u_snoop.cl_snoop_line[35]``, two registers 93 um
+from their buffer). Setup was -17.3 ps after repairs that reached +0.1 ps
+on estimated wires. The corner and end-of-line spacing markers lay between
+nets that the stage routed and nets that it held. The stage now:
+
+- moves each slow leaf's buffer to the mean place of its registers, both
+  halves of a split leaf included, and moves a leaf of fewer than four
+  registers instead of leaving it;
+- runs a third pass, which repairs setup to a margin of 8 ps;
+- reads the released routing with the router's rule check
+  (flow/route_check.tcl), a quarter of the die at a time, and routes both
+  nets of every pair that it finds again (route_again.tcl), with the
+  other nets held.
+
+The rule check was first run on fix-4's database. Its first strip held
+208 markers, among them all 125 pairs of the sign-off routing list that
+lie in that strip. The rest are markers that name one net only (notches
+and ends of a net's own patches), which the sign-off list does not count
+and route_again.tcl leaves alone. A strip took 1.8 minutes on 3 threads
+at 18.6 GB and 40 s on 12.
+
+Run fix-5 ran this flow on int-2's routed database (12 threads) in 70
+minutes before the finishing steps.
+
+=============================  ==================  ==================  ==================
+Figure                         pass 1              pass 2              pass 3
+=============================  ==================  ==================  ==================
+Start, setup at SS             -77.4 ps, 469 ep.   -35.9 ps, 313 ep.   -39.5 ps, 45 ep.
+Start, hold at FF              -19.1 ps, 2 ep.     -15.6 ps, 7 ep.     -1.0 ps, 1 ep.
+Leaves split, buffers moved    31, 0               5, 0                0, 1
+Cells resized for setup        172                 36                  81
+Hold buffers                   65                  45                  2
+Repaired, estimated            +0.1 ps, hold       +0.1 ps, hold       +8.0 ps, hold
+                               +10.8 ps            -1.2 ps             -1.0 ps
+Nets routed                    2,416               432                 388
+Detailed route                 12.5 min, 26.8 GB   6.9 min, 23.1 GB    6.2 min, 21.4 GB
+=============================  ==================  ==================  ==================
+
+The hold repair of passes 2 and 3 stopped with RSZ-0064 on one endpoint,
+``u_fb_port.cd_data_q[31]``, at -1.0 ps. The rule check then found 851
+pairs on 1,245 nets (680 corner spacing, 134 end-of-line keep-out, 31
+end-of-line spacing, 6 metal spacing) and 381 markers of one net. Their
+route took 15.5 minutes at 24.8 GB, and its violations by iteration were
+3,429, 1,006, 869, 52, 12, 7 and 0. A second check found 581 pairs on 806
+nets. None of them was at the place or between the nets of a first-round
+pair, and each joined a net routed in that round with a held one, so the
+router's blind spot against held wiring makes new pairs at about two
+thirds of the rate at which it removes them. The second round's route
+was ended by the kernel for memory, beside the trial below. The committed
+flow runs one round, which is the database that was finished.
+
+The finishing step's report of fix-5 reads -31.4 ps of setup at SS (13
+endpoints, TNS -233.6 ps) and -4.6 ps of hold at FF (5 endpoints), both
+worse than fix-4. The third pass reached +8.0 ps on estimated wires, and
+its reroute and the rule check's reroute of 1,245 nets lost the rest.
+Neither loss was measured on its own.
+
+Two trials routed the pairs without holding the other nets. The router
+routes again every net that has a guide, so the other nets lost their
+guides and kept their wires as regular wiring, which the router then
+reads as its own and checks against every rule (flow/route_repair.tcl,
+``make fix-repair``). With no guide at all it stops (DRT-0626).
+
+- On fix-4's database, 71 nets of the sign-off list at x < 40 um, 3
+  threads: iteration 0 ended with 1,839 violations, about the markers
+  that the rule check finds on the whole die, and was stopped in
+  iteration 1.
+- On fix-5 after the first round, the 806 nets of the second check, 12
+  threads: iteration 0 took 45 minutes over the whole die and ended with
+  3,972 violations; iteration 1 had covered 30% of the die when it was
+  stopped to give its memory to the sign-off run and the ECO routes.
+
+Whether its repair iterations clear the pairs is not known.

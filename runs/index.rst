@@ -239,6 +239,27 @@ clock tree exists. The records that decided something follow the table.
      - 0 router violations; LVS passes
      - 3 and 61 cells added, none moved
 
+   * - ``fix-5``
+     - three fix passes and one round of the rule check on int-2's routed
+       database, GDS
+     - -31.4 (func, SS, finishing report)
+     - -233.6
+     - -4.6 (FF, finishing report)
+     - 0 (global route)
+     - 0 router violations; 581 spacing pairs in the router's rule check
+       (851 before its round)
+     - 2,416, 432, 388 and 1,245 nets routed again
+
+   * - ``repair-1``
+     - the 806 nets of fix-5's second rule check routed with the other nets
+       unheld and without guides (trial, stopped)
+     - not read
+     - not read
+     - not read
+     - not routed globally
+     - 3,972 router violations after iteration 0 (45 minutes)
+     - not finished
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -315,7 +336,10 @@ database is revision A's. ``eco-5`` applied ECO 1 and ECO 2 to it
 (eco_4.rst). The sign-off runs of fix-3 and eco-5 are in signoff_3.rst.
 ``fix-4`` ran the committed ``make fix`` (extraction in its own session)
 on int-2's routed database, and ``eco-6`` both ECOs on it; the sign-off
-groups run on them are in signoff_4.rst and eco_4.rst.
+groups run on them are in signoff_4.rst and eco_4.rst. ``fix-5`` ran the
+fix stage with a third pass and the router's rule check (fix_2.rst,
+section 7), and ``repair-1`` tried a route of the pairs that the check
+leaves with no net held.
 
 Records:
 
@@ -335,7 +359,7 @@ Records:
 - eco_2.rst: both ECOs on int-2 through global route, with equivalence
 - eco_3.rst: ECO 1's detailed route on int-2's routed database
 - fix_2.rst: the fix stage's reroute with the other nets held, runs fix-2
-  to fix-4
+  to fix-5 and trial repair-1
 - eco_4.rst: the ECO routes with the other nets held, runs eco-4 to eco-6
 - signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1 and
   revision B (eco-5)

@@ -64,3 +64,36 @@ nets (eco_4.rst, section 2). flow/route_again.tcl can route
 both nets of each listed pair again from a sign-off routing list
 (``ROUTE_AGAIN_SIGNOFF``); that has not been run, and it would meet the
 same limit against the nets that it holds.
+
+4 The RTL item on fix-3 and fix-4
+=================================
+
+The ``rtl`` group compares the final netlist (the layout's, with
+``scan_en`` held at 0) with the RTL. Registers pair by name, and those
+that synthesis merged or recoded pair by a search on their behaviour. In
+fix-3's whole sign-off run it reported ``cl_cdready``, ``fb_cdready`` and
+5,082 registers different and 40 RTL registers without a partner, among
+them ``u_cl_port.cd_shown_q`` and ``g_bank[0].u_bank.s2_valid``, which
+synthesis merges with their twins (``u_cl_port.crready`` drives both
+``cl_cdready`` and ``cl_crready``). Everything downstream of them then
+failed to match.
+
+The group was run alone (``--only rtl -j 2``) on the same files:
+
+==========================  ==========  ========  =========================
+Database                    Result      Time      Undecided points
+==========================  ==========  ========  =========================
+fix-3 (whole run)           fail        7,029 s   not settled
+fix-3 (alone)               pass        659 s     74, settled by simulation
+fix-4 (alone)               pass        661 s     74, settled by simulation
+==========================  ==========  ========  =========================
+
+Alone, the points equal those of int-2's passing run. In the whole run,
+three sign-off runs side by side, the first comparison took 54 minutes
+against about 4 alone, and the fallback then ran for 60 minutes without
+a further solver call. The behaviour search of the command stops after a
+fixed span of wall-clock time, so the merged registers were left without
+a partner under that load. This is inferred from the timing, and no log
+line states it. The pending row of the item is removed. A whole run that
+starves the item again fails it, and the runs of ``make signoff`` still
+go three side by side.

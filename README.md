@@ -18,25 +18,24 @@ macros). The SoC has two instances, one per DDR5 subchannel.
 ![Routed revision A, run fix-4: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix4.png)
 
 The design is **not signed off**. Revision A's database is run int-2's
-routed database after the two passes of the fix stage (`make fix`),
-which repair setup, hold, slew and slow clock leaves on the extraction
-and route only the changed nets, every other net held (runs/fix_2.rst).
-Run fix-4 ran the committed fix stage in 42 minutes. The sign-off groups
-run on it (runs/signoff_4.rst) give setup -17.3 ps (12 endpoints) and
-hold -1.3 ps at FF (one scan-shift endpoint), against -77.4 and -23.6 ps
-before the fix stage; LVS, equivalence, slew, capacitance and
-parasitics pass. DRC (145 corner and horizontal spacing markers) and the
-routing rules (668 corner, end-of-line and metal spacing markers) fail
-between nets that the fix stage routed and nets that it held, since the
-router does not check every rule against held wiring, and 9 register
-clock pins are over 60 ps of slew at TT (111 in int-2).
-The first run of the fix stage, fix-3, extracted inside its own session;
-its whole sign-off run (runs/signoff_3.rst, SIGNOFF FAIL) showed that
-the extractor's reordering of the wires dropped the router's patches
-(25,350 enclosures of V1 by M2), and that the RTL item failed on its
-netlist, not traced. Revision B (both ECOs on fix-3, run eco-5, and on
-fix-4) has routed databases whose sign-off runs pass equivalence and
-the frozen-layout check (section Release 1.0).
+routed database after the fix stage (`make fix`): three passes that
+repair setup, hold, slew and slow clock leaves on the extraction and
+route only the changed nets with every other net held, and one round in
+which the router's rule check reads the released wiring and both nets of
+each pair that it finds are routed again (runs/fix_2.rst, section 7).
+Run fix-5 ran it in 70 minutes plus 7 for the finishing steps. The rule
+check's round took the spacing pairs between routed and held nets from
+851 to 581; the router does not check corner and end-of-line spacing
+against held wiring, so each round makes new pairs at about two thirds
+of the rate at which it removes them. The finishing report of fix-5
+reads -31.4 ps of setup at SS (13 endpoints) and -4.6 ps of hold at FF,
+worse than fix-4's -17.3 and -1.3 ps in its sign-off groups
+(runs/signoff_4.rst), since each reroute loses the repair's margin.
+The RTL item, which failed in fix-3's whole sign-off run, passes when
+run alone on fix-3's and on fix-4's databases (runs/signoff_4.rst,
+section 4). Revision B (both ECOs on fix-3, run eco-5, and on fix-4) has
+routed databases whose sign-off runs pass equivalence and the
+frozen-layout check (section Release 1.0).
 [runs/congestion_int2.png](runs/congestion_int2.png) is the global-route
 congestion of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
 the VDD drop of run ir-1 with the feeds and straps drawn over it.
@@ -104,30 +103,40 @@ Open, listed in signoff/pending or below:
   pick), and the tracker entries' clock arrives up to 90 ps before the
   cluster port's skid registers. Each fix pass repairs to zero on
   estimated wires and loses 20 to 40 ps when its changed nets are routed
-  around the held ones (runs/fix_2.rst). Next: repair to a margin of that
-  size, cut the allocation cone's depth in the RTL, and balance the gated
-  branches in the tree.
-- Hold of revision A, -1.3 ps at FF on one scan-shift endpoint (fix-4).
+  around the held ones (runs/fix_2.rst). Fix-5's third pass repaired to
+  a margin of 8 ps and ended at -31.4 ps after its reroute and the rule
+  check's round. Next: cut the allocation cone's depth in the RTL, and
+  balance the gated branches in the tree.
+- Hold of revision A, -1.3 ps at FF on one scan-shift endpoint (fix-4);
+  -4.6 ps in fix-5's finishing report, where the hold repair of passes 2
+  and 3 stopped with RSZ-0064 at -1.0 ps on `u_fb_port.cd_data_q[31]`.
 - DRC (145 markers) and routing rules (668) of fix-4, between nets that
   the fix stage routed and nets that it held: the router does not check
   every rule (corner and end-of-line spacing, some metal spacing) against
-  held wiring (runs/signoff_4.rst). flow/route_again.tcl can route the
-  listed pairs again from a sign-off routing list; not yet run. Holding
-  fewer nets around the changed ones is the other way.
+  held wiring (runs/signoff_4.rst). In fix-5 the router's rule check finds
+  them after the route and a round routes both nets of each pair again:
+  851 pairs before it and 581 after (runs/fix_2.rst, section 7). A route
+  of the pairs with the other nets unheld and without guides, which the
+  router checks against every rule (`make fix-repair`), took 45 minutes
+  for its first iteration and was stopped; not concluded.
 - fix-3's wiring (runs/signoff_3.rst, section 3): fix.tcl extracted in
   the session that saved the database, and the reordering dropped the
   router's patches; fixed in the flow (flow/extract.tcl) and gone in
   fix-4.
-- The RTL item failed on fix-3's netlist (2 outputs, 5,082 registers
-  reported different, 40 registers without a partner) while equivalence
-  with the synthesized netlist passed; not traced, not run on fix-4.
+- The RTL item failed in fix-3's whole sign-off run (2 outputs, 5,082
+  registers reported different, 40 registers without a partner) and
+  passes alone on the same database (659 s) and on fix-4 (661 s). The
+  item's register-matching search stops after a fixed span of wall-clock
+  time, and in the whole run, three runs side by side, its first
+  comparison took 54 minutes against 4 alone (runs/signoff_4.rst,
+  section 4). Its pending row is removed.
 - Revision B on fix-4: one scan-in slew pin at 0.3224 ns against 0.32 ns
   and seven nets with partial parasitics (runs/eco_4.rst, section 4).
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Run int-2's stages add up to about 3 hours 20 minutes (synthesis
   to placement 19 minutes, the tree 20, global route 4, detailed route 98
-  on 11 threads at 26.2 GB, finishing 9), the fix stage to 42 minutes
-  (fix-4), each ECO route to 11 to 15 minutes, and each sign-off run to
+  on 11 threads at 26.2 GB, finishing 9), the fix stage to 77 minutes
+  (fix-5), each ECO route to 11 to 15 minutes, and each sign-off run to
   one or two hours (three side by side).
 - Clock-pin slew at TT (9 register clock pins over 60 ps in fix-4, worst 114.5 ps, against 14 in fix-3 and 111 in int-2; the `mem_clk` port skew that fix-3 broke passes in fix-4): the fix stage splits the slow
   leaves of small gated branches (31 and 9 leaves in each run's passes).
