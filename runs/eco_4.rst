@@ -134,3 +134,46 @@ Group               ECO 1 on fix-4                  Revision B on fix-4
 
 The other groups, ``drc`` and ``routing`` among them, were not run on
 the ECO databases.
+
+5 Run eco-7: both ECOs and ECO 2 alone on run fix-5
+===================================================
+
+``make eco1-route eco2-route`` ran on fix-5's final database with 10
+threads, beside fix-5's sign-off run, and ``make eco2-alone-route`` with
+6 threads after it. ECO 1 added its 3 cells and routed 14 nets, ECO 2 its
+61 cells and 120 nets, with no router violation and no existing cell
+moved before the route. Each target took 10 minutes with the finishing
+steps, its detailed route 38 s (ECO 1, 11.9 GB) and 71 s (ECO 2, 12.5
+GB). ECO 2 alone on revision A ran to its end for the first time. Its
+first start was ended by the kernel for memory, beside two sign-off runs
+and the views.
+
+Revision B's whole sign-off run (``signoff/rosefinch_ha_eco2.toml``,
+checkout of commit d60b857, 4 jobs) gave:
+
+==================  ==============================================================
+Group               Revision B on fix-5
+==================  ==============================================================
+``frozen``          pass (9 items)
+``equiv``, ``lvs``  pass
+``slack``           setup -31.4 ps (13 endpoints), hold -6.0 ps at FF, as fix-5
+``routing``         592 markers (578 in fix-5), the same kinds
+``electrical``      one scan-in pin (``u_cl_port.g_cd_stage[3].beat_q[8]``) at
+                    0.3233 ns against 0.32 ns, as in eco-5 and eco-6
+``parasitics``      the seven nets of eco-5 and eco-6 with no or partial
+                    parasitics, though LVS traces them whole; not traced
+``power``, ``ir``   stopped: the parasitics name a net
+                    ``u_csr.parity_bank[1]$_SDFFE_PN0P_`` that the layout's
+                    netlist lacks (a net that ECO 2's script names after its
+                    new status flop); not traced
+``drc``             M2.S.6 30, M3.S.6 120, M4.S.2 14 and M5.S.2 2, as fix-5
+``mutants``         25 of 30 caught (83.3%, bar 85%) on B's RTL: survivors 6, 7,
+                    15 (one bit of the cluster port's AR ID table), 19 and 20
+``record``          stopped: runs/signoff.csv has no row of this configuration
+==================  ==============================================================
+
+The run took 61 minutes and ended SIGNOFF FAIL, 20 groups passing, the
+RTL item, the clock group, gate-level simulation and the bench among
+them. The mutant draw of B differs from A's in survivor 15, which no
+test of the B bench sees. The whole runs of ECO 1 and of ECO 2 alone were
+started on the same checkout after it.

@@ -242,12 +242,13 @@ clock tree exists. The records that decided something follow the table.
    * - ``fix-5``
      - three fix passes and one round of the rule check on int-2's routed
        database, GDS
-     - -31.4 (func, SS, finishing report)
+     - -31.4 (func, SS, sign-off)
      - -233.6
-     - -4.6 (FF, finishing report)
+     - -6.0 (FF, sign-off)
      - 0 (global route)
-     - 0 router violations; 581 spacing pairs in the router's rule check
-       (851 before its round)
+     - 0 router violations; LVS passes, 166 DRC and 578 routing-rule
+       markers (851 pairs in the router's rule check before its round,
+       581 after)
      - 2,416, 432, 388 and 1,245 nets routed again
 
    * - ``repair-1``
@@ -260,6 +261,15 @@ clock tree exists. The records that decided something follow the table.
      - 3,972 router violations after iteration 0 (45 minutes)
      - not finished
 
+   * - ``eco-7``
+     - ECO 1 and ECO 2 on fix-5's database, and ECO 2 alone, GDS
+     - -31.4 (func, SS, sign-off of B)
+     - -233.6
+     - -6.0 (FF)
+     - 0 (global route)
+     - 0 router violations; LVS passes, 592 routing-rule markers in B
+     - 3 and 61 cells added, none moved before the route
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -268,6 +278,15 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - not checked
      - nine views (views_1.rst)
+
+   * - ``views-2``
+     - hand-off views of fix-5 (revision A) and of revision B on it
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - nine views each (views_1.rst, section 7)
 
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
@@ -363,4 +382,6 @@ Records:
 - eco_4.rst: the ECO routes with the other nets held, runs eco-4 to eco-6
 - signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1 and
   revision B (eco-5)
-- signoff_4.rst: the sign-off groups run on fix-4
+- signoff_4.rst: the sign-off groups run on fix-4, and the RTL item run
+  alone on fix-3 and fix-4
+- signoff_5.rst: the whole sign-off run of revision A on fix-5

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =============================================
-Run views-1: hand-off views of revision A
+Runs views-1 and views-2: hand-off views
 =============================================
 
 1 Run
@@ -160,3 +160,34 @@ twice. No shift-mode model was written. The abstract was not read by a
 top-level router, the netlists were not simulated or compared by LVS, and
 the SDCs were not read back by ``signoff``. The GDS and SPEF were checked
 only for size.
+
+7 Run views-2: revision A of fix-5 and revision B
+==================================================
+
+Run views-2 wrote the views of revision A from the final database of run
+fix-5 and those of revision B from ECO 2's final database on it, with the
+same target and 2 threads::
+
+    make views VIEWS_NAME=a
+    make views VIEWS_RESULTS=$PWD/build/flow/results/asap7/rosefinch_ha/eco2 VIEWS_NAME=b
+
+Each run took about 5 minutes beside two sign-off runs and passed its end
+check. The following table gives the sizes of the files.
+
+==========================  =============  =============
+File                        A, bytes       B, bytes
+==========================  =============  =============
+``rosefinch_ha.gds``        157,575,140    157,723,860
+``rosefinch_ha.spef``       187,390,262    187,572,942
+``rosefinch_ha.v``          13,541,962     13,551,457
+``rosefinch_ha_power.v``    30,928,390     30,939,522
+``rosefinch_ha.lef``        312,862        312,862
+``rosefinch_ha_func.sdc``   900,576        900,356
+``rosefinch_ha_shift.sdc``  908,295        889,927
+``rosefinch_ha_ss.lib``     1,546,680      1,546,680
+``rosefinch_ha_ff.lib``     1,543,781      1,543,781
+==========================  =============  =============
+
+The abstracts of A and B are identical, since ECO 2 adds no port, and
+their timing models are the same size. The checks of section 6 were not run on these views
+either.

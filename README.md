@@ -15,7 +15,7 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Routed revision A, run fix-4: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix4.png)
+![Routed revision A, run fix-5: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix5.png)
 
 The design is **not signed off**. Revision A's database is run int-2's
 routed database after the fix stage (`make fix`): three passes that
@@ -23,19 +23,19 @@ repair setup, hold, slew and slow clock leaves on the extraction and
 route only the changed nets with every other net held, and one round in
 which the router's rule check reads the released wiring and both nets of
 each pair that it finds are routed again (runs/fix_2.rst, section 7).
-Run fix-5 ran it in 70 minutes plus 7 for the finishing steps. The rule
-check's round took the spacing pairs between routed and held nets from
-851 to 581; the router does not check corner and end-of-line spacing
-against held wiring, so each round makes new pairs at about two thirds
-of the rate at which it removes them. The finishing report of fix-5
-reads -31.4 ps of setup at SS (13 endpoints) and -4.6 ps of hold at FF,
-worse than fix-4's -17.3 and -1.3 ps in its sign-off groups
-(runs/signoff_4.rst), since each reroute loses the repair's margin.
-The RTL item, which failed in fix-3's whole sign-off run, passes when
-run alone on fix-3's and on fix-4's databases (runs/signoff_4.rst,
-section 4). Revision B (both ECOs on fix-3, run eco-5, and on fix-4) has
-routed databases whose sign-off runs pass equivalence and the
-frozen-layout check (section Release 1.0).
+Run fix-5 ran it in 70 minutes plus 7 for the finishing steps. Its whole
+sign-off run (runs/signoff_5.rst) ends SIGNOFF FAIL with 23 groups
+passing, the RTL item and the clock group among them (clock-pin slew
+48.4 ps at worst, 114.5 ps in fix-4). Setup at SS is -31.4 ps on 13
+endpoints and hold at FF -6.0 ps on 5 fabric snoop-data inputs, both
+worse than fix-4's -17.3 and -1.3 ps, since each reroute loses the
+repair's margin and a split clock leaf came late. The routing rules have
+578 markers and the DRC sample 166, each between a net that the fix
+stage routed and one that it held: the router does not check corner and
+end-of-line spacing against held wiring, so the rule check's round took
+the router's pairs from 851 only to 581. Revision B (both ECOs on
+fix-5, run eco-7) passes equivalence, LVS and the frozen-layout check
+(section Release 1.0).
 [runs/congestion_int2.png](runs/congestion_int2.png) is the global-route
 congestion of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
 the VDD drop of run ir-1 with the feeds and straps drawn over it.
@@ -61,12 +61,12 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | -17.3 ps (12 endpoints, TNS -0.105 ns) in the sign-off groups run on fix-4, `u_tracker.snoop_cmd_valid` to `u_tracker.mem_cmd_ptr[1]` and the tracker's allocation paths; not met. fix-3: -28.6 ps (60 endpoints); int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-4 on int-2 (RTL of 6b667fb, flow of 7b32cb7) |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | -31.4 ps (13 endpoints, TNS -0.234 ns) in the sign-off run of fix-5, `u_tracker.snoop_cmd_valid` to `u_tracker.mem_cmd_ptr[1]` and the tracker's allocation paths; not met. fix-4: -17.3 ps (12 endpoints); int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-5 on int-2 (RTL of 6b667fb, flow of 98f5b2b) |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -1.3 ps at FF (1 scan-shift endpoint, `u_tracker.lookup_line[13]` into the next flop's SI) in the sign-off groups run on fix-4; not met. fix-3: -2.1 ps; int-2: -21.1 ps at FF, -23.6 ps at SS | fix-4 on int-2 |
+| Hold at FF | met | -6.0 ps at FF (5 endpoints, `fb_cddata[31]` into `u_fb_port.cd_data_q[31]`) in the sign-off run of fix-5; not met. fix-4: -1.3 ps; int-2: -21.1 ps at FF, -23.6 ps at SS | fix-5 on int-2 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
-| SLVT share | at most 35% of cells | 11.32% of 101,036 cells on the final database (tests/check_vt.py) | fix-3 on int-2 |
+| SLVT share | at most 35% of cells | 11.37% of 101,047 cells on the final database (tests/check_vt.py) | fix-5 on int-2 |
 | Cells | about 50,000 planned; planned size corrected to the measured count | 90,009 at synthesis of the current RTL; 108,127 instances at global route | int-2, 6b667fb |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
@@ -74,10 +74,10 @@ timing figure that involves a macro is an estimate.
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
 | Mutants | 85% caught | 86.7% (26 of 30), control logic 95% (19 of 20) | sign-off run of int-2, bench of c7c71c1 |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
-| Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-3 on int-2 |
-| Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (12.6 mV; an estimate: typical-only macro power); power 121.2 mW, 100.7 mW of it the macros | fix-3 on int-2 |
+| Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-5 on int-2 |
+| Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-5 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: fix-3's whole run SIGNOFF FAIL (runs/signoff_3.rst); on fix-4, the groups run leave setup, hold, clock-pin slew at TT, DRC and routing rules open, each in signoff/pending, and pass LVS, equivalence, electrical and parasitics (runs/signoff_4.rst). B on fix-4: equivalence, frozen layout and LVS pass, setup and hold as A, one slew pin and seven nets with partial parasitics; no whole run | fix-3, fix-4 on int-2 |
+| Sign-off | SIGNOFF PASS for A and B | A: fix-5's whole run SIGNOFF FAIL, 23 groups pass; setup, hold, DRC and routing rules open in signoff/pending (runs/signoff_5.rst). B on fix-5: see section Release 1.0 | fix-5 on int-2 |
 
 ## What is closed and what is open
 
@@ -97,23 +97,27 @@ simulation, the bench, coverage, mutants and the goals pass
 
 Open, listed in signoff/pending or below:
 
-- Setup of revision A, -17.3 ps on 12 endpoints after the fix stage
-  (fix-4): the tracker's allocation and snoop-command paths carry about
-  1,000 ps of logic (the AW ID compare as an OR tree, then the allocation
-  pick), and the tracker entries' clock arrives up to 90 ps before the
-  cluster port's skid registers. Each fix pass repairs to zero on
-  estimated wires and loses 20 to 40 ps when its changed nets are routed
-  around the held ones (runs/fix_2.rst). Fix-5's third pass repaired to
-  a margin of 8 ps and ended at -31.4 ps after its reroute and the rule
-  check's round. Next: cut the allocation cone's depth in the RTL, and
-  balance the gated branches in the tree.
-- Hold of revision A, -1.3 ps at FF on one scan-shift endpoint (fix-4);
-  -4.6 ps in fix-5's finishing report, where the hold repair of passes 2
-  and 3 stopped with RSZ-0064 at -1.0 ps on `u_fb_port.cd_data_q[31]`.
-- DRC (145 markers) and routing rules (668) of fix-4, between nets that
-  the fix stage routed and nets that it held: the router does not check
-  every rule (corner and end-of-line spacing, some metal spacing) against
-  held wiring (runs/signoff_4.rst). In fix-5 the router's rule check finds
+- Setup of revision A, -31.4 ps on 13 endpoints in the sign-off run of
+  fix-5 (-17.3 ps in fix-4): the tracker's allocation and snoop-command
+  paths carry about 1,000 ps of logic (the AW ID compare as an OR tree,
+  then the allocation pick), and the tracker entries' clock arrives up
+  to 90 ps before the cluster port's skid registers. Each fix pass
+  repairs on estimated wires and loses 20 to 40 ps when its changed nets
+  are routed around the held ones (runs/fix_2.rst). Fix-5's third pass
+  repaired to a margin of 8 ps and ended 14 ps worse than fix-4 after its
+  reroute and the rule check's round. Next: cut the allocation cone's
+  depth in the RTL, and balance the gated branches in the tree.
+- Hold of revision A, -6.0 ps at FF on 5 fabric snoop-data inputs
+  (`fb_cddata[31]` into `u_fb_port.cd_data_q[31]`) in fix-5, -1.3 ps on
+  one scan-shift endpoint in fix-4. The register is clocked 65 ps after
+  the port budget's reference through a split leaf of the gated
+  `cd_pin_clk` branch, and the hold repair of passes 2 and 3 stopped on
+  it with RSZ-0064 (runs/signoff_5.rst, section 3).
+- DRC (166 markers in the sample) and routing rules (578) of fix-5, 145
+  and 665 in fix-4, between nets that the fix stage routed and nets that
+  it held: the router does not check every rule (corner and end-of-line
+  spacing, some metal spacing) against held wiring (runs/signoff_4.rst,
+  runs/signoff_5.rst). In fix-5 the router's rule check finds
   them after the route and a round routes both nets of each pair again:
   851 pairs before it and 581 after (runs/fix_2.rst, section 7). A route
   of the pairs with the other nets unheld and without guides, which the
@@ -124,23 +128,29 @@ Open, listed in signoff/pending or below:
   router's patches; fixed in the flow (flow/extract.tcl) and gone in
   fix-4.
 - The RTL item failed in fix-3's whole sign-off run (2 outputs, 5,082
-  registers reported different, 40 registers without a partner) and
-  passes alone on the same database (659 s) and on fix-4 (661 s). The
+  registers reported different, 40 registers without a partner), passes
+  alone on the same database (659 s) and on fix-4 (661 s), and passes in
+  fix-5's whole run beside one other sign-off run. The
   item's register-matching search stops after a fixed span of wall-clock
   time, and in the whole run, three runs side by side, its first
   comparison took 54 minutes against 4 alone (runs/signoff_4.rst,
   section 4). Its pending row is removed.
-- Revision B on fix-4: one scan-in slew pin at 0.3224 ns against 0.32 ns
-  and seven nets with partial parasitics (runs/eco_4.rst, section 4).
+- Revision B on fix-5 (runs/eco_4.rst, section 5): one scan-in slew pin
+  at 0.3233 ns against 0.32 ns and seven nets with partial parasitics, as
+  on fix-4; the power and IR groups stop on a net named after ECO 2's new
+  status flop that the layout's netlist lacks; 25 of 30 mutants caught on
+  B's RTL (83.3%, bar 85%); B's configuration has no row in
+  runs/signoff.csv. None of these is traced.
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Run int-2's stages add up to about 3 hours 20 minutes (synthesis
   to placement 19 minutes, the tree 20, global route 4, detailed route 98
   on 11 threads at 26.2 GB, finishing 9), the fix stage to 77 minutes
   (fix-5), each ECO route to 11 to 15 minutes, and each sign-off run to
   one or two hours (three side by side).
-- Clock-pin slew at TT (9 register clock pins over 60 ps in fix-4, worst 114.5 ps, against 14 in fix-3 and 111 in int-2; the `mem_clk` port skew that fix-3 broke passes in fix-4): the fix stage splits the slow
-  leaves of small gated branches (31 and 9 leaves in each run's passes).
-  The gated branches are balanced only by gate delay strings.
+- The gated branches of the tree are balanced only by gate delay
+  strings. Clock-pin slew at TT passes in fix-5 (48.4 ps at worst, 9
+  pins over 60 ps in fix-4), since the fix stage now moves each slow
+  leaf's buffer to its registers.
 - Review rows V-1 to V-4 (serious) from the review of the changed AW
   ordering rule are open, V-4 a hang with every agent rule followed, and
   row B-4 (a read that returns a later WriteBack's data at random seed 3
@@ -160,14 +170,15 @@ Open, listed in signoff/pending or below:
   worst from the cluster port's AR registers into the tracker -6.8 ps, one
   of the open allocation paths. ECO 1's own stall paths had +281.1 ps at
   global route in run eco-5 (runs/eco_4.rst).
-- Both ECOs. Their scripts now route the touched nets and the routed
-  nets over their new cells with every other net held: on fix-4, ECO 1
-  added 3 cells and ECO 2 61, none moved, with no router violation, and
-  `frozen`, `equiv` and `lvs` pass for both (runs/eco_4.rst, section 4);
-  no whole sign-off run of either has been made. ECO 2 alone on revision
-  A (configuration `rosefinch_ha_eco2_alone`) has not been routed to the
-  end. No view of revision B has been built; those of revision A were
-  built on fix-3 (`make views`, all nine files), not yet on fix-4.
+- Both ECOs. Their scripts route the touched nets and the routed nets
+  over their new cells with every other net held: on fix-5, ECO 1 added
+  3 cells and ECO 2 61, none moved before the route, with no router
+  violation (run eco-7). B's whole sign-off run passes `frozen`, `equiv`,
+  `lvs`, the RTL item and 16 other groups (runs/eco_4.rst, section 5).
+  ECO 2 alone on revision A was routed to its end on fix-5; the whole
+  runs of ECO 1 and of ECO 2 alone were not finished in time for this
+  record. The views of A and B were built on fix-5 (run views-2,
+  runs/views_1.rst, section 7).
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
@@ -189,34 +200,39 @@ Open, listed in signoff/pending or below:
 ## Release 1.0
 
 Release 1.0 is **not declared**: neither revision is signed off. The
-best databases are those of run fix-4 (revision A) and of both ECOs on
-it (revision B); their DRC and routing-rule markers between routed and
-held nets, setup and hold remain.
+best databases are those of run fix-5 (revision A) and of both ECOs on
+it (revision B, run eco-7), whose views are built (run views-2). Setup,
+hold, the DRC and routing-rule markers between routed and held nets, and
+B's own misses remain.
 
 - Revision A is the RTL of this repository built by the flow (`make
-  fix`: the flow's routed database and the two fix passes).
+  fix`: the flow's routed database, three fix passes and one round of
+  the router's rule check).
 - Revision B is revision A with ECO 1 (cluster reads and prefetches held
   back while four or fewer general-pool entries are free) and ECO 2 (a
   sticky directory parity status at offset 0x014 of the register port,
   ORed into the interrupt), each a script on the routed database with
   its RTL and test patch in eco/ (doc/revision_b.rst). ECO 1 is not yet
   approved by the processor team; without it, revision B is ECO 2 on
-  revision A (doc/integration.rst, section 10.3).
+  revision A (doc/integration.rst, section 10.3), which was routed on
+  fix-5.
 
-| Target | Revision A (fix-4) | Revision B (both ECOs on fix-4) |
+The following table gives both revisions' figures from their whole
+sign-off runs on fix-5, at commit d60b857.
+
+| Target | Revision A (fix-5) | Revision B (both ECOs on fix-5) |
 |---|---|---|
-| Setup at SS, `clk` | -17.3 ps, 12 endpoints | -17.3 ps, 12 endpoints |
-| Hold at FF | -1.3 ps, 1 endpoint | -1.3 ps, 1 endpoint |
-| Cells added by the ECOs, cells moved | - | 3 + 61, none moved (`frozen` passes) |
-| Equivalence | with the synthesized netlist passes (the RTL item failed on fix-3's netlist, not traced; not run on fix-4) | passes for ECO 1 and for B against their patched RTL |
+| Setup at SS, `clk` | -31.4 ps, 13 endpoints | -31.4 ps, 13 endpoints |
+| Hold at FF | -6.0 ps, 5 endpoints | -6.0 ps, 5 endpoints |
+| Cells added by the ECOs, cells moved | - | 3 + 61, none moved before the route (`frozen` passes) |
+| Equivalence, RTL item | pass | pass, against the patched RTL |
 | LVS | passes | passes |
-| DRC, routing rules | 145 DRC and 668 routing-rule markers between routed and held nets | not run |
-| Electrical, parasitics | pass | one scan-in pin 0.3224 ns against 0.32 ns; seven nets with partial parasitics, not traced |
-| Sign-off | no whole run; fix-3's whole run: SIGNOFF FAIL | no whole run |
-
-The figures of A are from runs/signoff_4.rst (fix-4) and
-runs/signoff_3.rst (fix-3), those of B from the sign-off groups run on
-the ECO databases of fix-4 (runs/eco_4.rst, section 4).
+| DRC, routing rules | 166 DRC markers in the sample, 578 routing-rule markers | 166 and 592 |
+| Clock group | passes (slew 48.4 ps at worst) | passes |
+| Electrical, parasitics | pass | one scan-in pin 0.3233 ns against 0.32 ns; seven nets with partial parasitics |
+| Power, IR drop | 121.2 mW, 1.79% | stopped on a net name of ECO 2 |
+| Mutants | 26 of 30 | 25 of 30 |
+| Sign-off | SIGNOFF FAIL, 23 groups pass (runs/signoff_5.rst) | SIGNOFF FAIL, 20 groups pass (runs/eco_4.rst, section 5) |
 
 ## Building
 
@@ -231,7 +247,8 @@ package rumur.
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage, beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the fix stage, both ECOs and ECO 2 alone, the sign-off runs of the four configurations (three side by side), scan shift simulation and SLVT share on each database, and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
-| `make fix` | revision A's final database: two passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), then the finishing steps (runs/fix_2.rst) |
+| `make fix` | revision A's final database: three passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), one round of the router's rule check whose pairs are routed again, then the finishing steps (runs/fix_2.rst) |
+| `make fix-repair` | trial: the rule check's pairs routed with no net held (flow/route_repair.tcl), not part of `make fix` |
 | `make views` | the hand-off views of a finished database under build/views (runs/views_1.rst) |
 | `make bench` | the sign-off command's design and bench checks |
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
@@ -242,8 +259,8 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-The CI run on a clean checkout of commit 7b32cb7 took 19.5 minutes on 15
-cores beside a sign-off run, most of it synthesis, floorplan repair and
+The CI run on a clean checkout of commit d60b857 took 17.6 minutes on 15
+cores beside two sign-off runs, most of it synthesis, floorplan repair and
 timing-driven placement of the full-size netlist.
 
 ## Layout of the repository
