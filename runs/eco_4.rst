@@ -172,8 +172,38 @@ Group               Revision B on fix-5
 ``record``          stopped: runs/signoff.csv has no row of this configuration
 ==================  ==============================================================
 
+The slew pin's input net is the output of
+``g_bank[2].u_bank.parity_error`` (an SDFHx1's QN), to which ECO 2 adds
+the inverter ``eco2_event_2_gate``, an INVx5 that its script chooses, so the
+flop's weak output drives the extra load. The seven nets and the net that
+stops the power run all touch ECO 2's new status flops. The power run's log shows the
+parasitics reader failing on pin nodes of ``u_csr.parity_bank[1]``
+(STA-1650, "net ... not found"), though the layout's netlist names that
+flop as it names the synthesized ones. The cause lies in how ECO 2's
+script names or connects its flops and was not found.
+
 The run took 61 minutes and ended SIGNOFF FAIL, 20 groups passing, the
 RTL item, the clock group, gate-level simulation and the bench among
 them. The mutant draw of B differs from A's in survivor 15, which no
-test of the B bench sees. The whole runs of ECO 1 and of ECO 2 alone were
-started on the same checkout after it.
+test of the B bench sees.
+
+The whole runs of ECO 1 and of ECO 2 alone were started on the same
+checkout after it (3 jobs each) and had not ended when this record was
+written, 60 minutes in. The groups that had ended by then:
+
+==================  ==============================  ==============================
+Group               ECO 1 on fix-5                  ECO 2 alone on fix-5
+==================  ==============================  ==============================
+pass                size, placement, structure,     size, placement, structure,
+                    grid, design, frozen, equiv,    grid, design, frozen, equiv,
+                    crossings, LVS, macros,         crossings, LVS, macros,
+                    parasitics, electrical,         corners, coverage, bench,
+                    corners, power, IR, coverage,   gate-level simulation
+                    bench, gate-level simulation
+fail                slack and routing, as A         slack and routing, as A;
+                                                    electrical, parasitics,
+                                                    power and IR as B
+==================  ==============================  ==============================
+
+ECO 1 alone passes the electrical, parasitics, power and IR groups, so
+B's misses there come from ECO 2.

@@ -136,11 +136,13 @@ Open, listed in signoff/pending or below:
   comparison took 54 minutes against 4 alone (runs/signoff_4.rst,
   section 4). Its pending row is removed.
 - Revision B on fix-5 (runs/eco_4.rst, section 5): one scan-in slew pin
-  at 0.3233 ns against 0.32 ns and seven nets with partial parasitics, as
-  on fix-4; the power and IR groups stop on a net named after ECO 2's new
-  status flop that the layout's netlist lacks; 25 of 30 mutants caught on
-  B's RTL (83.3%, bar 85%); B's configuration has no row in
-  runs/signoff.csv. None of these is traced.
+  at 0.3233 ns against 0.32 ns, on the output of a bank's parity-error
+  flop, to which ECO 2's script adds an INVx5; seven nets with partial
+  parasitics, as on fix-4, and the power and IR groups stopped by the
+  parasitics reader on pin nodes of ECO 2's new status flop
+  `u_csr.parity_bank[1]`, all on nets of ECO 2's new flops, the cause not
+  found; 25 of 30 mutants caught on B's RTL (83.3%, bar 85%); B's
+  configuration has no row in runs/signoff.csv.
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Run int-2's stages add up to about 3 hours 20 minutes (synthesis
   to placement 19 minutes, the tree 20, global route 4, detailed route 98
@@ -175,9 +177,10 @@ Open, listed in signoff/pending or below:
   3 cells and ECO 2 61, none moved before the route, with no router
   violation (run eco-7). B's whole sign-off run passes `frozen`, `equiv`,
   `lvs`, the RTL item and 16 other groups (runs/eco_4.rst, section 5).
-  ECO 2 alone on revision A was routed to its end on fix-5; the whole
-  runs of ECO 1 and of ECO 2 alone were not finished in time for this
-  record. The views of A and B were built on fix-5 (run views-2,
+  ECO 2 alone on revision A was routed to its end on fix-5. The whole
+  runs of ECO 1 and of ECO 2 alone had not ended when this was written:
+  ECO 1 had passed 18 groups, electrical, parasitics, power and IR among
+  them, and failed slack and routing as A; ECO 2 alone failed as B. The views of A and B were built on fix-5 (run views-2,
   runs/views_1.rst, section 7).
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
