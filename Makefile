@@ -121,12 +121,29 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 	test -f $(FIX)/5_route.odb && \
 	$(call ROUTE_AGAIN,fix,$(FIX_CORES),$(1))
 
+# Last step: setup and hold repaired by swaps between the RVT, LVT and
+# SLVT twins of a cell, which keep its outline and pins, on the extraction
+# of the cleaned routing (flow/vt_swap.tcl). No wire changes, so nothing
+# of the margin is lost to a reroute. The setup margin covers the gap
+# between the flow's extraction and sign-off's timing (0.0 ps on fix-5's
+# setup, 1.4 ps on its hold at FF, runs/fix_2.rst, section 8).
+VT_SETUP_MARGIN ?= 5
+VT_HOLD_MARGIN  ?= 3
+FIX_VT = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_8_extract_vt \
+	  EXTRACT_DB=$(FIX)/5_route EXTRACT_SPEF=$(FIX)/5_0_vt.spef >/dev/null && \
+	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt_swap \
+	  VT_SPEF=$(FIX)/5_0_vt.spef VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 >/dev/null
+
 fix: final
 	rm -f $(FIX)/5_route.odb $(FIX)/6_*
 	$(call FIX_PASS,1,$(RESULTS)/5_route,$(REPORTS)/5_route_drc.rpt,0)
 	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,0)
 	$(call FIX_PASS,3,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,$(FIX_LAST_SETUP_MARGIN))
 	$(call ROUTE_CLEAN,fix,$(FIX_CORES),fix,route_again)
+	$(FIX_VT)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
 
 # Trial: the pairs that the rule check finds routed with every other net

@@ -84,10 +84,14 @@ set clear      [gate NOR3x2_ASAP7_75t_R parity_clear [dict create A $same B $cor
 
 # Each bank's flop drives one wire to the register block, through an
 # inverter placed beside it, and the priority below reads only the inverted
-# events. Banks 2 and 3 lie about 146 um from the block, hence x5.
+# events. The flop's output also drives its scan chain's next input: with
+# an INVx5 (2.70 fF) on bank 2's output, that input saw 323 ps at SS
+# against 320 (run eco-7), so the inverter is the smallest (INVx1,
+# 0.58 fF), which drives the 146 um to the block from banks 2 and 3 within
+# its 46 fF limit.
 set events {}
 for {set bank 0} {$bank < 4} {incr bank} {
-  lappend events [gate INVx5_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
+  lappend events [gate INVx1_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
 }
 set any [gate OR4x1_ASAP7_75t_R any_event [dict create A [lindex $events 0] B [lindex $events 1] \
                                               C [lindex $events 2] D [lindex $events 3]]]
@@ -116,7 +120,10 @@ foreach bit {0 1} first [list $first_0 $first_1] {
   set keep   [gate NOR3x1_ASAP7_75t_R bank_${bit}_keep [dict create A $load B $clear C $held_n]]
   set either [gate NOR2x1_ASAP7_75t_R bank_${bit}_either [dict create A $take B $keep]]
   set next   [gate NOR2x1_ASAP7_75t_R bank_${bit}_next [dict create A $core_reset B $either]]
-  scan_flop "u_csr.parity_bank\[$bit\]\$_SDFFE_PN0P_" $next $clk_neighbour $held_n
+  # Revision A's database keeps the netlist's escapes in its names
+  # (u_csr.w1c_seen\[0\]$_DFF_P_), and so must a new flop: without them
+  # the parasitics' pin names of run eco-7 matched no cell
+  scan_flop "u_csr.parity_bank\\\[$bit\\\]\$_SDFFE_PN0P_" $next $clk_neighbour $held_n
   lappend bank_n $held_n
 }
 

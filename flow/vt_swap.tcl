@@ -1,0 +1,229 @@
+# ============================================================================
+# vt_swap.tcl  Last setup and hold repair by threshold-voltage swaps only
+# ============================================================================
+
+# Run by the flow's "run" target in the fix variant, after the rule-check
+# rounds: VT_SPEF names the extraction of the variant's 5_route (written by
+# extract.tcl in a session of its own). Each reroute of the fix passes lost
+# 20 to 40 ps of the setup that their repairs had reached on estimated wires
+# (runs/fix_2.rst, sections 6 and 7). A swap between the kit's RVT, LVT and
+# SLVT twins keeps the cell's outline and pins, so the wiring stays as it is
+# and the extraction stays valid: setup is repaired here to a small margin
+# by swaps to faster twins, and the last hold misses at FF by swaps of their
+# data path's cells to slower twins. No cell moves and no wire changes; the
+# script stops if a swap would change a cell's outline or pins.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_8_vt_start.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_8_vt_start.sdc
+load_design 5_8_vt_start.odb 5_8_vt_start.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(VT_SPEF)
+}
+set block [ord::get_db_block]
+# Times in the platform's unit, ps
+set setup_margin $::env(VT_SETUP_MARGIN)
+set hold_margin  $::env(VT_HOLD_MARGIN)
+
+proc vt_summary {label} {
+  foreach corner {slow fast} {
+    puts [format "vt_swap: %s at %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $label $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
+  puts "vt_swap: $label: setup endpoints failing [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+}
+
+# Each cell's master, place and orientation before the swaps
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation] [$inst getOrient]]
+}
+
+# The twin of a master in another flavour: the kit's names end in _R, _L
+# and _SL for RVT, LVT and SLVT
+proc twin_master {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster "$stem$flavour"]
+}
+
+# Outline and pin shapes of two masters match
+proc same_layout {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+vt_summary "start"
+
+# ----------------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------------
+
+# Endpoints under a margin with the data path's cells of the worst path to
+# each, as names: path objects do not outlive a change of the netlist
+proc failing_paths {delay margin} {
+  set found {}
+  foreach end [sta::find_timing_paths -path_delay $delay -group_path_count 2000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set cells {}
+    set data 0
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port]} {
+        set data 1
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$db_inst getMaster] isSequential]} {
+        # The launching register: the data path starts behind it
+        set data 1
+        continue
+      }
+      if {$data && [lsearch -exact $cells [$db_inst getName]] < 0} {
+        lappend cells [$db_inst getName]
+      }
+    }
+    lappend found [list [get_full_name [$end pin]] $cells]
+  }
+  return $found
+}
+
+proc output_pin {name} {
+  return [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+}
+
+# One swap of a cell to its twin of the given step (faster or slower),
+# or "" where it has none of the same layout
+proc twin_of {name step} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  if {![regexp {_(R|L|SL)$} [$master getName] -> flavour]} {
+    return ""
+  }
+  set next [dict get [dict create faster {R L L SL SL {}} slower {SL L L R R {}}] $step]
+  set flavour [dict get $next $flavour]
+  if {$flavour eq ""} {
+    return ""
+  }
+  set twin [twin_master $master $flavour]
+  if {$twin eq "NULL" || ![same_layout $master $twin]} {
+    return ""
+  }
+  return [$twin getName]
+}
+
+proc swap {name master} {
+  # The cell has a view in each corner: one names it
+  replace_cell [get_cells $name] [lindex [get_lib_cells $master] 0]
+}
+
+# ----------------------------------------------------------------------------
+# Setup: swaps to faster twins
+# ----------------------------------------------------------------------------
+
+# The resizer's swap move marks the cell's nets for an incremental global
+# route, and without a global route in the session its first swap ended in
+# a segmentation fault in the global router. The route here only serves
+# that bookkeeping: the extraction stays the parasitics of every net.
+global_route -congestion_iterations 30 -allow_congestion
+est::set_parasitics_src detailed_routing
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp \
+  -max_passes $::env(VT_SETUP_PASSES)
+vt_summary "after setup swaps"
+
+# ----------------------------------------------------------------------------
+# Hold at FF: a cell of the data path of each miss goes to a slower twin,
+# from the endpoint back, while the setup slack through the cell keeps the
+# setup margin and 30 ps more
+# ----------------------------------------------------------------------------
+
+set hold_swaps 0
+for {set round 1} {$round <= $::env(VT_HOLD_ROUNDS)} {incr round} {
+  set paths [failing_paths min $hold_margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set swapped 0
+  foreach path $paths {
+    lassign $path end_name cells
+    set end_pin [get_pins $end_name]
+    if {[get_property $end_pin slack_min] >= $hold_margin} {
+      continue
+    }
+    foreach name [lreverse $cells] {
+      set twin [twin_of $name slower]
+      if {$twin eq ""} {
+        continue
+      }
+      set setup_slack [get_property [output_pin $name] slack_max]
+      if {$setup_slack eq "" || $setup_slack < $setup_margin + 30} {
+        continue
+      }
+      swap $name $twin
+      incr swapped
+      incr hold_swaps
+      break
+    }
+  }
+  puts "vt_swap: hold round $round: [llength $paths] endpoints under the margin, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+vt_summary "after the swaps"
+
+# ----------------------------------------------------------------------------
+# Every change must be a swap between twins of one layout
+# ----------------------------------------------------------------------------
+
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "vt_swap: new cell $name"
+  }
+  lassign [dict get $before $name] master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    error "vt_swap: cell $name moved"
+  }
+  if {[$inst getMaster] ne $master} {
+    if {![same_layout $master [$inst getMaster]]} {
+      error "vt_swap: $name changed from [$master getName] to [[$inst getMaster] getName], another layout"
+    }
+    incr swaps
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "vt_swap: [expr {[dict size $before] - [llength [$block getInsts]]}] cells removed"
+}
+puts "vt_swap: $swaps cells swapped ($hold_swaps of them to a slower twin for hold), none moved"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
