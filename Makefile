@@ -23,7 +23,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final fix fix-repair signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final fix fix-vt fix-repair signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -143,6 +143,14 @@ fix: final
 	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,0)
 	$(call FIX_PASS,3,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,$(FIX_LAST_SETUP_MARGIN))
 	$(call ROUTE_CLEAN,fix,$(FIX_CORES),fix,route_again)
+	$(FIX_VT)
+	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
+
+# Restart of the fix stage from its cleaned routing (5_8_vt_start)
+fix-vt:
+	cp $(FIX)/5_8_vt_start.odb $(FIX)/5_route.odb
+	cp $(FIX)/5_8_vt_start.sdc $(FIX)/5_route.sdc
+	rm -f $(FIX)/6_*
 	$(FIX_VT)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
 
