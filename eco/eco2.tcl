@@ -84,14 +84,13 @@ set clear      [gate NOR3x2_ASAP7_75t_R parity_clear [dict create A $same B $cor
 
 # Each bank's flop drives one wire to the register block, through an
 # inverter placed beside it, and the priority below reads only the inverted
-# events. The flop's output also drives its scan chain's next input: with
-# an INVx5 (2.70 fF) on bank 2's output, that input saw 323 ps at SS
-# against 320 (run eco-7), so the inverter is the smallest (INVx1,
-# 0.58 fF), which drives the 146 um to the block from banks 2 and 3 within
-# its 46 fF limit.
+# events. The flop's output also drives its scan chain's next input, which
+# saw 323 ps at SS against 320 with an INVx5 (2.70 fF) on bank 2's output
+# (run eco-7). An INVx2 (1.11 fF) takes 1.6 fF off that net. INVx1 was too
+# weak for the 146 um from banks 2 and 3 (374 ps at global route).
 set events {}
 for {set bank 0} {$bank < 4} {incr bank} {
-  lappend events [gate INVx1_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
+  lappend events [gate INVx2_ASAP7_75t_R event_$bank [dict create A [lindex $event_n $bank]]]
 }
 set any [gate OR4x1_ASAP7_75t_R any_event [dict create A [lindex $events 0] B [lindex $events 1] \
                                               C [lindex $events 2] D [lindex $events 3]]]
