@@ -80,7 +80,9 @@ ROUTE_AGAIN = for round in 2 3; do \
 # by strip (flow/route_check.tcl, 19 GB a strip at a quarter of the die),
 # and route_again.tcl routes both nets of each pair that it finds again,
 # with the others held. In run fix-5 a round took 22 minutes and left two
-# thirds of the pairs, so one round runs. A round that finds no pair ends
+# thirds of the pairs, and a second round's route grew to 47.7 GB in its
+# eighth iteration and was ended by the kernel (runs/fix_2.rst, section
+# 8), so one round runs. A round that finds no pair ends
 # the loop; $(1) is the variant, $(2) the thread count, $(3) a name for
 # the logs, $(4) the script that routes the pairs.
 CHECK_STRIPS ?= 4
@@ -123,7 +125,8 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 
 # Last step: setup and hold repaired by swaps between the RVT, LVT and
 # SLVT twins of a cell, which keep its outline and pins, on the extraction
-# of the cleaned routing (flow/vt_swap.tcl). No wire changes, so nothing
+# of the cleaned routing (flow/vt_swap.tcl), made on the database by
+# flow/vt_apply.tcl. No wire changes, so nothing
 # of the margin is lost to a reroute. The setup margin covers the gap
 # between the flow's extraction and sign-off's timing (0.0 ps on fix-5's
 # setup, 1.4 ps on its hold at FF, runs/fix_2.rst, section 8).
@@ -135,7 +138,10 @@ FIX_VT = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt_swap \
 	  VT_SPEF=$(FIX)/5_0_vt.spef VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
-	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 >/dev/null
+	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 VT_SWAPS=$(FIX)/5_8_vt_swaps.txt >/dev/null && \
+	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_8_vt_apply \
+	  VT_SWAPS=$(FIX)/5_8_vt_swaps.txt >/dev/null
 
 fix: final
 	rm -f $(FIX)/5_route.odb $(FIX)/6_*

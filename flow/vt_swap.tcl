@@ -11,7 +11,8 @@
 # and the extraction stays valid: setup is repaired here to a small margin
 # by swaps to faster twins, and the last hold misses at FF by swaps of their
 # data path's cells to slower twins. No cell moves and no wire changes; the
-# script stops if a swap would change a cell's outline or pins.
+# script stops if a swap would change a cell's outline or pins. It writes
+# the swaps to VT_SWAPS, and vt_apply.tcl makes them on the database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -225,5 +226,14 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 puts "vt_swap: $swaps cells swapped ($hold_swaps of them to a slower twin for hold), none moved"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The resizer's swaps took the wires off the swapped cells' nets (62 open
+# nets in run fix-6's first sign-off), so this session's database is not
+# written: vt_apply.tcl swaps the masters on the start database with odb
+# alone, which keeps every wire.
+set list [open $::env(VT_SWAPS) w]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne [lindex [dict get $before [$inst getName]] 0]} {
+    puts $list [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+close $list

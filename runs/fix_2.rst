@@ -292,3 +292,55 @@ reads as its own and checks against every rule (flow/route_repair.tcl,
   stopped to give its memory to the sign-off run and the ECO routes.
 
 Whether its repair iterations clear the pairs is not known.
+
+8 Run fix-6: threshold-voltage swaps on the cleaned routing
+============================================================
+
+Each reroute of the fix stage loses setup that its repair reached on
+estimated wires, and fix-5 ended at -31.4 ps of setup at SS and -6.0 ps
+of hold at FF in its sign-off run. A swap between a cell's RVT, LVT and
+SLVT twins keeps the outline and the pin shapes, so it needs no wire and
+leaves the extraction valid. The fix stage now ends with
+flow/vt_swap.tcl on the extraction of its cleaned routing:
+
+- setup is repaired with the resizer's swap move alone
+  (``repair_timing -sequence vt_swap``) to a margin of 5 ps;
+- each hold miss at FF under 3 ps gets one cell of its data path swapped
+  to the slower twin, from the endpoint back, where the cell's setup
+  slack keeps 35 ps;
+- the script stops if a cell moved, was added or removed, or changed to
+  a master of another outline or other pins.
+
+The resizer's swap move marks the cell's nets for an incremental global
+route. Without a global route in the session its first swap ended in a
+segmentation fault in the global router (two trials), so the script runs
+one first and then sets the parasitics' source to the extraction.
+
+Run fix-6 is this step on fix-5's cleaned routing (``make fix-vt``, 12
+threads, 10.6 minutes with the finishing steps). The flow's figures on
+the extraction, before and after:
+
+=============================  ==================  ==================
+Figure (OpenROAD, extracted)   fix-5               fix-6
+=============================  ==================  ==================
+Setup at SS                    -31.4 ps, 13 ep.    +4.3 ps
+Setup TNS at SS                -233.6 ps           0
+Hold at SS                     +10.4 ps            +19.0 ps
+Hold at FF                     -4.6 ps, 5 ep.      +3.1 ps
+Cells swapped                  -                   20 to a faster twin,
+                                                   10 to a slower one
+=============================  ==================  ==================
+
+The setup swaps stopped 0.7 ps short of the margin (RSZ-0062): the
+remaining cells of the worst path, ``u_tracker.snoop_cmd_valid`` to
+``u_tracker.mem_cmd_ptr[1]``, have no faster twin. The hold swaps took
+two rounds. Sign-off's hold at FF read 1.4 ps worse than the flow's on
+fix-5 (-6.0 against -4.6 ps), and its setup the same.
+
+A second round of the rule check ran on fix-5 first. It found 744 markers
+and routed the 806 nets of their pairs again. Its router iterations took
+26.6, 21.4, 23.3, 5.6 and 4.5 minutes with 2,330, 1,178, 1,072, 226 and
+66 violations left, then 9 twice, and the kernel ended it for memory in
+the eighth iteration (the router's stubborn-tile pass) at 47.7 GB, with
+nothing else of size running. The committed flow keeps one round, and
+fix-6 starts from fix-5's first round.
