@@ -11,18 +11,19 @@ load_design 5_8_vt_start.odb 5_8_vt_start.sdc
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Wires before
-proc wire_lengths {block} {
-  set lengths {}
+# Wires before, by their database id, which a destroyed and rebuilt wire
+# does not keep
+proc wire_ids {block} {
+  set ids {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      dict set lengths [$net getName] [$wire getLength]
+      dict set ids [$net getName] [$wire getId]
     }
   }
-  return $lengths
+  return $ids
 }
-set before [wire_lengths $block]
+set before [wire_ids $block]
 
 # Swaps
 set file [open $::env(VT_SWAPS)]
@@ -45,11 +46,11 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Wires after
-set after [wire_lengths $block]
+set after [wire_ids $block]
 if {$after ne $before} {
   set changed 0
-  dict for {name length} $before {
-    if {![dict exists $after $name] || [dict get $after $name] != $length} {
+  dict for {name id} $before {
+    if {![dict exists $after $name] || [dict get $after $name] != $id} {
       incr changed
     }
   }

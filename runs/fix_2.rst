@@ -316,6 +316,14 @@ route. Without a global route in the session its first swap ended in a
 segmentation fault in the global router (two trials), so the script runs
 one first and then sets the parasitics' source to the extraction.
 
+The resizer's swaps also took the wires off the nets of every cell that
+they swapped. The first sign-off run of fix-6 stopped in LVS with 62 open
+nets, each on a cell that the setup repair had swapped, while the nets of
+the hold swaps, made with ``replace_cell``, kept their wires. The session
+therefore writes only its list of swaps, and flow/vt_apply.tcl makes them
+on the start database with odb's ``swapMaster``, comparing every net's
+wire before and after. The figures below are those of the second run.
+
 Run fix-6 is this step on fix-5's cleaned routing (``make fix-vt``, 12
 threads, 10.6 minutes with the finishing steps). The flow's figures on
 the extraction, before and after:
