@@ -279,6 +279,7 @@
     shared_cases();
     id_order_deep();
     aw_id_order_deep();
+    ar_id_full_case();
     aw_pass_same_line_case();
     check_end(1'b1);
   endtask
@@ -464,6 +465,79 @@
       hold_snoops(other, 1'b0);
       wait_idle(3000);
     end
+  endtask
+
+  // ==========================================================================
+  // AR ID table at the cluster's read limit
+  // ==========================================================================
+
+  // Cluster reads of distinct IDs wait for snoops that the fabric holds.
+  // They are as many as the cluster may keep in the general pool in
+  // revision B, which leaves four entries to the fabric and to writes, so
+  // there the last read takes the highest AR ID entry that the cluster
+  // reaches. A read that repeats the last ID follows at once. The snoops are
+  // then answered one at a time, so the pool has room for the repeat long
+  // before the older read of its ID is answered, and until that answer the
+  // repeat must neither reach memory nor be answered. The agent matches an
+  // R to the oldest read of its ID, so an early R shows as the older read
+  // being done. The last read is sent on an even and then on an odd cycle,
+  // so that it enters the table on both phases of any two-cycle pattern.
+  task automatic ar_id_full_case();
+    localparam int READS = GENERAL_FREE - 4;
+    ha_txn stuck [$];
+    ha_txn again;
+    line_t lines [$];
+    line_t again_line;
+    int    snoops_before;
+    quiet_channels();
+    for (int i = 0; i < READS; i++) begin
+      lines.push_back(make_line(i % 4, 8'hB4 + i / 4, 36));
+      make_present(FB, lines[i], 1'b0, 1);
+    end
+
+    for (int phase = 0; phase < 2; phase++) begin
+      hold_snoops(FB, 1'b1);
+      stuck.delete();
+      snoops_before = u_fb.ac_accepted;
+      for (int i = 0; i < READS - 1; i++)
+        stuck.push_back(send(CL, OP_READ_ONCE, lines[i], 120 + i));
+      while (!stuck[READS-2].accepted)
+        @(negedge clk);
+      clocks(10);
+
+      // last read and its repeat
+      while (cycle % 2 != phase)
+        @(negedge clk);
+      stuck.push_back(send(CL, OP_READ_ONCE, lines[READS-1], 120 + READS - 1));
+      again_line = make_line(2 * phase, 8'hB8, 36);
+      again      = send(CL, OP_READ_ONCE, again_line, 120 + READS - 1);
+      wait_snoop(FB, snoops_before, 500);
+
+      // one answer at a time, in AC order
+      for (int k = 0; k < READS; k++) begin
+        clocks(30);
+        if (dram_reads.exists(again_line))
+          tb_error($sformatf("%s read from memory while %s waits for a snoop (%0d of %0d reads open)",
+                             again.describe(), stuck[READS-1].describe(), READS - k, READS));
+        for (int i = k; i < READS; i++)
+          if (stuck[i].done)
+            tb_error($sformatf("%s answered before its snoop (%0d of %0d reads open)", stuck[i].describe(),
+                               READS - k, READS));
+        answer_one_snoop(FB);
+        wait_txn(stuck[k], 2000);
+      end
+      wait_txn(again, 3000);
+      if (again.done && again.t_done <= stuck[READS-1].t_done)
+        tb_error($sformatf("%s answered at cycle %0d, not after %s at cycle %0d", again.describe(), again.t_done,
+                           stuck[READS-1].describe(), stuck[READS-1].t_done));
+      hold_snoops(FB, 1'b0);
+      wait_idle(3000);
+    end
+  endtask
+
+  task automatic test_ar_id_full();
+    ar_id_full_case();
+    check_end(1'b1);
   endtask
 
   // ==========================================================================

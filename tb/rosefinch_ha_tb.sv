@@ -1049,6 +1049,7 @@ module rosefinch_ha_tb;
       "workload":   test_workload();
       "random":     test_random();
       "order":      test_order();
+      "ar_id_full": test_ar_id_full();
       "same_set":   test_same_set();
       "races":      test_races();
       "evict":      test_evict();

@@ -195,6 +195,14 @@ Open, listed in signoff/pending or below:
   own W data, which no searching entry does; the check set it aside in
   the last run, proved it equivalent in an earlier one and left it
   undecided in another.
+- Mutant 15 of B's draw (bit 13 of the cluster port's AR ID table read
+  inverted) lets a read pass an older read of its ID. Under ECO 1 the
+  cluster keeps at most 14 reads, so only the fourteenth takes that entry,
+  and the deep AR ID case's repeat of its ID waited for the pool until
+  every snoop was answered at once. The case `ar_id_full` in `test=order`
+  (also run alone as `test=ar_id_full`) answers the snoops one at a time,
+  and fails on hand-made copies of the mutant on A's and on B's RTL. The
+  mutant group has not been run again.
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 - The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
