@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =============================================================
-Runs fix-2 to fix-5: reroute of the changed nets, others held
+Runs fix-2 to fix-6: reroute of the changed nets, others held
 =============================================================
 
 1 Cause
@@ -323,9 +323,15 @@ the hold swaps, made with ``replace_cell``, kept their wires. The session
 therefore writes only its list of swaps, and flow/vt_apply.tcl makes them
 on the start database with odb's ``swapMaster``, comparing every net's
 wire before and after. The figures below are those of the second run.
+The check was seen to fail on two bad inputs: a swap of ``_090182_`` from
+INVx1 to INVx3 (another outline) and a copy of the script that destroys
+the wire of ``net703`` after the swaps ("1 nets lost or changed their
+wires"). On fix-6 it swapped 30 cells and found all 102,648 wires
+unchanged.
 
 Run fix-6 is this step on fix-5's cleaned routing (``make fix-vt``, 12
-threads, 10.6 minutes with the finishing steps). The flow's figures on
+threads): about 7 minutes for the extraction, the swaps and their
+application, and 7.5 for the finishing steps. The flow's figures on
 the extraction, before and after:
 
 =============================  ==================  ==================
@@ -339,14 +345,14 @@ Cells swapped                  -                   20 to a faster twin,
                                                    10 to a slower one
 =============================  ==================  ==================
 
-The setup swaps stopped 0.7 ps short of the margin (RSZ-0062): the
-remaining cells of the worst path, ``u_tracker.snoop_cmd_valid`` to
-``u_tracker.mem_cmd_ptr[1]``, have no faster twin. The hold swaps took
+The setup swaps stopped 0.7 ps short of the margin (RSZ-0062, no further
+swap gained) on the worst path, ``u_tracker.snoop_cmd_valid`` to
+``u_tracker.mem_cmd_ptr[1]``. The hold swaps took
 two rounds. Sign-off's hold at FF read 1.4 ps worse than the flow's on
 fix-5 (-6.0 against -4.6 ps), and its setup the same.
 
-A second round of the rule check ran on fix-5 first. It found 744 markers
-and routed the 806 nets of their pairs again. Its router iterations took
+A second round of the rule check ran on fix-5 first (trial fix-5b). It
+found 744 markers and routed the 806 nets of their pairs again. Its router iterations took
 26.6, 21.4, 23.3, 5.6 and 4.5 minutes with 2,330, 1,178, 1,072, 226 and
 66 violations left, then 9 twice, and the kernel ended it for memory in
 the eighth iteration (the router's stubborn-tile pass) at 47.7 GB, with

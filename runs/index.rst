@@ -261,6 +261,26 @@ clock tree exists. The records that decided something follow the table.
      - 3,972 router violations after iteration 0 (45 minutes)
      - not finished
 
+   * - ``fix-6``
+     - fix-5's cleaned routing with threshold-voltage swaps for setup and
+       hold (flow/vt_swap.tcl, flow/vt_apply.tcl), GDS
+     - +4.3 (func, SS, sign-off)
+     - 0
+     - +1.7 (FF, sign-off)
+     - 0 (global route)
+     - LVS passes; 166 DRC and 578 routing-rule markers, as fix-5
+     - 20 cells to a faster twin, 10 to a slower one, no wire changed
+
+   * - ``fix-5b``
+     - a second rule-check round on fix-5 (806 nets routed again, trial)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 9 router violations after 7 iterations; ended by the kernel at
+       47.7 GB in the eighth
+     - not finished
+
    * - ``eco-7``
      - ECO 1 and ECO 2 on fix-5's database, and ECO 2 alone, GDS
      - -31.4 (func, SS, sign-off of B)
@@ -268,6 +288,16 @@ clock tree exists. The records that decided something follow the table.
      - -6.0 (FF)
      - 0 (global route)
      - 0 router violations; LVS passes, 592 routing-rule markers in B
+     - 3 and 61 cells added, none moved before the route
+
+   * - ``eco-8``
+     - ECO 1 and ECO 2 on fix-6's database, and ECO 2 alone, GDS
+     - +4.3 (func, SS, sign-off of B)
+     - 0
+     - +1.7 (FF)
+     - 0 (global route)
+     - 0 router violations; LVS passes, 168 DRC markers in B, 581
+       routing-rule markers in ECO 1
      - 3 and 61 cells added, none moved before the route
 
    * - ``views-1``
@@ -378,10 +408,12 @@ Records:
 - eco_2.rst: both ECOs on int-2 through global route, with equivalence
 - eco_3.rst: ECO 1's detailed route on int-2's routed database
 - fix_2.rst: the fix stage's reroute with the other nets held, runs fix-2
-  to fix-5 and trial repair-1
+  to fix-6 and trials repair-1 and fix-5b
 - eco_4.rst: the ECO routes with the other nets held, runs eco-4 to eco-6
 - signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1 and
   revision B (eco-5)
 - signoff_4.rst: the sign-off groups run on fix-4, and the RTL item run
   alone on fix-3 and fix-4
 - signoff_5.rst: the whole sign-off run of revision A on fix-5
+- signoff_6.rst: the sign-off runs of A, ECO 1, B and ECO 2 alone on
+  fix-6

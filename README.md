@@ -15,7 +15,7 @@ macros), snooped where the other agent may hold the line, and served from
 or written to memory through a 64-line data buffer (four 128x64 two-port
 macros). The SoC has two instances, one per DDR5 subchannel.
 
-![Routed revision A, run fix-5: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix5.png)
+![Routed revision A, run fix-5, whose wiring fix-6 keeps: directory row on the north edge, buffer group south-east; grey is standard-cell density](runs/routed_fix5.png)
 
 The design is **not signed off**. Revision A's database is run int-2's
 routed database after the fix stage (`make fix`): three passes that
@@ -61,12 +61,12 @@ timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk` | 1.111 ns, setup at SS with OCV | -31.4 ps (13 endpoints, TNS -0.234 ns) in the sign-off run of fix-5, `u_tracker.snoop_cmd_valid` to `u_tracker.mem_cmd_ptr[1]` and the tracker's allocation paths; not met. fix-4: -17.3 ps (12 endpoints); int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-5 on int-2 (RTL of 6b667fb, flow of 98f5b2b) |
+| Core clock `clk` | 1.111 ns, setup at SS with OCV | +4.3 ps in the sign-off run of fix-6 (worst path `u_tracker.snoop_cmd_valid` to `u_tracker.mem_cmd_ptr[1]`); met. fix-5: -31.4 ps (13 endpoints); int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-6 on int-2 (RTL of 6b667fb, flow of ae06804) |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
-| Hold at FF | met | -6.0 ps at FF (5 endpoints, `fb_cddata[31]` into `u_fb_port.cd_data_q[31]`) in the sign-off run of fix-5; not met. fix-4: -1.3 ps; int-2: -21.1 ps at FF, -23.6 ps at SS | fix-5 on int-2 |
+| Hold at FF | met | +1.7 ps at FF in the sign-off run of fix-6 (a fabric snoop-data input); met. fix-5: -6.0 ps (5 endpoints); int-2: -21.1 ps at FF, -23.6 ps at SS | fix-6 on int-2 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
-| SLVT share | at most 35% of cells | 11.37% of 101,047 cells on the final database (tests/check_vt.py) | fix-5 on int-2 |
+| SLVT share | at most 35% of cells | 11.39% of 101,047 cells on the final database (tests/check_vt.py) | fix-6 on int-2 |
 | Cells | about 50,000 planned; planned size corrected to the measured count | 90,009 at synthesis of the current RTL; 108,127 instances at global route | int-2, 6b667fb |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
@@ -74,10 +74,10 @@ timing figure that involves a macro is an estimate.
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
 | Mutants | 85% caught | 86.7% (26 of 30), control logic 95% (19 of 20) | sign-off run of int-2, bench of c7c71c1 |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
-| Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-5 on int-2 |
-| Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-5 on int-2 |
+| Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-6 on int-2 |
+| Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-6 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: fix-5's whole run SIGNOFF FAIL, 23 groups pass; setup, hold, DRC and routing rules open in signoff/pending (runs/signoff_5.rst). B on fix-5: see section Release 1.0 | fix-5 on int-2 |
+| Sign-off | SIGNOFF PASS for A and B | A: fix-6's whole run SIGNOFF FAIL, 25 groups pass; DRC and routing rules open in signoff/pending, and slack failed only on the two pending rows that the run showed to be stale, now removed (runs/signoff_6.rst). B on fix-6: see section Release 1.0 | fix-6 on int-2 |
 
 ## What is closed and what is open
 
@@ -97,32 +97,25 @@ simulation, the bench, coverage, mutants and the goals pass
 
 Open, listed in signoff/pending or below:
 
-- Setup of revision A, -31.4 ps on 13 endpoints in the sign-off run of
-  fix-5 (-17.3 ps in fix-4): the tracker's allocation and snoop-command
-  paths carry about 1,000 ps of logic (the AW ID compare as an OR tree,
-  then the allocation pick), and the tracker entries' clock arrives up
-  to 90 ps before the cluster port's skid registers. Each fix pass
-  repairs on estimated wires and loses 20 to 40 ps when its changed nets
-  are routed around the held ones (runs/fix_2.rst). Fix-5's third pass
-  repaired to a margin of 8 ps and ended 14 ps worse than fix-4 after its
-  reroute and the rule check's round. Next: cut the allocation cone's
-  depth in the RTL, and balance the gated branches in the tree.
-- Hold of revision A, -6.0 ps at FF on 5 fabric snoop-data inputs
-  (`fb_cddata[31]` into `u_fb_port.cd_data_q[31]`) in fix-5, -1.3 ps on
-  one scan-shift endpoint in fix-4. The register is clocked 65 ps after
-  the port budget's reference through a split leaf of the gated
-  `cd_pin_clk` branch, and the hold repair of passes 2 and 3 stopped on
-  it with RSZ-0064 (runs/signoff_5.rst, section 3).
-- DRC (166 markers in the sample) and routing rules (578) of fix-5, 145
-  and 665 in fix-4, between nets that the fix stage routed and nets that
-  it held: the router does not check every rule (corner and end-of-line
+- Setup and hold of revision A are met in the sign-off run of fix-6
+  (+4.3 ps at SS, +1.7 ps at FF). The fix stage now ends with swaps
+  between a cell's RVT, LVT and SLVT twins on the extraction of its
+  routing, which change no wire (runs/fix_2.rst, section 8). The tracker's
+  allocation paths still carry about 1,000 ps of logic, so their margin
+  is small, and the allocation cone's depth in the RTL is not cut.
+- DRC (166 markers in the sample) and routing rules (578) of fix-5 and
+  fix-6, which have the same wiring, 145 and 665 in fix-4, between nets
+  that the fix stage routed and nets that it held: the router does not check every rule (corner and end-of-line
   spacing, some metal spacing) against held wiring (runs/signoff_4.rst,
   runs/signoff_5.rst). In fix-5 the router's rule check finds
   them after the route and a round routes both nets of each pair again:
   851 pairs before it and 581 after (runs/fix_2.rst, section 7). A route
   of the pairs with the other nets unheld and without guides, which the
   router checks against every rule (`make fix-repair`), took 45 minutes
-  for its first iteration and was stopped; not concluded.
+  for its first iteration and was stopped; not concluded. A second round
+  of the rule check (trial fix-5b) left 9 router violations after seven
+  iterations and was ended by the kernel at 47.7 GB in the eighth, with
+  nothing else of size running (runs/fix_2.rst, section 8).
 - fix-3's wiring (runs/signoff_3.rst, section 3): fix.tcl extracted in
   the session that saved the database, and the reordering dropped the
   router's patches; fixed in the flow (flow/extract.tcl) and gone in
@@ -135,14 +128,18 @@ Open, listed in signoff/pending or below:
   time, and in the whole run, three runs side by side, its first
   comparison took 54 minutes against 4 alone (runs/signoff_4.rst,
   section 4). Its pending row is removed.
-- Revision B on fix-5 (runs/eco_4.rst, section 5): one scan-in slew pin
-  at 0.3233 ns against 0.32 ns, on the output of a bank's parity-error
-  flop, to which ECO 2's script adds an INVx5; seven nets with partial
-  parasitics, as on fix-4, and the power and IR groups stopped by the
-  parasitics reader on pin nodes of ECO 2's new status flop
-  `u_csr.parity_bank[1]`, all on nets of ECO 2's new flops, the cause not
-  found; 25 of 30 mutants caught on B's RTL (83.3%, bar 85%); B's
-  configuration has no row in runs/signoff.csv.
+- Revision B on fix-6 (runs/signoff_6.rst, section 2). ECO 2's new
+  flops now carry revision A's escaped names and its event inverters are
+  INVx2, which closes eco-7's partial parasitics, the power and IR stop
+  and the scan-in slew pin. B passes frozen, equivalence, LVS,
+  electrical, parasitics, slack, power, IR, the bench, the gate-level
+  simulation, the RTL item and mutants (26 of 30, survivor 15 now caught
+  by `ar_id_full`), and misses DRC (168 markers) as A. Its routing group
+  did not end, because the kernel ended a tile of the rule check for
+  memory, so B's routing markers of this run are not counted (592 in
+  eco-7). runs/signoff.csv now has B's row. ECO 1 on fix-6 ends with 27
+  groups passing and misses routing (581), DRC and its record row (not
+  run with `--record`).
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Run int-2's stages add up to about 3 hours 20 minutes (synthesis
   to placement 19 minutes, the tree 20, global route 4, detailed route 98
@@ -173,15 +170,13 @@ Open, listed in signoff/pending or below:
   of the open allocation paths. ECO 1's own stall paths had +281.1 ps at
   global route in run eco-5 (runs/eco_4.rst).
 - Both ECOs. Their scripts route the touched nets and the routed nets
-  over their new cells with every other net held: on fix-5, ECO 1 added
+  over their new cells with every other net held: on fix-6, ECO 1 added
   3 cells and ECO 2 61, none moved before the route, with no router
-  violation (run eco-7). B's whole sign-off run passes `frozen`, `equiv`,
-  `lvs`, the RTL item and 16 other groups (runs/eco_4.rst, section 5).
-  ECO 2 alone on revision A was routed to its end on fix-5. The whole
-  runs of ECO 1 and of ECO 2 alone had not ended when this was written:
-  ECO 1 had passed 18 groups, electrical, parasitics, power and IR among
-  them, and failed slack and routing as A; ECO 2 alone failed as B. The views of A and B were built on fix-5 (run views-2,
-  runs/views_1.rst, section 7).
+  violation (run eco-8). ECO 2 alone on revision A passed the first 18
+  groups of its run on fix-6, electrical, parasitics, slack, power and IR
+  among them, and the run was stopped there for memory. The views of A
+  and B were built on fix-5 (run views-2, runs/views_1.rst, section 7)
+  and not again on fix-6.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
   7 and 20 change only timing that the ports do not show (specification,
   section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
@@ -201,8 +196,8 @@ Open, listed in signoff/pending or below:
   and the deep AR ID case's repeat of its ID waited for the pool until
   every snoop was answered at once. The case `ar_id_full` in `test=order`
   (also run alone as `test=ar_id_full`) answers the snoops one at a time,
-  and fails on hand-made copies of the mutant on A's and on B's RTL. The
-  mutant group has not been run again.
+  and fails on hand-made copies of the mutant on A's and on B's RTL. In
+  B's sign-off run on fix-6 the mutant is caught (26 of 30).
 - The planned cell count of the architecture plan (50,000) is exceeded by
   more than 1.8 times; the specification gives the measured count and why.
 - The SRAM powers in the IR and power checks (8.55 and 8.05 mW per macro
@@ -211,14 +206,14 @@ Open, listed in signoff/pending or below:
 ## Release 1.0
 
 Release 1.0 is **not declared**: neither revision is signed off. The
-best databases are those of run fix-5 (revision A) and of both ECOs on
-it (revision B, run eco-7), whose views are built (run views-2). Setup,
-hold, the DRC and routing-rule markers between routed and held nets, and
-B's own misses remain.
+best databases are those of run fix-6 (revision A) and of both ECOs on
+it (revision B, run eco-8). Timing, power and IR pass for both, and the
+DRC and routing-rule markers between routed and held nets remain. The
+views were built on fix-5 (run views-2) and not again on fix-6.
 
 - Revision A is the RTL of this repository built by the flow (`make
-  fix`: the flow's routed database, three fix passes and one round of
-  the router's rule check).
+  fix`: the flow's routed database, three fix passes, one round of the
+  router's rule check and the threshold-voltage swaps).
 - Revision B is revision A with ECO 1 (cluster reads and prefetches held
   back while four or fewer general-pool entries are free) and ECO 2 (a
   sticky directory parity status at offset 0x014 of the register port,
@@ -226,24 +221,23 @@ B's own misses remain.
   its RTL and test patch in eco/ (doc/revision_b.rst). ECO 1 is not yet
   approved by the processor team; without it, revision B is ECO 2 on
   revision A (doc/integration.rst, section 10.3), which was routed on
-  fix-5.
+  fix-6.
 
-The following table gives both revisions' figures from their whole
-sign-off runs on fix-5, at commit d60b857.
+The following table gives both revisions' figures from their sign-off
+runs on fix-6, from a checkout of commit ae06804 (runs/signoff_6.rst).
 
-| Target | Revision A (fix-5) | Revision B (both ECOs on fix-5) |
+| Target | Revision A (fix-6) | Revision B (both ECOs on fix-6, eco-8) |
 |---|---|---|
-| Setup at SS, `clk` | -31.4 ps, 13 endpoints | -31.4 ps, 13 endpoints |
-| Hold at FF | -6.0 ps, 5 endpoints | -6.0 ps, 5 endpoints |
+| Setup at SS, `clk` | +4.3 ps | +4.3 ps |
+| Hold at FF | +1.7 ps | +1.7 ps |
 | Cells added by the ECOs, cells moved | - | 3 + 61, none moved before the route (`frozen` passes) |
 | Equivalence, RTL item | pass | pass, against the patched RTL |
 | LVS | passes | passes |
-| DRC, routing rules | 166 DRC markers in the sample, 578 routing-rule markers | 166 and 592 |
-| Clock group | passes (slew 48.4 ps at worst) | passes |
-| Electrical, parasitics | pass | one scan-in pin 0.3233 ns against 0.32 ns; seven nets with partial parasitics |
-| Power, IR drop | 121.2 mW, 1.79% | stopped on a net name of ECO 2 |
-| Mutants | 26 of 30 | 25 of 30 |
-| Sign-off | SIGNOFF FAIL, 23 groups pass (runs/signoff_5.rst) | SIGNOFF FAIL, 20 groups pass (runs/eco_4.rst, section 5) |
+| DRC, routing rules | 166 DRC markers in the sample, 578 routing-rule markers | 168 DRC markers; routing check ended by the kernel for memory, not counted |
+| Electrical, parasitics | pass | pass |
+| Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% |
+| Mutants | pass | 26 of 30, pass |
+| Sign-off | SIGNOFF FAIL, 25 groups pass | SIGNOFF FAIL, 27 groups pass (DRC, and routing not judged) |
 
 ## Building
 
@@ -258,7 +252,8 @@ package rumur.
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage, beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the fix stage, both ECOs and ECO 2 alone, the sign-off runs of the four configurations (three side by side), scan shift simulation and SLVT share on each database, and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
-| `make fix` | revision A's final database: three passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), one round of the router's rule check whose pairs are routed again, then the finishing steps (runs/fix_2.rst) |
+| `make fix` | revision A's final database: three passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), one round of the router's rule check whose pairs are routed again, threshold-voltage swaps for setup and hold that change no wire (flow/vt_swap.tcl, flow/vt_apply.tcl), then the finishing steps (runs/fix_2.rst) |
+| `make fix-vt` | the swaps and the finishing steps again from the fix stage's cleaned routing (5_8_vt_start) |
 | `make fix-repair` | trial: the rule check's pairs routed with no net held (flow/route_repair.tcl), not part of `make fix` |
 | `make views` | the hand-off views of a finished database under build/views (runs/views_1.rst) |
 | `make bench` | the sign-off command's design and bench checks |
