@@ -296,8 +296,8 @@ clock tree exists. The records that decided something follow the table.
      - 0
      - +1.7 (FF)
      - 0 (global route)
-     - 0 router violations; LVS passes, 168 DRC markers in B, 581
-       routing-rule markers in ECO 1
+     - 0 router violations; LVS passes, 168 DRC and 594 routing-rule
+       markers in B, 581 routing-rule markers in ECO 1
      - 3 and 61 cells added, none moved before the route
 
    * - ``views-1``

@@ -83,9 +83,10 @@ power, IR      pass                 pass                 pass
 bench,         pass                 pass                 pass (bench)
 coverage
 gatesim, RTL   pass                 pass                 not run
-routing        581 markers          not judged: a tile   not run
-                                    of the check was
-                                    ended by the kernel
+routing        581 markers          594 markers (group   not run
+                                    run alone; the whole
+                                    run's tile was ended
+                                    by the kernel)
 DRC sample     166 markers          168 markers          not run
 mutants        26 of 30 (86.7%)     26 of 30 (86.7%)     not run
 =============  ===================  ===================  ===================
@@ -99,8 +100,9 @@ snoops and answers them one at a time. The survivors are 6, 7, 19 and 20
 (README, open items).
 
 The routing group of B did not end: one tile of its rule check took about
-11 GB and was ended by the kernel with two sign-off runs beside it. Its
-markers are therefore not counted in this run. ECO 1 has 581 markers,
+11 GB and was ended by the kernel with two sign-off runs beside it.
+``signoff run --only routing`` then ran the group alone on B's database
+(14 minutes) and counted 594 markers, 592 in eco-7. ECO 1 has 581 markers,
 three more than A. ECO 1's run ended SIGNOFF FAIL with 27 groups passing
 (setup +4.3 ps, hold +0.5 ps): routing and DRC as A, and its record item,
 since runs/signoff.csv has no row for it (the run was not made with

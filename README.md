@@ -136,8 +136,7 @@ Open, listed in signoff/pending or below:
   simulation, the RTL item and mutants (26 of 30, survivor 15 now caught
   by `ar_id_full`), and misses DRC (168 markers) as A. Its routing group
   did not end, because the kernel ended a tile of the rule check for
-  memory, so B's routing markers of this run are not counted (592 in
-  eco-7). runs/signoff.csv now has B's row. ECO 1 on fix-6 ends with 27
+  memory. Run alone, it counts 594 markers (592 in eco-7). runs/signoff.csv now has B's row. ECO 1 on fix-6 ends with 27
   groups passing and misses routing (581), DRC and its record row (not
   run with `--record`).
 - `make signoff` from a clean checkout has not been run or timed in one
@@ -233,11 +232,11 @@ runs on fix-6, from a checkout of commit ae06804 (runs/signoff_6.rst).
 | Cells added by the ECOs, cells moved | - | 3 + 61, none moved before the route (`frozen` passes) |
 | Equivalence, RTL item | pass | pass, against the patched RTL |
 | LVS | passes | passes |
-| DRC, routing rules | 166 DRC markers in the sample, 578 routing-rule markers | 168 DRC markers; routing check ended by the kernel for memory, not counted |
+| DRC, routing rules | 166 DRC markers in the sample, 578 routing-rule markers | 168 DRC markers; 594 routing-rule markers (the routing group run alone, since the whole run's check was ended by the kernel) |
 | Electrical, parasitics | pass | pass |
 | Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% |
 | Mutants | pass | 26 of 30, pass |
-| Sign-off | SIGNOFF FAIL, 25 groups pass | SIGNOFF FAIL, 27 groups pass (DRC, and routing not judged) |
+| Sign-off | SIGNOFF FAIL, 25 groups pass | SIGNOFF FAIL, 27 groups pass (DRC, and routing ended by the kernel; 594 markers run alone) |
 
 ## Building
 
@@ -265,8 +264,8 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-The CI run on a clean checkout of commit d60b857 took 17.6 minutes on 15
-cores beside two sign-off runs, most of it synthesis, floorplan repair and
+The CI run on a clean checkout of commit e19360e took 18.0 minutes on 15
+cores beside one sign-off run, most of it synthesis, floorplan repair and
 timing-driven placement of the full-size netlist.
 
 ## Layout of the repository
