@@ -291,6 +291,14 @@ model:
 bench:
 	signoff run signoff/rosefinch_ha.toml --only lock,design,bench
 
+# The bad run forces bit 1 of the same sums and must fail
+PROOF_BUILD ?= $(CURDIR)/build/proofs
+
+.PHONY: proofs
+proofs:
+	PROOF_BUILD=$(PROOF_BUILD) tests/proofs/prove_ready_counts.sh
+	PROOF_BUILD=$(PROOF_BUILD) tests/proofs/prove_ready_counts.sh --bad
+
 # ============================================================================
 # Revision B
 # ============================================================================
