@@ -176,11 +176,18 @@ Open, listed in signoff/pending or below:
   among them, and the run was stopped there for memory. The views of A
   and B were built on fix-5 (run views-2, runs/views_1.rst, section 7)
   and not again on fix-6.
-- Four of the 30 mutants of the current draw survive (86.7%, bar 85%):
-  7 and 20 change only timing that the ports do not show (specification,
-  section 6), 19 changes no logic (bit 0 of a two-bit count that only bit
-  1 decides), and 6 (a bit of the memory interface's read count) has
-  neither a test nor a proof in the tree. Of the 20 control-logic mutants
+- Four of the 30 mutants of the current draw survive (86.7%, bar 85%).
+  Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
+  which reads only bit 1, in the memory interface's `rd_ready_q` and the
+  register port's `awready`. The proof tests/proofs/prove_ready_counts.sh
+  (`make proofs`) shows with yosys that every register and output of each
+  mutated module keeps the original's value, and it fails on both modules
+  when bit 1 is forced instead. Mutant 7 lets the fabric port's unsupported
+  reads wait for their directory bank, and mutant 20 changes the order in
+  which finished tracker entries retire. Neither moves a stated figure
+  (specification, section 6). Hand-made copies of both pass the twelve
+  bench runs, and their `test=latency` and `test=workload` logs equal the RTL's
+  to the cycle. Of the 20 control-logic mutants
   19 are caught in the sign-off run of int-2. The survivor is 104 (a lost
   reset of one entry's memory-write flag). Mutant 106 (one entry of the
   fabric port's AW ID table forgotten by the registered ID checks) is now
@@ -261,6 +268,7 @@ package rumur.
 | `make eco1-grt`, `make eco2-grt`, `make eco2-alone-grt`, `make eco-equiv` | the ECO scripts through global route, and the equivalence item of both ECO configurations (runs/eco_2.rst) |
 | `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the route of their changed nets, every other net held, and the finishing steps (runs/eco_4.rst) |
 | `make model` | the three Murphi models, outside CI |
+| `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
@@ -279,4 +287,4 @@ timing-driven placement of the full-size netlist.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, microarchitecture, integration, review |
 | `runs/` | run table, run records, layout and congestion pictures (made by flow/layout_picture.py) |
-| `tests/` | floorplan, scan shift and SLVT checks, and their bad inputs in `tests/cases/` |
+| `tests/` | floorplan, scan shift and SLVT checks with their bad inputs in `tests/cases/`, and the mutant proofs in `tests/proofs/` |
