@@ -23,7 +23,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final fix fix-vt fix-repair signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final fix fix-reroute fix-vt signoff power-sources stage-report check-place model bench clean-flow
 
 # ============================================================================
 # Implementation stages
@@ -75,34 +75,22 @@ ROUTE_AGAIN = for round in 2 3; do \
 	done
 
 # While nets are held, the router misses corner and end-of-line spacing
-# between them and the nets that it routes (runs/fix_2.rst, section 7).
-# Once they are released, its rule check reads the variant's routing strip
-# by strip (flow/route_check.tcl, 19 GB a strip at a quarter of the die),
-# and route_again.tcl routes both nets of each pair that it finds again,
-# with the others held. In run fix-5 a round took 22 minutes and left two
-# thirds of the pairs, and a second round's route grew to 47.7 GB in its
-# eighth iteration and was ended by the kernel (runs/fix_2.rst, section
-# 8), so one round runs. A round that finds no pair ends
-# the loop; $(1) is the variant, $(2) the thread count, $(3) a name for
-# the logs, $(4) the script that routes the pairs.
-CHECK_STRIPS ?= 4
-CLEAN_ROUNDS ?= 1
-ROUTE_CLEAN = for round in $$(seq 1 $(CLEAN_ROUNDS)); do \
-	  reports=""; \
-	  for strip in $$(seq 0 $$(($(CHECK_STRIPS) - 1))); do \
-	    report=$(BUILD)/reports/asap7/rosefinch_ha/$(1)/5_7_check_$(3)_$${round}_$$strip.rpt; \
-	    $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(2) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl \
-	      RUN_LOG_NAME_STEM=5_7_check_$(3)_$${round}_$$strip \
-	      CHECK_DB=$(BUILD)/results/asap7/rosefinch_ha/$(1)/5_route CHECK_STRIP=$$strip \
-	      CHECK_STRIPS=$(CHECK_STRIPS) CHECK_REPORT=$$report >/dev/null || exit 1; \
-	    reports="$$reports $$report"; \
-	  done; \
-	  $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(2) RUN_SCRIPT=$(CURDIR)/flow/$(4).tcl \
-	    RUN_LOG_NAME_STEM=5_7_$(4)_$(3)_$$round ROUTE_AGAIN_CHECK="$$reports" \
-	    ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null || exit 1; \
-	  grep -q "^$(4): no violations" \
-	    $(BUILD)/logs/asap7/rosefinch_ha/$(1)/5_7_$(4)_$(3)_$$round.log && break; \
-	done; true
+# between them and the nets that it routes (runs/fix_2.rst, section 7):
+# rounds of its rule check with the pairs routed again left two thirds of
+# the pairs in new places (581 of 851 in fix-5), and a second round grew to
+# 47.7 GB (section 8). The fix stage therefore ends with one route of the
+# whole netlist of its passes, with no net held: flow/reroute_prep.tcl
+# takes every signal wire and guide off the passes' database and writes it
+# as the reroute variant's 4_cts.odb, and the flow's own global and
+# detailed route steps run on it as in the base flow.
+REROUTE := $(BUILD)/results/asap7/rosefinch_ha/reroute
+FIX_REROUTE = rm -f $(REROUTE)/*.odb $(REROUTE)/*.sdc && \
+	$(ORFS) run FLOW_VARIANT=reroute NUM_CORES=$(FIX_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/reroute_prep.tcl RUN_LOG_NAME_STEM=5_7_reroute_prep \
+	  REROUTE_SOURCE=$(FIX)/5_7_passes >/dev/null && \
+	$(ORFS) FLOW_VARIANT=reroute NUM_CORES=$(ROUTE_CORES) do-route && \
+	cp $(REROUTE)/5_route.odb $(FIX)/5_route.odb && \
+	cp $(REROUTE)/5_route.sdc $(FIX)/5_route.sdc
 
 # One pass of flow/fix.tcl: $(1) pass number, $(2) start database without
 # suffix, $(3) the start's router violation report, $(4) the setup margin
@@ -148,7 +136,16 @@ fix: final
 	$(call FIX_PASS,1,$(RESULTS)/5_route,$(REPORTS)/5_route_drc.rpt,0)
 	$(call FIX_PASS,2,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,0)
 	$(call FIX_PASS,3,$(FIX)/5_route,$(FIX_REPORTS)/5_route_drc.rpt,$(FIX_LAST_SETUP_MARGIN))
-	$(call ROUTE_CLEAN,fix,$(FIX_CORES),fix,route_again)
+	cp $(FIX)/5_route.odb $(FIX)/5_7_passes.odb
+	cp $(FIX)/5_route.sdc $(FIX)/5_7_passes.sdc
+	$(FIX_REROUTE)
+	$(FIX_VT)
+	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
+
+# Restart of the fix stage from its passes' database (5_7_passes)
+fix-reroute:
+	rm -f $(FIX)/5_route.odb $(FIX)/6_*
+	$(FIX_REROUTE)
 	$(FIX_VT)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
 
@@ -159,14 +156,6 @@ fix-vt:
 	rm -f $(FIX)/6_*
 	$(FIX_VT)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
-
-# Trial: the pairs that the rule check finds routed with every other net
-# unheld and without guides (flow/route_repair.tcl), so that the router
-# checks them against every rule. Not part of make fix: its first round on
-# fix-5 took more than an hour a router iteration (runs/fix_2.rst,
-# section 7).
-fix-repair:
-	$(call ROUTE_CLEAN,fix,$(FIX_CORES),repair,route_repair)
 
 # Timing and area of one stage's database in one mode, for the run record.
 # Example: make stage-report STAGE=4_cts PARASITICS=placement MODE=func
@@ -483,6 +472,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function
+	$(MAKE) --no-print-directory proofs
 
 ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_ODB) --out build/ci/early

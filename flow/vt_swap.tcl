@@ -2,15 +2,16 @@
 # vt_swap.tcl  Last setup and hold repair by threshold-voltage swaps only
 # ============================================================================
 
-# Run by the flow's "run" target in the fix variant, after the rule-check
-# rounds: VT_SPEF names the extraction of the variant's 5_route (written by
-# extract.tcl in a session of its own). Each reroute of the fix passes lost
-# 20 to 40 ps of the setup that their repairs had reached on estimated wires
-# (runs/fix_2.rst, sections 6 and 7). A swap between the kit's RVT, LVT and
+# Run by the flow's "run" target in the fix variant, after the reroute of
+# the whole netlist: VT_SPEF names the extraction of the variant's 5_route
+# (written by extract.tcl in a session of its own). Each reroute loses
+# setup that the fix passes had reached on estimated wires (runs/fix_2.rst,
+# sections 6 and 7; runs/fix_3.rst). A swap between the kit's RVT, LVT and
 # SLVT twins keeps the cell's outline and pins, so the wiring stays as it is
 # and the extraction stays valid: setup is repaired here to a small margin
-# by swaps to faster twins, and the last hold misses at FF by swaps of their
-# data path's cells to slower twins. No cell moves and no wire changes; the
+# by swaps to faster twins, then at the endpoints left by swaps on their
+# clock paths, and the last hold misses at FF by swaps of their data path's
+# cells to slower twins. No cell moves and no wire changes; the
 # script stops if a swap would change a cell's outline or pins. It writes
 # the swaps to VT_SWAPS, and vt_apply.tcl makes them on the database.
 
@@ -158,6 +159,88 @@ repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp \
   -max_passes $::env(VT_SETUP_PASSES)
 vt_summary "after setup swaps"
+
+# ----------------------------------------------------------------------------
+# Setup: clock-path swaps at the endpoints still under the margin
+# ----------------------------------------------------------------------------
+
+# Where the data path has no slower cell left, the capture register goes to
+# its faster twin, the clock buffers above it to slower twins and those
+# above the launching register to faster ones, nearest first. Each swap is
+# kept only if the endpoint gains, the worst setup slack stays at its value
+# or the margin, the total does not fall, and hold at both corners stays at
+# the margin or its old worst. In run fix-7, 78 data-path swaps left three
+# endpoints at -8.6 ps, all behind the tracker's memory-command clock gate.
+
+proc timing_state {end_pin} {
+  return [list [get_property $end_pin slack_max] \
+            [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
+            [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]]
+}
+
+# Clock buffers from a register's clock pin up to the first other cell
+proc clock_buffers {inst} {
+  set found {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend found [[$driver getInst] getName]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $found
+}
+
+proc try_swap {end_pin name step} {
+  global setup_margin hold_margin
+  set twin [twin_of $name $step]
+  if {$twin eq ""} {
+    return 0
+  }
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  lassign [timing_state $end_pin] slack wns tns hold
+  swap $name $twin
+  lassign [timing_state $end_pin] new_slack new_wns new_tns new_hold
+  if {$new_slack > $slack && $new_wns >= min($wns, $setup_margin) && $new_tns >= $tns
+      && $new_hold >= min($hold_margin, $hold)} {
+    puts [format "vt_swap: %s from %s to %s: endpoint %.1f to %.1f ps, worst %.1f to %.1f ps, hold %.1f ps" \
+            $name $master $twin $slack $new_slack $wns $new_wns $new_hold]
+    return 1
+  }
+  swap $name $master
+  return 0
+}
+
+set clock_swaps 0
+foreach path [failing_paths max $setup_margin] {
+  set end_pin [get_pins [lindex $path 0]]
+  set capture [[sta::sta_to_db_pin $end_pin] getInst]
+  set launch ""
+  set end [sta::find_timing_paths -path_delay max -to $end_pin -group_path_count 1]
+  set first [lindex [[$end path] pins] 0]
+  if {![$first is_top_level_port] && [[[sta::sta_to_db_inst [$first instance]] getMaster] isSequential]} {
+    set launch [sta::sta_to_db_inst [$first instance]]
+  }
+  set tries [list [list [$capture getName] faster]]
+  foreach name [clock_buffers $capture] {
+    lappend tries [list $name slower]
+  }
+  if {$launch ne ""} {
+    foreach name [clock_buffers $launch] {
+      lappend tries [list $name faster]
+    }
+  }
+  foreach entry $tries {
+    if {[get_property $end_pin slack_max] >= $setup_margin} {
+      break
+    }
+    incr clock_swaps [try_swap $end_pin {*}$entry]
+  }
+}
+puts "vt_swap: $clock_swaps clock-path swaps"
+vt_summary "after clock-path swaps"
 
 # ----------------------------------------------------------------------------
 # Hold at FF: a cell of the data path of each miss goes to a slower twin,
