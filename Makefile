@@ -113,7 +113,7 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 
 # Last step: setup and hold repaired by swaps between the RVT, LVT and
 # SLVT twins of a cell, which keep its outline and pins, on the extraction
-# of the cleaned routing (flow/vt_swap.tcl), made on the database by
+# of the rerouted database (flow/vt_swap.tcl), made on the database by
 # flow/vt_apply.tcl. No wire changes, so nothing
 # of the margin is lost to a reroute. The setup margin covers the gap
 # between the flow's extraction and sign-off's timing (0.0 ps on fix-5's
@@ -149,7 +149,7 @@ fix-reroute:
 	$(FIX_VT)
 	$(ORFS) FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) do-finish do-gds
 
-# Restart of the fix stage from its cleaned routing (5_8_vt_start)
+# Restart of the fix stage from its routed database before the swaps (5_8_vt_start)
 fix-vt:
 	cp $(FIX)/5_8_vt_start.odb $(FIX)/5_route.odb
 	cp $(FIX)/5_8_vt_start.sdc $(FIX)/5_route.sdc
@@ -202,11 +202,14 @@ clean-flow:
 # Revision A (the fix variant), ECO 1 on it, ECO 2 on ECO 1 (revision B)
 # and ECO 2 on revision A (revision B without ECO 1): every group of each
 # configuration, in both modes at the slow and fast corners, on the
-# database, GDS and synthesized netlist that its [files] names. Three runs
-# go side by side (about 12 GB each). Then the own checks on each
+# database, GDS and synthesized netlist that its [files] names. Two runs
+# go side by side: a run holds about 10 GB and each routing tile 10 to 11 GB
+# more, and with three side by side the kernel ended a tile of B's run for
+# memory (runs/signoff_6.rst). Then the own checks on each
 # database: scan shift through every chain and the SLVT share, and the
 # four-state simulation.
 SIGNOFF_JOBS    ?= 4
+SIGNOFF_RUNS    ?= 2
 SIGNOFF_CONFIGS := rosefinch_ha rosefinch_ha_eco1 rosefinch_ha_eco2 rosefinch_ha_eco2_alone
 SIGNOFF_DBS      = $(FIX)/6_final.odb $(ECO_RESULTS)/eco1/6_final.odb $(ECO_RESULTS)/eco2/6_final.odb \
                    $(ECO_RESULTS)/eco2_alone/6_final.odb
@@ -215,7 +218,7 @@ signoff: fix eco-synth eco1-route eco2-route eco2-alone-route
 	mkdir -p build/signoff; status=0; \
 	cmp $(RESULTS)/power_sources.toml signoff/power_sources.toml || { \
 	  echo "signoff/power_sources.toml differs from the grid's feed points: make power-sources"; status=1; }; \
-	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P 3 -I{} sh -c \
+	printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_RUNS) -I{} sh -c \
 	  'signoff run signoff/{}.toml -j $(SIGNOFF_JOBS) --out build/signoff/{} > build/signoff/{}.log 2>&1' || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 60 build/signoff/$$config.log; done; \
 	for odb in $(SIGNOFF_DBS); do \

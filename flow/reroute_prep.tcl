@@ -2,19 +2,13 @@
 # reroute_prep.tcl  The fix passes' netlist and placement, without routing
 # ============================================================================
 
-# Run by the flow's "run" target in the reroute variant: REROUTE_SOURCE
-# names the database of the last fix pass without its suffix. The fix
-# passes route each changed net with every other net held as special
-# wiring, and the router does not check corner and end-of-line spacing
-# against held wiring; after every round of the rule check about two
-# thirds of the pairs came back in new places (runs/fix_2.rst, sections 7
-# and 8). The fix stage therefore ends with one detailed route of the whole
-# netlist, in which no net is held: this script takes every signal net's
-# wire, guides and the stored access points off the database, removes the
-# fill cells, and writes the result as the variant's 4_cts.odb, from which
-# the flow's own global and detailed route steps run as in the base flow.
-# Cells, their places and masters, the supply grid and the special nets
-# stay as they are; the script stops if any cell moved or changed master.
+# The fix passes route their changed nets around held wiring, and the
+# router does not check corner and end-of-line spacing against it
+# (runs/fix_2.rst, sections 7 and 8). The stage therefore ends with one
+# route of the whole netlist: the fill cells and every signal wire, guide
+# and stored access point come off here, and the flow's own route steps run
+# on the reroute variant's 4_cts.odb. REROUTE_SOURCE names the passes'
+# database without its suffix.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(REROUTE_SOURCE).odb

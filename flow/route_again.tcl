@@ -11,8 +11,7 @@
 # and NET at X Y um"), whose nets are routed again too: the router does
 # not see every rule against a held wire (two corner-spacing violations
 # on M2 and M3 in ECO 1's trial route, run eco-4). Without violations it
-# changes nothing. ROUTE_AGAIN_CHECK names the rule check's reports in
-# the same way.
+# changes nothing.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] route_held.tcl]
@@ -34,11 +33,7 @@ if {[info exists ::env(ROUTE_AGAIN_SIGNOFF)] && $::env(ROUTE_AGAIN_SIGNOFF) ne "
   close $file
 }
 
-set check_reports {}
-if {[info exists ::env(ROUTE_AGAIN_CHECK)]} {
-  set check_reports $::env(ROUTE_AGAIN_CHECK)
-}
-if {[llength $sources] == 0 && [llength $signoff_nets] == 0 && [llength $check_reports] == 0} {
+if {[llength $sources] == 0 && [llength $signoff_nets] == 0} {
   puts "route_again: no violations in $report"
   exit
 }
@@ -58,11 +53,8 @@ foreach name $signoff_nets {
     dict set nets $name $net
   }
 }
-set pairs [check_pair_nets $check_reports]
-puts "route_again: [dict size $pairs] nets in pairs of the rule check"
-set nets [dict merge $nets $pairs]
 if {[dict size $nets] == 0} {
-  puts "route_again: no violations in $report or the rule check"
+  puts "route_again: no violations in $report"
   exit
 }
 puts "route_again: [dict size $nets] nets: [dict keys $nets]"

@@ -301,32 +301,6 @@ proc violation_nets {report_file} {
   return $nets
 }
 
-# Regular nets of the markers that name two nets or more in the router's
-# rule check reports (route_check.tcl). A marker with one net only is a
-# notch or end of a net's own wiring, which the router's patches leave and
-# sign-off's check does not count.
-proc check_pair_nets {reports} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach report_file $reports {
-    set report [open $report_file]
-    foreach marker [lrange [split [string map {"violation type:" \x01} [read $report]] \x01] 1 end] {
-      set pair [lsort -unique [regexp -all -inline {net:\S+} $marker]]
-      if {[llength $pair] < 2} {
-        continue
-      }
-      foreach source $pair {
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    close $report
-  }
-  return $nets
-}
-
 # Guides over each pin's cell on M1 to M3, for nets routed from guides
 # that an earlier route made. The router chooses its access points again
 # around the held wires, and a pin across two global cells can then be

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # VT_SWAPS lists the swaps of vt_swap.tcl, one "cell master" a line. Each is
-# made with odb's swapMaster on the cleaned routing (5_8_vt_start), and the
+# made with odb's swapMaster on the routed database (5_8_vt_start), and the
 # script stops if a net loses or changes its wire.
 
 source $::env(SCRIPTS_DIR)/load.tcl
