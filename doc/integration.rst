@@ -360,9 +360,9 @@ SDC, ``shift``  block constraints     as revision A         mode ``shift``
 
 The SRAM layouts are not part of the platform, so the twelve macros are
 empty cells in the GDS. Revision A's final database is that of the fix
-stage (``make fix``, flow variant ``fix``): the routed database of the
-flow with its last setup, hold, slew and clock-pin repairs and the changed
-nets routed again (runs/fix_2.rst). Revision B's is that of ECO 2 applied
+stage (``make fix``, flow variant ``fix``): the flow's routed database
+with its last setup, hold, slew and clock-pin repairs, the whole netlist
+routed again, and threshold-voltage swaps (runs/fix_3.rst). Revision B's is that of ECO 2 applied
 to ECO 1 (``make eco2-route``, variant ``eco2``), and a revision B without
 ECO 1 is ECO 2 applied to revision A (``make eco2-alone-route``, variant
 ``eco2_alone``). Each is handed off with ``make views VIEWS_RESULTS=...``

@@ -271,6 +271,18 @@ clock tree exists. The records that decided something follow the table.
      - LVS passes; 166 DRC and 578 routing-rule markers, as fix-5
      - 20 cells to a faster twin, 10 to a slower one, no wire changed
 
+   * - ``fix-7``
+     - fix-5's passes' netlist routed again in full with no net held
+       (flow/reroute_prep.tcl), threshold-voltage swaps with three on a
+       clock path, GDS
+     - +5.1 (func, SS, sign-off)
+     - 0
+     - +2.8 (FF, sign-off)
+     - 0 (global route)
+     - 0 router violations after 7 iterations (71 minutes, 27.0 GB);
+       SIGNOFF PASS, no routing-rule or DRC marker
+     - 83 cells swapped, no wire changed by the swaps
+
    * - ``fix-5b``
      - a second rule-check round on fix-5 (806 nets routed again, trial)
      - not read
@@ -300,6 +312,16 @@ clock tree exists. The records that decided something follow the table.
        markers in B, 581 routing-rule markers in ECO 1
      - 3 and 61 cells added, none moved before the route
 
+   * - ``eco-9``
+     - ECO 1 and ECO 2 on fix-7's database, and ECO 2 alone, GDS
+     - +5.1 (func, SS, sign-off of B)
+     - 0
+     - +2.3 (FF, sign-off of B)
+     - 0 (global route)
+     - 0 router violations; LVS passes, 2 DRC and 10 routing-rule markers
+       in B
+     - 3 and 61 cells added, none moved
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -317,6 +339,15 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - not checked
      - nine views each (views_1.rst, section 7)
+
+   * - ``views-3``
+     - hand-off views of fix-7 (revision A) and of revision B on it
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - nine views each (views_1.rst, section 8)
 
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
@@ -388,7 +419,9 @@ on int-2's routed database, and ``eco-6`` both ECOs on it; the sign-off
 groups run on them are in signoff_4.rst and eco_4.rst. ``fix-5`` ran the
 fix stage with a third pass and the router's rule check (fix_2.rst,
 section 7), and ``repair-1`` tried a route of the pairs that the check
-leaves with no net held.
+leaves with no net held. ``fix-7`` routed fix-5's fixed netlist again in full
+with no net held and ended the stage with the swaps (fix_3.rst). ``eco-9``
+applied both ECOs and ECO 2 alone to fix-7 (signoff_7.rst).
 
 Records:
 
@@ -409,6 +442,7 @@ Records:
 - eco_3.rst: ECO 1's detailed route on int-2's routed database
 - fix_2.rst: the fix stage's reroute with the other nets held, runs fix-2
   to fix-6 and trials repair-1 and fix-5b
+- fix_3.rst: the route of the whole fixed netlist, run fix-7
 - eco_4.rst: the ECO routes with the other nets held, runs eco-4 to eco-6
 - signoff_3.rst: the sign-off runs of revision A (fix-3), ECO 1 and
   revision B (eco-5)
@@ -417,3 +451,4 @@ Records:
 - signoff_5.rst: the whole sign-off run of revision A on fix-5
 - signoff_6.rst: the sign-off runs of A, ECO 1, B and ECO 2 alone on
   fix-6
+- signoff_7.rst: the sign-off runs of A and B on fix-7

@@ -8,13 +8,13 @@ rosefinch_ha,die_area_um2,55467.4
 rosefinch_ha,die_aspect,1.30013
 rosefinch_ha,excepted_endpoints,0
 rosefinch_ha,exceptions,2
-rosefinch_ha,hold_slack_ns,0.001737
+rosefinch_ha,hold_slack_ns,0.002755
 rosefinch_ha,period_ns,1.111
-rosefinch_ha,power_mw,121.172
-rosefinch_ha,setup_slack_ns,0.004276
+rosefinch_ha,power_mw,121.199
+rosefinch_ha,setup_slack_ns,0.005097
 rosefinch_ha,synth_cells,89997
 rosefinch_ha,timed_endpoints,76124
-rosefinch_ha,wire_length_um,1.14297e+06
+rosefinch_ha,wire_length_um,1.14556e+06
 rosefinch_ha_eco2,bench_cycles,4566
 rosefinch_ha_eco2,bench_mem_gbps,28.8
 rosefinch_ha_eco2,bench_req_per_cycle,1
@@ -24,10 +24,10 @@ rosefinch_ha_eco2,die_area_um2,55467.4
 rosefinch_ha_eco2,die_aspect,1.30013
 rosefinch_ha_eco2,excepted_endpoints,0
 rosefinch_ha_eco2,exceptions,2
-rosefinch_ha_eco2,hold_slack_ns,0.001737
+rosefinch_ha_eco2,hold_slack_ns,0.002306
 rosefinch_ha_eco2,period_ns,1.111
-rosefinch_ha_eco2,power_mw,119.186
-rosefinch_ha_eco2,setup_slack_ns,0.004276
+rosefinch_ha_eco2,power_mw,119.207
+rosefinch_ha_eco2,setup_slack_ns,0.005087
 rosefinch_ha_eco2,synth_cells,91099
 rosefinch_ha_eco2,timed_endpoints,76144
-rosefinch_ha_eco2,wire_length_um,1.14444e+06
+rosefinch_ha_eco2,wire_length_um,1.14703e+06

@@ -191,3 +191,29 @@ File                        A, bytes       B, bytes
 The abstracts of A and B are identical, since ECO 2 adds no port, and
 their timing models are the same size. The checks of section 6 were not run on these views
 either.
+
+8 Run views-3: revision A of fix-7 and revision B
+==================================================
+
+Run views-3 wrote the views of revision A from the final database of run
+fix-7 (fix_3.rst) and those of revision B from ECO 2's final database on
+it (run eco-9), with the commands of section 7. Each took 5.5 minutes
+beside two sign-off runs and passed its end check. The following table
+gives the sizes of the files.
+
+==========================  =============  =============
+File                        A, bytes       B, bytes
+==========================  =============  =============
+``rosefinch_ha.gds``        156,445,154    156,597,824
+``rosefinch_ha.spef``       186,388,745    186,586,980
+``rosefinch_ha.v``          13,542,041     13,551,536
+``rosefinch_ha_power.v``    30,928,469     30,939,366
+``rosefinch_ha.lef``        312,862        312,862
+``rosefinch_ha_func.sdc``   899,360        899,140
+``rosefinch_ha_shift.sdc``  893,355        893,795
+``rosefinch_ha_ss.lib``     1,546,655      1,546,655
+``rosefinch_ha_ff.lib``     1,543,742      1,543,742
+==========================  =============  =============
+
+The abstracts of A and B are again identical. The checks of section 6 were
+not run on these views.
