@@ -15,6 +15,22 @@ rosefinch_ha,setup_slack_ns,0.005097
 rosefinch_ha,synth_cells,89997
 rosefinch_ha,timed_endpoints,76124
 rosefinch_ha,wire_length_um,1.14556e+06
+rosefinch_ha_eco1,bench_cycles,4566
+rosefinch_ha_eco1,bench_mem_gbps,28.8
+rosefinch_ha_eco1,bench_req_per_cycle,1
+rosefinch_ha_eco1,cell_area_um2,15520.1
+rosefinch_ha_eco1,core_area_um2,54313.4
+rosefinch_ha_eco1,die_area_um2,55467.4
+rosefinch_ha_eco1,die_aspect,1.30013
+rosefinch_ha_eco1,excepted_endpoints,0
+rosefinch_ha_eco1,exceptions,2
+rosefinch_ha_eco1,hold_slack_ns,0.002696
+rosefinch_ha_eco1,period_ns,1.111
+rosefinch_ha_eco1,power_mw,119.199
+rosefinch_ha_eco1,setup_slack_ns,0.005097
+rosefinch_ha_eco1,synth_cells,91751
+rosefinch_ha_eco1,timed_endpoints,76124
+rosefinch_ha_eco1,wire_length_um,1.14578e+06
 rosefinch_ha_eco2,bench_cycles,4566
 rosefinch_ha_eco2,bench_mem_gbps,28.8
 rosefinch_ha_eco2,bench_req_per_cycle,1

@@ -85,8 +85,18 @@ block on the north edge, where ECO 2's status register was added.
 In revision A the route of the whole netlist (fix_3.rst) removed this
 class. The same route of B's netlist has not been run.
 
-ECO 1's run with ``--record`` was started after B's and had not ended
-when this record was written. ECO 2 alone on fix-7 was routed, and its
-sign-off run was not made. The own checks pass on the ECO databases: the
+ECO 1's run (``--record``, 59 minutes beside ECO 2 alone's and the CI
+run) ended SIGNOFF FAIL with 27 groups passing. Setup is +5.1 ps at SS,
+hold +2.7 ps at FF, no cell moved, and power 119.2 mW. It misses two
+corner-spacing markers of the routing rules and one DRC marker of M3.S.6.
+Both routing markers are also among B's ten (``_003177_`` and
+``_061198_`` on M2, ``_008764_`` and ``_076595_`` on M3), so ECO 1's
+route makes them and ECO 2's route makes the other eight.
+
+ECO 2 alone's whole run on fix-7 (without ``--record``) counted 14
+corner-spacing markers in its routing group, 10 on M2 and 4 on M3, most
+of them at the register block like B's. Its frozen, equivalence, LVS,
+timing, power, IR, bench and coverage groups passed, and its other
+groups had not ended when this record was written. The own checks pass on the ECO databases: the
 scan shift through all chains on ECO 1, B and ECO 2 alone, and their SLVT
 shares of 11.45%, 11.44% and 11.44%.

@@ -73,7 +73,7 @@ timing figure that involves a macro is an estimate.
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). B: SIGNOFF FAIL, 27 groups pass, routing rules (10) and DRC (2) open in signoff/pending | fix-7 and eco-9 on int-2, checkout of b278bca |
+| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). B: SIGNOFF FAIL, 27 groups pass, routing rules (10) and DRC (2) open in signoff/pending. ECO 1: 27 groups pass, routing rules (2) and DRC (1) open | fix-7 and eco-9 on int-2, checkout of b278bca |
 
 ## What is closed and what is open
 
@@ -104,9 +104,9 @@ Open, listed in signoff/pending or below:
   M3) and 2 DRC markers of M3.S.6, both in signoff/pending. Each lies
   between a net that an ECO routed and one that it held, the class that
   the route of the whole netlist removed from revision A. That route has
-  not been run on an ECO database. ECO 1's run on fix-7 was started with
-  `--record` and had not ended when these notes were written, and ECO 2
-  alone was routed on fix-7 without a sign-off run.
+  not been run on an ECO database. ECO 1 alone on fix-7 passes 27
+  groups and misses 2 of those routing-rule markers and 1 DRC marker,
+  also in signoff/pending.
 - `make signoff` from a clean checkout has not been run or timed in one
   piece. Its stages add up to about 6 hours 40 minutes: int-2's flow to
   the routed database about 3 hours 10 minutes (synthesis to placement
@@ -191,7 +191,9 @@ held. The views of both were built on these databases (run views-3).
   its RTL and test patch in eco/ (doc/revision_b.rst). ECO 1 is not yet
   approved by the processor team; without it, revision B is ECO 2 on
   revision A (doc/integration.rst, section 10.3), which was routed on
-  fix-7 and not signed off there.
+  fix-7. Its sign-off run there counted 14 routing-rule markers of the
+  same class, and its last groups had not ended when these notes were
+  written (runs/signoff_7.rst, section 2).
 
 The following table gives both revisions' figures from their sign-off
 runs on fix-7, from a checkout of commit b278bca (runs/signoff_7.rst).
@@ -236,7 +238,7 @@ package rumur.
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
 
 `build/` is where every result goes; it may be a link to a cache folder.
-The CI run on a clean checkout of commit e19360e took 18.0 minutes on 15
+The CI run on a clean checkout of commit b918dcd took 17.6 minutes on 15
 cores beside one sign-off run, most of it synthesis, floorplan repair and
 timing-driven placement of the full-size netlist.
 
