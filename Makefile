@@ -83,14 +83,17 @@ ROUTE_AGAIN = for round in 2 3; do \
 # takes every signal wire and guide off the passes' database and writes it
 # as the reroute variant's 4_cts.odb, and the flow's own global and
 # detailed route steps run on it as in the base flow.
-REROUTE := $(BUILD)/results/asap7/rosefinch_ha/reroute
-FIX_REROUTE = rm -f $(REROUTE)/*.odb $(REROUTE)/*.sdc && \
-	$(ORFS) run FLOW_VARIANT=reroute NUM_CORES=$(FIX_CORES) \
+# $(1) the variant whose database is routed again, $(2) its start database
+# without suffix, $(3) the reroute's own variant, $(4) the router's threads
+VARIANT_RESULTS = $(BUILD)/results/asap7/rosefinch_ha/$(1)
+REROUTE = rm -f $(call VARIANT_RESULTS,$(3))/*.odb $(call VARIANT_RESULTS,$(3))/*.sdc && \
+	$(ORFS) run FLOW_VARIANT=$(3) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/reroute_prep.tcl RUN_LOG_NAME_STEM=5_7_reroute_prep \
-	  REROUTE_SOURCE=$(FIX)/5_7_passes >/dev/null && \
-	$(ORFS) FLOW_VARIANT=reroute NUM_CORES=$(ROUTE_CORES) do-route && \
-	cp $(REROUTE)/5_route.odb $(FIX)/5_route.odb && \
-	cp $(REROUTE)/5_route.sdc $(FIX)/5_route.sdc
+	  REROUTE_SOURCE=$(2) >/dev/null && \
+	$(ORFS) FLOW_VARIANT=$(3) NUM_CORES=$(4) do-route && \
+	cp $(call VARIANT_RESULTS,$(3))/5_route.odb $(call VARIANT_RESULTS,$(1))/5_route.odb && \
+	cp $(call VARIANT_RESULTS,$(3))/5_route.sdc $(call VARIANT_RESULTS,$(1))/5_route.sdc
+FIX_REROUTE = $(call REROUTE,fix,$(FIX)/5_7_passes,reroute,$(ROUTE_CORES))
 
 # One pass of flow/fix.tcl: $(1) pass number, $(2) start database without
 # suffix, $(3) the start's router violation report, $(4) the setup margin
@@ -120,16 +123,18 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 # setup, 1.4 ps on its hold at FF, runs/fix_2.rst, section 8).
 VT_SETUP_MARGIN ?= 5
 VT_HOLD_MARGIN  ?= 3
-FIX_VT = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+# $(1) the variant whose routed database is swapped
+VT_STEP = $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_8_extract_vt \
-	  EXTRACT_DB=$(FIX)/5_route EXTRACT_SPEF=$(FIX)/5_0_vt.spef >/dev/null && \
-	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  EXTRACT_DB=$(call VARIANT_RESULTS,$(1))/5_route EXTRACT_SPEF=$(call VARIANT_RESULTS,$(1))/5_0_vt.spef >/dev/null && \
+	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt_swap \
-	  VT_SPEF=$(FIX)/5_0_vt.spef VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
-	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 VT_SWAPS=$(FIX)/5_8_vt_swaps.txt >/dev/null && \
-	$(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
+	  VT_SPEF=$(call VARIANT_RESULTS,$(1))/5_0_vt.spef VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 VT_SWAPS=$(call VARIANT_RESULTS,$(1))/5_8_vt_swaps.txt >/dev/null && \
+	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_8_vt_apply \
-	  VT_SWAPS=$(FIX)/5_8_vt_swaps.txt >/dev/null
+	  VT_SWAPS=$(call VARIANT_RESULTS,$(1))/5_8_vt_swaps.txt >/dev/null
+FIX_VT = $(call VT_STEP,fix)
 
 fix: final
 	rm -f $(FIX)/5_route.odb $(FIX)/6_*
@@ -413,37 +418,34 @@ eco2-alone-grt:
 	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(ECO_START) >/dev/null
 	test -f $(ECO_RESULTS)/eco2_alone/5_2_eco_grt.odb
 
-# The route targets go on to a detailed route of the changed nets with every
-# other net held (flow/route_held.tcl), fill and the variant's 5_route, from
-# which the flow's finishing steps write 6_final and its GDS.
+# The route targets go on from the ECO's placed and globally routed
+# database (5_2_eco_grt) to one route of the whole netlist with no net held
+# (flow/reroute_prep.tcl and the flow's own route steps, in a variant
+# <eco>_reroute), as in the fix stage: the ECO routes of the changed nets
+# with every other net held left corner-spacing markers against the held
+# wires (run eco-9, runs/eco_4.rst). Cells, the grid and the pins stay
+# where they are. The VT swaps of flow/vt_swap.tcl then mend the timing of
+# the new wiring, and the flow's finishing steps write 6_final and its GDS.
+# ECO 2 starts from ECO 1's routed database.
 ECO_ROUTE_CORES ?= 12
 
-ECO_ROUTE = $(ORFS) run NUM_CORES=$(ECO_ROUTE_CORES) RUN_LOG_NAME_STEM=5_3_eco_route \
-  ECO_DETAILED_ROUTE=1 ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
+# $(1) variant, $(2) ECO script, $(3) start database without suffix
+ECO_ROUTE = rm -f $(ECO_RESULTS)/$(1)/5_* $(ECO_RESULTS)/$(1)/6_* && \
+	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/$(2).tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(3) >/dev/null && \
+	test -f $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb && \
+	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_2_eco_grt,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
+	$(call VT_STEP,$(1)) && \
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 eco1-route:
-	rm -f $(ECO_RESULTS)/eco1/5_route.* $(ECO_RESULTS)/eco1/6_*
-	$(ECO_ROUTE) FLOW_VARIANT=eco1 RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl \
-	  ECO_SOURCE=$(ECO_START) >/dev/null
-	test -f $(ECO_RESULTS)/eco1/5_route.odb
-	$(call ROUTE_AGAIN,eco1,$(ECO_ROUTE_CORES),eco1)
-	$(ORFS) FLOW_VARIANT=eco1 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+	$(call ECO_ROUTE,eco1,eco1,$(ECO_START))
 
 eco2-route:
-	rm -f $(ECO_RESULTS)/eco2/5_route.* $(ECO_RESULTS)/eco2/6_*
-	$(ECO_ROUTE) FLOW_VARIANT=eco2 RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
-	  ECO_SOURCE=$(ECO_RESULTS)/eco1/5_route >/dev/null
-	test -f $(ECO_RESULTS)/eco2/5_route.odb
-	$(call ROUTE_AGAIN,eco2,$(ECO_ROUTE_CORES),eco2)
-	$(ORFS) FLOW_VARIANT=eco2 NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+	$(call ECO_ROUTE,eco2,eco2,$(ECO_RESULTS)/eco1/5_route)
 
 eco2-alone-route:
-	rm -f $(ECO_RESULTS)/eco2_alone/5_route.* $(ECO_RESULTS)/eco2_alone/6_*
-	$(ECO_ROUTE) FLOW_VARIANT=eco2_alone RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl \
-	  ECO_SOURCE=$(ECO_START) >/dev/null
-	test -f $(ECO_RESULTS)/eco2_alone/5_route.odb
-	$(call ROUTE_AGAIN,eco2_alone,$(ECO_ROUTE_CORES),eco2_alone)
-	$(ORFS) FLOW_VARIANT=eco2_alone NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+	$(call ECO_ROUTE,eco2_alone,eco2,$(ECO_START))
 
 # Equivalence of each ECO database with its resynthesis. The stage is that
 # of the ECO database that is judged.

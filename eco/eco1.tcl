@@ -82,7 +82,3 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_2_eco_grt.sdc
 
 report_new_paths
-
-if {[env_var_equals ECO_DETAILED_ROUTE 1]} {
-  finish_route $before
-}

@@ -18,10 +18,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Nets as they stand, to find later every net whose pins changed
-source [file join [file dirname $::env(PRE_DETAIL_ROUTE_TCL)] route_held.tcl]
-set net_before [net_signatures]
-
 # ----------------------------------------------------------------------------
 # Queries
 # ----------------------------------------------------------------------------
@@ -343,36 +339,4 @@ proc report_new_paths {} {
   report_checks -path_delay min -through $through -fields {slew cap} -digits 1
   report_checks -path_delay min_max -through $through -group_path_count 12 -format end -digits 1
   puts "$::eco_name: worst setup [sta::worst_slack -max], hold [sta::worst_slack -min] over the block"
-}
-
-# ----------------------------------------------------------------------------
-# Detailed route, fill and output
-# ----------------------------------------------------------------------------
-
-# The touched nets, and any other net whose pins changed, lose their wires
-# and are routed again with every other net held (flow/route_held.tcl).
-proc route_detailed {} {
-  set route [dict merge $::touched_nets [changed_nets $::net_before]]
-  set_thread_count $::env(NUM_CORES)
-  route_changed $route [changed_cells $::net_before] 5_3_eco_droute 1 \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-    -drc_report_iter_step 5 -verbose 1
-
-  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-  puts "$::eco_name: detailed route of [dict size $route] nets, $violations violations left"
-}
-
-# Fill goes in once the wires are down, as in the base flow's route stage
-proc finish_route {before} {
-  route_detailed
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  puts "$::eco_name: [count_moved $before] existing cells moved or resized after routing"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 }
