@@ -123,14 +123,16 @@ FIX_PASS = $(ORFS) run FLOW_VARIANT=fix NUM_CORES=$(FIX_CORES) \
 # setup, 1.4 ps on its hold at FF, runs/fix_2.rst, section 8).
 VT_SETUP_MARGIN ?= 5
 VT_HOLD_MARGIN  ?= 3
-# $(1) the variant whose routed database is swapped
+# $(1) the variant whose routed database is swapped, $(2) 0 to keep the
+# clock buffers' masters (an ECO's clock tree is frozen)
 VT_STEP = $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_8_extract_vt \
 	  EXTRACT_DB=$(call VARIANT_RESULTS,$(1))/5_route EXTRACT_SPEF=$(call VARIANT_RESULTS,$(1))/5_0_vt.spef >/dev/null && \
 	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/vt_swap.tcl RUN_LOG_NAME_STEM=5_8_vt_swap \
 	  VT_SPEF=$(call VARIANT_RESULTS,$(1))/5_0_vt.spef VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
-	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 VT_SWAPS=$(call VARIANT_RESULTS,$(1))/5_8_vt_swaps.txt >/dev/null && \
+	  VT_SETUP_PASSES=100 VT_HOLD_ROUNDS=10 VT_CLOCK_BUFFERS=$(if $(2),$(2),1) \
+	  VT_SWAPS=$(call VARIANT_RESULTS,$(1))/5_8_vt_swaps.txt >/dev/null && \
 	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(FIX_CORES) \
 	  RUN_SCRIPT=$(CURDIR)/flow/vt_apply.tcl RUN_LOG_NAME_STEM=5_8_vt_apply \
 	  VT_SWAPS=$(call VARIANT_RESULTS,$(1))/5_8_vt_swaps.txt >/dev/null
@@ -435,7 +437,7 @@ ECO_ROUTE = rm -f $(ECO_RESULTS)/$(1)/5_* $(ECO_RESULTS)/$(1)/6_* && \
 	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(3) >/dev/null && \
 	test -f $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb && \
 	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_2_eco_grt,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
-	$(call VT_STEP,$(1)) && \
+	$(call VT_STEP,$(1),0) && \
 	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
 
 eco1-route:

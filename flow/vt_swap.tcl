@@ -213,6 +213,9 @@ proc try_swap {end_pin name step} {
   return 0
 }
 
+# An ECO keeps the clock tree (its [frozen] table), so VT_CLOCK_BUFFERS=0
+# leaves the clock buffers out and swaps only the capture register.
+set clock_buffer_swaps [expr {![info exists ::env(VT_CLOCK_BUFFERS)] || $::env(VT_CLOCK_BUFFERS)}]
 set clock_swaps 0
 foreach path [failing_paths max $setup_margin] {
   set end_pin [get_pins [lindex $path 0]]
@@ -224,7 +227,10 @@ foreach path [failing_paths max $setup_margin] {
     set launch [sta::sta_to_db_inst [$first instance]]
   }
   set tries [list [list [$capture getName] faster]]
-  foreach name [clock_buffers $capture] {
+  if {!$clock_buffer_swaps} {
+    set launch ""
+  }
+  foreach name [expr {$clock_buffer_swaps ? [clock_buffers $capture] : {}}] {
     lappend tries [list $name slower]
   }
   if {$launch ne ""} {
