@@ -438,7 +438,23 @@ ECO_ROUTE = rm -f $(ECO_RESULTS)/$(1)/5_* $(ECO_RESULTS)/$(1)/6_* && \
 	test -f $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb && \
 	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_2_eco_grt,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
 	$(call VT_STEP,$(1),0) && \
+	cp $(ECO_RESULTS)/$(1)/5_route.odb $(ECO_RESULTS)/$(1)/5_9_slew_start.odb && \
+	cp $(ECO_RESULTS)/$(1)/5_route.sdc $(ECO_RESULTS)/$(1)/5_9_slew_start.sdc && \
+	$(call ECO_SLEW,$(1))
+
+# Slew misses that the route left (flow/slew_fix.tcl: the drivers resized,
+# their nets routed again with the others held; run eco-10 left one on ECO
+# 1), then the finishing steps. $(1) is the variant; make eco-slew-NAME
+# restarts an ECO here from its swapped database (5_9_slew_start).
+SLEW_MARGIN ?= 10
+ECO_SLEW = rm -f $(ECO_RESULTS)/$(1)/6_* && \
+	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/slew_fix.tcl \
+	  RUN_LOG_NAME_STEM=5_9_slew_fix SLEW_SPEF=$(ECO_RESULTS)/$(1)/5_0_vt.spef SLEW_MARGIN=$(SLEW_MARGIN) \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) >/dev/null && \
 	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) do-finish do-gds
+
+eco-slew-%:
+	$(call ECO_SLEW,$*)
 
 eco1-route:
 	$(call ECO_ROUTE,eco1,eco1,$(ECO_START))

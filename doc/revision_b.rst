@@ -287,24 +287,33 @@ and is then released. The fillers are removed first. The wires of every
 net whose pins changed are removed, and the global router, which leaves
 routed nets alone, routes exactly those nets.
 
-The detailed router then routes the die, in the routing windows of twice
-the global cell that the base flow uses. It takes every net that has a
-guide, the untouched ones included, and routes it again from its guide
-and its old wires. Its memory and the time of its first iteration are
-therefore those of the base flow's route however small the change (for
-ECO 1 on 6 threads, 25 GB and 20 minutes for iteration 0), and only one
-ECO may be routed at a time. The thread count
-(``ECO_ROUTE_CORES``, 6 by default) and the last iteration
-(``ECO_ROUTE_END_ITERATION``) are set by the Makefile. The router can stop
-with DRT-1231 on a pin that it cannot reach, also on an untouched net. The
-wires of the nets named in its log are then removed and the route is run
-again, at most three times in all. Fill cells are placed, the supplies
-connected, and the result is written as the variant's ``5_route.odb`` and
-``5_route.sdc``, from which the flow's finishing steps write
-``6_final.odb`` and ``6_final.gds``. In its first trial the route of
-ECO 1 had not converged after 60 minutes (1,663 violations after
-iteration 1, nearly all M1 and M2 spacing), so no ECO has a final
-database yet.
+The cells then keep their places, and the whole netlist is routed again
+with no net held, as in revision A's fix stage. ``flow/reroute_prep.tcl``
+takes the fill cells and every signal wire, guide and stored access point
+off the ECO's database, fails if a cell moved or changed master, and
+writes the result as the start of a flow variant of the ECO's own
+(``eco1_reroute``, ``eco2_reroute``, ``eco2_alone_reroute``). There the
+flow's global and detailed route steps run as in the base flow, to the
+router's own end, on ``ECO_ROUTE_CORES`` threads (12 by default). The
+routed database is copied back into the ECO's variant. The
+threshold-voltage swaps of ``flow/vt_swap.tcl`` then repair setup and
+hold on its extraction. They keep the clock buffers' masters
+(``VT_CLOCK_BUFFERS=0``), because an ECO keeps the clock tree. A new
+route can also leave a long net slower than before. ``flow/slew_fix.tcl``
+therefore gives each driver of a pin over the slew limit at SS the
+smallest cell of its function that brings its loads 10% under the limit
+(``SLEW_MARGIN``). Every other cell is locked while the new size is
+legalized, and the nets whose pins changed are routed again with every
+other net held. With no pin over the limit, the database goes on
+unchanged. The flow's finishing steps write ``6_final.odb`` and
+``6_final.gds``. ``make eco-slew-NAME`` restarts an ECO at the slew step. Each route
+costs about what revision A's does, so only one ECO is routed at a time.
+
+An earlier form of the route took only the changed nets and held every
+other net as special wiring. The router does not check corner spacing
+against held wires. The sign-off runs of eco-9 found markers of that
+class between routed and held nets: 2 for ECO 1, 10 for revision B and
+14 for ECO 2 alone (runs/eco_4.rst, runs/signoff_7.rst).
 
 4.3 Revision A with ECO 2 alone
 -------------------------------
@@ -319,9 +328,9 @@ without ECO 1, with line offsets in the testbench and no fuzz.
 
 Every result lies under ``build/flow/results/asap7/rosefinch_ha`` in a
 flow variant of its own, where the sign-off configurations' ``[files]``
-find it. Revision A's database is taken from ``base`` at
-``ECO_START_STAGE``, which is ``5_route`` by default. ``6_final`` serves as
-well, because the scripts remove the fill cells first. The following table
+find it. Revision A's database is the fix stage's ``fix/5_route``
+(``ECO_START``). ``fix/6_final`` serves as well, because the scripts
+remove the fill cells first. The following table
 lists the make targets of revision B.
 
 ====================  ==================================  =======================================
@@ -330,12 +339,12 @@ Target                Writes                              From
 ``eco-src``           ``build/eco/NAME_src``              the sources and both patches
 ``eco-synth``         ``NAME_synth/1_2_yosys.v``          each copy, with the flow's synthesis
 ``eco-flop-names``    nothing                             the three netlists and revision A's
-``eco1-grt``          ``eco1/5_2_eco_grt.odb``            ``base`` at ``ECO_START_STAGE``
+``eco1-grt``          ``eco1/5_2_eco_grt.odb``            ``ECO_START``
 ``eco2-grt``          ``eco2/5_2_eco_grt.odb``            ``eco1/5_2_eco_grt.odb``
-``eco2-alone-grt``    ``eco2_alone/5_2_eco_grt.odb``      ``base`` at ``ECO_START_STAGE``
-``eco1-route``        ``eco1/6_final.odb`` and GDS        ``base`` at ``ECO_START_STAGE``
+``eco2-alone-grt``    ``eco2_alone/5_2_eco_grt.odb``      ``ECO_START``
+``eco1-route``        ``eco1/6_final.odb`` and GDS        ``ECO_START``
 ``eco2-route``        ``eco2/6_final.odb`` and GDS        ``eco1/5_route.odb``
-``eco2-alone-route``  ``eco2_alone/6_final.odb`` and GDS  ``base`` at ``ECO_START_STAGE``
+``eco2-alone-route``  ``eco2_alone/6_final.odb`` and GDS  ``ECO_START``
 ``eco-equiv``         ``build/signoff/NAME_equiv``        the ECO database at ``ECO_EQUIV_STAGE``
 ====================  ==================================  =======================================
 
