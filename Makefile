@@ -456,6 +456,13 @@ ECO_SLEW = rm -f $(ECO_RESULTS)/$(1)/6_* && \
 eco-slew-%:
 	$(call ECO_SLEW,$*)
 
+# Restart of an ECO at its swaps, from its rerouted database (5_route)
+eco-vt-%:
+	$(call VT_STEP,$*,0) && \
+	cp $(ECO_RESULTS)/$*/5_route.odb $(ECO_RESULTS)/$*/5_9_slew_start.odb && \
+	cp $(ECO_RESULTS)/$*/5_route.sdc $(ECO_RESULTS)/$*/5_9_slew_start.sdc && \
+	$(call ECO_SLEW,$*)
+
 eco1-route:
 	$(call ECO_ROUTE,eco1,eco1,$(ECO_START))
 

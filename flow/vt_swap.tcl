@@ -160,6 +160,23 @@ repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
   -max_passes $::env(VT_SETUP_PASSES)
 vt_summary "after setup swaps"
 
+# The resizer's move may also take a cell of the same function and another
+# layout (run eco-10: the hold buffer hold25953 from HB4xp67_ASAP7_75t_R,
+# whose faster twins are not to be used, to BUFx4_ASAP7_75t_SL). Such a
+# change would move pins under the wires, so it is undone here.
+set undone 0
+foreach inst [$block getInsts] {
+  set master [lindex [dict get $before [$inst getName]] 0]
+  if {[$inst getMaster] ne $master && ![same_layout $master [$inst getMaster]]} {
+    puts "vt_swap: [$inst getName] from [$master getName] to [[$inst getMaster] getName] undone, another layout"
+    swap [$inst getName] [$master getName]
+    incr undone
+  }
+}
+if {$undone > 0} {
+  vt_summary "after $undone swaps to another layout undone"
+}
+
 # ----------------------------------------------------------------------------
 # Setup: clock-path swaps at the endpoints still under the margin
 # ----------------------------------------------------------------------------
