@@ -194,20 +194,5 @@ puts "eco: [dict size $reroute] nets routed again ($changed with changed pins)"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_eco_fixed.odb
 
-set_thread_count $::env(NUM_CORES)
-route_changed $reroute [changed_cells $signatures] 5_4_eco_droute 1 \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
-
-# ----------------------------------------------------------------------------
-# Fill and write
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Route with the other nets held, fill and write (route_held.tcl)
+route_fill_write $reroute [changed_cells $signatures] 5_4_eco_droute

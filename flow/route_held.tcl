@@ -408,3 +408,24 @@ proc route_changed {route cells log_stem global args} {
   puts "route_held: detailed route done in $attempt attempts, violations left on [dict size $left] nets"
   return $left
 }
+
+# The end of a repair session on a routed database: the changed nets and
+# cells of a repair are routed with every other net held (route_changed,
+# global route first), fill goes back in, and the database is written as
+# the variant's 5_route. route: dict of net name -> net; cells: the new,
+# moved or resized cells; log_stem: the router's log name.
+proc route_fill_write {route cells log_stem} {
+  set_thread_count $::env(NUM_CORES)
+  route_changed $route $cells $log_stem 1 \
+    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+    -drc_report_iter_step 5 -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}

@@ -185,16 +185,4 @@ puts "slew_fix: [llength $resized] drivers resized, [llength $left] pins over th
 
 set reroute [changed_nets $signatures]
 puts "slew_fix: [dict size $reroute] nets routed again"
-set_thread_count $::env(NUM_CORES)
-route_changed $reroute [changed_cells $signatures] 5_9_slew_droute 1 \
-  -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 5 -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+route_fill_write $reroute [changed_cells $signatures] 5_9_slew_droute
