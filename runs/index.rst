@@ -322,6 +322,19 @@ clock tree exists. The records that decided something follow the table.
        in B
      - 3 and 61 cells added, none moved
 
+   * - ``eco-10``
+     - ECO 1 and ECO 2 on fix-7's database, each routed again as a whole
+       netlist with no net held, swaps and slew step, GDS
+     - +5.0 (func, SS, sign-off of B)
+     - 0
+     - +2.6 (FF, sign-off of B)
+     - 0 (global route)
+     - 0 router violations (75 and 77 minutes, 29.7 and 26.8 GB); ECO 1
+       SIGNOFF PASS; in B 8 routing-rule markers and 1 DRC marker at the
+       slew step's held route
+     - 3 and 61 cells added; 25 and 7 cells swapped, 1 and 3 drivers
+       resized by the slew step
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -348,6 +361,15 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - not checked
      - nine views each (views_1.rst, section 8)
+
+   * - ``views-4``
+     - hand-off views of revision B on eco-10
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not checked
+     - nine views (views_1.rst, section 9)
 
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
@@ -421,7 +443,9 @@ fix stage with a third pass and the router's rule check (fix_2.rst,
 section 7), and ``repair-1`` tried a route of the pairs that the check
 leaves with no net held. ``fix-7`` routed fix-5's fixed netlist again in full
 with no net held and ended the stage with the swaps (fix_3.rst). ``eco-9``
-applied both ECOs and ECO 2 alone to fix-7 (signoff_7.rst).
+applied both ECOs and ECO 2 alone to fix-7 (signoff_7.rst). ``eco-10``
+applied ECO 1 and ECO 2 to fix-7 again, each followed by a route of the
+whole netlist, and its sign-off runs are in signoff_8.rst (eco_5.rst).
 
 Records:
 
@@ -452,3 +476,5 @@ Records:
 - signoff_6.rst: the sign-off runs of A, ECO 1, B and ECO 2 alone on
   fix-6
 - signoff_7.rst: the sign-off runs of A and B on fix-7
+- eco_5.rst: the ECOs routed again as whole netlists, run eco-10
+- signoff_8.rst: the sign-off runs of ECO 1 and B on eco-10

@@ -24,13 +24,13 @@ rosefinch_ha_eco1,die_area_um2,55467.4
 rosefinch_ha_eco1,die_aspect,1.30013
 rosefinch_ha_eco1,excepted_endpoints,0
 rosefinch_ha_eco1,exceptions,2
-rosefinch_ha_eco1,hold_slack_ns,0.002696
+rosefinch_ha_eco1,hold_slack_ns,0.001366
 rosefinch_ha_eco1,period_ns,1.111
-rosefinch_ha_eco1,power_mw,119.199
-rosefinch_ha_eco1,setup_slack_ns,0.005097
+rosefinch_ha_eco1,power_mw,119.184
+rosefinch_ha_eco1,setup_slack_ns,0.001135
 rosefinch_ha_eco1,synth_cells,91751
 rosefinch_ha_eco1,timed_endpoints,76124
-rosefinch_ha_eco1,wire_length_um,1.14578e+06
+rosefinch_ha_eco1,wire_length_um,1.14303e+06
 rosefinch_ha_eco2,bench_cycles,4566
 rosefinch_ha_eco2,bench_mem_gbps,28.8
 rosefinch_ha_eco2,bench_req_per_cycle,1
@@ -40,10 +40,10 @@ rosefinch_ha_eco2,die_area_um2,55467.4
 rosefinch_ha_eco2,die_aspect,1.30013
 rosefinch_ha_eco2,excepted_endpoints,0
 rosefinch_ha_eco2,exceptions,2
-rosefinch_ha_eco2,hold_slack_ns,0.002306
+rosefinch_ha_eco2,hold_slack_ns,0.002607
 rosefinch_ha_eco2,period_ns,1.111
-rosefinch_ha_eco2,power_mw,119.207
-rosefinch_ha_eco2,setup_slack_ns,0.005087
+rosefinch_ha_eco2,power_mw,119.181
+rosefinch_ha_eco2,setup_slack_ns,0.004981
 rosefinch_ha_eco2,synth_cells,91099
 rosefinch_ha_eco2,timed_endpoints,76144
-rosefinch_ha_eco2,wire_length_um,1.14703e+06
+rosefinch_ha_eco2,wire_length_um,1.14238e+06

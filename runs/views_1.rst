@@ -217,3 +217,31 @@ File                        A, bytes       B, bytes
 
 The abstracts of A and B are again identical. The checks of section 6 were
 not run on these views.
+
+9 Run views-4: revision B of eco-10
+===================================
+
+Run views-4 wrote the views of revision B again from ECO 2's final
+database of run eco-10 (eco_5.rst, section 5), with
+``make views VIEWS_RESULTS=<results>/eco2 VIEWS_NAME=b``. It took 6.2
+minutes beside two sign-off runs and passed its end check. Revision A's
+views of views-3 stand, since its database did not change. The
+following table gives the sizes of B's files.
+
+==========================  =============
+File                        B, bytes
+==========================  =============
+``rosefinch_ha.gds``        155,452,172
+``rosefinch_ha.spef``       184,386,725
+``rosefinch_ha.v``          13,551,564
+``rosefinch_ha_power.v``    30,939,580
+``rosefinch_ha.lef``        312,862
+``rosefinch_ha_func.sdc``   899,140
+``rosefinch_ha_shift.sdc``  911,943
+``rosefinch_ha_ss.lib``     1,546,644
+``rosefinch_ha_ff.lib``     1,543,749
+==========================  =============
+
+The abstract differs from A's only in the lower edge of 15 obstruction
+rectangles, at 0.139 um against 0.053 um; the pins are the same. The
+checks of section 6 were not run on these views.

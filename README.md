@@ -27,10 +27,12 @@ with no router violation in 71 minutes, and threshold-voltage swaps that
 change no wire take setup to +5.1 ps at SS and hold to +2.8 ps at FF
 (runs/fix_3.rst). Run fix-7 made that last part from fix-5's passes
 (`make fix-reroute`). One `make signoff` from a clean checkout has not
-been run. Revision B (both ECOs on fix-7, run eco-9) passes timing,
-equivalence, LVS and the frozen-layout check, and misses 10 routing-rule
-and 2 DRC markers between nets that the ECO routes routed and nets that
-they held (section Release 1.0).
+been run. The ECO databases are now routed again as whole netlists too
+(run eco-10, runs/eco_5.rst). On that route, ECO 1 ends SIGNOFF PASS
+with 29 groups passing (runs/signoff_8.rst). Revision B (both ECOs)
+passes every group but routing and DRC. It has 8 corner-spacing markers
+and 1 DRC marker at nets that its slew step routed again with the other
+nets held (section Release 1.0).
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -73,7 +75,7 @@ timing figure that involves a macro is an estimate.
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). B: SIGNOFF FAIL, 27 groups pass, routing rules (10) and DRC (2) open in signoff/pending. ECO 1: 27 groups pass, routing rules (2) and DRC (1) open | fix-7 and eco-9 on int-2, checkout of b278bca |
+| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). ECO 1: SIGNOFF PASS, 29 groups. B: SIGNOFF FAIL, routing rules (8) and DRC (1) open in signoff/pending (runs/signoff_8.rst) | A: fix-7, checkout of b278bca; ECO 1 and B: eco-10, checkouts of 010732a and 19f5f26 |
 
 ## What is closed and what is open
 
@@ -97,24 +99,37 @@ Open, listed in signoff/pending or below:
   not cut, and the last three endpoints behind the memory-command clock
   gate met only with swaps on their clock path (runs/fix_3.rst, section
   4).
-- Revision B on fix-7 (runs/signoff_7.rst, section 2) passes frozen (no
-  cell moved), equivalence, LVS, timing (+5.1 ps at SS, +2.3 ps at FF),
-  power, IR, the bench, the gate-level simulation, the RTL item and
-  mutants, and misses 10 routing-rule markers (corner spacing on M2 and
-  M3) and 2 DRC markers of M3.S.6, both in signoff/pending. Each lies
-  between a net that an ECO routed and one that it held, the class that
-  the route of the whole netlist removed from revision A. That route has
-  not been run on an ECO database. ECO 1 alone on fix-7 passes 27
-  groups and misses 2 of those routing-rule markers and 1 DRC marker,
-  also in signoff/pending.
+- Revision B of run eco-10 (runs/signoff_8.rst, section 2) misses 8
+  routing-rule markers (corner spacing on M3) and 1 DRC marker of
+  M3.S.6, both in signoff/pending. Its whole-netlist route left none. The
+  markers lie at the 13 nets that the slew step (flow/slew_fix.tcl)
+  routed again with every other net held, after it resized three
+  drivers whose loads the new route had taken over the slew limit. Any
+  route with held nets can leave this class. Sizing those drivers before
+  the whole-netlist route, with a margin for the change between two
+  routes, is the next attempt, and it has not been run. Every other
+  group of B passes. The held ECO routes of eco-7 to eco-9 had left 592,
+  594 and 10 routing-rule markers in B.
+- ECO 2 alone (revision B without ECO 1) was not routed again in
+  eco-10. Each whole-netlist route takes about 27 GB and 80 minutes, and
+  only one can run at a time beside a sign-off run. Its database is that
+  of eco-9, and its pending rows (14 routing-rule markers, 2 DRC
+  markers) stand.
 - `make signoff` from a clean checkout has not been run or timed in one
-  piece. Its stages add up to about 6 hours 40 minutes: int-2's flow to
-  the routed database about 3 hours 10 minutes (synthesis to placement
-  19 minutes, the tree 20, global route 4, detailed route 98 on 11
-  threads, finishing 9), the fix stage about 2 hours 40 minutes (fix-5's
-  passes 70 minutes, fix-7's route of the whole netlist 76 and its swaps
-  and finishing 11), each ECO route 10 minutes, and the four sign-off
-  runs two hours, two side by side at about an hour each.
+  piece, and it does not fit in one working session. Its stages add up
+  to about 13 hours. int-2's flow to the routed database takes about 3
+  hours 10 minutes (synthesis to placement 19 minutes, the tree 20,
+  global route 4, detailed route 98 on 11 threads, finishing 9). The fix
+  stage takes about 2 hours 40 minutes (fix-5's passes 70 minutes,
+  fix-7's route of the whole netlist 76, its swaps and finishing 11).
+  Each ECO route now takes about 1 hour 45 minutes (eco-10: ECO 1 92
+  minutes and its slew step 12; B 86 minutes up to its swaps and 18
+  from there). The four sign-off runs take
+  about an hour each and more beside other runs (ECO 1's took 108
+  minutes beside B's run). A route and a sign-off run together exceed
+  the 47 GB of memory: the kernel ended ECO 1's first run beside B's
+  route. So the ECO routes and the sign-off runs go one heavy job beside
+  at most one other.
 - The gated branches of the tree are balanced only by gate delay
   strings. Clock-pin slew at TT passes in fix-7 (53.3 ps at worst, 9
   pins over 60 ps in fix-4), since the fix stage moves each slow leaf's
@@ -138,9 +153,9 @@ Open, listed in signoff/pending or below:
   the worst from the cluster port's AR registers into the tracker +11.0
   ps. ECO 1's own stall paths had +281.1 ps at global route in run eco-5
   (runs/eco_4.rst).
-- The views of A and B were built on fix-7 and on B over it (run
-  views-3, runs/views_1.rst, section 8). The checks of section 6 of that
-  record were not run on them.
+- The views of A were built on fix-7 (run views-3) and those of B on
+  eco-10 (run views-4, runs/views_1.rst, sections 8 and 9). The checks of
+  section 6 of that record were not run on them.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
@@ -177,9 +192,11 @@ Open, listed in signoff/pending or below:
 ## Release 1.0
 
 Release 1.0 is **not declared**. Revision A is signed off on run fix-7,
-and revision B (both ECOs on it, run eco-9) misses 10 routing-rule and 2
-DRC markers between nets that the ECO routes routed and nets that they
-held. The views of both were built on these databases (run views-3).
+and ECO 1 on it is signed off on run eco-10. Revision B (both ECOs,
+run eco-10) misses 8 routing-rule markers and 1 DRC marker at the nets
+that its slew step routed again with the other nets held. The views of
+A were built on fix-7 (run views-3) and those of B on eco-10 (run
+views-4).
 
 - Revision A is the RTL of this repository built by the flow (`make
   fix`: the flow's routed database, three fix passes, one route of the
@@ -187,29 +204,34 @@ held. The views of both were built on these databases (run views-3).
 - Revision B is revision A with ECO 1 (cluster reads and prefetches held
   back while four or fewer general-pool entries are free) and ECO 2 (a
   sticky directory parity status at offset 0x014 of the register port,
-  ORed into the interrupt), each a script on the routed database with
-  its RTL and test patch in eco/ (doc/revision_b.rst). ECO 1 is not yet
-  approved by the processor team; without it, revision B is ECO 2 on
-  revision A (doc/integration.rst, section 10.3), which was routed on
-  fix-7. Its sign-off run there counted 14 routing-rule markers of the
-  same class, and its last groups had not ended when these notes were
-  written (runs/signoff_7.rst, section 2).
+  ORed into the interrupt). Each ECO is a script on the routed database
+  with its RTL and test patch in eco/ (doc/revision_b.rst). The ECO's
+  netlist and places are then routed again as a whole with no net held,
+  and swaps and a slew step follow (runs/eco_5.rst).
+- ECO 1 is not yet approved by the processor team. Without it, revision
+  B is ECO 2 on revision A (doc/integration.rst, section 10.3). That
+  configuration was last routed in eco-9 with the held route, and its
+  sign-off run there counted 14 routing-rule markers of the same class
+  (runs/signoff_7.rst, section 2).
 
-The following table gives both revisions' figures from their sign-off
-runs on fix-7, from a checkout of commit b278bca (runs/signoff_7.rst).
+The following table gives the figures from the sign-off runs: A on
+fix-7 from a checkout of commit b278bca (runs/signoff_7.rst), and ECO 1
+and B on eco-10 from checkouts of commits 010732a and 19f5f26
+(runs/signoff_8.rst).
 
-| Target | Revision A (fix-7) | Revision B (both ECOs on fix-7, eco-9) |
-|---|---|---|
-| Setup at SS, `clk` | +5.1 ps | +5.1 ps |
-| Hold at FF | +2.8 ps | +2.3 ps |
-| Cells added by the ECOs, cells moved | - | 3 + 61, none moved (`frozen` passes, cells_moved 0) |
-| Equivalence, RTL item | pass | pass, against the patched RTL |
-| LVS | passes | passes |
-| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 2 DRC markers (M3.S.6), 10 routing-rule markers (corner spacing on M2 and M3) |
-| Electrical, parasitics | pass | pass |
-| Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% |
-| Mutants | 26 of 30, pass | 26 of 30, pass |
-| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF FAIL, 27 groups pass (routing, DRC) |
+| Target | Revision A (fix-7) | ECO 1 on A (eco-10) | Revision B (both ECOs, eco-10) |
+|---|---|---|---|
+| Setup at SS, `clk` | +5.1 ps | +1.1 ps | +5.0 ps |
+| Hold at FF | +2.8 ps | +1.4 ps | +2.6 ps |
+| Cells added, resized, moved | - | 3 added, 26 resized, none moved (`frozen` passes) | 61 added, 10 resized against ECO 1, none moved (`frozen` passes) |
+| Equivalence, RTL item | pass | pass, against the patched RTL | pass, against the patched RTL |
+| LVS | passes | passes | passes |
+| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 0 and 0 | 1 DRC marker (M3.S.6), 8 routing-rule markers (corner spacing on M3) |
+| Electrical, parasitics | pass | pass | pass |
+| Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% | 119.2 mW, 1.78% |
+| Mutants | 26 of 30, pass | 26 of 30, pass | 26 of 30, pass |
+| Scan shift, SLVT share (own checks) | pass, 11.45% | pass, 11.47% | pass (ECO 2's flops in two chains), 11.47% |
+| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups | SIGNOFF FAIL, 27 groups pass (routing, DRC) |
 
 ## Building
 
@@ -232,7 +254,8 @@ package rumur.
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
 | `make eco-synth`, `make eco-flop-names` | synthesis of the three patched copies, and the check that every register of revision A keeps its name in each |
 | `make eco1-grt`, `make eco2-grt`, `make eco2-alone-grt`, `make eco-equiv` | the ECO scripts through global route, and the equivalence item of both ECO configurations (runs/eco_2.rst) |
-| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the route of their changed nets, every other net held, and the finishing steps (runs/eco_4.rst) |
+| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the placement and global route of their changed nets, one route of the whole netlist with no net held, threshold-voltage swaps that keep the clock buffers, the slew step (flow/slew_fix.tcl) and the finishing steps (runs/eco_5.rst) |
+| `make eco-vt-NAME`, `make eco-slew-NAME` | an ECO again from its rerouted database (the swaps, the slew step and the finishing steps), or from its swapped database (the slew step and the finishing steps); NAME is eco1, eco2 or eco2_alone |
 | `make model` | the three Murphi models, outside CI |
 | `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
 | `make -C tb run` | the twelve bench runs in an own Verilator build |
