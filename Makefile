@@ -431,12 +431,31 @@ eco2-alone-grt:
 # ECO 2 starts from ECO 1's routed database.
 ECO_ROUTE_CORES ?= 12
 
-# $(1) variant, $(2) ECO script, $(3) start database without suffix
+# Ahead of the route, the drivers of pins within SLEW_PRE_MARGIN percent of
+# the SS slew limit on the start database's extraction are sized up
+# (flow/slew_fix.tcl, stage pre), so that the route's change of load does
+# not leave a miss for the held route of the slew step after it: in run
+# eco-10 net909's load rose by 16% between two routes, and the held route
+# of B's slew step left 8 corner-spacing markers (runs/signoff_8.rst).
+# ECO 1 keeps the flow of its signed-off run eco-10, without this stage.
+SLEW_PRE_MARGIN    ?= 20
+SLEW_LIBRARY_LIMIT := 320
+# $(1) variant, $(2) the start database's extraction, or empty for no sizing
+ECO_SLEW_PRE = $(if $(2),$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/slew_fix.tcl RUN_LOG_NAME_STEM=5_3_slew_pre SLEW_STAGE=pre \
+	  SLEW_SPEF=$(2) SLEW_MARGIN=$(SLEW_PRE_MARGIN) SLEW_LIBRARY_LIMIT=$(SLEW_LIBRARY_LIMIT) >/dev/null,\
+	cp $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb $(ECO_RESULTS)/$(1)/5_3_slew_pre.odb && \
+	cp $(ECO_RESULTS)/$(1)/5_2_eco_grt.sdc $(ECO_RESULTS)/$(1)/5_3_slew_pre.sdc)
+
+# $(1) variant, $(2) ECO script, $(3) start database without suffix, $(4)
+# the start's extraction for the sizing ahead of the route, or empty
 ECO_ROUTE = rm -f $(ECO_RESULTS)/$(1)/5_* $(ECO_RESULTS)/$(1)/6_* && \
 	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/$(2).tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(3) >/dev/null && \
 	test -f $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb && \
-	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_2_eco_grt,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
+	$(call ECO_SLEW_PRE,$(1),$(4)) && \
+	test -f $(ECO_RESULTS)/$(1)/5_3_slew_pre.odb && \
+	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_3_slew_pre,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
 	$(call VT_STEP,$(1),0) && \
 	cp $(ECO_RESULTS)/$(1)/5_route.odb $(ECO_RESULTS)/$(1)/5_9_slew_start.odb && \
 	cp $(ECO_RESULTS)/$(1)/5_route.sdc $(ECO_RESULTS)/$(1)/5_9_slew_start.sdc && \
@@ -467,10 +486,10 @@ eco1-route:
 	$(call ECO_ROUTE,eco1,eco1,$(ECO_START))
 
 eco2-route:
-	$(call ECO_ROUTE,eco2,eco2,$(ECO_RESULTS)/eco1/5_route)
+	$(call ECO_ROUTE,eco2,eco2,$(ECO_RESULTS)/eco1/5_route,$(ECO_RESULTS)/eco1/6_final.spef)
 
 eco2-alone-route:
-	$(call ECO_ROUTE,eco2_alone,eco2,$(ECO_START))
+	$(call ECO_ROUTE,eco2_alone,eco2,$(ECO_START),$(FIX)/6_final.spef)
 
 # Equivalence of each ECO database with its resynthesis. The stage is that
 # of the ECO database that is judged.
@@ -502,7 +521,12 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/ci/function
-	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory proofs flow-tests
+
+# Readers of tool reports in the flow scripts, on good and bad reports
+.PHONY: flow-tests
+flow-tests:
+	tclsh tests/flow/slew_report_test.tcl
 
 ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) -j 8 --early $(PLACED_ODB) --out build/ci/early

@@ -1,5 +1,5 @@
 # ============================================================================
-# slew_fix.tcl  Slew misses that a route of the whole netlist leaves
+# slew_fix.tcl  Slew misses of a route of the whole netlist
 # ============================================================================
 
 # A route of the whole netlist lays every wire anew, and a long wire can
@@ -9,20 +9,43 @@
 # the 320 ps allowed. A threshold-voltage twin of the driver gave 354 ps,
 # so the swaps of vt_swap.tcl cannot mend it.
 #
-# Here each driver of a pin over the limit at the slow corner, on the
-# extraction of the database (SLEW_SPEF), takes the smallest equivalent
-# cell that brings every load of its net under the limit less
-# SLEW_MARGIN percent, without lowering the worst setup slack below
-# min(0, its value) or the worst hold slack below min(0, its value). Every
-# other cell is locked while the detailed placer legalizes the resized
-# ones, so only they move, and the nets whose pins changed are routed
-# again with every other net held (route_held.tcl). With no pin over the
-# limit the database goes on unchanged. Run in the variant of the
-# database, from its copy 5_9_slew_start, and writes the variant's 5_route.
+# Here each driver of a pin over the limit at the slow corner takes the
+# smallest equivalent cell that brings every load of its net under the
+# limit less SLEW_MARGIN percent, without lowering the worst setup slack
+# below min(0, its value) or the worst hold slack below min(0, its value).
+# Every other cell is locked while the detailed placer legalizes the
+# resized ones, so only they move. SLEW_STAGE names the stage:
+#
+#   pre    ahead of the route of the whole netlist, on the ECO's placed
+#          database (5_2_eco_grt) with the extraction of the database that
+#          the ECO started from (SLEW_SPEF). Every pin over the library's
+#          limit (SLEW_LIBRARY_LIMIT) less SLEW_MARGIN percent counts as a
+#          miss, since the route can raise a net's load by that much; no
+#          wire is laid, and 5_3_slew_pre is written for the route. Nets
+#          that the ECO made have no extraction there and are timed with
+#          their pins' load alone.
+#   route  after the route and the swaps (the default), from the copy
+#          5_9_slew_start with its own extraction (SLEW_SPEF). A pin over
+#          the limit itself counts; the nets whose pins changed are routed
+#          again with every other net held (route_held.tcl), and 5_route is
+#          written. In run eco-10 that held route left corner-spacing
+#          markers in revision B (runs/signoff_8.rst), which is why the
+#          pre stage sizes with a margin first.
+#
+# With no miss, the start database goes on unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-load_design 5_9_slew_start.odb 5_9_slew_start.sdc
+set stage route
+if {[info exists ::env(SLEW_STAGE)]} {
+  set stage $::env(SLEW_STAGE)
+}
+switch $stage {
+  pre     { set start 5_2_eco_grt; set result 5_3_slew_pre }
+  route   { set start 5_9_slew_start; set result 5_route }
+  default { error "slew_fix: unknown SLEW_STAGE $stage" }
+}
+load_design $start.odb $start.sdc
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -31,21 +54,21 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set margin [expr {1.0 - $::env(SLEW_MARGIN) / 100.0}]
+if {$stage eq "pre"} {
+  # The limit less the margin becomes the design's limit, so that the
+  # report lists every pin within the margin; a candidate then has to meet
+  # that reported limit itself
+  set_max_transition [expr {$::env(SLEW_LIBRARY_LIMIT) * $margin}] [current_design]
+  set margin 1.0
+}
 
 # Pins over the slow corner's slew limit: a list of {pin limit slew}
+source [file join [file dirname [info script]] slew_report.tcl]
 proc slew_misses {} {
   sta::with_output_to_variable report {
     report_check_types -max_slew -violators -scene slow -digits 2
   }
-  set misses {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]} {
-      lappend misses [list $pin $limit $slew]
-    } elseif {[string match "*VIOLATED*" $line]} {
-      error "slew_fix: unread line of the slew report: $line"
-    }
-  }
-  return $misses
+  return [slew_report_misses $report]
 }
 
 proc dont_use {name} {
@@ -86,9 +109,9 @@ foreach miss $misses {
   puts "slew_fix:   [join $miss { }]"
 }
 if {[llength $misses] == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_9_slew_start.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(RESULTS_DIR)/5_9_slew_start.sdc $::env(RESULTS_DIR)/5_route.sdc
-  puts "slew_fix: nothing to do, 5_route is 5_9_slew_start"
+  file copy -force $::env(RESULTS_DIR)/$start.odb $::env(RESULTS_DIR)/$result.odb
+  file copy -force $::env(RESULTS_DIR)/$start.sdc $::env(RESULTS_DIR)/$result.sdc
+  puts "slew_fix: nothing to do, $result is $start"
   exit
 }
 
@@ -97,6 +120,7 @@ source [file join [file dirname [info script]] route_held.tcl]
 set signatures [net_signatures]
 
 set resized {}
+set tried {}
 foreach miss $misses {
   lassign $miss pin limit slew
   set net [get_nets -of_objects [get_pins $pin]]
@@ -106,9 +130,10 @@ foreach miss $misses {
   }
   set inst [sta::sta_to_db_inst [$driver_pin instance]]
   set name [$inst getName]
-  if {[lsearch -exact $resized $name] >= 0} {
+  if {[lsearch -exact $tried $name] >= 0} {
     continue
   }
+  lappend tried $name
   set old [[$inst getMaster] getName]
   # The first of the corners' libraries stands for the cell's area and
   # equivalents
@@ -182,6 +207,15 @@ check_placement -verbose
 
 set left [slew_misses]
 puts "slew_fix: [llength $resized] drivers resized, [llength $left] pins over the limit on the old wires"
+foreach miss $left {
+  puts "slew_fix:   [join $miss { }]"
+}
+if {$stage eq "pre"} {
+  orfs_write_db $::env(RESULTS_DIR)/$result.odb
+  file copy -force $::env(RESULTS_DIR)/$start.sdc $::env(RESULTS_DIR)/$result.sdc
+  puts "slew_fix: $result written, no wire laid"
+  exit
+}
 
 set reroute [changed_nets $signatures]
 puts "slew_fix: [dict size $reroute] nets routed again"
