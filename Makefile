@@ -280,6 +280,16 @@ views:
 	grep -h "^views:" $(VIEWS_DIR)/logs/*.log; \
 	exit $$status
 
+# Timing models of the views against flat timing of the block at their
+# corner (tests/views/check_models.sh), and the check's own run on a fast
+# model written beside the slow corner, which it must reject
+VIEWS_CHECK_DIR := $(CURDIR)/build/views_check/$(VIEWS_NAME)
+
+.PHONY: views-check
+views-check:
+	VIEWS_CHECK_BUILD=$(VIEWS_CHECK_DIR)/bad tests/views/check_models.sh --bad $(VIEWS_DIR)
+	VIEWS_CHECK_BUILD=$(VIEWS_CHECK_DIR) tests/views/check_models.sh $(VIEWS_DIR)
+
 # ============================================================================
 # Models and testbench
 # ============================================================================

@@ -358,6 +358,28 @@ SDC, ``func``   block constraints     as revision A         mode ``func``
 SDC, ``shift``  block constraints     as revision A         mode ``shift``
 ==============  ====================  ====================  ==================
 
+The timing models are nominal at their corner. The model writer applies no
+timing derate, and the FF model carries the late FF delays. ``make
+views-check`` compares both models of revision A with flat timing of the
+netlist and SPEF at the same corner on 24 inputs, 24 outputs and the three
+clocks (run views-5). The following table gives the worst differences,
+model minus flat.
+
+=====================  ========  ===========================================
+Value                  Worst     Effect at the top
+=====================  ========  ===========================================
+SS clock to output     -8.4 ps   within the 2% tolerance
+SS setup requirement   -44.2 ps  setup at the block's inputs optimistic
+SS insertion, max      -24.4 ps  clock skew to the block understated
+FF clock to output     +18.9 ps  hold at the block's outputs optimistic
+FF hold requirement    -21.8 ps  hold at the block's inputs optimistic
+FF insertion, min      +12.4 ps  clock skew to the block understated
+=====================  ========  ===========================================
+
+The models can therefore serve budgeting only. The top must be signed off
+with the block's netlist and SPEF read flat, at each corner in a session
+of its own.
+
 The SRAM layouts are not part of the platform, so the twelve macros are
 empty cells in the GDS. Revision A's final database is that of the fix
 stage (``make fix``, flow variant ``fix``): the flow's routed database

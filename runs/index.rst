@@ -371,6 +371,16 @@ clock tree exists. The records that decided something follow the table.
      - not checked
      - nine views (views_1.rst, section 9)
 
+   * - ``views-5``
+     - timing models of views-3 (revision A) against flat timing
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - model check fails: setup -44.2 ps at SS, hold -21.8 ps at FF
+       (no derate in the models)
+     - bad FF model rejected (views_1.rst, section 10)
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in

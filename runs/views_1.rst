@@ -153,10 +153,9 @@ failed::
 =============
 
 The models were not compared with flat timing of the block, and the
-multi-corner fault of ``write_timing_model`` was not reproduced here. The
-models carry the SDC's derates (0.95 and 1.05, and 0.90 and 1.10 on the
-SRAMs), so a top that derates the block's cell again would count them
-twice. No shift-mode model was written. The abstract was not read by a
+multi-corner fault of ``write_timing_model`` was not reproduced here. Both
+were done later in run views-5 (section 10), which also showed that the
+models carry none of the SDC's derates. No shift-mode model was written. The abstract was not read by a
 top-level router, the netlists were not simulated or compared by LVS, and
 the SDCs were not read back by ``signoff``. The GDS and SPEF were checked
 only for size.
@@ -245,3 +244,50 @@ File                        B, bytes
 The abstract differs from A's only in the lower edge of 15 obstruction
 rectangles, at 0.139 um against 0.053 um; the pins are the same. The
 checks of section 6 were not run on these views.
+
+10 Run views-5: timing models against flat timing
+=================================================
+
+``make views-check`` (tests/views/check_models.sh) times a sample of the
+block's ports twice at each corner in standalone ``sta``. The flat session
+reads that corner's libraries, the netlist, the SPEF and the func SDC
+without its driving cells. The model session reads the model in a
+one-instance wrapper with the same clocks, loads and global derates. The
+sample holds 24 outputs and 24 inputs, picked by name, and the three
+clocks' insertion delays. Each value must agree within 2% or 3 ps,
+whichever is larger. A missing file, an unparsed line, a port without a
+path or a sample under 20 ports fails the check.
+
+On revision A's views of run views-3 the check fails at both corners. The
+following table gives the worst difference of each value, model minus
+flat, and the count outside the tolerance.
+
+=====================  ===========  ==========  ===========  ==========
+Value                  SS, ps       SS outside  FF, ps       FF outside
+=====================  ===========  ==========  ===========  ==========
+Clock to output        -8.35        0 of 48     +18.92       40 of 48
+Setup or hold          -44.16       50 of 50    -21.79       50 of 50
+Insertion, max         -24.36       6 of 6      -15.48       6 of 6
+Insertion, min         +23.28       6 of 6      +12.39       6 of 6
+=====================  ===========  ==========  ===========  ==========
+
+The causes were found by timing both views with the derates removed, when
+flat and model agreed exactly (393.624 and 417.556 ps of insertion on
+``cfg_clk`` either way). ``write_timing_model`` applies no timing derate,
+so the requirements and insertion delays of the models are nominal, while
+the top derates only the model's delay arcs. The FF model also carries
+the late delays of the FF corner, 6 to 19 ps after the early ones that
+hold at the top needs. The writer has no option for either, so the models
+stay as written and doc/integration.rst, section 10.2, limits them to
+budgeting. This is a listed miss of the hand-off views.
+
+The check was seen to fail on a bad input. ``--bad`` writes an FF model in
+one session with both corners loaded, and the check rejects all 48
+clock-to-output values (+183 to +309 ps, ``cfg_awready`` 294.98 ps flat
+against 518.77 ps), which passes the bad-input run. Each flat session took
+about 50 s at 1.4 GB, the bad model's session 110 s at 2.1 GB.
+
+Not checked: the arcs' load and slew slopes (only the SDC's loads at zero
+input slew), ports outside the sample, and whether a sampled path passes
+an SRAM, whose derate the wrapper's global derate replaces. The tolerance
+was set on the same SS outputs that it judges.

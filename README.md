@@ -153,9 +153,15 @@ Open, listed in signoff/pending or below:
   the worst from the cluster port's AR registers into the tracker +11.0
   ps. ECO 1's own stall paths had +281.1 ps at global route in run eco-5
   (runs/eco_4.rst).
-- The views of A were built on fix-7 (run views-3) and those of B on
-  eco-10 (run views-4, runs/views_1.rst, sections 8 and 9). The checks of
-  section 6 of that record were not run on them.
+- The timing models of the views fail their check against flat timing
+  (`make views-check`, run views-5 on A's views, runs/views_1.rst,
+  section 10). `write_timing_model` applies no timing derate and writes
+  the FF corner's late delays, so setup at the block's inputs reads up to
+  44.2 ps optimistic at SS and hold up to 21.8 ps at FF. The writer has no
+  option for either, and doc/integration.rst, section 10.2, limits the
+  models to budgeting with flat timing of the netlist and SPEF for the
+  top's sign-off. The abstract was not read by a top-level router, and
+  the netlists were not simulated or compared by LVS.
 - Four of the 30 mutants of the current draw survive (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
@@ -243,18 +249,19 @@ package rumur.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run` of lock, design, bench, mutants and coverage and the mutant proofs, beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
+| `make ci` | `signoff run` of lock, design, bench, mutants and coverage, the mutant proofs and the flow scripts' report readers (`make flow-tests`), beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the fix stage, both ECOs and ECO 2 alone, the sign-off runs of the four configurations (two side by side), scan shift simulation and SLVT share on each database, and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
 | `make fix` | revision A's final database: three passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), one route of the whole fixed netlist with no net held (flow/reroute_prep.tcl and the flow's route steps), threshold-voltage swaps for setup and hold that change no wire (flow/vt_swap.tcl, flow/vt_apply.tcl), then the finishing steps (runs/fix_2.rst, runs/fix_3.rst) |
 | `make fix-reroute` | the stage again from the passes' database (5_7_passes): the route of the whole netlist, the swaps and the finishing steps |
 | `make fix-vt` | the swaps and the finishing steps again from the routed database before the swaps (5_8_vt_start) |
 | `make views` | the hand-off views of a finished database under build/views (runs/views_1.rst) |
+| `make views-check` | the views' timing models against flat timing of the block at each corner, and the check's run on a bad FF model, which it must reject (tests/views/check_models.sh, runs/views_1.rst, section 10) |
 | `make bench` | the sign-off command's design and bench checks |
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
 | `make eco-synth`, `make eco-flop-names` | synthesis of the three patched copies, and the check that every register of revision A keeps its name in each |
 | `make eco1-grt`, `make eco2-grt`, `make eco2-alone-grt`, `make eco-equiv` | the ECO scripts through global route, and the equivalence item of both ECO configurations (runs/eco_2.rst) |
-| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the placement and global route of their changed nets, one route of the whole netlist with no net held, threshold-voltage swaps that keep the clock buffers, the slew step (flow/slew_fix.tcl) and the finishing steps (runs/eco_5.rst) |
+| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the placement and global route of their changed nets, for B and ECO 2 alone the sizing of drivers within 20% of the slew limit (flow/slew_fix.tcl, stage pre), one route of the whole netlist with no net held, threshold-voltage swaps that keep the clock buffers, the slew step (flow/slew_fix.tcl) and the finishing steps (runs/eco_5.rst) |
 | `make eco-vt-NAME`, `make eco-slew-NAME` | an ECO again from its rerouted database (the swaps, the slew step and the finishing steps), or from its swapped database (the slew step and the finishing steps); NAME is eco1, eco2 or eco2_alone |
 | `make model` | the three Murphi models, outside CI |
 | `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
@@ -276,4 +283,4 @@ timing-driven placement of the full-size netlist.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, microarchitecture, integration, review |
 | `runs/` | run table, run records, layout and congestion pictures (made by flow/layout_picture.py) |
-| `tests/` | floorplan, scan shift and SLVT checks with their bad inputs in `tests/cases/`, and the mutant proofs in `tests/proofs/` |
+| `tests/` | floorplan, scan shift and SLVT checks with their bad inputs in `tests/cases/`, the mutant proofs in `tests/proofs/`, the timing-model check in `tests/views/` and the report-reader test in `tests/flow/` |
