@@ -89,8 +89,10 @@ vt_summary "start"
 # Swaps
 # ----------------------------------------------------------------------------
 
-# Endpoints under a margin with the data path's cells of the worst path to
-# each, as names: path objects do not outlive a change of the netlist
+# Endpoints under a margin with the cells of the worst path to each, as
+# names: path objects do not outlive a change of the netlist. The pins run
+# from the endpoint back, so the list holds the data path and then the
+# launch register's clock path.
 proc failing_paths {delay margin} {
   set found {}
   foreach end [sta::find_timing_paths -path_delay $delay -group_path_count 2000 \
@@ -104,7 +106,6 @@ proc failing_paths {delay margin} {
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
       if {[[$db_inst getMaster] isSequential]} {
-        # The launching register: the data path starts behind it
         set data 1
         continue
       }
@@ -267,9 +268,24 @@ vt_summary "after clock-path swaps"
 
 # ----------------------------------------------------------------------------
 # Hold at FF: a cell of the data path of each miss goes to a slower twin,
-# from the endpoint back, while the setup slack through the cell keeps the
+# from the start of the path on, while the setup slack through the cell keeps the
 # setup margin and 30 ps more
 # ----------------------------------------------------------------------------
+
+# A path's pins run from the endpoint back, past the launch register to
+# the clock port, so the cells of a hold miss include the launch clock
+# path. Without VT_CLOCK_BUFFERS its buffers are left out by their clock
+# nets: in eco-11 the hold step took five clock buffers of ECO 2 alone to
+# slower twins, which its [frozen] check failed.
+proc clock_cell {name} {
+  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 
 set hold_swaps 0
 for {set round 1} {$round <= $::env(VT_HOLD_ROUNDS)} {incr round} {
@@ -286,7 +302,7 @@ for {set round 1} {$round <= $::env(VT_HOLD_ROUNDS)} {incr round} {
     }
     foreach name [lreverse $cells] {
       set twin [twin_of $name slower]
-      if {$twin eq ""} {
+      if {$twin eq "" || (!$clock_buffer_swaps && [clock_cell $name])} {
         continue
       }
       set setup_slack [get_property [output_pin $name] slack_max]
