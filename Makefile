@@ -485,8 +485,12 @@ ECO_SLEW = rm -f $(ECO_RESULTS)/$(1)/6_* && \
 eco-slew-%:
 	$(call ECO_SLEW,$*)
 
-# Restart of an ECO at its swaps, from its rerouted database (5_route)
+# Restart of an ECO at its swaps, from its rerouted database. The swaps
+# and the slew step write the variant's 5_route, so it is taken again from
+# the reroute variant.
 eco-vt-%:
+	cp $(ECO_RESULTS)/$*_reroute/5_route.odb $(ECO_RESULTS)/$*/5_route.odb
+	cp $(ECO_RESULTS)/$*_reroute/5_route.sdc $(ECO_RESULTS)/$*/5_route.sdc
 	$(call VT_STEP,$*,0) && \
 	cp $(ECO_RESULTS)/$*/5_route.odb $(ECO_RESULTS)/$*/5_9_slew_start.odb && \
 	cp $(ECO_RESULTS)/$*/5_route.sdc $(ECO_RESULTS)/$*/5_9_slew_start.sdc && \

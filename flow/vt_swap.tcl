@@ -91,14 +91,15 @@ vt_summary "start"
 
 # Endpoints under a margin with the cells of the worst path to each, as
 # names: path objects do not outlive a change of the netlist. The pins run
-# from the endpoint back, so the list holds the data path and then the
-# launch register's clock path.
+# from the endpoint back, so the list holds the data path, the launch
+# register and then its clock path.
 proc failing_paths {delay margin} {
   set found {}
   foreach end [sta::find_timing_paths -path_delay $delay -group_path_count 2000 \
                  -endpoint_path_count 1 -slack_max $margin] {
     set cells {}
     set data 0
+    set capture [[sta::sta_to_db_inst [[$end pin] instance]] getName]
     foreach pin [[$end path] pins] {
       if {[$pin is_top_level_port]} {
         set data 1
@@ -106,6 +107,11 @@ proc failing_paths {delay margin} {
       }
       set db_inst [sta::sta_to_db_inst [$pin instance]]
       if {[[$db_inst getMaster] isSequential]} {
+        # A slower launch register delays every path from it, which serves
+        # hold where the data path has no cell or the clock tree is frozen
+        if {$data && [$db_inst getName] ne $capture && [lsearch -exact $cells [$db_inst getName]] < 0} {
+          lappend cells [$db_inst getName]
+        }
         set data 1
         continue
       }
