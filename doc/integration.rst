@@ -403,6 +403,8 @@ ECO 2 alone.
 ECO 2 uses no cell or net of ECO 1, so it can be applied to revision A's
 database with only the ECO 2 patch on revision A's sources, which gives the
 parity status with revision A's admission (revision B document, section
-4.3). That copy is benched with the others, and its database is signed
-off with the configuration ``rosefinch_ha_eco2_alone`` (revision B's
-limits, frozen against revision A's database).
+4.3). That copy is benched with the others, and its database is judged by
+the configuration ``rosefinch_ha_eco2_alone`` (revision B's limits,
+frozen against revision A's database). It is not signed off: on its route
+of run eco-11, hold at FF misses by 3.1 ps on one fabric input path.
+Revision B with ECO 1 is signed off.

@@ -287,6 +287,14 @@ and is then released. The fillers are removed first. The wires of every
 net whose pins changed are removed, and the global router, which leaves
 routed nets alone, routes exactly those nets.
 
+A new route can leave a long net slower than the route that it replaces
+(``net909`` gained 16% of load between two routes). For revision B and
+ECO 2 alone, ``flow/slew_fix.tcl`` therefore first sizes, on the ECO's
+placed database and the extraction of its start, every driver of a pin
+within 20% of the SS slew limit (``SLEW_PRE_MARGIN``), with the same rules
+as after the route, and lays no wire. ECO 1 keeps the flow of its
+signed-off run without this stage.
+
 The cells then keep their places, and the whole netlist is routed again
 with no net held, as in revision A's fix stage. ``flow/reroute_prep.tcl``
 takes the fill cells and every signal wire, guide and stored access point
@@ -298,9 +306,10 @@ router's own end, on ``ECO_ROUTE_CORES`` threads (12 by default). The
 routed database is copied back into the ECO's variant. The
 threshold-voltage swaps of ``flow/vt_swap.tcl`` then repair setup and
 hold on its extraction. They keep the clock buffers' masters
-(``VT_CLOCK_BUFFERS=0``), because an ECO keeps the clock tree. A new
-route can also leave a long net slower than before. ``flow/slew_fix.tcl``
-therefore gives each driver of a pin over the slew limit at SS the
+(``VT_CLOCK_BUFFERS=0``), because an ECO keeps the clock tree, and the
+hold swaps then leave out every cell that drives a clock net and may
+slow a path's launch register instead. After the
+route, ``flow/slew_fix.tcl`` gives each driver of a pin over the slew limit at SS the
 smallest cell of its function that brings its loads 10% under the limit
 (``SLEW_MARGIN``). Every other cell is locked while the new size is
 legalized, and the nets whose pins changed are routed again with every

@@ -97,7 +97,62 @@ on A's views (runs/views_1.rst, section 10): setup -43.6 ps at SS and hold
 -21.5 ps at FF against flat timing, and the FF model written beside the
 slow corner is rejected.
 
-5 Weaknesses
+5 ECO 2 alone
+=============
+
+``make eco2-alone-route`` started when B's route had ended and ran beside
+B's last steps and views. ECO 2 added its 61 cells to revision A's
+database of fix-7 and moved no existing cell. On fix-7's final
+extraction 276 pins were within 20% of the slew limit. The pre stage
+resized 63 drivers, 48 to a faster flavour and 15 to a larger size, and
+the placer moved them 0.1 um in all. Sixty-nine pins stay over 256 ps, at
+most 294.9 ps, behind ``place16813`` (``BUFx10_ASAP7_75t_L``) and
+``place22590`` (``BUFx6f_ASAP7_75t_L``), for which no equivalent cell
+meets it.
+
+Reroute_prep removed 102,605 wires of 102,755 signal nets and 30,764
+access points. Global routing had no overflow (M2 51.8%, M3 50.4%,
+1,349,480 um). The detailed route took 75.5 minutes on 12 threads and
+ended with 0 violations after 38,566, 4,527, 3,541, 99, 13 and 19 in its
+first six iterations. Its peak was 27.4 GB until the last iteration, which
+reached 39.0 GB (39.9 GB for the step). The routed design has 1,142,287 um
+of signal wire and 1,125,048 vias.
+
+On the flow's extraction, setup at SS started at -5.2 ps (4 endpoints)
+and hold at FF at -8.2 ps (10 endpoints, -31.7 ps in all). The swaps took
+setup to +5.3 ps and hold to -1.5 ps, with 12 of their 25 cells slowed
+for hold. Five of those were clock buffers (``delaybuf_4_clk`` and four
+buffers of the fabric port's ``u_w_low_gate`` branch). The hold step
+takes the cells of a path from its pins, which run from the endpoint back
+past the launch register up its clock path, and ``VT_CLOCK_BUFFERS=0``
+had held back only the setup step. The slew step found no pin over the
+limit. The whole target took 95 minutes.
+
+vt_swap.tcl now leaves out every cell that drives a clock net when
+``VT_CLOCK_BUFFERS=0``. ECO 1 and B slowed no clock cell for hold (their
+swap lists were read against their start databases), so their databases
+do not change. Revision A runs with ``VT_CLOCK_BUFFERS=1`` and does not
+change either. ``make eco-vt-NAME`` now takes the variant's 5_route again
+from its reroute variant, because the swaps write 5_route. On ECO 2 alone's
+eco-11 route the fixed step swaps 20 cells, 7 of them for hold and none on
+the clock tree, and leaves hold at FF at -5.1 ps (7 endpoints, -17.8 ps in
+all). Six of the misses end at the fabric port's write row data
+(``u_fb_port.w_row_data[103]`` at -5.1 ps, and 104, 110, 112, 122 and
+98), which the five clock buffer swaps had mended, and one is the
+input path from ``fb_cddata[0]`` (-1.5 ps).
+
+The hold step now also tries the launch register's slower twin, which
+delays every path from that register. It comes before the path's data
+cells, and after its clock buffers where those may be swapped. A rerun
+of the step on the start databases of fix-7 (``VT_CLOCK_BUFFERS=1``) and
+of ECO 1 in eco-10 gave swap lists equal to theirs. On ECO 2 alone's
+route (``make eco-vt-eco2_alone``, 13 minutes) the step swaps 27 cells,
+14 of them for hold, none on the clock tree, and leaves hold at FF at
+-1.5 ps on one endpoint, the input path from ``fb_cddata[0]``. Its two
+buffers (``input652`` and ``place22848``) are already RVT, the slowest
+flavour, and the path has no launch register.
+
+6 Weaknesses
 ============
 
 - The pre stage leaves a driver unchanged when no equivalent cell meets
@@ -108,3 +163,6 @@ slow corner is rejected.
   eco-10 had one slew miss, fixed by a held route of three nets that left
   no marker.
 - The setup margin at SS on the flow's extraction is +1.4 ps.
+- Hold misses that a new route leaves in an ECO can only be mended by
+  slower data-path cells, since the clock tree is frozen. Hold repair
+  ahead of the route, with a margin as for slew, has not been written.

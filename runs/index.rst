@@ -335,6 +335,18 @@ clock tree exists. The records that decided something follow the table.
      - 3 and 61 cells added; 25 and 7 cells swapped, 1 and 3 drivers
        resized by the slew step
 
+   * - ``eco-11``
+     - ECO 2 on ECO 1 (B) and on fix-7 (ECO 2 alone), drivers sized ahead
+       of the whole-netlist route, swaps, GDS
+     - +1.4 (func, SS, sign-off of B)
+     - 0
+     - +1.2 (FF, sign-off of B); -3.1 in ECO 2 alone
+     - 0 (global route)
+     - 0 router violations (71 and 76 minutes, 28.1 and 39.9 GB); B
+       SIGNOFF PASS; ECO 2 alone misses hold at FF
+     - 61 cells added each; 38 and 63 drivers sized ahead of the route,
+       none after it
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -380,6 +392,15 @@ clock tree exists. The records that decided something follow the table.
      - model check fails: setup -44.2 ps at SS, hold -21.8 ps at FF
        (no derate in the models)
      - bad FF model rejected (views_1.rst, section 10)
+
+   * - ``views-6``
+     - hand-off views of revision B on eco-11, and their model check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - model check fails as in views-5: setup -43.6 ps, hold -21.5 ps
+     - nine views (views_1.rst, section 11)
 
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
@@ -456,6 +477,8 @@ with no net held and ended the stage with the swaps (fix_3.rst). ``eco-9``
 applied both ECOs and ECO 2 alone to fix-7 (signoff_7.rst). ``eco-10``
 applied ECO 1 and ECO 2 to fix-7 again, each followed by a route of the
 whole netlist, and its sign-off runs are in signoff_8.rst (eco_5.rst).
+``eco-11`` made B and ECO 2 alone again with their marginal drivers sized
+ahead of the route (eco_6.rst, signoff_9.rst).
 
 Records:
 
@@ -488,3 +511,5 @@ Records:
 - signoff_7.rst: the sign-off runs of A and B on fix-7
 - eco_5.rst: the ECOs routed again as whole netlists, run eco-10
 - signoff_8.rst: the sign-off runs of ECO 1 and B on eco-10
+- eco_6.rst: B and ECO 2 alone sized ahead of their route, run eco-11
+- signoff_9.rst: the sign-off runs of B and ECO 2 alone on eco-11

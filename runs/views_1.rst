@@ -291,3 +291,32 @@ Not checked: the arcs' load and slew slopes (only the SDC's loads at zero
 input slew), ports outside the sample, and whether a sampled path passes
 an SRAM, whose derate the wrapper's global derate replaces. The tolerance
 was set on the same SS outputs that it judges.
+
+11 Run views-6: revision B of eco-11
+====================================
+
+Run views-6 wrote the views of revision B from ECO 2's final database of
+run eco-11 (eco_6.rst, section 3), with ``make views
+VIEWS_RESULTS=<results>/eco2 VIEWS_NAME=b``. It took 6.1 minutes beside
+ECO 2 alone's route and passed its end check. The following table gives
+the sizes of B's files.
+
+==========================  =============
+File                        B, bytes
+==========================  =============
+``rosefinch_ha.gds``        155,516,860
+``rosefinch_ha.spef``       184,434,249
+``rosefinch_ha.v``          13,551,580
+``rosefinch_ha_power.v``    30,939,280
+``rosefinch_ha.lef``        312,862
+``rosefinch_ha_func.sdc``   897,924
+``rosefinch_ha_shift.sdc``  890,951
+``rosefinch_ha_ss.lib``     1,546,648
+``rosefinch_ha_ff.lib``     1,543,761
+==========================  =============
+
+``make views-check VIEWS_NAME=b`` took 4.7 minutes. It rejects the FF
+model written beside the slow corner, and it fails on B's models as on
+A's: clock to output at SS agrees within 8.4 ps, setup at SS differs by up
+to -43.6 ps, hold at FF by up to -21.5 ps and clock to output at FF by up
+to +18.7 ps.

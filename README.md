@@ -27,12 +27,13 @@ with no router violation in 71 minutes, and threshold-voltage swaps that
 change no wire take setup to +5.1 ps at SS and hold to +2.8 ps at FF
 (runs/fix_3.rst). Run fix-7 made that last part from fix-5's passes
 (`make fix-reroute`). One `make signoff` from a clean checkout has not
-been run. The ECO databases are now routed again as whole netlists too
-(run eco-10, runs/eco_5.rst). On that route, ECO 1 ends SIGNOFF PASS
-with 29 groups passing (runs/signoff_8.rst). Revision B (both ECOs)
-passes every group but routing and DRC. It has 8 corner-spacing markers
-and 1 DRC marker at nets that its slew step routed again with the other
-nets held (section Release 1.0).
+been run. The ECO databases are routed again as whole netlists too. On
+that route ECO 1 ends SIGNOFF PASS with 29 groups passing (run eco-10,
+runs/signoff_8.rst). Revision B (both ECOs) sizes its marginal drivers
+ahead of the route, so that no net is routed again with others held, and
+ends SIGNOFF PASS with 29 groups passing (run eco-11, runs/eco_6.rst,
+runs/signoff_9.rst). Release 1.0 is declared on these three databases
+(section Release 1.0).
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -75,7 +76,7 @@ timing figure that involves a macro is an estimate.
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
 | Signal layers | M1-M7, power M8-M9 | held by the floorplan check | `make place` |
-| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). ECO 1: SIGNOFF PASS, 29 groups. B: SIGNOFF FAIL, routing rules (8) and DRC (1) open in signoff/pending (runs/signoff_8.rst) | A: fix-7, checkout of b278bca; ECO 1 and B: eco-10, checkouts of 010732a and 19f5f26 |
+| Sign-off | SIGNOFF PASS for A and B | A: SIGNOFF PASS, 28 groups (runs/signoff_7.rst). ECO 1: SIGNOFF PASS, 29 groups (runs/signoff_8.rst). B: SIGNOFF PASS, 29 groups (runs/signoff_9.rst) | A: fix-7, checkout of b278bca; ECO 1: eco-10, checkout of 010732a; B: eco-11, checkout of 05184ad |
 
 ## What is closed and what is open
 
@@ -99,22 +100,19 @@ Open, listed in signoff/pending or below:
   not cut, and the last three endpoints behind the memory-command clock
   gate met only with swaps on their clock path (runs/fix_3.rst, section
   4).
-- Revision B of run eco-10 (runs/signoff_8.rst, section 2) misses 8
-  routing-rule markers (corner spacing on M3) and 1 DRC marker of
-  M3.S.6, both in signoff/pending. Its whole-netlist route left none. The
-  markers lie at the 13 nets that the slew step (flow/slew_fix.tcl)
-  routed again with every other net held, after it resized three
-  drivers whose loads the new route had taken over the slew limit. Any
-  route with held nets can leave this class. Sizing those drivers before
-  the whole-netlist route, with a margin for the change between two
-  routes, is the next attempt, and it has not been run. Every other
-  group of B passes. The held ECO routes of eco-7 to eco-9 had left 592,
-  594 and 10 routing-rule markers in B.
-- ECO 2 alone (revision B without ECO 1) was not routed again in
-  eco-10. Each whole-netlist route takes about 27 GB and 80 minutes, and
-  only one can run at a time beside a sign-off run. Its database is that
-  of eco-9, and its pending rows (14 routing-rule markers, 2 DRC
-  markers) stand.
+- ECO 2 alone (revision B without ECO 1) is not signed off. Its route of
+  run eco-11 ended with no router violation, and its sign-off run passed
+  26 groups, DRC among them (runs/signoff_9.rst, section 2). That run
+  failed frozen, because the hold swaps had slowed five clock buffers,
+  and its routing group was not judged, because the kernel ended the
+  check's router for memory. The swaps now leave clock cells alone in an
+  ECO and try the launch register instead. On the swaps made again,
+  frozen and routing pass, and hold at FF misses by 3.1 ps on one input
+  path (`fb_cddata[0]` to `u_fb_port.cd_data_q[0]`, 2 endpoints), whose
+  buffers are already RVT. The next attempt is hold repair ahead of the
+  whole-netlist route, as the sizing ahead of it does for slew. The
+  pending row gives the figure. A whole sign-off run of the last
+  database has not been made.
 - `make signoff` from a clean checkout has not been run or timed in one
   piece, and it does not fit in one working session. Its stages add up
   to about 13 hours. int-2's flow to the routed database takes about 3
@@ -122,14 +120,14 @@ Open, listed in signoff/pending or below:
   global route 4, detailed route 98 on 11 threads, finishing 9). The fix
   stage takes about 2 hours 40 minutes (fix-5's passes 70 minutes,
   fix-7's route of the whole netlist 76, its swaps and finishing 11).
-  Each ECO route now takes about 1 hour 45 minutes (eco-10: ECO 1 92
-  minutes and its slew step 12; B 86 minutes up to its swaps and 18
-  from there). The four sign-off runs take
-  about an hour each and more beside other runs (ECO 1's took 108
-  minutes beside B's run). A route and a sign-off run together exceed
+  Each ECO route takes about 1 hour 35 minutes (eco-11: B 93 minutes,
+  ECO 2 alone 95; eco-10: ECO 1 92 and its slew step 12). The four
+  sign-off runs take about an hour each (eco-11: B 62 minutes, ECO 2
+  alone 59, side by side). A route and a sign-off run together exceed
   the 47 GB of memory: the kernel ended ECO 1's first run beside B's
-  route. So the ECO routes and the sign-off runs go one heavy job beside
-  at most one other.
+  route in eco-10, and ECO 2 alone's route reached 39.9 GB in eco-11. So
+  the ECO routes and the sign-off runs go one heavy job beside at most
+  one other.
 - The gated branches of the tree are balanced only by gate delay
   strings. Clock-pin slew at TT passes in fix-7 (53.3 ps at worst, 9
   pins over 60 ps in fix-4), since the fix stage moves each slow leaf's
@@ -197,12 +195,22 @@ Open, listed in signoff/pending or below:
 
 ## Release 1.0
 
-Release 1.0 is **not declared**. Revision A is signed off on run fix-7,
-and ECO 1 on it is signed off on run eco-10. Revision B (both ECOs,
-run eco-10) misses 8 routing-rule markers and 1 DRC marker at the nets
-that its slew step routed again with the other nets held. The views of
-A were built on fix-7 (run views-3) and those of B on eco-10 (run
-views-4).
+Release 1.0 is declared. It is the commit whose subject begins "Release
+1.0", on the databases of revision A (run fix-7), ECO 1 on it (run
+eco-10) and revision B (run eco-11), each of which ends SIGNOFF PASS in
+a whole sign-off run. The views of A were built on fix-7 (run views-3)
+and those of B on eco-11 (run views-6). What is not closed stands in the
+list above and in signoff/pending, and in short:
+
+- The three sign-off runs are separate runs on databases that the
+  committed flow made. One `make signoff` from a clean checkout has not
+  been run, because its stages take about 13 hours.
+- ECO 2 alone (revision B without ECO 1) is not signed off: hold at FF
+  misses by 3.1 ps at one input path (runs/signoff_9.rst, section 2).
+- The timing models of the views are nominal and serve budgeting only
+  (doc/integration.rst, section 10.2).
+
+Revisions A and B are as follows.
 
 - Revision A is the RTL of this repository built by the flow (`make
   fix`: the flow's routed database, three fix passes, one route of the
@@ -213,31 +221,30 @@ views-4).
   ORed into the interrupt). Each ECO is a script on the routed database
   with its RTL and test patch in eco/ (doc/revision_b.rst). The ECO's
   netlist and places are then routed again as a whole with no net held,
-  and swaps and a slew step follow (runs/eco_5.rst).
+  and swaps and a slew step follow (runs/eco_5.rst). For B the marginal
+  drivers are sized ahead of that route (runs/eco_6.rst).
 - ECO 1 is not yet approved by the processor team. Without it, revision
-  B is ECO 2 on revision A (doc/integration.rst, section 10.3). That
-  configuration was last routed in eco-9 with the held route, and its
-  sign-off run there counted 14 routing-rule markers of the same class
-  (runs/signoff_7.rst, section 2).
+  B is ECO 2 on revision A (doc/integration.rst, section 10.3), which is
+  not signed off.
 
 The following table gives the figures from the sign-off runs: A on
-fix-7 from a checkout of commit b278bca (runs/signoff_7.rst), and ECO 1
-and B on eco-10 from checkouts of commits 010732a and 19f5f26
-(runs/signoff_8.rst).
+fix-7 from a checkout of commit b278bca (runs/signoff_7.rst), ECO 1 on
+eco-10 from a checkout of commit 010732a (runs/signoff_8.rst) and B on
+eco-11 from a checkout of commit 05184ad (runs/signoff_9.rst).
 
-| Target | Revision A (fix-7) | ECO 1 on A (eco-10) | Revision B (both ECOs, eco-10) |
+| Target | Revision A (fix-7) | ECO 1 on A (eco-10) | Revision B (both ECOs, eco-11) |
 |---|---|---|---|
-| Setup at SS, `clk` | +5.1 ps | +1.1 ps | +5.0 ps |
-| Hold at FF | +2.8 ps | +1.4 ps | +2.6 ps |
-| Cells added, resized, moved | - | 3 added, 26 resized, none moved (`frozen` passes) | 61 added, 10 resized against ECO 1, none moved (`frozen` passes) |
+| Setup at SS, `clk` | +5.1 ps | +1.1 ps | +1.4 ps |
+| Hold at FF | +2.8 ps | +1.4 ps | +1.2 ps |
+| Cells added, resized, moved | - | 3 added, 26 resized, none moved (`frozen` passes) | 61 added, 45 resized and 2 moved against ECO 1 (`frozen` passes) |
 | Equivalence, RTL item | pass | pass, against the patched RTL | pass, against the patched RTL |
 | LVS | passes | passes | passes |
-| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 0 and 0 | 1 DRC marker (M3.S.6), 8 routing-rule markers (corner spacing on M3) |
+| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 0 and 0 | 0 and 0 |
 | Electrical, parasitics | pass | pass | pass |
 | Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% | 119.2 mW, 1.78% |
 | Mutants | 26 of 30, pass | 26 of 30, pass | 26 of 30, pass |
-| Scan shift, SLVT share (own checks) | pass, 11.45% | pass, 11.47% | pass (ECO 2's flops in two chains), 11.47% |
-| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups | SIGNOFF FAIL, 27 groups pass (routing, DRC) |
+| Scan shift, SLVT share (own checks) | pass, 11.45% | pass, 11.47% | pass (ECO 2's flops in two chains), 11.48% |
+| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 29 groups |
 
 ## Building
 
