@@ -457,15 +457,32 @@ ECO_SLEW_PRE = $(if $(2),$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_COR
 	cp $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb $(ECO_RESULTS)/$(1)/5_3_slew_pre.odb && \
 	cp $(ECO_RESULTS)/$(1)/5_2_eco_grt.sdc $(ECO_RESULTS)/$(1)/5_3_slew_pre.sdc)
 
+# ECO 2 alone also repairs hold with delay cells ahead of the route
+# (flow/hold_pre.tcl), to a margin over the shift that its route of run
+# eco-11 gave: -9.7 ps on fb_cddata[0] to u_fb_port.cd_data_q[0] from the
+# start's extraction at placement to the flow's after the route, as its
+# clock leaf was laid anew, and -1.7 ps more from the flow to sign-off.
+# ECO 1 and B keep the flows of their signed-off runs (eco-10, eco-11).
+HOLD_PRE_MARGIN ?= 13
+# $(1) variant, $(2) the start database's extraction, or empty for no repair
+ECO_HOLD_PRE = $(if $(2),$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_ROUTE_CORES) \
+	  RUN_SCRIPT=$(CURDIR)/flow/hold_pre.tcl RUN_LOG_NAME_STEM=5_3_hold_pre \
+	  HOLD_PRE_SPEF=$(2) HOLD_PRE_MARGIN=$(HOLD_PRE_MARGIN) >/dev/null,\
+	cp $(ECO_RESULTS)/$(1)/5_3_slew_pre.odb $(ECO_RESULTS)/$(1)/5_3_hold_pre.odb && \
+	cp $(ECO_RESULTS)/$(1)/5_3_slew_pre.sdc $(ECO_RESULTS)/$(1)/5_3_hold_pre.sdc)
+
 # $(1) variant, $(2) ECO script, $(3) start database without suffix, $(4)
-# the start's extraction for the sizing ahead of the route, or empty
+# the start's extraction for the sizing ahead of the route, or empty, $(5)
+# the same for the hold repair ahead of the route
 ECO_ROUTE = rm -f $(ECO_RESULTS)/$(1)/5_* $(ECO_RESULTS)/$(1)/6_* && \
 	$(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ECO_CORES) RUN_SCRIPT=$(CURDIR)/eco/$(2).tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_grt ECO_SOURCE=$(3) >/dev/null && \
 	test -f $(ECO_RESULTS)/$(1)/5_2_eco_grt.odb && \
 	$(call ECO_SLEW_PRE,$(1),$(4)) && \
 	test -f $(ECO_RESULTS)/$(1)/5_3_slew_pre.odb && \
-	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_3_slew_pre,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
+	$(call ECO_HOLD_PRE,$(1),$(5)) && \
+	test -f $(ECO_RESULTS)/$(1)/5_3_hold_pre.odb && \
+	$(call REROUTE,$(1),$(ECO_RESULTS)/$(1)/5_3_hold_pre,$(1)_reroute,$(ECO_ROUTE_CORES)) && \
 	$(call VT_STEP,$(1),0) && \
 	cp $(ECO_RESULTS)/$(1)/5_route.odb $(ECO_RESULTS)/$(1)/5_9_slew_start.odb && \
 	cp $(ECO_RESULTS)/$(1)/5_route.sdc $(ECO_RESULTS)/$(1)/5_9_slew_start.sdc && \
@@ -503,7 +520,7 @@ eco2-route:
 	$(call ECO_ROUTE,eco2,eco2,$(ECO_RESULTS)/eco1/5_route,$(ECO_RESULTS)/eco1/6_final.spef)
 
 eco2-alone-route:
-	$(call ECO_ROUTE,eco2_alone,eco2,$(ECO_START),$(FIX)/6_final.spef)
+	$(call ECO_ROUTE,eco2_alone,eco2,$(ECO_START),$(FIX)/6_final.spef,$(FIX)/6_final.spef)
 
 # Equivalence of each ECO database with its resynthesis. The stage is that
 # of the ECO database that is judged.

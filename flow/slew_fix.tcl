@@ -185,25 +185,8 @@ foreach miss $misses {
 }
 
 # Only the resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $resized [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set places {}
-foreach inst $locked {
-  dict set places [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-  if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
-    error "slew_fix: [$inst getName] moved, although it was locked"
-  }
-}
-check_placement -verbose
+source [file join [file dirname [info script]] place_only.tcl]
+place_only $resized slew_fix
 
 set left [slew_misses]
 puts "slew_fix: [llength $resized] drivers resized, [llength $left] pins over the limit on the old wires"
