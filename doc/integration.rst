@@ -405,6 +405,11 @@ database with only the ECO 2 patch on revision A's sources, which gives the
 parity status with revision A's admission (revision B document, section
 4.3). That copy is benched with the others, and its database is judged by
 the configuration ``rosefinch_ha_eco2_alone`` (revision B's limits,
-frozen against revision A's database). It is not signed off: on its route
-of run eco-11, hold at FF misses by 3.1 ps on one fabric input path.
-Revision B with ECO 1 is signed off.
+frozen against revision A's database). It is not signed off. Its route
+of run eco-12, with hold repaired ahead of it, passes every sign-off
+group but one: setup +7.0 ps at SS, hold +4.0 ps at FF, frozen, routing
+and DRC pass. The comparison of its final netlist with its RTL (the
+``rtl`` group) fails in that run, and passes when run alone on the same
+database; the comparison with the resynthesised RTL passes
+(runs/signoff_10.rst).
+Its views were built as run views-7. Revision B with ECO 1 is signed off.

@@ -295,6 +295,18 @@ within 20% of the SS slew limit (``SLEW_PRE_MARGIN``), with the same rules
 as after the route, and lays no wire. ECO 1 keeps the flow of its
 signed-off run without this stage.
 
+The route of the whole netlist lays the clock wires anew as well, so hold
+can move by several picoseconds where a leaf comes out longer, and an ECO
+adds no cell after its route. For ECO 2 alone, ``flow/hold_pre.tcl``
+therefore repairs hold on the sized database, with the same extraction,
+to ``HOLD_PRE_MARGIN`` (13 ps) at both corners: ``repair_timing`` puts
+delay cells at drivers, and an endpoint that it leaves behind a long wire
+gets a delay cell at its own pin. Only the new cells move. The margin
+covers the largest loss that eco-11's route gave an endpoint under 10 ps
+(9.7 ps) and the 1.7 ps between the flow's extraction and sign-off
+(runs/eco_7.rst). Revision B and ECO 1 keep the flows of their
+signed-off runs without this step.
+
 The cells then keep their places, and the whole netlist is routed again
 with no net held, as in revision A's fix stage. ``flow/reroute_prep.tcl``
 takes the fill cells and every signal wire, guide and stored access point

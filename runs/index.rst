@@ -347,6 +347,18 @@ clock tree exists. The records that decided something follow the table.
      - 61 cells added each; 38 and 63 drivers sized ahead of the route,
        none after it
 
+   * - ``eco-12``
+     - ECO 2 on fix-7 (ECO 2 alone), drivers sized and hold repaired
+       ahead of the whole-netlist route, swaps, GDS
+     - +7.0 (func, SS, sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0 (global route)
+     - 0 router violations (72 minutes, 29.1 GB); sign-off passes 28
+       groups and fails rtl, which passes alone (signoff_10.rst)
+     - 61 cells added by the ECO and 44 delay cells ahead of the route;
+       63 drivers sized, 17 cells swapped
+
    * - ``views-1``
      - hand-off views of the signoff-2 database
      - not timed
@@ -401,6 +413,15 @@ clock tree exists. The records that decided something follow the table.
      - not routed
      - model check fails as in views-5: setup -43.6 ps, hold -21.5 ps
      - nine views (views_1.rst, section 11)
+
+   * - ``views-7``
+     - hand-off views of ECO 2 alone on eco-12, and their model check
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - model check fails as in views-5: setup -44.1 ps, hold -21.8 ps
+     - nine views (views_1.rst, section 12)
 
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
@@ -478,7 +499,9 @@ applied both ECOs and ECO 2 alone to fix-7 (signoff_7.rst). ``eco-10``
 applied ECO 1 and ECO 2 to fix-7 again, each followed by a route of the
 whole netlist, and its sign-off runs are in signoff_8.rst (eco_5.rst).
 ``eco-11`` made B and ECO 2 alone again with their marginal drivers sized
-ahead of the route (eco_6.rst, signoff_9.rst).
+ahead of the route (eco_6.rst, signoff_9.rst). ``eco-12`` made ECO 2
+alone again with hold repaired ahead of its route as well (eco_7.rst,
+signoff_10.rst).
 
 Records:
 
@@ -513,3 +536,6 @@ Records:
 - signoff_8.rst: the sign-off runs of ECO 1 and B on eco-10
 - eco_6.rst: B and ECO 2 alone sized ahead of their route, run eco-11
 - signoff_9.rst: the sign-off runs of B and ECO 2 alone on eco-11
+- eco_7.rst: ECO 2 alone with hold repaired ahead of its route, run
+  eco-12
+- signoff_10.rst: the sign-off run of ECO 2 alone on eco-12

@@ -50,16 +50,16 @@ rosefinch_ha_eco2,wire_length_um,1.14431e+06
 rosefinch_ha_eco2_alone,bench_cycles,3146
 rosefinch_ha_eco2_alone,bench_mem_gbps,28.8
 rosefinch_ha_eco2_alone,bench_req_per_cycle,1
-rosefinch_ha_eco2_alone,cell_area_um2,15527.3
+rosefinch_ha_eco2_alone,cell_area_um2,15531.7
 rosefinch_ha_eco2_alone,core_area_um2,54313.4
 rosefinch_ha_eco2_alone,die_area_um2,55467.4
 rosefinch_ha_eco2_alone,die_aspect,1.30013
 rosefinch_ha_eco2_alone,excepted_endpoints,0
 rosefinch_ha_eco2_alone,exceptions,2
-rosefinch_ha_eco2_alone,hold_slack_ns,-0.003514
+rosefinch_ha_eco2_alone,hold_slack_ns,0.003974
 rosefinch_ha_eco2_alone,period_ns,1.111
-rosefinch_ha_eco2_alone,power_mw,121.189
-rosefinch_ha_eco2_alone,setup_slack_ns,0.005335
+rosefinch_ha_eco2_alone,power_mw,121.175
+rosefinch_ha_eco2_alone,setup_slack_ns,0.006992
 rosefinch_ha_eco2_alone,synth_cells,91656
 rosefinch_ha_eco2_alone,timed_endpoints,76144
-rosefinch_ha_eco2_alone,wire_length_um,1.14229e+06
+rosefinch_ha_eco2_alone,wire_length_um,1.14141e+06

@@ -320,3 +320,20 @@ model written beside the slow corner, and it fails on B's models as on
 A's: clock to output at SS agrees within 8.4 ps, setup at SS differs by up
 to -43.6 ps, hold at FF by up to -21.5 ps and clock to output at FF by up
 to +18.7 ps.
+
+12 Run views-7: ECO 2 alone of eco-12
+=====================================
+
+Run views-7 wrote the views of revision B without ECO 1 from ECO 2
+alone's final database of run eco-12 (eco_7.rst), with ``make views
+VIEWS_RESULTS=<results>/eco2_alone VIEWS_NAME=b_alone``. It took 8.4
+minutes beside the database's sign-off run and passed its end check
+(nine files; GDS 155,634,500 bytes, SPEF 184,622,074, netlist 13,554,772,
+each model about 1.54 MB).
+
+``make views-check VIEWS_NAME=b_alone`` rejects the FF model written
+beside the slow corner, and it fails on this database's models as on A's
+and B's: clock to output at SS agrees within 8.6 ps, setup at SS differs
+by up to -44.1 ps (62 of 110 values outside at SS), hold at FF by up to
+-21.8 ps and clock to output at FF by up to +18.9 ps (102 of 110 outside
+at FF).

@@ -59,7 +59,7 @@ Each figure names the run that made it. Runs are recorded in
 timing figure that involves a macro is an estimate.
 
 | Target | Specification | Measured | Run, commit |
-|---|---|---|---|
+|---|---|---|---|---|
 | Core clock `clk` | 1.111 ns, setup at SS with OCV | +5.1 ps in the sign-off run of fix-7 (worst path `g_bank[1].u_bank.s2_tag[12]` to `g_bank[1].u_bank.pend_row[56]`); met. fix-6: +4.3 ps on the held wiring; int-2 before the fix stage: -77.4 ps (469 endpoints) | fix-7 on int-2 (RTL of 6b667fb, flow of aaa586a) |
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
 | Hold at FF | met | +2.8 ps at FF in the sign-off run of fix-7 (fabric input `fb_wstrb[2]`); met. int-2: -21.1 ps at FF, -23.6 ps at SS | fix-7 on int-2 |
@@ -100,19 +100,22 @@ Open, listed in signoff/pending or below:
   not cut, and the last three endpoints behind the memory-command clock
   gate met only with swaps on their clock path (runs/fix_3.rst, section
   4).
-- ECO 2 alone (revision B without ECO 1) is not signed off. Its route of
-  run eco-11 ended with no router violation, and its sign-off run passed
-  26 groups, DRC among them (runs/signoff_9.rst, section 2). That run
-  failed frozen, because the hold swaps had slowed five clock buffers,
-  and its routing group was not judged, because the kernel ended the
-  check's router for memory. The swaps now leave clock cells alone in an
-  ECO and try the launch register instead. On the swaps made again,
-  frozen and routing pass, and hold at FF misses by 3.1 ps on one input
-  path (`fb_cddata[0]` to `u_fb_port.cd_data_q[0]`, 2 endpoints), whose
-  buffers are already RVT. The next attempt is hold repair ahead of the
-  whole-netlist route, as the sizing ahead of it does for slew. The
-  pending row gives the figure. A whole sign-off run of the last
-  database has not been made.
+- ECO 2 alone (revision B without ECO 1) is not signed off. Run eco-12
+  repairs hold with delay cells ahead of its whole-netlist route
+  (flow/hold_pre.tcl, runs/eco_7.rst), since that route lays the clock
+  leaves anew and eco-11 lost 9.7 ps of hold on `fb_cddata[0]` that way.
+  Its sign-off run passes 28 groups (runs/signoff_10.rst): setup +7.0 ps
+  at SS, hold +4.0 ps at FF, frozen, routing and DRC. The `rtl` group,
+  which passed on eco-11's database with the same RTL and synthesised
+  netlist, fails in that run: it reports 2 outputs and 5,081 register
+  next states as differing, after leaving its first course at 57 minutes
+  for a second one (optimised RTL, ABC at `-C 100`) that its passing runs
+  did not take. Run alone on the same database and checkout
+  (`--only rtl`), the group passes 7 of 7 items in 13 minutes, with the
+  same 74 random-cycle points as A's and B's passing runs, and `equiv`
+  passes on the same netlist. The pending row therefore starts with
+  'tool:', and these two stand in; why the whole run left the first
+  course was not found.
 - `make signoff` from a clean checkout has not been run or timed in one
   piece, and it does not fit in one working session. Its stages add up
   to about 13 hours. int-2's flow to the routed database takes about 3
@@ -121,9 +124,11 @@ Open, listed in signoff/pending or below:
   stage takes about 2 hours 40 minutes (fix-5's passes 70 minutes,
   fix-7's route of the whole netlist 76, its swaps and finishing 11).
   Each ECO route takes about 1 hour 35 minutes (eco-11: B 93 minutes,
-  ECO 2 alone 95; eco-10: ECO 1 92 and its slew step 12). The four
+  ECO 2 alone 95; eco-12: ECO 2 alone 95; eco-10: ECO 1 92 and its slew
+  step 12). The four
   sign-off runs take about an hour each (eco-11: B 62 minutes, ECO 2
-  alone 59, side by side). A route and a sign-off run together exceed
+  alone 59, side by side), and up to two when the `rtl` group takes its
+  second course (eco-12: ECO 2 alone 118 minutes). A route and a sign-off run together exceed
   the 47 GB of memory: the kernel ended ECO 1's first run beside B's
   route in eco-10, and ECO 2 alone's route reached 39.9 GB in eco-11. So
   the ECO routes and the sign-off runs go one heavy job beside at most
@@ -205,8 +210,9 @@ list above and in signoff/pending, and in short:
 - The three sign-off runs are separate runs on databases that the
   committed flow made. One `make signoff` from a clean checkout has not
   been run, because its stages take about 13 hours.
-- ECO 2 alone (revision B without ECO 1) is not signed off: hold at FF
-  misses by 3.1 ps at one input path (runs/signoff_9.rst, section 2).
+- ECO 2 alone (revision B without ECO 1) is not signed off: on run
+  eco-12 every group but `rtl` passes in the whole run, and `rtl` passes
+  when run alone on the same database (runs/signoff_10.rst).
 - The timing models of the views are nominal and serve budgeting only
   (doc/integration.rst, section 10.2).
 
@@ -225,26 +231,28 @@ Revisions A and B are as follows.
   drivers are sized ahead of that route (runs/eco_6.rst).
 - ECO 1 is not yet approved by the processor team. Without it, revision
   B is ECO 2 on revision A (doc/integration.rst, section 10.3), which is
-  not signed off.
+  not signed off; its views were built on eco-12 (run views-7).
 
 The following table gives the figures from the sign-off runs: A on
 fix-7 from a checkout of commit b278bca (runs/signoff_7.rst), ECO 1 on
 eco-10 from a checkout of commit 010732a (runs/signoff_8.rst) and B on
-eco-11 from a checkout of commit 05184ad (runs/signoff_9.rst).
+eco-11 from a checkout of commit 05184ad (runs/signoff_9.rst). The last
+column is revision B without ECO 1, not signed off, on eco-12 from a
+checkout of commit f6ad828 (runs/signoff_10.rst).
 
-| Target | Revision A (fix-7) | ECO 1 on A (eco-10) | Revision B (both ECOs, eco-11) |
-|---|---|---|---|
-| Setup at SS, `clk` | +5.1 ps | +1.1 ps | +1.4 ps |
-| Hold at FF | +2.8 ps | +1.4 ps | +1.2 ps |
-| Cells added, resized, moved | - | 3 added, 26 resized, none moved (`frozen` passes) | 61 added, 45 resized and 2 moved against ECO 1 (`frozen` passes) |
-| Equivalence, RTL item | pass | pass, against the patched RTL | pass, against the patched RTL |
-| LVS | passes | passes | passes |
-| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 0 and 0 | 0 and 0 |
-| Electrical, parasitics | pass | pass | pass |
-| Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% | 119.2 mW, 1.78% |
-| Mutants | 26 of 30, pass | 26 of 30, pass | 26 of 30, pass |
-| Scan shift, SLVT share (own checks) | pass, 11.45% | pass, 11.47% | pass (ECO 2's flops in two chains), 11.48% |
-| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 29 groups |
+| Target | Revision A (fix-7) | ECO 1 on A (eco-10) | Revision B (both ECOs, eco-11) | ECO 2 alone (eco-12) |
+|---|---|---|---|---|
+| Setup at SS, `clk` | +5.1 ps | +1.1 ps | +1.4 ps | +7.0 ps |
+| Hold at FF | +2.8 ps | +1.4 ps | +1.2 ps | +4.0 ps |
+| Cells added, resized, moved | - | 3 added, 26 resized, none moved (`frozen` passes) | 61 added, 45 resized and 2 moved against ECO 1 (`frozen` passes) | 105 added, 80 resized, 1 moved against A (`frozen` passes) |
+| Equivalence, RTL item | pass | pass, against the patched RTL | pass, against the patched RTL | equiv passes; `rtl` fails in the whole run, passes alone |
+| LVS | passes | passes | passes | passes |
+| DRC, routing rules | 0 markers in the DRC sample, 0 routing-rule markers | 0 and 0 | 0 and 0 | 0 and 0 |
+| Electrical, parasitics | pass | pass | pass | pass |
+| Power, IR drop | 121.2 mW, 1.79% | 119.2 mW, 1.78% | 119.2 mW, 1.78% | 121.2 mW, 1.79% |
+| Mutants | 26 of 30, pass | 26 of 30, pass | 26 of 30, pass | 26 of 30, pass |
+| Scan shift, SLVT share (own checks) | pass, 11.45% | pass, 11.47% | pass (ECO 2's flops in two chains), 11.48% | pass, 11.48% |
+| Sign-off | SIGNOFF PASS, 28 groups | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 29 groups | SIGNOFF FAIL, 28 groups pass |
 
 ## Building
 
@@ -268,7 +276,7 @@ package rumur.
 | `make eco-bench` | the bench of revision A with ECO 1, with both ECOs and with ECO 2 alone, in patched copies, and the new cases against revision A's RTL |
 | `make eco-synth`, `make eco-flop-names` | synthesis of the three patched copies, and the check that every register of revision A keeps its name in each |
 | `make eco1-grt`, `make eco2-grt`, `make eco2-alone-grt`, `make eco-equiv` | the ECO scripts through global route, and the equivalence item of both ECO configurations (runs/eco_2.rst) |
-| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the placement and global route of their changed nets, for B and ECO 2 alone the sizing of drivers within 20% of the slew limit (flow/slew_fix.tcl, stage pre), one route of the whole netlist with no net held, threshold-voltage swaps that keep the clock buffers, the slew step (flow/slew_fix.tcl) and the finishing steps (runs/eco_5.rst) |
+| `make eco1-route`, `make eco2-route`, `make eco2-alone-route` | the ECO scripts through the placement and global route of their changed nets, for B and ECO 2 alone the sizing of drivers within 20% of the slew limit (flow/slew_fix.tcl, stage pre), for ECO 2 alone hold repair with delay cells to 13 ps (flow/hold_pre.tcl), one route of the whole netlist with no net held, threshold-voltage swaps that keep the clock buffers, the slew step (flow/slew_fix.tcl) and the finishing steps (runs/eco_5.rst) |
 | `make eco-vt-NAME`, `make eco-slew-NAME` | an ECO again from its rerouted database (the swaps, the slew step and the finishing steps), or from its swapped database (the slew step and the finishing steps); NAME is eco1, eco2 or eco2_alone |
 | `make model` | the three Murphi models, outside CI |
 | `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
