@@ -103,8 +103,15 @@ passed. signoff/pending lists the group with a reason starting 'tool:';
 the group's run alone and the ``equiv`` group stand in for it.
 
 A second whole run on the same database, from a checkout of commit
-f6ad828 (empty pending list), was started when this record was written;
-its result is not part of this record.
+f6ad828 (empty pending list), started at 01:53 with the check's folder
+copied every minute. The course repeated. The check read the RTL once,
+as in the passing runs, but ran every ABC round at ``-C 100`` (20 rounds
+in 54 minutes, against three at ``-C 3000`` in the run alone), and at 54
+minutes it read the RTL again in the optimised form, as in the first
+whole run. By then 25 other groups had passed, DRC among them. The end of
+that run was not awaited for this record. In both whole runs the group
+ran beside others at ``-j 4``, in the run alone by itself; what sets the
+conflict limit was not found in the tool's help.
 
 4 Own checks
 ============
