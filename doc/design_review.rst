@@ -243,10 +243,12 @@ The following table lists the findings.
        finished. The read returned the WriteBack's data, and the
        reference model expected the snoop data (found by the testbench).
      - serious until classified
-     - Open. Both orders are consistent, and the reference model accepts
-       the written data only when the copyback is already in flight at
-       the snoop. Interface section 9 must decide which the read may
-       return, and the model follows it.
+     - Closed by interface section 9, which lets the read return the
+       snoop's data or the written data when the copyback reaches AW after
+       the snooped agent has answered. The reference model still accepts
+       only the line as it stood when the agent decided its answer, which
+       is the written data only when the copyback was already queued or
+       outstanding then, so this case stays a listed miss of the bench.
      - bench ``random`` at seed 3, outside the runs; seeds 1 to 60 other
        than 3 pass
 

@@ -168,9 +168,10 @@ channel.
 and its line is open to the next request, after the last response
 handshake and the agent's RACK or WACK.
 
-The register port takes one write and one read at a time. ``cfg_awvalid``
-and ``cfg_wvalid`` may arrive in either order, and the B response follows
-both.
+The register port carries out one write and one read at a time. Further
+AW, W and AR transfers wait in its skid buffers, and responses keep request
+order. ``cfg_awvalid`` and ``cfg_wvalid`` may arrive in either order, and
+the B response follows both.
 
 3 Requests and responses
 ========================
@@ -310,9 +311,9 @@ and the unique bit clear, whatever the response says, so a later request
 of either agent snoops the other.
 
 ``ACADDR`` carries the line address with bits 5:0 zero. At most one snoop
-per line is outstanding at a time. CR responses come in AC order and CD
-transfers in the order of the CR responses that have DataTransfer set, as
-ACE requires. CD carries the line in four 16-byte beats in chunk order 0,
+per line is outstanding on each port at a time. CR responses come in AC
+order and CD transfers in the order of the CR responses that have
+DataTransfer set, as ACE requires. CD carries the line in four 16-byte beats in chunk order 0,
 1, 2, 3, the last with ``CDLAST``.
 
 The block reads ``CRRESP`` as the following table gives.
@@ -322,7 +323,7 @@ Bit      Field             Use
 =======  ================  ===============================================================
 0        DataTransfer      1: four CD beats follow and are the line's data
 1        Error             1: the request that caused the snoop completes with SLVERR,
-                           and the data is still used as for 0
+                           and the data and the directory update are those for 0
 2        PassDirty         with DataTransfer 1, the line is written to memory. Ignored
                            with DataTransfer 0
 3        IsShared          not used. The directory follows the transaction table
@@ -389,8 +390,9 @@ are ignored. The following table lists the registers of revision A.
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
-     - [0] an SLVERR response was given on the cluster port. [1] an SLVERR
-       response was given on the fabric port. [2] a memory reset cut at
+     - [0] set when the block issues an SLVERR response on the cluster
+       port, no later than the edge at which its first R beat or its B is
+       offered. [1] the same for the fabric port. [2] a memory reset cut at
        least one transaction. All bits are sticky.
    * - 0x00C
      - ``IRQ_ENABLE``
@@ -424,19 +426,19 @@ are ignored. The following table lists the registers of revision A.
    * - 0x040
      - ``CL_READS``
      - RO
-     - cluster AR requests accepted
+     - cluster AR requests, counted when each enters the tracker
    * - 0x044
      - ``CL_WRITES``
      - RO
-     - cluster AW requests accepted
+     - cluster AW requests, counted when each enters the tracker
    * - 0x048
      - ``FB_READS``
      - RO
-     - fabric AR requests accepted
+     - fabric AR requests, counted when each enters the tracker
    * - 0x04C
      - ``FB_WRITES``
      - RO
-     - fabric AW requests accepted
+     - fabric AW requests, counted when each enters the tracker
    * - 0x050
      - ``SNOOPS``
      - RO
@@ -489,6 +491,12 @@ ports that refuse transfers are given in the specification, section 3.
 While a port refuses transfers, every ready output and every valid output
 of that port is low and its inputs are ignored, ``rack`` and ``wack``
 included.
+
+A port's ready and valid outputs fall at the third edge of its clock that
+samples its reset low, so transfers can still take place at the first
+three such edges, with the outcomes of section 9. Under ``rst_n``, the
+register port's readies fall at the first ``cfg_clk`` edge after the second
+``clk`` edge that samples ``rst_n`` low.
 
 A transfer may be offered in the first cycle after a reset ends. The port
 takes it once its ready rises. After ``rst_n`` the ACE ports raise their
@@ -543,7 +551,10 @@ the other, each complete before the next begins, in the order given.
      - The snoop takes the write's data, waiting for its W beats, and
        writes it to memory. The requester receives the written data. The
        write later completes with OKAY and writes memory no more. *a* may
-       answer the snoop without DataTransfer.
+       answer the snoop without DataTransfer. A copyback that reaches AW
+       after *a* has answered the snoop, while the request is still open,
+       may or may not be absorbed, so the requester receives the snoop's
+       data or the written data.
    * - WriteBack, WriteClean or Evict of X reaching the head of X's order
        after ``P_a`` was cleared
      - Writes nothing and completes with OKAY.
@@ -581,6 +592,8 @@ the other, each complete before the next begins, in the order given.
    * - ``mem_rst_n`` alone with requests outstanding
      - Every transaction with a memory request queued or in flight while
        ``mem_rst_n`` is low completes with SLVERR and sets ``IRQ_STATUS[2]``.
+       A read whose last beat the block takes at the first three ``mem_clk``
+       edges that sample ``mem_rst_n`` low completes with OKAY or SLVERR.
        Its directory update stands, so its requester may be snooped later for
        a line it does not hold. Its memory write is dropped, dirty data that
        its snoop took included, so memory keeps the older data of the line
@@ -590,8 +603,9 @@ the other, each complete before the next begins, in the order given.
        memory reset that comes before the controller takes those rows loses
        them with the writes that the controller itself holds.
    * - ``cfg_rst_n`` alone in mid-transfer
-     - The register transfer is abandoned. No counter or status bit
-       changes, and ``IRQ_ENABLE`` is cleared.
+     - The register transfer is abandoned and ``IRQ_ENABLE`` is cleared. A
+       write whose AW and W were both taken may still act. No other
+       transfer changes a counter or status bit.
    * - Register transfer during ``rst_n``
      - The register port refuses new transfers while ``rst_n`` is low. A
        transfer already accepted completes, and a write's effect on

@@ -181,8 +181,8 @@ Reset alone      ``PARITY_STATUS``               ``irq``
 ===============  ==============================  ===================================
 ``rst_n``        cleared                         low, with the status clear
 ``mem_rst_n``    kept                            unchanged
-``cfg_rst_n``    kept, and no write is seen      low during the reset, high again
-                                                 after it while bit 0 is set
+``cfg_rst_n``    Kept. A clear whose AW and W    low during the reset, high again
+                 were both taken may still act.  after it while bit 0 is set
 ===============  ==============================  ===================================
 
 3.5 Verification

@@ -480,7 +480,9 @@ the line's data. It waits for the W beats if needed and writes the line to
 memory. The write is marked absorbed. It later completes with OKAY, makes
 the directory update of the table and writes memory no more. Each AW skid
 slot owns a data-buffer line, so the W beats of a held write always drain
-and the snoop cannot wait on a write that has no tracker entry.
+and the snoop cannot wait on a write that has no tracker entry. A write
+already absorbed is not taken again. A later snoop of the line takes the
+line from its own response or from memory.
 
 The absorbed write depends on three rules for the agents, which the
 interface specification gives in section 10: an agent holds its snoop
