@@ -249,8 +249,9 @@ The following table lists the findings.
        only the line as it stood when the agent decided its answer, which
        is the written data only when the copyback was already queued or
        outstanding then, so this case stays a listed miss of the bench.
-     - bench ``random`` at seed 3, outside the runs; seeds 1 to 60 other
-       than 3 pass
+     - bench ``random`` outside the runs: seed 3 before the port mends of
+       the AW reserve and the memory reset, seed 11 after them (seeds 1 to
+       10 and 12 pass)
 
    * - V-1
      - The hold rule and the new issue rule of interface section 10
@@ -298,12 +299,23 @@ The following table lists the findings.
        followed and no ID is reused (found by the review of the changed
        rule, refining a case noted when B-2 was fixed).
      - serious
-     - Open. Copyback acceptance must not depend on writes that can wait
-       for a snoop of their own agent. No bounded fix inside the block was
-       found while the hold rule stands. The specification's sentences
-       that a write can always enter the tracker and that a copyback is
-       always accepted were corrected.
-     - none yet
+     - Partly fixed. A copyback that waits right behind a read of the
+       other agent whose snoop of the copyback's agent cannot issue now
+       goes ahead of that read (specification, section 8), so a held snoop
+       response no longer keeps copybacks in the AW reserve. With the
+       cluster's WriteBack of Z0 ahead of two WriteUniques and its
+       WriteBack of X, and the fabric's reads of X and Z0 to Z16 filling
+       the pool, every request is now answered. Open, found by reasoning
+       and not tested: a WriteUnique or WriteNoSnoop that waits in its
+       line's order behind a request that snoops its own agent, a write
+       that waits for a snoop the other agent holds, and a copyback behind
+       an eviction, a write or more than one request of its line can still
+       hold the AW reserve and both skid slots. No bounded fix inside the
+       block was found for these while the hold rule stands.
+     - bench case ``aw_reserve_hang`` at 24 entries and at 48 entries with
+       42 lines (``make -C tb one TEST=aw_reserve_hang ENTRIES=48``), and
+       inside the ``order`` run. It hangs on the RTL without
+       the change
 
    * - V-5
      - The ID check's result selects the AW request whose line feeds the

@@ -285,8 +285,11 @@ held write whenever its own ID is not outstanding, and where both writes
 are in one line it is ordered ahead of the held write. The AW skid buffer
 has two slots. The agents keep at most one write held by this rule ahead of
 a WriteBack or WriteClean (section 10), so such a write no longer keeps a
-copyback that a snoop waits for off AW. AW can still stop when both slots
-hold writes that wait for a tracker entry (design review, row V-4).
+copyback that a snoop waits for off AW. A copyback also never waits in the
+tracker for a snoop of its own agent that an earlier snoop of that agent
+holds back (specification, section 8). AW can still stop when both slots
+hold writes that wait for a tracker entry that other writes hold (design
+review, row V-4).
 
 Responses with the same ID on one channel therefore come in request order,
 and responses with different IDs come in any order. AR and AW have separate
@@ -598,10 +601,13 @@ the other, each complete before the next begins, in the order given.
        a line it does not hold. Its memory write is dropped, dirty data that
        its snoop took included, so memory keeps the older data of the line
        while the snooped agent may keep a clean copy of the newer. Requests
-       queued after the reset ends are served normally. A write is answered
-       with OKAY once its rows are staged in the ``mem_clk`` domain, so a
-       memory reset that comes before the controller takes those rows loses
-       them with the writes that the controller itself holds.
+       queued after the reset ends are served normally. An ACE write is
+       answered with OKAY once its rows are staged in the ``mem_clk``
+       domain, so a memory reset that comes before the controller takes
+       those rows loses them with the writes that the controller itself
+       holds. Any other transaction that writes memory, such as a read whose
+       snoop passed dirty data, completes only after the controller has
+       taken that write's request and both beats.
    * - ``cfg_rst_n`` alone in mid-transfer
      - The register transfer is abandoned and ``IRQ_ENABLE`` is cleared. A
        write whose AW and W were both taken may still act. No other

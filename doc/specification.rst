@@ -240,7 +240,11 @@ and ID checks of both skid slots and the input register side by side in
 each port. At 24 entries the flow synthesis of run ``timing-place-3``
 gave 91,944 cells (twelve macros included) and 12,380 um2 of standard
 cells, against 86,074 cells and 11,477 um2 for the RTL of commit 0e8b338,
-so the fix costs about 6,000 cells and 900 um2.
+so the fix costs about 6,000 cells and 900 um2. The port mends of the
+staged-write queue (section 11) and of copybacks that overtake a read
+(section 8) take the flow synthesis from 90,009 cells and 24,757.5 um2 to
+94,697 cells and 25,258.0 um2, macros included, and the starting
+utilization at placement to 46.97% in the fixed outline.
 
 The following table lists the units with the plan's first estimate of
 their cells.
@@ -472,6 +476,18 @@ lost a race with a snoop from the other agent's request. Clearing the unique
 bit there would be wrong, because the other agent may now hold the line
 unique (a counterexample of the messages model).
 
+A WriteBack, WriteClean or Evict of agent *a* that waits in its line's order
+right behind a read of the other agent goes ahead of that read when the
+read's snoop of *a* cannot issue because another snoop of *a* is
+outstanding. Agent *a* may hold that other snoop's response for a write
+further back on its AW channel (interface section 10), and that write can
+need the copyback's tracker entry. The copyback makes its lookup and writes
+its data, also where the read has already cleared *a*'s presence bit. After
+a WriteBack or an Evict the read no longer snoops *a* and takes the line
+from memory. After a WriteClean it snoops *a* as before. The read's snoop,
+memory access and response wait until the copyback has retired, so the read
+completes as if it had arrived second.
+
 An agent with its own WriteBack or WriteClean of a line in progress answers
 a snoop to that line without passing dirty. A snoop of agent *a* for line
 X that finds *a*'s WriteBack or WriteClean of X, waiting in the tracker or
@@ -518,9 +534,12 @@ replay, and waiting for them would deadlock.
 The eviction reserve is apart from the general pool and is never counted
 as free for external requests. Each port also keeps one entry that only its
 AW requests may use (``AW_RESERVE``), so reads alone cannot keep writes
-out of the tracker. A write that holds the reserve while it waits for a
-snoop still can (design review, row V-4). The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2
-entries, 18 at the default size. Reads use only the general pool, and an
+out of the tracker. A copyback never holds the reserve while it waits for a
+snoop of its own agent that another snoop of that agent holds back
+(section 8). A write other than a copyback, or a copyback behind an
+eviction, a write or more than one request of its line, can still hold it
+while it waits for a snoop (design review, row V-4). The general pool
+therefore has ``TRACKER_ENTRIES`` - 4 - 2 entries, 18 at the default size. Reads use only the general pool, and an
 AW request may also use its port's reserved entry.
 
 Each pool allocates its lowest-numbered free entry. An entry that retires
@@ -563,6 +582,14 @@ Memory-channel transfer state lives in the ``mem_clk`` domain. A write
 request leaves only with both of its beats staged there, so a reset of the
 core domain cannot split a write. Read returns for requests issued before a
 core reset are counted there and discarded.
+
+The memory write of an ACE write is done once both rows are staged. The
+memory write of any other transaction (dirty snoop data, or an absorbed
+copyback's data, written for a read or a dataless request) is done only
+when the controller has taken its request and both beats. Staged writes
+wait in an eight-deep queue in staging order for that, and a memory reset
+completes each of them still waiting with an error, so that their
+transactions end with SLVERR.
 
 12 Registers
 ============

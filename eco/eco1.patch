@@ -66,7 +66,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        txn.hold_ack = 1'b1;
        held.push_back(txn);
      end
-@@ -285,31 +296,43 @@
+@@ -289,31 +300,43 @@
    // ID order with most of the AR ID table busy
    // ==========================================================================
  
@@ -119,7 +119,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
          foreach (stuck[i])
            wait_txn(stuck[i], 3000);
          wait_txn(again, 3000);
-@@ -530,13 +553,24 @@
+@@ -751,13 +774,24 @@
      ha_txn other;
      line_t line;
      for (int k = 0; k < 18; k++) begin
@@ -149,7 +149,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        wait_txn(write, 2000);
        wait_txn(other, 2000);
        release_entries(held);
-@@ -572,13 +606,14 @@
+@@ -793,13 +827,14 @@
        release_reserve(reserve);
        wait_idle(3000);
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        release_pair(write, other, 1);
        wait_txn(write, 2000);
        wait_txn(other, 2000);
-@@ -627,7 +662,8 @@
+@@ -848,7 +883,8 @@
        u_mem.force_wd_ready = 0;
        wait_txn(older, 2000);
        clocks(20);
@@ -178,7 +178,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        clocks(40);
        u_mem.force_wd_ready = -1;
        wait_txn(write, 2000);
-@@ -743,6 +779,7 @@
+@@ -964,6 +1000,7 @@
  
      entry_sweep_races();
      entry_sweep_drain();
@@ -186,7 +186,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
  
      // an eviction against requests to its victim line
      evictions_allowed = 1'b1;
-@@ -1478,6 +1515,157 @@
+@@ -1985,6 +2022,157 @@
      check_end(1'b1);
    endtask
  
@@ -347,11 +347,11 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
 diff -ruN a/tb/rosefinch_ha_tb.sv b/tb/rosefinch_ha_tb.sv
 --- a/tb/rosefinch_ha_tb.sv
 +++ b/tb/rosefinch_ha_tb.sv
-@@ -1057,6 +1057,7 @@
+@@ -1069,6 +1069,7 @@
        "core_reset": test_core_reset();
        "latency":    test_latency();
        "csr_slverr": test_csr_slverr();
 +      "pool":       test_pool();
        "mem_reset_dirty": test_mem_reset_dirty();
+       "mem_reset_drain": test_mem_reset_drain();
        "aw_held_hang": test_aw_held_hang();
-       "aw_pass_same_line": test_aw_pass_same_line();

@@ -23,6 +23,7 @@ module ha_mem_if
   input  logic                cmd_write,
   input  logic [LINE_W-1:0]   cmd_line,
   input  logic [PTR_W-1:0]    cmd_ptr,
+  input  logic                cmd_confirm,
 
   // completions to the tracker
   output logic                rd_done_valid,
@@ -31,6 +32,9 @@ module ha_mem_if
   output logic                wr_done_valid,
   output logic [PTR_W-1:0]    wr_done_ptr,
   output logic                wr_done_error,
+  output logic                wr_sent_valid,
+  output logic [PTR_W-1:0]    wr_sent_ptr,
+  output logic                wr_sent_error,
 
   // data buffer
   output logic                drain_valid,
@@ -270,6 +274,7 @@ module ha_mem_if
   // ==========================================================================
 
   logic [PTR_W-1:0] drain_queue_q [DRAIN_DEPTH];
+  logic             drain_confirm_q [DRAIN_DEPTH];
   logic [3:0]       drain_write_q;
   logic [3:0]       drain_read_q;
   logic [3:0]       drain_flush_left_q;
@@ -284,21 +289,25 @@ module ha_mem_if
   logic [3:0]       release_q;
   logic             write_done_q;
   logic [PTR_W-1:0] write_done_ptr_q;
+  logic             write_done_confirm_q;
+  logic             sent_flush_q;
 
   assign drain_queue_valid = drain_write_q != drain_read_q;
   assign drain_flushing    = !mem_rst_n || drain_flush_left_q != 0;
   assign drain_flush_pop   = drain_flushing && drain_queue_valid && !write_done_q;
 
   // a row is read only into a staging slot that is free or on its way out
-  assign drain_valid = rst_n && mem_rst_n && !drain_flushing && drain_queue_valid &&
+  assign drain_valid = rst_n && mem_rst_n && !drain_flushing && !sent_flush_q && drain_queue_valid &&
                        stage_distance(issue_q, out_q) < 4'(STAGE_BEATS);
   assign drain_ptr   = drain_queue_q[drain_read_q[2:0]];
   assign drain_half  = drain_second_q;
   assign drain_take  = drain_valid && drain_ready;
 
   always_ff @(posedge clk) begin
-    if (cmd_take && cmd_write)
-      drain_queue_q[drain_write_q[2:0]] <= cmd_ptr;
+    if (cmd_take && cmd_write) begin
+      drain_queue_q[drain_write_q[2:0]]   <= cmd_ptr;
+      drain_confirm_q[drain_write_q[2:0]] <= cmd_confirm;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -327,8 +336,10 @@ module ha_mem_if
   end
 
   always_ff @(posedge clk) begin
-    if (drain_take)
-      write_done_ptr_q <= drain_ptr;
+    if (drain_take) begin
+      write_done_ptr_q     <= drain_ptr;
+      write_done_confirm_q <= drain_confirm_q[drain_read_q[2:0]];
+    end
   end
 
   // The issue pointer follows the staging area through both resets: a
@@ -514,6 +525,106 @@ module ha_mem_if
   end
 
   assign mc_wd_valid = wd_valid_q;
+
+  // ==========================================================================
+  // Write completion at the controller (mem_clk)
+  // ==========================================================================
+
+  // Reads and snoops report their memory write as done only once the
+  // controller has taken its request and both beats, because a memory reset
+  // before then drops the staged rows and their requester must see SLVERR.
+  // Every staged write waits here in staging order, and only these report.
+  // Their buffer lines stay owned until then, so the tag is unique, which it
+  // is not for writes already answered at staging. A core reset drops the
+  // writes not yet released and silences the rest.
+  localparam int SENT_DEPTH = 8;
+  localparam int SENT_W     = $clog2(SENT_DEPTH);
+
+  logic [PTR_W-1:0]      sent_tag_q [SENT_DEPTH];
+  logic [SENT_DEPTH-1:0] sent_live_q;
+  logic [SENT_W:0]       sent_push_q;
+  logic [SENT_W:0]       sent_head_q;
+  logic [SENT_W:0]       sent_release_q;
+  logic [SENT_W:0]       sent_request_q;
+  logic [SENT_W:0]       sent_last_q;
+  logic [SENT_W:0]       sent_head_next;
+  logic                  sent_flushing;
+  logic                  sent_pop;
+  logic                  sent_push;
+  logic                  wd_ready_q;
+  logic                  wd_last_d;
+  logic                  last_taken;
+
+  always_ff @(posedge mem_clk) begin
+    wd_ready_q <= mc_wd_ready;
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (!mem_rst_n)
+      wd_last_d <= 1'b0;
+    else
+      wd_last_d <= wd_valid_q && mc_wd_last;
+  end
+
+  assign last_taken     = wd_last_d && wd_ready_q;
+  assign sent_push      = write_done_q;
+  assign sent_flushing  = !mem_rst_n || sent_flush_q;
+  assign sent_pop       = sent_head_q != sent_push_q &&
+                          (sent_flushing || (sent_request_q != sent_head_q && sent_last_q != sent_head_q));
+  assign sent_head_next = sent_head_q + (SENT_W + 1)'(sent_pop);
+
+  always_ff @(posedge mem_clk) begin
+    if (sent_push)
+      sent_tag_q[sent_push_q[SENT_W-1:0]] <= write_done_ptr_q;
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (!rst_n)
+      sent_live_q <= '0;
+    else if (sent_push)
+      sent_live_q[sent_push_q[SENT_W-1:0]] <= write_done_confirm_q;
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (!rst_n && !mem_rst_n) begin
+      sent_flush_q   <= 1'b0;
+      sent_push_q    <= '0;
+      sent_head_q    <= '0;
+      sent_release_q <= '0;
+      sent_request_q <= '0;
+      sent_last_q    <= '0;
+    end else if (sent_flushing) begin
+      sent_flush_q   <= sent_head_next != sent_push_q + (SENT_W + 1)'(sent_push);
+      sent_push_q    <= sent_push_q + (SENT_W + 1)'(sent_push);
+      sent_head_q    <= sent_head_next;
+      sent_release_q <= sent_head_next;
+      sent_request_q <= sent_head_next;
+      sent_last_q    <= sent_head_next;
+    end else if (!rst_n) begin
+      sent_push_q    <= sent_release_q;
+      sent_head_q    <= sent_head_next;
+      sent_request_q <= sent_request_q + (SENT_W + 1)'(mem_write_event);
+      sent_last_q    <= sent_last_q + (SENT_W + 1)'(last_taken);
+    end else begin
+      sent_push_q    <= sent_push_q + (SENT_W + 1)'(sent_push);
+      sent_head_q    <= sent_head_next;
+      sent_release_q <= sent_release_q + (SENT_W + 1)'(req_load && head_ok && head_write);
+      sent_request_q <= sent_request_q + (SENT_W + 1)'(mem_write_event);
+      sent_last_q    <= sent_last_q + (SENT_W + 1)'(last_taken);
+    end
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (!rst_n)
+      wr_sent_valid <= 1'b0;
+    else
+      wr_sent_valid <= sent_pop && sent_live_q[sent_head_q[SENT_W-1:0]];
+  end
+
+  always_ff @(posedge mem_clk) begin
+    wr_sent_ptr   <= sent_tag_q[sent_head_q[SENT_W-1:0]];
+    wr_sent_error <= sent_flushing;
+  end
 
   // ==========================================================================
   // Read data input register and skid buffer (mem_clk)
@@ -734,6 +845,11 @@ module ha_mem_if
   always_ff @(posedge clk) begin
     if (rst_n)
       assert (!(queue_push && queue_count == (QUEUE_W + 1)'(QUEUE_DEPTH)));
+  end
+
+  always_ff @(posedge mem_clk) begin
+    if (rst_n && mem_rst_n)
+      assert (!(sent_push && sent_push_q - sent_head_q == (SENT_W + 1)'(SENT_DEPTH)));
   end
 
 endmodule

@@ -212,9 +212,9 @@ package ha_pkg;
     case (snoop)
       3'b000: op = OP_WRITE_UNIQUE;
       3'b001: op = shareable ? OP_WRITE_UNIQUE : OP_BAD_WRITE;
-      3'b010: op = (domain != 2'b11) ? OP_WRITE_CLEAN : OP_BAD_WRITE;
-      3'b011: op = (domain != 2'b11) ? OP_WRITE_BACK : OP_BAD_WRITE;
-      3'b100: op = (domain != 2'b11) ? OP_EVICT : OP_BAD_WRITE;
+      3'b010: op = shareable ? OP_WRITE_CLEAN : OP_BAD_WRITE;
+      3'b011: op = shareable ? OP_WRITE_BACK : OP_BAD_WRITE;
+      3'b100: op = shareable ? OP_EVICT : OP_BAD_WRITE;
       default: op = OP_BAD_WRITE;
     endcase
     if (!shape_ok)

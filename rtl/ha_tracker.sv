@@ -52,12 +52,16 @@ module ha_tracker
   output logic                    mem_cmd_write,
   output logic [LINE_W-1:0]       mem_cmd_line,
   output logic [PTR_W-1:0]        mem_cmd_ptr,
+  output logic                    mem_cmd_confirm,
   input  logic                    rd_done_valid,
   input  logic [PTR_W-1:0]        rd_done_ptr,
   input  logic                    rd_done_error,
   input  logic                    wr_done_valid,
   input  logic [PTR_W-1:0]        wr_done_ptr,
   input  logic                    wr_done_error,
+  input  logic                    wr_sent_valid,
+  input  logic [PTR_W-1:0]        wr_sent_ptr,
+  input  logic                    wr_sent_error,
 
   // snoop unit
   output logic                    snoop_cmd_valid,
@@ -132,6 +136,7 @@ module ha_tracker
 
   // events
   output logic                    eviction_event,
+  output logic                    write_cut_event,
   output logic                    cl_slverr_event,
   output logic                    fb_slverr_event
 );
@@ -227,10 +232,13 @@ module ha_tracker
   vector_t                        decided;
   vector_t                        absorbed;
   vector_t                        data_wait;
+  vector_t                        order_wait;
+  vector_t                        handed;
   vector_t                        memory_busy;
   vector_t                        pending_write_data;
   vector_t                        pending_read;
   vector_t                        pending_write_own;
+  vector_t                        write_cut;
   vector_t                        error;
   vector_t                        shared;
 
@@ -715,7 +723,7 @@ module ha_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       holder_candidate[i] = (i < EVICT_BASE) && search_valid && valid[i] && (line[i] == search_line) &&
-                            write_back(op[i]) && !absorbed[i] && search_agents[agent[i]];
+                            write_back(op[i]) && !absorbed[i] && !handed[i] && search_agents[agent[i]];
     for (int a = 0; a < 2; a++)
       for (int s = 0; s < 2; s++)
         skid_candidate[a][s] = search_valid && search_agents[a] && skid[a][s].valid &&
@@ -781,6 +789,102 @@ module ha_tracker
   assign absorb_entry = holder_pick;
 
   // ==========================================================================
+  // Copyback overtaking
+  // ==========================================================================
+
+  // A copyback chained right behind a read whose snoop of the copyback's
+  // agent waits for that agent's snoop port overtakes the read. The agent
+  // may hold the snoop on the port for a write further back on its AW
+  // channel, and that write can need the copyback's entry. The copyback
+  // leaves the chain and goes ahead, and the read's snoop, memory access and
+  // response wait until it has retired, so the read is served as if it came
+  // second. One read a cycle is examined in turn. The overtaking is applied
+  // a cycle after it is found, with admission closed, so that no request
+  // joins the chain while it is spliced.
+  logic [1:0]         snoop_port_busy;
+  logic [1:0]         snoop_claimed;
+  vector_t            overtake_target;
+  vector_t            overtake_pick;
+  logic [ENTRY_W-1:0] overtake_index;
+  logic [ENTRY_W-1:0] overtake_last;
+  logic               overtake_found;
+  logic               overtake_go;
+  logic               overtake_valid_q;
+  logic [ENTRY_W-1:0] overtake_read_q;
+  logic               overtake_apply;
+  logic [ENTRY_W-1:0] overtake_copyback;
+  logic [1:0]         overtake_read_agents;
+  vector_t            overtake_copyback_hit;
+  vector_t            overtake_read_hit;
+  logic               overtake_clean;
+  logic [ENTRY_W-1:0] overtake_successor;
+  logic               overtake_has_successor;
+  logic               overtake_tail;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++)
+      overtake_target[i] = (i < EVICT_BASE) && (state[i] == S_SNOOP) && has_successor[i] &&
+                           !op_is_write(op[i]) && (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
+    overtake_pick  = round_robin(overtake_target, overtake_last);
+    overtake_index = encode(overtake_pick);
+  end
+
+  // the read's successor and its fields, selected one-hot
+  always_comb begin
+    vector_t copyback_select;
+    logic    copyback_ready;
+    logic    copyback_agent;
+    overtake_copyback    = '0;
+    overtake_read_agents = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (overtake_pick[i]) begin
+        overtake_copyback    = overtake_copyback | successor[i];
+        overtake_read_agents = overtake_read_agents | snoop_agents[i];
+      end
+    end
+    copyback_select        = decode(overtake_copyback);
+    copyback_ready         = 1'b0;
+    copyback_agent         = 1'b0;
+    overtake_clean         = 1'b0;
+    overtake_successor     = '0;
+    overtake_has_successor = 1'b0;
+    overtake_tail          = 1'b0;
+    for (int i = 0; i < EVICT_BASE; i++) begin
+      if (copyback_select[i]) begin
+        copyback_ready         = (state[i] == S_CHAIN) && !absorbed[i] && (write_back(op[i]) || op[i] == OP_EVICT);
+        copyback_agent         = agent[i];
+        overtake_clean         = op[i] == OP_WRITE_CLEAN;
+        overtake_successor     = successor[i];
+        overtake_has_successor = has_successor[i];
+        overtake_tail          = tail[i];
+      end
+    end
+    overtake_found = |overtake_pick && copyback_ready && overtake_read_agents[copyback_agent] &&
+                     snoop_claimed[copyback_agent];
+    overtake_go    = overtake_found && !search_busy && !overtake_valid_q;
+    overtake_apply = overtake_valid_q && overtake_found && (overtake_index == overtake_read_q);
+    overtake_copyback_hit = overtake_apply ? copyback_select : '0;
+    overtake_read_hit     = overtake_apply ? overtake_pick : '0;
+  end
+
+  // the scan stays on a read that was found, for the cycle that applies it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overtake_valid_q <= 1'b0;
+      overtake_last    <= '0;
+    end else begin
+      overtake_valid_q <= overtake_go;
+      if (|overtake_target && !overtake_go)
+        overtake_last <= overtake_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (overtake_go)
+      overtake_read_q <= overtake_index;
+  end
+
+  // ==========================================================================
   // Memory completions and acknowledges
   // ==========================================================================
 
@@ -832,9 +936,6 @@ module ha_tracker
   // never waits there behind a port held by a slow snoop response. A
   // command for both agents waits there for both ports instead, so that it
   // cannot be starved.
-  logic [1:0] snoop_port_busy;
-  logic [1:0] snoop_claimed;
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       snoop_port_busy <= 2'b00;
@@ -851,7 +952,7 @@ module ha_tracker
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
-      snoop_ready[i] = (state[i] == S_SNOOP) && !data_wait[i] &&
+      snoop_ready[i] = (state[i] == S_SNOOP) && !data_wait[i] && !order_wait[i] &&
                        ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
   end
 
@@ -888,7 +989,7 @@ module ha_tracker
         S_WAKE:   line_request[i] = wake_open;
         S_SNOOP:  line_request[i] = snoop_open && snoop_ready[i];
         S_SEARCH: line_request[i] = !search_valid;
-        S_MEMORY: line_request[i] = memory_open && !memory_busy[i] && !data_wait[i] &&
+        S_MEMORY: line_request[i] = memory_open && !memory_busy[i] && !data_wait[i] && !order_wait[i] &&
                                     (pending_write_data[i] || pending_read[i] ||
                                      (pending_write_own[i] && !absorbed[i]));
         default:  line_request[i] = 1'b0;
@@ -1019,6 +1120,7 @@ module ha_tracker
     mem_cmd_write <= line_write_data || !line_read;
     mem_cmd_line  <= line_line;
     mem_cmd_ptr   <= line_write_data ? line_data_ptr : line_ptr;
+    mem_cmd_confirm <= line_write_data && !op_is_write(line_op) && (line_op != OP_VICTIM);
   end
 
   always_ff @(posedge search_clk) begin
@@ -1082,9 +1184,9 @@ module ha_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (op_is_write(op[i]))
-        response_request[i] = (state[i] == S_RESPOND) && !data_wait[i] && b_open[agent[i]];
+        response_request[i] = (state[i] == S_RESPOND) && !data_wait[i] && !order_wait[i] && b_open[agent[i]];
       else
-        response_request[i] = read_waiting[agent[i]][i] && r_open[agent[i]];
+        response_request[i] = read_waiting[agent[i]][i] && !order_wait[i] && r_open[agent[i]];
     end
     response_pick  = round_robin(response_request, response_last);
     response_fire  = |response_request;
@@ -1281,6 +1383,9 @@ module ha_tracker
     logic [PTR_W-1:0]    data_ptr_q;
     logic                data_agent_q;
     logic [ENTRY_W-1:0]  successor_q;
+    logic                handed_q;
+    logic                order_wait_q;
+    logic [ENTRY_W-1:0]  order_entry_q;
     logic [1:0]          snoop_agents_q;
     logic [1:0]          search_mask_q;
     logic                tail_q;
@@ -1303,15 +1408,28 @@ module ha_tracker
     logic                event_match;
     logic                memory_done;
     logic                memory_error;
+    logic                write_confirm;
+    logic [PTR_W-1:0]    write_ptr;
+    logic                staged_match;
+    logic                cut_match;
+    logic                sent_match;
     logic                field_clk;
 
     assign evict       = (op_q == OP_VICTIM);
     assign event_match = event_valid[data_agent_q] && (event_ptr[data_agent_q] == data_ptr_q);
-    assign memory_done = memory_busy_q &&
-                         ((rd_done_valid && !memory_write_q && (rd_done_ptr == ptr_q)) ||
-                          (wr_done_valid && memory_write_q &&
-                           (wr_done_ptr == (memory_data_q ? data_ptr_q : ptr_q))));
-    assign memory_error = memory_write_q ? wr_done_error : rd_done_error;
+    // A read's or a snoop's write of line data completes only when the
+    // controller has it, so that a memory reset before then is reported.
+    assign write_confirm = !evict && !op_is_write(op_q);
+    assign write_ptr     = memory_data_q ? data_ptr_q : ptr_q;
+    assign staged_match  = wr_done_valid && (wr_done_ptr == write_ptr);
+    assign cut_match     = staged_match && wr_done_error;
+    assign sent_match    = wr_sent_valid && (wr_sent_ptr == write_ptr);
+    assign memory_done   = memory_busy_q &&
+                           ((rd_done_valid && !memory_write_q && (rd_done_ptr == ptr_q)) ||
+                            (memory_write_q && (write_confirm ? (cut_match || sent_match) : staged_match)));
+    assign memory_error  = !memory_write_q ? rd_done_error :
+                           write_confirm   ? (cut_match || wr_sent_error) : wr_done_error;
+    assign write_cut[i]  = memory_busy_q && memory_write_q && write_confirm && sent_match && wr_sent_error;
 
     // request fields, written at allocation
     ha_clock_gate u_field_gate (
@@ -1349,6 +1467,8 @@ module ha_tracker
         has_successor_q <= 1'b0;
         decided_q       <= 1'b0;
         absorbed_q      <= alloc_write && alloc_req.absorbed;
+        handed_q        <= 1'b0;
+        order_wait_q    <= 1'b0;
         data_wait_q     <= alloc_write && !alloc_req.wdone;
         memory_busy_q   <= 1'b0;
         write_data_q    <= 1'b0;
@@ -1381,7 +1501,10 @@ module ha_tracker
               state_q <= S_LOOKUP;
           S_LOOKUP:
             if (result_hit[i]) begin
-              if (result.replay)
+              if (result.replay && handed_q) begin
+                state_q     <= write_back(op_q) ? S_MEMORY : S_RESPOND;
+                write_own_q <= write_back(op_q);
+              end else if (result.replay)
                 state_q <= S_REPLAY;
               else begin
                 state_q        <= decide_state;
@@ -1392,6 +1515,12 @@ module ha_tracker
                 memory_write_q <= 1'b0;
                 shared_q       <= action.is_shared;
                 snoop_agents_q <= {action.snoop_fb, action.snoop_cl};
+                // a copyback that overtook its line's read writes its data
+                // even where that read has cleared its presence bit
+                if (handed_q && write_back(op_q)) begin
+                  state_q     <= S_MEMORY;
+                  write_own_q <= 1'b1;
+                end
               end
             end
           S_REPLAY:
@@ -1474,6 +1603,35 @@ module ha_tracker
 
         if (absorb_entry[i])
           absorbed_q <= 1'b1;
+
+        if (retire_fire && retire_index == order_entry_q)
+          order_wait_q <= 1'b0;
+
+        if (overtake_copyback_hit[i]) begin
+          state_q         <= S_WAKE;
+          handed_q        <= 1'b1;
+          tail_q          <= 1'b0;
+          has_successor_q <= 1'b0;
+        end
+
+        // After a WriteBack or an Evict the agent keeps no copy, so the
+        // read no longer snoops it and takes the line from memory.
+        if (overtake_read_hit[i]) begin
+          order_wait_q    <= 1'b1;
+          order_entry_q   <= overtake_copyback;
+          tail_q          <= overtake_tail;
+          has_successor_q <= overtake_has_successor;
+          successor_q     <= overtake_successor;
+          if (!overtake_clean) begin
+            state_q        <= S_SEARCH;
+            snoop_agents_q <= 2'b00;
+            search_mask_q  <= 2'b00;
+            snoop_data_q   <= 1'b0;
+            snoop_dirty_q  <= 1'b0;
+            shared_q       <= 1'b0;
+          end
+        end
+
       end
     end
 
@@ -1515,6 +1673,8 @@ module ha_tracker
     assign decided[i]            = decided_q;
     assign absorbed[i]           = absorbed_q;
     assign data_wait[i]          = data_wait_q;
+    assign order_wait[i]         = order_wait_q;
+    assign handed[i]             = handed_q;
     assign memory_busy[i]        = memory_busy_q;
     assign pending_write_data[i] = write_data_q;
     assign pending_read[i]       = read_q;
@@ -1554,7 +1714,11 @@ module ha_tracker
       evict_open = evict_open | !valid_next[i];
   end
 
-  // every admission closes while an absorption search runs
+  // every admission closes while an absorption search or an overtaking runs
+  logic admission_open;
+
+  assign admission_open = !search_busy && !overtake_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count       <= (ENTRY_W+1)'(GENERAL);
@@ -1565,12 +1729,12 @@ module ha_tracker
     end else begin
       free_count                <= free_next;
       used_count                <= alloc_new ? used_taken : used_kept;
-      can_alloc_read            <= !search_busy && (general_alloc ? free_taken != '0 : free_kept != '0);
-      can_alloc_write[AGENT_CL] <= !search_busy && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
-                                                    reserve_open_cl);
-      can_alloc_write[AGENT_FB] <= !search_busy && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
-                                                    reserve_open_fb);
-      can_alloc_victim          <= !search_busy && evict_open;
+      can_alloc_read            <= admission_open && (general_alloc ? free_taken != '0 : free_kept != '0);
+      can_alloc_write[AGENT_CL] <= admission_open && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
+                                                      reserve_open_cl);
+      can_alloc_write[AGENT_FB] <= admission_open && ((general_alloc ? free_taken != '0 : free_kept != '0) ||
+                                                      reserve_open_fb);
+      can_alloc_victim          <= admission_open && evict_open;
     end
   end
 
@@ -1580,6 +1744,8 @@ module ha_tracker
 
   logic [1:0] r_fire;
   logic [1:0] b_fire;
+
+  assign write_cut_event = |write_cut;
 
   assign r_fire = r_out_valid & r_ready;
   assign b_fire = b_out_valid & b_ready;

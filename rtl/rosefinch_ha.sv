@@ -272,12 +272,16 @@ module rosefinch_ha
   logic                      mem_cmd_write;
   logic [LINE_W-1:0]         mem_cmd_line;
   logic [PTR_W-1:0]          mem_cmd_ptr;
+  logic                      mem_cmd_confirm;
   logic                      rd_done_valid;
   logic [PTR_W-1:0]          rd_done_ptr;
   logic                      rd_done_error;
   logic                      wr_done_valid;
   logic [PTR_W-1:0]          wr_done_ptr;
   logic                      wr_done_error;
+  logic                      wr_sent_valid;
+  logic [PTR_W-1:0]          wr_sent_ptr;
+  logic                      wr_sent_error;
 
   logic                      snoop_cmd_valid;
   logic                      snoop_cmd_ready;
@@ -296,6 +300,7 @@ module rosefinch_ha
   logic                      tracker_clear_valid;
   logic [PTR_W-1:0]          tracker_clear_ptr;
   logic                      eviction_event;
+  logic                      write_cut_event;
   logic                      cl_slverr_event;
   logic                      fb_slverr_event;
   logic                      mem_read_event;
@@ -738,12 +743,16 @@ module rosefinch_ha
     .mem_cmd_write       (mem_cmd_write),
     .mem_cmd_line        (mem_cmd_line),
     .mem_cmd_ptr         (mem_cmd_ptr),
+    .mem_cmd_confirm     (mem_cmd_confirm),
     .rd_done_valid       (rd_done_valid),
     .rd_done_ptr         (rd_done_ptr),
     .rd_done_error       (rd_done_error),
     .wr_done_valid       (wr_done_valid),
     .wr_done_ptr         (wr_done_ptr),
     .wr_done_error       (wr_done_error),
+    .wr_sent_valid       (wr_sent_valid),
+    .wr_sent_ptr         (wr_sent_ptr),
+    .wr_sent_error       (wr_sent_error),
     .snoop_cmd_valid     (snoop_cmd_valid),
     .snoop_cmd_ready     (snoop_cmd_ready),
     .snoop_cmd_entry     (snoop_cmd_entry),
@@ -806,6 +815,7 @@ module rosefinch_ha
     .fb_wack_entry       (fb_wack_entry),
     .mem_abort           (mem_abort),
     .eviction_event      (eviction_event),
+    .write_cut_event     (write_cut_event),
     .cl_slverr_event     (cl_slverr_event),
     .fb_slverr_event     (fb_slverr_event)
   );
@@ -953,12 +963,16 @@ module rosefinch_ha
     .cmd_write        (mem_cmd_write),
     .cmd_line         (mem_cmd_line),
     .cmd_ptr          (mem_cmd_ptr),
+    .cmd_confirm      (mem_cmd_confirm),
     .rd_done_valid    (rd_done_valid),
     .rd_done_ptr      (rd_done_ptr),
     .rd_done_error    (rd_done_error),
     .wr_done_valid    (wr_done_valid),
     .wr_done_ptr      (wr_done_ptr),
     .wr_done_error    (wr_done_error),
+    .wr_sent_valid    (wr_sent_valid),
+    .wr_sent_ptr      (wr_sent_ptr),
+    .wr_sent_error    (wr_sent_error),
     .drain_valid      (drain_valid),
     .drain_ready      (drain_ready),
     .drain_ptr        (drain_ptr),
@@ -996,7 +1010,8 @@ module rosefinch_ha
   // Register block
   // ==========================================================================
 
-  assign mem_cut_event = (rd_done_valid && rd_done_error) || (wr_done_valid && wr_done_error);
+  assign mem_cut_event = (rd_done_valid && rd_done_error) || (wr_done_valid && wr_done_error) ||
+                         write_cut_event;
 
   ha_csr u_csr (
     .clk             (clk),

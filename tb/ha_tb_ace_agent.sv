@@ -109,6 +109,7 @@ module ha_tb_ace_agent #(
   int          ar_accepted;
   int          aw_accepted;
   int          ac_accepted;
+  int          w_accepted;
   int          r_beats;
   int          b_count;
   int          rack_count;
@@ -138,6 +139,7 @@ module ha_tb_ace_agent #(
     ar_accepted     = 0;
     aw_accepted     = 0;
     ac_accepted     = 0;
+    w_accepted      = 0;
     r_beats         = 0;
     b_count         = 0;
     rack_count      = 0;
@@ -407,8 +409,10 @@ module ha_tb_ace_agent #(
     end
     txn = writes[index];
     foreach (w_owner[i])
-      if (w_owner[i] == txn)
+      if (w_owner[i] == txn) begin
         tb_error($sformatf("%s: B before its last W beat", txn.describe()));
+        break;
+      end
     writes.delete(index);
     txn.t_done = cycle;
     txn.rresp  = {2'b00, bresp};
@@ -752,6 +756,7 @@ module ha_tb_ace_agent #(
     if (wvalid && wready) begin
       void'(w_beats.pop_front());
       void'(w_owner.pop_front());
+      w_accepted++;
     end
     if (rvalid && rready) begin
       take_r();

@@ -281,6 +281,7 @@
     aw_id_order_deep();
     ar_id_full_case();
     aw_pass_same_line_case();
+    aw_reserve_hang_case();
     check_end(1'b1);
   endtask
 
@@ -1515,6 +1516,7 @@
     ha_txn       fill [$];
     ha_txn       read;
     line_t       line;
+    logic [31:0] status;
     op_t         op;
     int          requester;
     int          owner;
@@ -1581,6 +1583,12 @@
         if (beats_before == 0 && !written && read.rresp[1:0] != RESP_SLVERR)
           tb_error($sformatf("%s: response %b, though mem_rst_n fell at step %0d before its R and its write of the passed dirty line never reached memory, expected SLVERR",
                              read.describe(), read.rresp[1:0], step));
+        if (read.rresp[1:0] == RESP_SLVERR) begin
+          reg_read(REG_IRQ_STATUS, status);
+          if (!status[2])
+            tb_error($sformatf("%s: IRQ_STATUS %h after a memory reset cut its write, expected bit 2 set",
+                               read.describe(), status));
+        end
         reg_write(REG_IRQ_STATUS, 32'h7);
 
         // memory is the only copy again
@@ -1590,7 +1598,112 @@
     end
   endtask
 
+  // The fabric's ReadShared or ReadUnique takes the cluster's dirty line with
+  // PassDirty, and mem_rst_n falls 9 to 19 cycles after the last CD handshake,
+  // with nothing ahead of the line's write. The controller's write data is
+  // ready in every cycle, or in 30% of them. A read with no R beat offered and
+  // whose write the controller has not taken by then must complete with
+  // SLVERR, set IRQ_STATUS[2] and leave memory with the older data.
+  task automatic mem_reset_after_snoop();
+    ha_txn       read;
+    line_t       line;
+    line_data_t  old_value;
+    logic [31:0] status;
+    op_t         op;
+    longint      write_requests;
+    longint      write_beats;
+    int          writes_before;
+    int          count;
+    int          cut;
+    bit          offered;
+    bit          taken;
+    bit          written;
+    string       outcome;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+    cut           = 0;
+    for (int delay = 9; delay <= 19; delay++) begin
+      for (int variant = 0; variant < 4; variant++) begin
+        op   = variant % 2 == 0 ? OP_READ_SHARED : OP_READ_UNIQUE;
+        line = make_line(variant, 8'hE0 + 8'(delay), 74);
+        make_present(CL, line, 1'b1, 1);
+        wait_idle(3000);
+        old_value     = dram_value(line);
+        writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        u_mem.force_wd_ready = variant < 2 ? 1 : -1;
+        u_mem.wd_ready_pct   = 30;
+        write_requests       = u_mem.write_requests;
+        write_beats          = u_mem.wd_beats;
+
+        // the read, up to the last CD handshake of its snoop
+        snoop_answer[CL]   = ANSWER_PASS;
+        read               = send(FB, op, line, 5);
+        read.may_fail      = 1'b1;
+        writes_loose[line] = 1'b1;
+        offered            = 1'b0;
+        count              = 0;
+        while (!(cl_cdvalid && cl_cdready && cl_cdlast) && count < 2000) begin
+          @(negedge clk);
+          offered |= fb_rvalid && fb_rid == read.id;
+          count++;
+        end
+        if (count >= 2000)
+          tb_error($sformatf("%s: no CD transfer of the cluster within 2000 cycles", read.describe()));
+
+        // mem_rst_n sampled low delay edges after that handshake
+        repeat (delay) begin
+          @(negedge clk);
+          offered |= fb_rvalid && fb_rid == read.id;
+        end
+        taken     = u_mem.write_requests != write_requests || u_mem.wd_beats != write_beats;
+        mem_rst_n = 1'b0;
+        repeat (16) @(posedge mem_clk);
+        @(negedge clk);
+        mem_rst_n            = 1'b1;
+        u_mem.force_wd_ready = -1;
+        u_mem.wd_ready_pct   = 100;
+        snoop_answer[CL]     = ANSWER_RANDOM;
+        wait_txn(read, 2000);
+        wait_idle(3000);
+
+        written = (dram_writes.exists(line) ? dram_writes[line] : 0) != writes_before;
+        if (written)
+          outcome = "reached memory";
+        else
+          outcome = "never reached memory";
+        reg_read(REG_IRQ_STATUS, status);
+        $display("[%0t] %0d cycles after the last CD beat, write data ready %0d%%: %s answered %b, R beat offered %0d, write taken before mem_rst_n %0d, line %s, IRQ_STATUS %h",
+                 $time, delay, variant < 2 ? 100 : 30, read.describe(), read.rresp[1:0], offered, taken,
+                 outcome, status);
+        if (!read.snoop_pass_dirty)
+          tb_error($sformatf("%s: the cluster did not pass the dirty line", read.describe()));
+        if (!offered && !taken) begin
+          cut++;
+          if (read.rresp[1:0] != RESP_SLVERR)
+            tb_error($sformatf("%s: response %b with IRQ_STATUS %h, though mem_rst_n fell %0d cycles after the last CD beat, before any R beat and before the controller took its write of the passed dirty line, which %s, expected SLVERR",
+                               read.describe(), read.rresp[1:0], status, delay, outcome));
+          else if (!status[2])
+            tb_error($sformatf("%s: IRQ_STATUS %h after a memory reset cut its write, expected bit 2 set",
+                               read.describe(), status));
+          if (written || dram_value(line) !== old_value)
+            tb_error($sformatf("%s: memory written, though mem_rst_n fell before the controller took the write",
+                               read.describe()));
+        end
+        reg_write(REG_IRQ_STATUS, 32'h7);
+
+        // memory is the only copy again
+        resync_all();
+        clear_counters();
+      end
+    end
+    if (cut == 0)
+      tb_error("mem_rst_n never fell before the R beats and the line's write, so no step checked the cut read");
+  endtask
+
   task automatic test_mem_reset_drain();
+    mem_reset_after_snoop();
     mem_reset_drain_cases();
     check_end(1'b1);
   endtask
@@ -1757,6 +1870,87 @@
 
   task automatic test_aw_pass_same_line();
     aw_pass_same_line_case();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // aw_reserve_hang: a copyback behind writes that wait for the general pool
+  // ==========================================================================
+
+  // Design review row V-4 with every rule of interface section 10 kept. The
+  // cluster holds X and Z0 to Zn dirty, one line per general entry, and
+  // queues a WriteBack of Z0, two WriteUniques of fresh lines and a
+  // WriteBack of X, all with their own IDs, whose AWVALID rises 400 cycles
+  // later. The fabric's ReadShared of X snoops the cluster first, and the
+  // cluster holds that answer until its WriteBack of X is accepted on AW.
+  // The fabric's reads of X and the Z lines fill the general pool. Every
+  // request must still complete with OKAY and the latest data.
+  task automatic aw_reserve_hang_case();
+    localparam int LIMIT = 20000;
+    ha_txn       fill [$];
+    ha_txn       writes [$];
+    ha_txn       reads [$];
+    line_t       lines [$];
+    line_data_t  value;
+    logic [31:0] status;
+    string       open_list;
+    int          total;
+    int          count;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    // general pool as the design reports it
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // X is lines[0], Z0 to Zn follow, all unique dirty in the cluster
+    for (int i = 0; i < GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'h18 + 8'(i / 4), 95));
+      fill.push_back(send(CL, OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[CL].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+
+    // four cluster writes held off AW, then the fabric's reads one a cycle
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[1], 1));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(1, 8'h17, 96), 2));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h17, 96), 3));
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[0], 4));
+    foreach (lines[i])
+      reads.push_back(send(FB, OP_READ_SHARED, lines[i], i));
+    clocks(400);
+    foreach (writes[i])
+      writes[i].keep_wait = 1'b0;
+
+    // every request answered within the bound
+    total = writes.size() + reads.size();
+    count = 0;
+    while (pending_total() != 0 && count < LIMIT) begin
+      @(negedge clk);
+      count++;
+    end
+    if (pending_total() != 0) begin
+      open_list = "";
+      foreach (pending[i])
+        open_list = {open_list, i == 0 ? "" : ", ", pending[i].describe(),
+                     pending[i].accepted ? (pending[i].done ? " (answered)" : " (accepted)") : " (not accepted)"};
+      tb_error($sformatf("%0d of %0d requests open %0d cycles after the cluster raised AWVALID (%0d tracker entries): %s",
+                         pending_total(), total, LIMIT, TRACKER_ENTRIES, open_list));
+      return;
+    end
+  endtask
+
+  task automatic test_aw_reserve_hang();
+    aw_reserve_hang_case();
     check_end(1'b1);
   endtask
 
@@ -1991,6 +2185,170 @@
     entry_sweep_errors();
     register_bursts();
     mem_reset_dirty_cases();
+    mem_reset_after_snoop();
+    mem_reset_drain_cases();
+    awdomain_copyback_cases();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // awdomain_copyback: WriteBack, WriteClean and Evict outside the shareable domains
+  // ==========================================================================
+
+  function automatic string copyback_name(input logic [2:0] code);
+    case (code)
+      3'b010:  return "WriteClean";
+      3'b011:  return "WriteBack";
+      default: return "Evict";
+    endcase
+  endfunction
+
+  function automatic int w_beats_taken(input int agent);
+    return agent == CL ? u_cl.w_accepted : u_fb.w_accepted;
+  endfunction
+
+  function automatic int snoops_taken(input int agent);
+    return agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+  endfunction
+
+  // A copyback code with a domain that makes the write unsupported. It
+  // carries four W beats with all strobes, the Evict too, as an unsupported
+  // write takes AWLEN + 1 beats.
+  function automatic ha_txn unsupported_copyback(input int agent, input logic [2:0] code, input logic [1:0] domain,
+                                                input line_t line, input int id);
+    ha_txn txn;
+    txn        = request(agent, OP_WRITE_NO_SNOOP, line, id);
+    txn.op     = OP_BAD_WRITE;
+    txn.bad    = 1'b1;
+    txn.snoop  = {1'b0, code};
+    txn.domain = domain;
+    issue(txn);
+    return txn;
+  endfunction
+
+  // Line X is absent from the directory, never read or read only with
+  // ReadNoSnoop. The write answers SLVERR after its four W beats, sets the
+  // port's IRQ_STATUS bit and changes neither memory nor the directory, so
+  // the other agent's read of X snoops nobody and gets memory's data. After
+  // an Evict the port's next write must still get its own W beats.
+  task automatic unsupported_copyback_case(input int agent, input logic [2:0] code, input logic [1:0] domain,
+                                           input line_t line, input bit read_first);
+    ha_txn       txn;
+    ha_txn       read;
+    ha_txn       next;
+    line_t       next_line;
+    line_data_t  old_value;
+    line_data_t  stored;
+    logic [31:0] status;
+    string       what;
+    int          other;
+    int          writes_before;
+    int          beats_before;
+    int          snoops_before;
+    int          beats;
+    other = 1 - agent;
+    what  = $sformatf("%s %s (AWSNOOP %b) with AWDOMAIN %b of line %h", agent_name(agent), copyback_name(code),
+                      code, domain, line);
+    if (read_first) begin
+      read = send(agent, OP_READ_NO_SNOOP, line, 4);
+      wait_txn(read, 2000);
+      wait_idle(2000);
+    end
+    old_value     = dram_value(line);
+    writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+    reg_write(REG_IRQ_STATUS, 32'h7);
+
+    // the write and its response
+    beats_before = w_beats_taken(agent);
+    txn = unsupported_copyback(agent, code, domain, line, 5);
+    wait_txn(txn, 2000);
+    beats = w_beats_taken(agent) - beats_before;
+    if (txn.done && txn.rresp[1:0] != RESP_SLVERR)
+      tb_error($sformatf("%s: BRESP %b, expected SLVERR", what, txn.rresp[1:0]));
+    if (txn.done && beats != 4)
+      tb_error($sformatf("%s: B after %0d of its 4 W beats", what, beats));
+
+    // the port's next write after an Evict gets its own W beats
+    if (code == 3'b100) begin
+      next_line = make_line(3, line_set(line), 82);
+      next      = send(agent, OP_WRITE_NO_SNOOP, next_line, 7);
+      wait_txn(next, 2000);
+    end
+    wait_idle(2000);
+    if (code == 3'b100) begin
+      stored = dram_value(next_line);
+      if (stored !== next.wdata)
+        tb_error($sformatf("%s: the next write, %s, left %h... in memory, expected its own W data %h...", what,
+                           next.describe(), stored[511:384], next.wdata[511:384]));
+    end
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[2:0] != 3'b001 << agent)
+      tb_error($sformatf("%s: IRQ_STATUS %h, expected bit %0d alone", what, status, agent));
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    if (dram_value(line) !== old_value || (dram_writes.exists(line) ? dram_writes[line] : 0) != writes_before)
+      tb_error($sformatf("%s: memory written", what));
+
+    // directory unchanged
+    snoops_before = snoops_taken(agent);
+    read = send(other, OP_READ_SHARED, line, 6);
+    wait_txn(read, 2000);
+    if (snoops_taken(agent) != snoops_before)
+      tb_error($sformatf("%s: the %s's ReadShared of the line snooped the %s", what, agent_name(other),
+                         agent_name(agent)));
+    if (read.done && read.rdata !== old_value)
+      tb_error($sformatf("%s: the %s's ReadShared of the line returned %h..., expected memory's %h...", what,
+                         agent_name(other), read.rdata[511:384], old_value[511:384]));
+    wait_idle(2000);
+  endtask
+
+  // WriteBack, WriteClean and Evict in the shareable domains, as before
+  task automatic shareable_copybacks(input int agent);
+    ha_txn txn;
+    ha_txn read;
+    line_t line;
+    op_t   op;
+    for (int domain = 1; domain <= 2; domain++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        op   = kind == 0 ? OP_WRITE_BACK : (kind == 1 ? OP_WRITE_CLEAN : OP_EVICT);
+        line = make_line(kind, 8'hC4 + 8'(2 * domain + agent), 81);
+        make_present(agent, line, op != OP_EVICT, 1);
+        txn        = send_held(agent, op, line, 5);
+        txn.domain = 2'(domain);
+        unhold(txn);
+        wait_txn(txn, 2000);
+        if (txn.done && txn.rresp[1:0] != RESP_OKAY)
+          tb_error($sformatf("%s with AWDOMAIN %b: BRESP %b, expected OKAY", txn.describe(), txn.domain,
+                             txn.rresp[1:0]));
+        wait_idle(2000);
+        read = send(1 - agent, OP_READ_SHARED, line, 6);
+        wait_txn(read, 2000);
+        wait_idle(2000);
+      end
+    end
+  endtask
+
+  task automatic awdomain_copyback_cases();
+    logic [2:0] codes [3];
+    codes = '{3'b011, 3'b010, 3'b100};
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    // system domain and the shareable domains on each port
+    for (int agent = CL; agent <= FB; agent++) begin
+      for (int c = 0; c < 3; c++)
+        unsupported_copyback_case(agent, codes[c], 2'b11, make_line(c, 8'hC0 + 8'(agent), 81), c != 1);
+      shareable_copybacks(agent);
+    end
+
+    // non-shareable domain, each code on both ports in turn
+    for (int c = 0; c < 3; c++)
+      for (int agent = CL; agent <= FB; agent++)
+        unsupported_copyback_case(agent, codes[c], 2'b00, make_line(c, 8'hC2 + 8'(agent), 81), c == 1);
+  endtask
+
+  task automatic test_awdomain_copyback();
+    awdomain_copyback_cases();
     check_end(1'b1);
   endtask
 

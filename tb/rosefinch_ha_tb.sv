@@ -162,7 +162,18 @@ module rosefinch_ha_tb;
   // Design and models
   // ==========================================================================
 
+  // The default build leaves the design's parameters alone, because sign-off
+  // also runs the bench on netlists. ENTRIES in tb/Makefile defines
+  // HA_TRACKER_ENTRIES for a build at another tracker size.
+`ifdef HA_TRACKER_ENTRIES
+  localparam int TRACKER_ENTRIES = `HA_TRACKER_ENTRIES;
+
+  rosefinch_ha #(.TRACKER_ENTRIES(TRACKER_ENTRIES)) dut (.*);
+`else
+  localparam int TRACKER_ENTRIES = 24;
+
   rosefinch_ha dut (.*);
+`endif
 
   ha_tb_ace_agent #(.AGENT(CL)) u_cl (
     .clk      (clk),
@@ -331,8 +342,8 @@ module rosefinch_ha_tb;
   // Reset lag of the block: two synchronizing stages plus the output register.
   localparam int RESET_LAG       = 4;
 
-  // general pool at the default 24 entries: 4 kept for evictions, 1 per port for AW
-  localparam int GENERAL_FREE    = 24 - 4 - 2;
+  // general pool: 4 entries kept for evictions, 1 per port for AW
+  localparam int GENERAL_FREE    = TRACKER_ENTRIES - 4 - 2;
   localparam int DIRECTORY_CLEAR = 256;
 
   int     core_low;
@@ -1062,6 +1073,8 @@ module rosefinch_ha_tb;
       "mem_reset_drain": test_mem_reset_drain();
       "aw_held_hang": test_aw_held_hang();
       "aw_pass_same_line": test_aw_pass_same_line();
+      "awdomain_copyback": test_awdomain_copyback();
+      "aw_reserve_hang": test_aw_reserve_hang();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

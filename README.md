@@ -34,6 +34,17 @@ ahead of the route, so that no net is routed again with others held, and
 ends SIGNOFF PASS with 29 groups passing (run eco-11, runs/eco_6.rst,
 runs/signoff_9.rst). Release 1.0 is declared on these three databases
 (section Release 1.0).
+
+The RTL of this commit carries three mends at the ports that came after
+those databases. WriteBack, WriteClean and Evict with AWDOMAIN 00 are
+unsupported and answered with SLVERR. A read whose snoop passed dirty data
+completes only once the controller has taken that data's write, so a
+memory reset before then gives SLVERR. A copyback waiting behind a read
+whose snoop of the copyback's own agent cannot issue goes ahead of that
+read (review row V-4). The mends have not been laid out yet: every layout
+and sign-off figure in this file is of the RTL before them, and the three
+databases are rebuilt from this commit by `make signoff`, which has not
+been run on it.
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -50,7 +61,9 @@ sites (265.734 um), and the die is 268.542 x 206.550 um with the core at
 (1.404, 1.080). The outline is fixed in flow/config.mk from here on, and
 the derivation is in the specification, section 13.1. Later RTL changes
 need a reason from a report, a review finding or a failing test, named in
-the commit.
+the commit. The port mends above each carry a bench case that fails on the
+RTL before them: `awdomain_copyback`, `mem_reset_drain` and
+`aw_reserve_hang`.
 
 ## Targets and results
 
@@ -66,7 +79,7 @@ timing figure that involves a macro is an estimate.
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 11.45% of 101,047 cells on the final database (tests/check_vt.py) | fix-7 on int-2 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 90,009 at synthesis of the current RTL; 108,127 instances at global route | int-2, 6b667fb |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 94,697 at synthesis of the current RTL, 46.97% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: this commit |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
@@ -137,20 +150,17 @@ Open, listed in signoff/pending or below:
   strings. Clock-pin slew at TT passes in fix-7 (53.3 ps at worst, 9
   pins over 60 ps in fix-4), since the fix stage moves each slow leaf's
   buffer to its registers.
-- Review rows V-1 to V-4 (serious) from the review of the changed AW
-  ordering rule are open, V-4 a hang with every agent rule followed, and
-  row B-4 (a read that returns a later WriteBack's data at random seed 3
-  with the copyback rule obeyed) needs a decision in interface section 9.
-  `aw_held_hang` sends traffic that the new rule forbids and still hangs
-  (`make -C tb expect-fail`).
-- A read that took dirty data from a snoop is answered OKAY although a
-  memory reset drops its write of that data, where interface section 9
-  asks for SLVERR. Bench case `mem_reset_drain` lets the full staging
-  registers drain and lowers `mem_rst_n` 0 to 19 cycles later. At 1 to 8
-  cycles the read has no R beat yet when the reset falls, its line never
-  reaches memory, and it completes with OKAY on both ports, so the case
-  fails (`make -C tb expect-fail`). At 0 cycles, and with the write still
-  queued (`mem_reset_dirty`, inside the `csr_slverr` run), it gets SLVERR.
+- Review rows V-1 to V-3 (serious) from the review of the changed AW
+  ordering rule are open. Row V-4 is partly fixed: the copyback case of
+  `aw_reserve_hang` completes at 24 and at 48 entries, while a WriteUnique
+  or WriteNoSnoop that waits in its line's order behind a request that
+  snoops its own agent can still stop AW (found by reasoning, no bench
+  case). Row B-4 is closed by interface section 9, which lets a read
+  return either the snoop's data or a later copyback's, but the reference
+  model still accepts only the snoop's data, so `test=random` fails at
+  seed 11 on this RTL (seeds 1 to 10 pass; seed 3 failed on the RTL
+  before the mends). `aw_held_hang` sends traffic that the issue rule
+  forbids and still hangs (`make -C tb expect-fail`).
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
   the worst from the cluster port's AR registers into the tracker +11.0
@@ -280,7 +290,7 @@ package rumur.
 | `make eco-vt-NAME`, `make eco-slew-NAME` | an ECO again from its rerouted database (the swaps, the slew step and the finishing steps), or from its swapped database (the slew step and the finishing steps); NAME is eco1, eco2 or eco2_alone |
 | `make model` | the three Murphi models, outside CI |
 | `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
-| `make -C tb run` | the twelve bench runs in an own Verilator build |
+| `make -C tb run` | the twelve bench runs in an own Verilator build; `make -C tb one TEST=NAME` runs one case, and `ENTRIES=48` builds both at 48 tracker entries (`aw_reserve_hang` there) |
 
 `build/` is where every result goes; it may be a link to a cache folder.
 The CI run on a clean checkout of commit b918dcd took 17.6 minutes on 15
