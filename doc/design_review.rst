@@ -250,8 +250,8 @@ The following table lists the findings.
        is the written data only when the copyback was already queued or
        outstanding then, so this case stays a listed miss of the bench.
      - bench ``random`` outside the runs: seed 3 before the port mends of
-       the AW reserve and the memory reset, seed 11 after them (seeds 1 to
-       10 and 12 pass)
+       the AW reserve and the memory reset, seeds 7 and 11 after them
+       (seeds 1 to 6, 8 to 10 and 12 pass)
 
    * - V-1
      - The hold rule and the new issue rule of interface section 10

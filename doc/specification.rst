@@ -243,8 +243,8 @@ cells, against 86,074 cells and 11,477 um2 for the RTL of commit 0e8b338,
 so the fix costs about 6,000 cells and 900 um2. The port mends of the
 staged-write queue (section 11) and of copybacks that overtake a read
 (section 8) take the flow synthesis from 90,009 cells and 24,757.5 um2 to
-94,697 cells and 25,258.0 um2, macros included, and the starting
-utilization at placement to 46.97% in the fixed outline.
+93,999 cells and 25,200.8 um2, macros included, and the starting
+utilization at placement to 46.86% in the fixed outline.
 
 The following table lists the units with the plan's first estimate of
 their cells.

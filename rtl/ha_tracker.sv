@@ -798,22 +798,22 @@ module ha_tracker
   // channel, and that write can need the copyback's entry. The copyback
   // leaves the chain and goes ahead, and the read's snoop, memory access and
   // response wait until it has retired, so the read is served as if it came
-  // second. One read a cycle is examined in turn. The overtaking is applied
-  // a cycle after it is found, with admission closed, so that no request
-  // joins the chain while it is spliced.
+  // second. A scan register picks one waiting read a cycle, the next cycle
+  // checks its successor, and the one after applies the overtaking with
+  // admission closed, so that no request joins the chain while it is
+  // spliced. Each step starts from registers.
   logic [1:0]         snoop_port_busy;
   logic [1:0]         snoop_claimed;
   vector_t            overtake_target;
-  vector_t            overtake_pick;
-  logic [ENTRY_W-1:0] overtake_index;
+  vector_t            overtake_scan_q;
   logic [ENTRY_W-1:0] overtake_last;
-  logic               overtake_found;
+  vector_t            overtake_scan_next;
   logic               overtake_go;
   logic               overtake_valid_q;
-  logic [ENTRY_W-1:0] overtake_read_q;
+  vector_t            overtake_read_q;
+  vector_t            overtake_copyback_q;
   logic               overtake_apply;
   logic [ENTRY_W-1:0] overtake_copyback;
-  logic [1:0]         overtake_read_agents;
   vector_t            overtake_copyback_hit;
   vector_t            overtake_read_hit;
   logic               overtake_clean;
@@ -825,63 +825,78 @@ module ha_tracker
     for (int i = 0; i < ENTRIES; i++)
       overtake_target[i] = (i < EVICT_BASE) && (state[i] == S_SNOOP) && has_successor[i] &&
                            !op_is_write(op[i]) && (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
-    overtake_pick  = round_robin(overtake_target, overtake_last);
-    overtake_index = encode(overtake_pick);
+    overtake_scan_next = round_robin(overtake_target, overtake_last);
   end
 
-  // the read's successor and its fields, selected one-hot
-  always_comb begin
-    vector_t copyback_select;
-    logic    copyback_ready;
-    logic    copyback_agent;
-    overtake_copyback    = '0;
-    overtake_read_agents = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (overtake_pick[i]) begin
-        overtake_copyback    = overtake_copyback | successor[i];
-        overtake_read_agents = overtake_read_agents | snoop_agents[i];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overtake_scan_q <= '0;
+      overtake_last   <= '0;
+    end else begin
+      overtake_scan_q <= overtake_scan_next;
+      if (|overtake_target)
+        overtake_last <= encode(overtake_scan_next);
     end
-    copyback_select        = decode(overtake_copyback);
-    copyback_ready         = 1'b0;
-    copyback_agent         = 1'b0;
+  end
+
+  // A copyback that waits right behind a read: the read's snoop goes to the
+  // copyback's agent, and that agent's port is taken.
+  function automatic logic overtake_ready(input vector_t read, input vector_t copyback);
+    logic [1:0] read_agents;
+    logic       ready;
+    read_agents = '0;
+    ready       = 1'b0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (read[i])
+        read_agents = read_agents | snoop_agents[i];
+    for (int i = 0; i < EVICT_BASE; i++)
+      if (copyback[i])
+        ready = (state[i] == S_CHAIN) && !absorbed[i] && (write_back(op[i]) || op[i] == OP_EVICT) &&
+                read_agents[agent[i]] && snoop_claimed[agent[i]];
+    return |(read & overtake_target) && ready;
+  endfunction
+
+  // check: the scanned read's successor
+  always_comb begin
+    overtake_copyback = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (overtake_scan_q[i])
+        overtake_copyback = overtake_copyback | successor[i];
+    overtake_go = overtake_ready(overtake_scan_q, decode(overtake_copyback)) && !search_busy &&
+                  !overtake_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      overtake_valid_q <= 1'b0;
+    else
+      overtake_valid_q <= overtake_go;
+  end
+
+  always_ff @(posedge clk) begin
+    if (overtake_go) begin
+      overtake_read_q     <= overtake_scan_q;
+      overtake_copyback_q <= decode(overtake_copyback);
+    end
+  end
+
+  // apply: the same check on the registered pair, and the copyback's fields
+  always_comb begin
+    overtake_apply         = overtake_valid_q && overtake_ready(overtake_read_q, overtake_copyback_q);
     overtake_clean         = 1'b0;
     overtake_successor     = '0;
     overtake_has_successor = 1'b0;
     overtake_tail          = 1'b0;
     for (int i = 0; i < EVICT_BASE; i++) begin
-      if (copyback_select[i]) begin
-        copyback_ready         = (state[i] == S_CHAIN) && !absorbed[i] && (write_back(op[i]) || op[i] == OP_EVICT);
-        copyback_agent         = agent[i];
+      if (overtake_copyback_q[i]) begin
         overtake_clean         = op[i] == OP_WRITE_CLEAN;
         overtake_successor     = successor[i];
         overtake_has_successor = has_successor[i];
         overtake_tail          = tail[i];
       end
     end
-    overtake_found = |overtake_pick && copyback_ready && overtake_read_agents[copyback_agent] &&
-                     snoop_claimed[copyback_agent];
-    overtake_go    = overtake_found && !search_busy && !overtake_valid_q;
-    overtake_apply = overtake_valid_q && overtake_found && (overtake_index == overtake_read_q);
-    overtake_copyback_hit = overtake_apply ? copyback_select : '0;
-    overtake_read_hit     = overtake_apply ? overtake_pick : '0;
-  end
-
-  // the scan stays on a read that was found, for the cycle that applies it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      overtake_valid_q <= 1'b0;
-      overtake_last    <= '0;
-    end else begin
-      overtake_valid_q <= overtake_go;
-      if (|overtake_target && !overtake_go)
-        overtake_last <= overtake_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (overtake_go)
-      overtake_read_q <= overtake_index;
+    overtake_copyback_hit = overtake_apply ? overtake_copyback_q : '0;
+    overtake_read_hit     = overtake_apply ? overtake_read_q : '0;
   end
 
   // ==========================================================================
@@ -1618,7 +1633,7 @@ module ha_tracker
         // read no longer snoops it and takes the line from memory.
         if (overtake_read_hit[i]) begin
           order_wait_q    <= 1'b1;
-          order_entry_q   <= overtake_copyback;
+          order_entry_q   <= encode(overtake_copyback_q);
           tail_q          <= overtake_tail;
           has_successor_q <= overtake_has_successor;
           successor_q     <= overtake_successor;

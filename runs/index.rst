@@ -423,6 +423,27 @@ clock tree exists. The records that decided something follow the table.
      - model check fails as in views-5: setup -44.1 ps, hold -21.8 ps
      - nine views (views_1.rst, section 12)
 
+   * - ``mend-1``
+     - the RTL with the port mends, through placement and the floorplan
+       check
+     - +0.2 (after the placement repair, ideal clocks)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 93,999 synthesized cells, 25,200.8 um2, 46.86% starting
+       utilization; WNS +0.195 ps after the placement repair (mend_1.rst)
+
+   * - ``int-3``
+     - ``make fix`` of commit 2efa9d8 on a new machine; the final database
+       of the flow, fix stage running at the record
+     - -73.8 (func, SS, flow report)
+     - -10,871
+     - -26.5 (SS), -23.4 (FF)
+     - 0 (global route)
+     - 0 router violations (125 minutes on 10 threads)
+     - 90,009 synthesized cells (mend_1.rst, section 2)
+
 ``ci-place-1`` is the flow part of the CI run on a clean checkout of commit
 b803a73, on the RTL with the reduced memory queue, ID tables and strobe
 store. Its worst path is the same hazard-check path as in
@@ -539,3 +560,5 @@ Records:
 - eco_7.rst: ECO 2 alone with hold repaired ahead of its route, run
   eco-12
 - signoff_10.rst: the sign-off run of ECO 2 alone on eco-12
+- mend_1.rst: the port mends through placement (mend-1), and revision A's
+  flow rebuilt on a new machine (int-3)

@@ -79,7 +79,7 @@ timing figure that involves a macro is an estimate.
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 11.45% of 101,047 cells on the final database (tests/check_vt.py) | fix-7 on int-2 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 94,697 at synthesis of the current RTL, 46.97% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: this commit |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 93,999 at synthesis of the current RTL, 46.86% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: mend-1 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
@@ -158,8 +158,9 @@ Open, listed in signoff/pending or below:
   case). Row B-4 is closed by interface section 9, which lets a read
   return either the snoop's data or a later copyback's, but the reference
   model still accepts only the snoop's data, so `test=random` fails at
-  seed 11 on this RTL (seeds 1 to 10 pass; seed 3 failed on the RTL
-  before the mends). `aw_held_hang` sends traffic that the issue rule
+  seeds 7 and 11 on this RTL, each time with a copyback that reached AW
+  after its agent had answered the snoop (seeds 1 to 6, 8 to 10 and 12
+  pass; seed 3 failed on the RTL before the mends). `aw_held_hang` sends traffic that the issue rule
   forbids and still hangs (`make -C tb expect-fail`).
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
