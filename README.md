@@ -84,7 +84,7 @@ timing figure that involves a macro is an estimate.
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
-| Mutants | 85% caught | 86.7% (26 of 30), control logic 95% (19 of 20) | sign-off run of fix-7, bench of 39a756b |
+| Mutants | 85% caught | 76.7% (23 of 30) on the RTL with the port mends, control logic 85% (17 of 20), not met, in signoff/pending; 86.7% (26 of 30) and 95% (19 of 20) before them | CI run of 3b28c24; sign-off run of fix-7, bench of 39a756b |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
@@ -176,7 +176,13 @@ Open, listed in signoff/pending or below:
   models to budgeting with flat timing of the netlist and SPEF for the
   top's sign-off. The abstract was not read by a top-level router, and
   the netlists were not simulated or compared by LVS.
-- Four of the 30 mutants of the current draw survive (86.7%, bar 85%).
+- On the RTL with the port mends, 7 of the 30 mutants survive (76.7%, bar
+  85%, signoff/pending): 6, 21, 7 and 22 as before (numbered 6, 19, 7 and
+  20 below), and three in the new logic, 17 (the lookup replay of a
+  copyback that overtook a read, which no run reaches), 19 (the
+  overtaking check without its absorbed term) and 25 (the staged-write
+  error event of one entry). Each needs a better test.
+- Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
   register port's `awready`. The proof tests/proofs/prove_ready_counts.sh
