@@ -21,7 +21,7 @@ mode=good
 mkdir -p "$build"
 
 # module, line, constant for bit 0, constant for bit 1 (bad)
-mutants="ha_mem_if:624:const1:const0 ha_csr:140:const0:const1"
+mutants="ha_mem_if:735:const1:const0 ha_csr:140:const0:const1"
 
 # The gate latch is replaced by an AND, and yosys steps every flop once per
 # cycle whatever its clock. The copies have the same clock logic, so the
