@@ -23,13 +23,14 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts route final fix fix-reroute fix-vt signoff power-sources stage-report check-place model bench clean-flow
+.PHONY: synth floorplan place cts route final fix fix-reroute fix-vt signoff power-sources stage-report check-place model bench clean-flow reuse
 
 # ============================================================================
 # Implementation stages
 # ============================================================================
 
 synth:
+	mkdir -p $(BUILD) && $(FLOW_DIGEST) > $(BUILD)/inputs.sha256
 	$(ORFS) synth
 
 floorplan: synth
@@ -201,6 +202,22 @@ check-place:
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects
+
+# Make judges the flow's stages by file dates, and a checkout laid anew is
+# newer than every result kept under build/. Each flow run records a digest
+# of the files in the checkout that the flow's stages read. Where this
+# checkout gives the same digest, make reuse dates those files back, so
+# that the flow then runs only the stages whose results are missing. The
+# fix and ECO targets always run in full.
+FLOW_FILES  = git ls-files -z Makefile design.json flow rtl
+FLOW_DIGEST = $(FLOW_FILES) | xargs -0 sha256sum | sha256sum | cut -d ' ' -f 1
+
+reuse:
+	@test -f $(BUILD)/inputs.sha256 || { echo "reuse: no digest in $(BUILD)"; exit 1; }
+	@test "$$($(FLOW_DIGEST))" = "$$(cat $(BUILD)/inputs.sha256)" || \
+	  { echo "reuse: the flow's files differ from those of the results in $(BUILD)"; exit 1; }
+	$(FLOW_FILES) | xargs -0 touch -d @946684800
+	@echo "reuse: flow files dated back, results in $(BUILD) kept"
 
 # ============================================================================
 # Sign-off

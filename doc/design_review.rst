@@ -299,23 +299,29 @@ The following table lists the findings.
        followed and no ID is reused (found by the review of the changed
        rule, refining a case noted when B-2 was fixed).
      - serious
-     - Partly fixed. A copyback that waits right behind a read of the
-       other agent whose snoop of the copyback's agent cannot issue now
-       goes ahead of that read (specification, section 8), so a held snoop
-       response no longer keeps copybacks in the AW reserve. With the
-       cluster's WriteBack of Z0 ahead of two WriteUniques and its
-       WriteBack of X, and the fabric's reads of X and Z0 to Z16 filling
-       the pool, every request is now answered. Open, found by reasoning
-       and not tested: a WriteUnique or WriteNoSnoop that waits in its
-       line's order behind a request that snoops its own agent, a write
-       that waits for a snoop the other agent holds, and a copyback behind
-       an eviction, a write or more than one request of its line can still
-       hold the AW reserve and both skid slots. No bounded fix inside the
-       block was found for these while the hold rule stands.
-     - bench case ``aw_reserve_hang`` at 24 entries and at 48 entries with
-       42 lines (``make -C tb one TEST=aw_reserve_hang ENTRIES=48``), and
-       inside the ``order`` run. It hangs on the RTL without
-       the change
+     - Partly fixed. A copyback that waits right behind a request of the
+       other agent, read, dataless or write, whose snoop of the copyback's
+       agent cannot issue goes ahead of that request (specification,
+       section 8). A copyback of a line under eviction completes ahead of
+       the eviction while the eviction has not snooped its agent
+       (specification, section 9). In these shapes a held snoop response
+       no longer keeps copybacks in the AW reserve. Open, found by
+       reasoning and not tested: a WriteUnique, WriteLineUnique or
+       WriteNoSnoop that waits in its line's order behind a request that
+       snoops its own agent, a copyback behind more than one request of
+       its line, and a copyback that an earlier snoop absorbed, can still
+       hold the AW reserve while both skid slots
+       hold writes that wait for the general pool. A write that waits for
+       a snoop that the other agent holds has no bounded fix in the block
+       while the hold rule stands. Where each agent holds a snoop response
+       for a WriteBack behind more writes than the block can take, and
+       each of those writes needs a snoop of the other agent, no write can
+       complete whatever the block's buffers hold.
+     - bench cases ``aw_reserve_hang`` and ``aw_write_hang`` at 24
+       entries and at 48 entries with 42 lines (``make -C tb one
+       TEST=aw_write_hang ENTRIES=48``), inside the ``order`` run, and
+       ``evict_after_overtake`` inside the ``evict`` run. Each fails on
+       the RTL without its change
 
    * - V-5
      - The ID check's result selects the AW request whose line feeds the

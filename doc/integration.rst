@@ -235,9 +235,13 @@ Design review rows V-1 to V-4, all serious, concern these rules and are
 still open, so the rules may change. V-1 is a hang of an agent under the
 hold rule, V-2 an absorbed copyback that overtakes an older WriteNoSnoop of
 its line and ID, and V-3 the lack of evidence that the cluster's L2 meets
-the second rule. V-4 is a hang of AW with every rule followed. Its
-copyback case is fixed, and AW can still stop behind a WriteUnique or
-WriteNoSnoop that waits in its line's order for a snoop of its own agent.
+the second rule. V-4 is a hang of AW with every rule followed. Its cases
+of a copyback right behind a request or an eviction of its line are fixed.
+AW can still stop behind a WriteUnique, WriteLineUnique or WriteNoSnoop
+that waits in its line's order for a snoop of its own agent, behind a
+copyback with more than one request ahead of it in its line's order or
+already absorbed, and behind writes that wait for snoops that the other
+agent holds.
 
 The interrupt status bits for SLVERR responses show requests that
 completed with an error, which includes every unsupported request.

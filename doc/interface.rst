@@ -285,10 +285,13 @@ held write whenever its own ID is not outstanding, and where both writes
 are in one line it is ordered ahead of the held write. The AW skid buffer
 has two slots. The agents keep at most one write held by this rule ahead of
 a WriteBack or WriteClean (section 10), so such a write no longer keeps a
-copyback that a snoop waits for off AW. A copyback also never waits in the
-tracker for a snoop of its own agent that an earlier snoop of that agent
-holds back (specification, section 8). AW can still stop when both slots
-hold writes that wait for a tracker entry that other writes hold (design
+copyback that a snoop waits for off AW. A copyback right behind a request
+or an eviction of its line also never waits in the tracker for a snoop of
+its own agent that an earlier snoop of that agent holds back
+(specification, sections 8 and 9). AW can still stop when a write other
+than a copyback, a copyback behind more than one request of its line, or
+an absorbed copyback holds the port's reserved entry while it waits for a
+snoop and both slots hold writes that wait for a general entry (design
 review, row V-4).
 
 Responses with the same ID on one channel therefore come in request order,
@@ -565,11 +568,18 @@ the other, each complete before the next begins, in the order given.
      - A request allocated after the eviction waits behind it. A request
        allocated before but not yet looked up replays until the eviction
        has finished. A request already decided completes before the
-       eviction snoops. In every order Y's latest data is in memory or in
-       the responding agent, and requests after the eviction find Y absent.
-   * - Eviction of Y racing *a*'s WriteBack of Y
-     - As a snoop racing a WriteBack. The eviction's CleanInvalid takes the
-       write's data.
+       eviction snoops. A WriteBack, WriteClean or Evict of Y is the
+       exception, as the next row gives. In every order Y's latest data is
+       in memory or in the responding agent, and requests after the
+       eviction find Y absent.
+   * - Eviction of Y racing *a*'s WriteBack, WriteClean or Evict of Y
+     - A copyback whose lookup comes before the eviction's snoop of *a* is
+       issued completes first and writes memory where *a* was present in
+       the victim. After a WriteBack or an Evict the eviction does not
+       snoop *a*. A copyback still held in *a*'s AW skid buffer or waiting
+       in the tracker when *a* answers the eviction's CleanInvalid is
+       absorbed as for a snoop racing a WriteBack, and the CleanInvalid
+       takes the write's data.
    * - Lookups of one directory set at distances of 1, 2 and 3 cycles
      - Serialized in intake order. Each sees the row as written by the one
        before. A bank takes at most two lookups in four cycles, and the

@@ -377,6 +377,7 @@ module ha_dir_bank
   always_ff @(posedge clk) begin
     result.entry  <= s2_entry;
     result.replay <= replay;
+    result.victim <= slot_match;
     result.hit    <= hit;
     result.forced <= forced;
     result.state  <= hit_state;

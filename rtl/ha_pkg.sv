@@ -109,6 +109,7 @@ package ha_pkg;
     logic               valid;
     logic [ENTRY_W-1:0] entry;
     logic               replay;
+    logic               victim;
     logic               hit;
     logic               forced;
     dir_state_t         state;

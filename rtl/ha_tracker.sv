@@ -743,8 +743,9 @@ module ha_tracker
     end
   end
 
-  assign holder_pick       = lowest(holder_match);
-  assign holder_in_tracker = |holder_match;
+  // a copyback that went past its eviction in the first cycle is left out
+  assign holder_pick       = lowest(holder_match & ~handed);
+  assign holder_in_tracker = |(holder_match & ~handed);
 
   always_comb begin
     logic [PTR_W-1:0] pick_ptr;
@@ -789,19 +790,81 @@ module ha_tracker
   assign absorb_entry = holder_pick;
 
   // ==========================================================================
+  // Copybacks past an eviction
+  // ==========================================================================
+
+  // A copyback whose lookup finds its line in the bank's eviction slot goes
+  // ahead of the eviction while the eviction's snoop has not left. Where the
+  // eviction has no entry yet, or a search is picking a write in that
+  // cycle, it looks up again at once. It writes memory where its agent was
+  // present in the victim or it overtook a request, and a WriteBack or
+  // Evict takes its agent out of the eviction's snoops. Waiting for the
+  // eviction instead would hold the entry while the eviction's snoop of the
+  // same agent waits behind a snoop answer that the agent holds for a write
+  // further back on AW.
+  logic [1:0]   victim_bank;
+  logic         victim_match;
+  logic         victim_copyback;
+  logic         victim_live;
+  logic         victim_pass;
+  logic         victim_present;
+  logic         victim_wait;
+  logic         victim_open;
+  logic [1:0]   victim_clear;
+  vector_t      victim_clear_hit;
+
+  assign victim_bank     = stage3_line[1:0];
+  assign victim_match    = result.valid && result.victim;
+  assign victim_copyback = write_back(stage3_op) || (stage3_op == OP_EVICT);
+  assign victim_live     = victim_match && victim_copyback && |(result_hit & ~absorbed);
+  assign victim_pass     = victim_live && victim_open && !search_apply;
+  assign victim_wait     = victim_live && !victim_pass &&
+                           (victim[victim_bank].valid || search_apply || victim_leaving);
+  assign victim_present  = stage3_agent ? victim[victim_bank].state.present_fb :
+                                          victim[victim_bank].state.present_cl;
+  assign victim_clear    = (victim_pass && (stage3_op != OP_WRITE_CLEAN)) ?
+                           (stage3_agent ? 2'b10 : 2'b01) : 2'b00;
+
+  // An eviction whose snoop may be picked in this cycle is left alone. A
+  // snoop of both agents waits in the output register for both ports, and
+  // the copyback's agent can still be taken off it there.
+  logic    victim_out;
+  logic    victim_leaving;
+  logic    snoop_out_valid;
+  vector_t snoop_ready;
+
+  always_comb begin
+    victim_clear_hit = '0;
+    victim_open      = 1'b0;
+    victim_leaving   = 1'b0;
+    victim_out       = 1'b0;
+    for (int i = EVICT_BASE; i < ENTRIES; i++) begin
+      victim_clear_hit[i] = valid[i] && (line[i][1:0] == victim_bank);
+      victim_open         = victim_open || (victim_clear_hit[i] &&
+                                            ((state[i] == S_EVICT_WAIT) ||
+                                             (state[i] == S_SNOOP && !snoop_ready[i])));
+      victim_leaving      = victim_leaving || (victim_clear_hit[i] && snoop_ready[i]);
+      victim_out          = victim_out || (victim_clear_hit[i] && (snoop_cmd_entry == ENTRY_W'(i)));
+    end
+    victim_out  = victim_out && snoop_out_valid && !snoop_cmd_ready && (snoop_cmd_agents == 2'b11);
+    victim_open = victim_open || victim_out;
+  end
+
+  // ==========================================================================
   // Copyback overtaking
   // ==========================================================================
 
-  // A copyback chained right behind a read whose snoop of the copyback's
-  // agent waits for that agent's snoop port overtakes the read. The agent
-  // may hold the snoop on the port for a write further back on its AW
-  // channel, and that write can need the copyback's entry. The copyback
-  // leaves the chain and goes ahead, and the read's snoop, memory access and
-  // response wait until it has retired, so the read is served as if it came
-  // second. A scan register picks one waiting read a cycle, the next cycle
-  // checks its successor, and the one after applies the overtaking with
-  // admission closed, so that no request joins the chain while it is
-  // spliced. Each step starts from registers.
+  // A copyback chained right behind a request whose snoop of the
+  // copyback's agent waits for that agent's snoop port overtakes the
+  // request, read or write. The agent may hold the snoop on the port for a
+  // write further back on its AW channel, and that write can need the
+  // copyback's entry. The copyback leaves the chain and goes ahead, and the
+  // request's snoop, memory access and response wait until it has retired,
+  // so the request is served as if it came second. A scan register picks
+  // one waiting request a cycle, the next cycle checks its successor, and
+  // the one after applies the overtaking with admission closed, so that no
+  // request joins the chain while it is spliced. Each step starts from
+  // registers.
   logic [1:0]         snoop_port_busy;
   logic [1:0]         snoop_claimed;
   vector_t            overtake_target;
@@ -810,12 +873,12 @@ module ha_tracker
   vector_t            overtake_scan_next;
   logic               overtake_go;
   logic               overtake_valid_q;
-  vector_t            overtake_read_q;
+  vector_t            overtake_ahead_q;
   vector_t            overtake_copyback_q;
   logic               overtake_apply;
   logic [ENTRY_W-1:0] overtake_copyback;
   vector_t            overtake_copyback_hit;
-  vector_t            overtake_read_hit;
+  vector_t            overtake_ahead_hit;
   logic               overtake_clean;
   logic [ENTRY_W-1:0] overtake_successor;
   logic               overtake_has_successor;
@@ -824,7 +887,7 @@ module ha_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       overtake_target[i] = (i < EVICT_BASE) && (state[i] == S_SNOOP) && has_successor[i] &&
-                           !op_is_write(op[i]) && (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
+                           (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
     overtake_scan_next = round_robin(overtake_target, overtake_last);
   end
 
@@ -839,24 +902,24 @@ module ha_tracker
     end
   end
 
-  // A copyback that waits right behind a read: the read's snoop goes to the
-  // copyback's agent, and that agent's port is taken.
-  function automatic logic overtake_ready(input vector_t read, input vector_t copyback);
-    logic [1:0] read_agents;
+  // A copyback that waits right behind the request: the request's snoop
+  // goes to the copyback's agent, and that agent's port is taken.
+  function automatic logic overtake_ready(input vector_t ahead, input vector_t copyback);
+    logic [1:0] ahead_agents;
     logic       ready;
-    read_agents = '0;
-    ready       = 1'b0;
+    ahead_agents = '0;
+    ready        = 1'b0;
     for (int i = 0; i < ENTRIES; i++)
-      if (read[i])
-        read_agents = read_agents | snoop_agents[i];
+      if (ahead[i])
+        ahead_agents = ahead_agents | snoop_agents[i];
     for (int i = 0; i < EVICT_BASE; i++)
       if (copyback[i])
         ready = (state[i] == S_CHAIN) && !absorbed[i] && (write_back(op[i]) || op[i] == OP_EVICT) &&
-                read_agents[agent[i]] && snoop_claimed[agent[i]];
-    return |(read & overtake_target) && ready;
+                ahead_agents[agent[i]] && snoop_claimed[agent[i]];
+    return |(ahead & overtake_target) && ready;
   endfunction
 
-  // check: the scanned read's successor
+  // check: the scanned request's successor
   always_comb begin
     overtake_copyback = '0;
     for (int i = 0; i < ENTRIES; i++)
@@ -875,14 +938,14 @@ module ha_tracker
 
   always_ff @(posedge clk) begin
     if (overtake_go) begin
-      overtake_read_q     <= overtake_scan_q;
+      overtake_ahead_q    <= overtake_scan_q;
       overtake_copyback_q <= decode(overtake_copyback);
     end
   end
 
   // apply: the same check on the registered pair, and the copyback's fields
   always_comb begin
-    overtake_apply         = overtake_valid_q && overtake_ready(overtake_read_q, overtake_copyback_q);
+    overtake_apply         = overtake_valid_q && overtake_ready(overtake_ahead_q, overtake_copyback_q);
     overtake_clean         = 1'b0;
     overtake_successor     = '0;
     overtake_has_successor = 1'b0;
@@ -896,7 +959,7 @@ module ha_tracker
       end
     end
     overtake_copyback_hit = overtake_apply ? overtake_copyback_q : '0;
-    overtake_read_hit     = overtake_apply ? overtake_read_q : '0;
+    overtake_ahead_hit    = overtake_apply ? overtake_ahead_q : '0;
   end
 
   // ==========================================================================
@@ -921,7 +984,6 @@ module ha_tracker
   // Line port: wake, snoop, memory and search commands
   // ==========================================================================
 
-  logic                snoop_out_valid;
   logic                memory_out_valid;
   logic                wake_open;
   logic                snoop_open;
@@ -962,7 +1024,6 @@ module ha_tracker
   assign snoop_claimed = snoop_port_busy | (snoop_out_valid ? snoop_cmd_agents : 2'b00);
 
   // snoop commands ready to leave, from registers alone
-  vector_t snoop_ready;
   logic    snoop_gate_open;
 
   always_comb begin
@@ -1125,10 +1186,18 @@ module ha_tracker
   always_ff @(posedge snoop_clk) begin
     snoop_cmd_entry  <= line_index;
     snoop_cmd_line   <= line_line;
-    snoop_cmd_agents <= line_snoop_agents;
     snoop_cmd_type   <= (line_op == OP_READ_ONCE)   ? AC_READ_ONCE   :
                         (line_op == OP_READ_SHARED) ? AC_READ_SHARED : AC_CLEAN_INVALID;
     snoop_cmd_ptr    <= line_ptr;
+  end
+
+  // A copyback takes its agent off a waiting eviction snoop, while the
+  // snoop gate is shut.
+  always_ff @(posedge clk) begin
+    if (snoop_gate_open)
+      snoop_cmd_agents <= line_snoop_agents;
+    else if (victim_out && victim_pass)
+      snoop_cmd_agents <= snoop_cmd_agents & ~victim_clear;
   end
 
   always_ff @(posedge memory_clk) begin
@@ -1361,7 +1430,7 @@ module ha_tracker
       if (retire_pick[i]) begin
         retire_successor     = retire_successor | successor[i];
         retire_has_successor = retire_has_successor | has_successor[i];
-        retire_evict         = retire_evict | (op[i] == OP_VICTIM);
+        retire_evict         = retire_evict | (i >= EVICT_BASE);
         retire_bank          = retire_bank | line[i][1:0];
       end
     end
@@ -1399,6 +1468,7 @@ module ha_tracker
     logic                data_agent_q;
     logic [ENTRY_W-1:0]  successor_q;
     logic                handed_q;
+    logic [1:0]          evict_agents;
     logic                order_wait_q;
     logic [ENTRY_W-1:0]  order_entry_q;
     logic [1:0]          snoop_agents_q;
@@ -1430,8 +1500,10 @@ module ha_tracker
     logic                sent_match;
     logic                field_clk;
 
-    assign evict       = (op_q == OP_VICTIM);
-    assign event_match = event_valid[data_agent_q] && (event_ptr[data_agent_q] == data_ptr_q);
+    // only the eviction entries take victims
+    assign evict        = (i >= EVICT_BASE);
+    assign evict_agents = snoop_agents_q & ~(victim_clear_hit[i] ? victim_clear : 2'b00);
+    assign event_match  = event_valid[data_agent_q] && (event_ptr[data_agent_q] == data_ptr_q);
     // A read's or a snoop's write of line data completes only when the
     // controller has it, so that a memory reset before then is reported.
     assign write_confirm = !evict && !op_is_write(op_q);
@@ -1456,7 +1528,7 @@ module ha_tracker
 
     always_ff @(posedge field_clk) begin
       line_q       <= alloc_req.line;
-      op_q         <= alloc_victim ? OP_VICTIM : alloc_req.op;
+      op_q         <= (i >= EVICT_BASE) ? OP_VICTIM : alloc_req.op;
       agent_q      <= alloc_agent;
       id_q         <= alloc_req.id;
       len_q        <= alloc_req.len;
@@ -1493,7 +1565,7 @@ module ha_tracker
         shared_q        <= 1'b0;
         snoop_data_q    <= 1'b0;
         snoop_dirty_q   <= 1'b0;
-        snoop_agents_q  <= alloc_victim ? {alloc_victim_state.present_fb, alloc_victim_state.present_cl} : 2'b00;
+        snoop_agents_q  <= evict ? {alloc_victim_state.present_fb, alloc_victim_state.present_cl} : 2'b00;
         data_agent_q    <= alloc_agent;
         if (alloc_write) begin
           ptr_q      <= alloc_req.ptr;
@@ -1516,10 +1588,13 @@ module ha_tracker
               state_q <= S_LOOKUP;
           S_LOOKUP:
             if (result_hit[i]) begin
-              if (result.replay && handed_q) begin
-                state_q     <= write_back(op_q) ? S_MEMORY : S_RESPOND;
-                write_own_q <= write_back(op_q);
-              end else if (result.replay)
+              if (victim_pass) begin
+                state_q     <= (write_back(op_q) && (handed_q || victim_present)) ? S_MEMORY : S_RESPOND;
+                write_own_q <= write_back(op_q) && (handed_q || victim_present);
+                handed_q    <= 1'b1;
+              end else if (victim_wait)
+                state_q <= S_WAKE;
+              else if (result.replay)
                 state_q <= S_REPLAY;
               else begin
                 state_q        <= decide_state;
@@ -1530,8 +1605,8 @@ module ha_tracker
                 memory_write_q <= 1'b0;
                 shared_q       <= action.is_shared;
                 snoop_agents_q <= {action.snoop_fb, action.snoop_cl};
-                // a copyback that overtook its line's read writes its data
-                // even where that read has cleared its presence bit
+                // a copyback that overtook a request of its line writes its
+                // data even where that request has cleared its presence bit
                 if (handed_q && write_back(op_q)) begin
                   state_q     <= S_MEMORY;
                   write_own_q <= 1'b1;
@@ -1543,10 +1618,12 @@ module ha_tracker
               state_q <= S_WAKE;
           S_EVICT_WAIT:
             if (!blocked)
-              state_q <= (|snoop_agents_q) ? S_SNOOP : S_MEMORY;
+              state_q <= (|evict_agents) ? S_SNOOP : S_MEMORY;
           S_SNOOP:
             if (line_pick[i])
               state_q <= S_SNOOP_WAIT;
+            else if (evict && !(|evict_agents))
+              state_q <= S_MEMORY;
           S_SNOOP_WAIT:
             if (snoop_done_hit[i]) begin
               state_q       <= S_SEARCH;
@@ -1619,6 +1696,9 @@ module ha_tracker
         if (absorb_entry[i])
           absorbed_q <= 1'b1;
 
+        if ((i >= EVICT_BASE) && ((state_q == S_EVICT_WAIT) || (state_q == S_SNOOP && !line_pick[i])))
+          snoop_agents_q <= evict_agents;
+
         if (retire_fire && retire_index == order_entry_q)
           order_wait_q <= 1'b0;
 
@@ -1630,8 +1710,8 @@ module ha_tracker
         end
 
         // After a WriteBack or an Evict the agent keeps no copy, so the
-        // read no longer snoops it and takes the line from memory.
-        if (overtake_read_hit[i]) begin
+        // request no longer snoops it and takes the line from memory.
+        if (overtake_ahead_hit[i]) begin
           order_wait_q    <= 1'b1;
           order_entry_q   <= encode(overtake_copyback_q);
           tail_q          <= overtake_tail;

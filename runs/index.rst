@@ -434,6 +434,17 @@ clock tree exists. The records that decided something follow the table.
      - 93,999 synthesized cells, 25,200.8 um2, 46.86% starting
        utilization; WNS +0.195 ps after the placement repair (mend_1.rst)
 
+   * - ``mend-2``
+     - the RTL with copybacks ahead of writes and evictions, through
+       placement and the floorplan check
+     - +0.013 (after the placement repair, ideal clocks)
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 94,997 synthesized cells, 25,197.1 um2, 46.85% starting
+       utilization (mend_2.rst)
+
    * - ``int-3``
      - ``make fix`` of commit 2efa9d8 on a new machine; the final database
        of the flow, fix stage running at the record
@@ -562,3 +573,5 @@ Records:
 - signoff_10.rst: the sign-off run of ECO 2 alone on eco-12
 - mend_1.rst: the port mends through placement (mend-1), and revision A's
   flow rebuilt on a new machine (int-3)
+- mend_2.rst: copybacks ahead of writes and evictions, through placement
+  (mend-2)

@@ -97,6 +97,7 @@ module ha_tb_ace_agent #(
   bit          snoop_decided;
   logic [4:0]  snoop_resp;
   bit          snoop_own_write;
+  bit          snoop_absorbs;
   line_data_t  snoop_snapshot;
   logic [127:0] cd_beats [$];
   ha_txn       rack_queue [$];
@@ -134,6 +135,7 @@ module ha_tb_ace_agent #(
     snoop_decided   = 1'b0;
     snoop_resp      = '0;
     snoop_own_write = 1'b0;
+    snoop_absorbs   = 1'b0;
     snoop_snapshot  = '0;
     in_reset        = 1'b0;
     ar_accepted     = 0;
@@ -448,6 +450,7 @@ module ha_tb_ace_agent #(
     next            = state;
     dirty           = state == ST_UD || state == ST_SD;
     snoop_own_write = own_write_in_flight(line, 1'b0);
+    snoop_absorbs   = snoop_own_write && own_write_unabsorbed(line);
     snoop_snapshot  = golden_of(line);
     snoop_resp      = '0;
     cd_beats.delete();
@@ -519,10 +522,20 @@ module ha_tb_ace_agent #(
     snoop_decided = 1'b1;
   endfunction
 
+  // A write already absorbed is not taken again, so a later snoop of its
+  // line is served from the answer or from memory.
+  function automatic bit own_write_unabsorbed(input line_t line);
+    foreach (writes[i])
+      if (writes[i].line == line && !writes[i].done && !writes[i].absorbed &&
+          (writes[i].op == OP_WRITE_BACK || writes[i].op == OP_WRITE_CLEAN))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // the own WriteBack or WriteClean that a snoop answer gives to the block
   function automatic void mark_absorbed(input line_t line);
     foreach (writes[i])
-      if (writes[i].line == line && !writes[i].done &&
+      if (writes[i].line == line && !writes[i].done && !writes[i].absorbed &&
           (writes[i].op == OP_WRITE_BACK || writes[i].op == OP_WRITE_CLEAN)) begin
         writes[i].absorbed = 1'b1;
         return;
@@ -772,9 +785,9 @@ module ha_tb_ace_agent #(
       last_activity = cycle;
     end
     if (crvalid && crready) begin
-      if (snoop_own_write)
+      if (snoop_absorbs)
         mark_absorbed(snoop_current.line);
-      snoop_response(snoop_current, crresp, snoop_snapshot, snoop_own_write);
+      snoop_response(snoop_current, crresp, snoop_snapshot, snoop_absorbs);
       snoop_current = null;
       snoop_decided = 1'b0;
     end

@@ -282,6 +282,7 @@
     ar_id_full_case();
     aw_pass_same_line_case();
     aw_reserve_hang_case();
+    aw_write_hang_case();
     check_end(1'b1);
   endtask
 
@@ -858,6 +859,91 @@
     end
   endtask
 
+  // The cluster's WriteBack of X waits in its AW skid buffer behind an
+  // older write of its ID, whose snoop of the fabric the fabric holds. The
+  // fabric's ReadOnce of X snoops the cluster and absorbs the WriteBack. A
+  // second ReadOnce of X then waits for the cluster's snoop port, which a
+  // held snoop of line Q keeps busy, when the WriteBack leaves the skid
+  // buffer behind it. The absorbed WriteBack must not go ahead of that read,
+  // and only the first read writes X to memory.
+  task automatic absorbed_behind_read_case();
+    ha_txn older;
+    ha_txn write;
+    ha_txn first;
+    ha_txn second;
+    ha_txn blocker;
+    line_t line;
+    line_t older_line;
+    line_t blocker_line;
+    int    snoops_before;
+    int    writes_before;
+    quiet_channels();
+    older_line   = make_line(0, 8'h4C, 5);
+    line         = make_line(1, 8'h4C, 5);
+    blocker_line = make_line(2, 8'h4C, 5);
+    make_present(FB, older_line, 1'b0, 1);
+    make_present(CL, line, 1'b1, 1);
+    make_present(CL, blocker_line, 1'b0, 2);
+    wait_idle(2000);
+    writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+
+    // WriteBack held by the ID rule
+    hold_snoops(FB, 1'b1);
+    snoops_before = u_fb.ac_accepted;
+    older = send(CL, OP_WRITE_UNIQUE, older_line, 7);
+    wait_snoop(FB, snoops_before, 500);
+    write = send(CL, OP_WRITE_BACK, line, 7);
+    while (!write.accepted)
+      @(negedge clk);
+    clocks(10);
+
+    // first read absorbs it
+    snoops_before = u_cl.ac_accepted;
+    first = send(FB, OP_READ_ONCE, line, 4);
+    wait_txn(first, 2000);
+    if (u_cl.ac_accepted == snoops_before)
+      tb_error($sformatf("%s did not snoop the cluster", first.describe()));
+    if (write.done)
+      tb_error("cluster WriteBack held by the ID rule answered before the older write of its ID");
+
+    // second read behind a held snoop of Q
+    hold_snoops(CL, 1'b1);
+    snoops_before = u_cl.ac_accepted;
+    blocker = send(FB, OP_READ_ONCE, blocker_line, 5);
+    wait_snoop(CL, snoops_before, 500);
+    second = send(FB, OP_READ_ONCE, line, 6);
+    while (!second.accepted)
+      @(negedge clk);
+    clocks(20);
+
+    // the WriteBack enters the tracker behind the second read
+    hold_snoops(FB, 1'b0);
+    wait_txn(older, 2000);
+    clocks(100);
+    if (write.done)
+      tb_error($sformatf("absorbed %s answered at cycle %0d, ahead of %s, whose snoop of the cluster waits",
+                         write.describe(), write.t_done, second.describe()));
+    hold_snoops(CL, 1'b0);
+    wait_txn(blocker, 2000);
+    wait_txn(second, 2000);
+    wait_txn(write, 2000);
+    if (second.snoops() != 1)
+      tb_error($sformatf("%s: %0d snoops of the cluster, expected one", second.describe(), second.snoops()));
+    if (write.done && second.done && write.t_done < second.t_done)
+      tb_error($sformatf("absorbed %s answered at cycle %0d, before %s at cycle %0d", write.describe(),
+                         write.t_done, second.describe(), second.t_done));
+    wait_idle(2000);
+    if ((dram_writes.exists(line) ? dram_writes[line] : 0) - writes_before != 1 || dram_value(line) !== write.wdata)
+      tb_error($sformatf("line %h: %0d memory writes, memory %h..., expected one write with the data of %s", line,
+                         (dram_writes.exists(line) ? dram_writes[line] : 0) - writes_before,
+                         dram_value(line) >> 384, write.describe()));
+  endtask
+
+  task automatic test_absorbed_behind_read();
+    absorbed_behind_read_case();
+    check_end(1'b1);
+  endtask
+
   task automatic test_races();
     ha_txn write;
     ha_txn read;
@@ -924,6 +1010,8 @@
     wait_txn(other, 2000);
     wait_txn(write, 2000);
     wait_idle(2000);
+
+    absorbed_behind_read_case();
 
     // W beats of the WriteBack behind an older write whose beats are held,
     // and the WriteBack's own beats held
@@ -1034,6 +1122,162 @@
     wait_idle(5000);
   endtask
 
+  // ==========================================================================
+  // Eviction of a line whose copyback went ahead of a read
+  // ==========================================================================
+
+  // AC handshakes of both ports while a case logs them, and the copybacks
+  // after whose B the cluster must not be snooped for their lines
+  bit          snoop_log_on;
+  int          snoop_log_agent [$];
+  line_t       snoop_log_line [$];
+  logic [3:0]  snoop_log_kind [$];
+  ha_txn       copybacks_gone [$];
+
+  initial snoop_log_on = 1'b0;
+
+  // sampled between edges, so a B at the same edge as the AC does not count
+  always @(negedge clk) begin
+    if (snoop_log_on && rst_n) begin
+      if (cl_acvalid && cl_acready) begin
+        snoop_log_agent.push_back(CL);
+        snoop_log_line.push_back(cl_acaddr[43:6]);
+        snoop_log_kind.push_back(cl_acsnoop);
+        foreach (copybacks_gone[i])
+          if (copybacks_gone[i].done && copybacks_gone[i].line == cl_acaddr[43:6])
+            tb_error($sformatf("cluster snooped (ACSNOOP %b) for line %h after the B of its %s at cycle %0d",
+                               cl_acsnoop, cl_acaddr[43:6], copybacks_gone[i].describe(),
+                               copybacks_gone[i].t_done));
+      end
+      if (fb_acvalid && fb_acready) begin
+        snoop_log_agent.push_back(FB);
+        snoop_log_line.push_back(fb_acaddr[43:6]);
+        snoop_log_kind.push_back(fb_acsnoop);
+      end
+    end
+  end
+
+  // The cluster holds L0 to L7 of one set and Y of another, and answers the
+  // fabric's snoop of Y 400 cycles after its AC handshake. The fabric's
+  // ReadShared of L0 to L7 wait for the cluster's snoop port, its ReadShared
+  // of L8 takes one of them (Lv) as a victim, and then the cluster sends a
+  // WriteBack of each line, or an Evict where it holds them clean. Each
+  // copyback goes ahead of the fabric's read of its line, which no longer
+  // snoops the cluster and takes the line from memory. The eviction of Lv
+  // must then snoop the fabric alone (specification, sections 8 and 9), so
+  // the block issues two snoops in all, and the cluster is never snooped
+  // for a line after its copyback's B.
+  task automatic evict_after_overtake_cases();
+    localparam int HOLD = 400;
+    ha_txn       reads [$];
+    ha_txn       copybacks [$];
+    ha_txn       txn;
+    line_t       lines [$];
+    line_t       y_line;
+    line_t       victims [$];
+    longint      start;
+    longint      y_snooped;
+    int          snoops_before;
+    bit          clean;
+    bit          in_set;
+    string       what;
+    quiet_channels();
+    evictions_allowed = 1'b1;
+    cfg_gap_pct       = 0;
+    cfg_ready_pct     = 100;
+    for (int variant = 0; variant < 2; variant++) begin
+      clean = variant == 1;
+      if (clean)
+        what = "Evict";
+      else
+        what = "WriteBack";
+      lines.delete();
+      reads.delete();
+      copybacks.delete();
+      victims.delete();
+      for (int t = 0; t < 9; t++)
+        lines.push_back(make_line(2, 8'h9A + 8'(variant), 60 + t));
+      y_line = make_line(1, 8'h9A + 8'(variant), 60);
+
+      // L0 to L7 unique in the cluster, dirty or clean, and Y dirty
+      for (int t = 0; t < 8; t++) begin
+        if (clean) begin
+          txn = send(CL, OP_READ_SHARED, lines[t], t);
+          wait_txn(txn, 3000);
+          while (line_busy(CL, lines[t]))
+            @(negedge clk);
+        end else begin
+          make_present(CL, lines[t], 1'b1, t);
+        end
+      end
+      make_present(CL, y_line, 1'b1, 8);
+      wait_idle(3000);
+      clear_counters();
+
+      // ReadShared of Y at cycle 0, its answer held
+      snoop_log_agent.delete();
+      snoop_log_line.delete();
+      snoop_log_kind.delete();
+      snoop_log_on  = 1'b1;
+      hold_snoops(CL, 1'b1);
+      snoops_before = u_cl.ac_accepted;
+      start         = cycle;
+      txn           = send(FB, OP_READ_SHARED, y_line, 20);
+
+      // the reads of L0 to L7 from cycle 2, L8 about 30 cycles later
+      clocks(2);
+      for (int t = 0; t < 8; t++)
+        reads.push_back(send(FB, OP_READ_SHARED, lines[t], 21 + t));
+      wait_snoop(CL, snoops_before, 30);
+      y_snooped = cycle;
+      while (cycle < start + 32)
+        @(negedge clk);
+      reads.push_back(send(FB, OP_READ_SHARED, lines[8], 29));
+
+      // the copybacks 30 cycles after that
+      clocks(30);
+      for (int t = 0; t < 8; t++) begin
+        copybacks.push_back(send(CL, clean ? OP_EVICT : OP_WRITE_BACK, lines[t], 10 + t));
+        copybacks_gone.push_back(copybacks[t]);
+      end
+      while (cycle < y_snooped + HOLD)
+        @(negedge clk);
+      hold_snoops(CL, 1'b0);
+      wait_idle(5000);
+      snoop_log_on = 1'b0;
+
+      // Lv is the line of the set that the fabric is snooped for
+      foreach (snoop_log_line[i]) begin
+        in_set = 1'b0;
+        foreach (lines[t])
+          if (t < 8 && snoop_log_line[i] == lines[t])
+            in_set = 1'b1;
+        if (snoop_log_agent[i] == FB && in_set && snoop_log_kind[i] == AC_CLEAN_INVALID)
+          victims.push_back(snoop_log_line[i]);
+        else if (snoop_log_agent[i] == CL && snoop_log_line[i] != y_line)
+          tb_error($sformatf("%s case: cluster snooped (ACSNOOP %b) for line %h, though its copyback of each line of the set went ahead of the fabric's read",
+                             what, snoop_log_kind[i], snoop_log_line[i]));
+      end
+      if (victims.size() != 1)
+        tb_error($sformatf("%s case: %0d CleanInvalid snoops of the fabric for lines of set %h, expected one for the victim",
+                           what, victims.size(), line_set(lines[0])));
+      else
+        tb_note($sformatf("victim line %h", victims[0]));
+      for (int t = 0; t < 8; t++)
+        if (reads[t].done && copybacks[t].done && reads[t].t_done < copybacks[t].t_done)
+          tb_error($sformatf("%s answered at cycle %0d, before %s at cycle %0d, which went ahead of it",
+                             reads[t].describe(), reads[t].t_done, copybacks[t].describe(), copybacks[t].t_done));
+      reg_expect(REG_EVICTIONS, 32'd1, {what, " case: EVICTIONS after one victim"});
+      reg_expect(REG_SNOOPS, 32'd2, {what, " case: SNOOPS for the snoop of Y and the eviction's snoop of the fabric"});
+      copybacks_gone.delete();
+    end
+  endtask
+
+  task automatic test_evict_after_overtake();
+    evict_after_overtake_cases();
+    check_end(1'b1);
+  endtask
+
   task automatic test_evict();
     logic [31:0] status;
     ha_txn       fill [$];
@@ -1088,6 +1332,7 @@
     wait_idle(5000);
     reg_expect(REG_EVICTIONS, 32'd4, "EVICTIONS");
     evict_fourth();
+    evict_after_overtake_cases();
     check_end(1'b1);
   endtask
 
@@ -1498,6 +1743,93 @@
     end
   endtask
 
+  // The fabric's ReadShared takes the cluster's dirty line with PassDirty
+  // while k entries of the general pool are busy, so it occupies entry k.
+  // The controller takes the line's write request but none of its beats,
+  // and mem_rst_n falls a few cycles later. At every k the read must
+  // complete with SLVERR, set IRQ_STATUS[2] and leave memory with the older
+  // data.
+  task automatic mem_reset_entry_sweep();
+    ha_txn       held [$];
+    ha_txn       read;
+    line_t       line;
+    line_data_t  old_value;
+    logic [31:0] status;
+    longint      write_requests;
+    longint      write_beats;
+    int          writes_before;
+    int          count;
+    bit          offered;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+    for (int k = 0; k < GENERAL_FREE; k++) begin
+      line = make_line(k % 4, 8'h40 + 8'(k / 4), 64);
+      make_present(CL, line, 1'b1, 1);
+      wait_idle(3000);
+      old_value     = dram_value(line);
+      writes_before = dram_writes.exists(line) ? dram_writes[line] : 0;
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      hold_entries(CL, k, held);
+
+      // the read in entry k, up to the controller's take of its write request
+      u_mem.force_wd_ready = 0;
+      write_requests       = u_mem.write_requests;
+      write_beats          = u_mem.wd_beats;
+      snoop_answer[CL]     = ANSWER_PASS;
+      read                 = send(FB, OP_READ_SHARED, line, 5);
+      read.may_fail        = 1'b1;
+      writes_loose[line]   = 1'b1;
+      offered              = 1'b0;
+      count                = 0;
+      while (u_mem.write_requests == write_requests && count < 2000) begin
+        @(negedge clk);
+        offered |= fb_rvalid && fb_rid == read.id;
+        count++;
+      end
+      if (count >= 2000)
+        tb_error($sformatf("%s: no memory write request within 2000 cycles (%0d general entries busy)",
+                           read.describe(), k));
+      clocks(4);
+      snoop_answer[CL] = ANSWER_RANDOM;
+      offered |= fb_rvalid && fb_rid == read.id;
+      if (!read.snoop_pass_dirty)
+        tb_error($sformatf("%s: the cluster did not pass the dirty line", read.describe()));
+      if (offered || u_mem.wd_beats != write_beats)
+        tb_error($sformatf("%s: R beat offered %0d, %0d write beats taken, before the controller took any write beat",
+                           read.describe(), offered, u_mem.wd_beats - write_beats));
+
+      mem_rst_n = 1'b0;
+      repeat (16) @(posedge mem_clk);
+      @(negedge clk);
+      mem_rst_n            = 1'b1;
+      u_mem.force_wd_ready = -1;
+      wait_txn(read, 2000);
+      if (read.rresp[1:0] != RESP_SLVERR)
+        tb_error($sformatf("%s: response %b with %0d general entries busy, though mem_rst_n fell before the controller took its write beats, expected SLVERR",
+                           read.describe(), read.rresp[1:0], k));
+      release_entries(held);
+      wait_idle(3000);
+
+      reg_read(REG_IRQ_STATUS, status);
+      if (status[2:0] != 3'b110)
+        tb_error($sformatf("IRQ_STATUS %h after a memory reset cut %s with %0d general entries busy, expected bits 2 and 1",
+                           status, read.describe(), k));
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      if (dram_value(line) !== old_value || (dram_writes.exists(line) ? dram_writes[line] : 0) != writes_before)
+        tb_error($sformatf("%s: memory written although the reset cut the write", read.describe()));
+
+      // memory is the only copy again
+      resync_all();
+      clear_counters();
+    end
+  endtask
+
+  task automatic test_mem_reset_entries();
+    mem_reset_entry_sweep();
+    check_end(1'b1);
+  endtask
+
   task automatic test_mem_reset_dirty();
     mem_reset_dirty_cases();
     check_end(1'b1);
@@ -1893,9 +2225,6 @@
     line_t       lines [$];
     line_data_t  value;
     logic [31:0] status;
-    string       open_list;
-    int          total;
-    int          count;
     quiet_channels();
     cfg_gap_pct   = 0;
     cfg_ready_pct = 100;
@@ -1930,11 +2259,20 @@
     clocks(400);
     foreach (writes[i])
       writes[i].keep_wait = 1'b0;
+    wait_answered(writes.size() + reads.size(), LIMIT);
+  endtask
 
-    // every request answered within the bound
-    total = writes.size() + reads.size();
+  task automatic test_aw_reserve_hang();
+    aw_reserve_hang_case();
+    check_end(1'b1);
+  endtask
+
+  // every request answered within the bound, or the open ones listed
+  task automatic wait_answered(input int total, input int limit);
+    string open_list;
+    int    count;
     count = 0;
-    while (pending_total() != 0 && count < LIMIT) begin
+    while (pending_total() != 0 && count < limit) begin
       @(negedge clk);
       count++;
     end
@@ -1944,13 +2282,81 @@
         open_list = {open_list, i == 0 ? "" : ", ", pending[i].describe(),
                      pending[i].accepted ? (pending[i].done ? " (answered)" : " (accepted)") : " (not accepted)"};
       tb_error($sformatf("%0d of %0d requests open %0d cycles after the cluster raised AWVALID (%0d tracker entries): %s",
-                         pending_total(), total, LIMIT, TRACKER_ENTRIES, open_list));
-      return;
+                         pending_total(), total, limit, TRACKER_ENTRIES, open_list));
     end
   endtask
 
-  task automatic test_aw_reserve_hang();
-    aw_reserve_hang_case();
+  // ==========================================================================
+  // aw_write_hang: a copyback behind the other agent's WriteUnique of its line
+  // ==========================================================================
+
+  // The cluster holds X and Z0 to Zn dirty, one Z line per general entry,
+  // and queues a WriteBack of Z0, two WriteUniques of fresh lines and a
+  // WriteBack of X, all with their own IDs, whose AWVALID rises 400 cycles
+  // later. The fabric's ReadShared of X snoops the cluster first, and the
+  // cluster holds that answer until its WriteBack of X is accepted on AW.
+  // A cycle after that read the fabric sends a WriteUnique of Z0, which
+  // waits for the cluster's snoop port, so the cluster's WriteBack of Z0
+  // waits behind a write rather than a read. The fabric's reads of X and
+  // Z1 to Zn fill the general pool. Every request must still complete with
+  // OKAY and the latest data.
+  task automatic aw_write_hang_case();
+    localparam int LIMIT = 20000;
+    ha_txn       fill [$];
+    ha_txn       writes [$];
+    ha_txn       others [$];
+    line_t       lines [$];
+    line_data_t  value;
+    logic [31:0] status;
+    longint      queued;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // X is lines[0], Z0 to Zn follow, all unique dirty in the cluster
+    for (int i = 0; i <= GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'h0C + 8'(i / 4), 97));
+      fill.push_back(send(CL, OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[CL].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+
+    // four cluster writes held off AW
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[1], 1));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(1, 8'h0B, 98), 2));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h0B, 98), 3));
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[0], 4));
+    queued = cycle;
+
+    // fabric: ReadShared of X, WriteUnique of Z0, then Z1 to Zn, one a cycle
+    others.push_back(send(FB, OP_READ_SHARED, lines[0], 0));
+    @(negedge clk);
+    others.push_back(send(FB, OP_WRITE_UNIQUE, lines[1], 0));
+    for (int i = 2; i < lines.size(); i++) begin
+      @(negedge clk);
+      others.push_back(send(FB, OP_READ_SHARED, lines[i], i - 1));
+    end
+
+    while (cycle < queued + 400)
+      @(negedge clk);
+    foreach (writes[i])
+      writes[i].keep_wait = 1'b0;
+    wait_answered(writes.size() + others.size(), LIMIT);
+  endtask
+
+  task automatic test_aw_write_hang();
+    aw_write_hang_case();
     check_end(1'b1);
   endtask
 
@@ -2185,6 +2591,7 @@
     entry_sweep_errors();
     register_bursts();
     mem_reset_dirty_cases();
+    mem_reset_entry_sweep();
     mem_reset_after_snoop();
     mem_reset_drain_cases();
     awdomain_copyback_cases();

@@ -1,0 +1,133 @@
+.. ============================================================================
+.. mend_2.rst  Copybacks ahead of writes and evictions, through placement
+.. ============================================================================
+
+==============================================================
+Run mend-2: copybacks ahead of writes and evictions, placement
+==============================================================
+
+1 Faults and cases
+==================
+
+Two faults remained after the overtaking of mend-1. A copyback that waited
+in its line's order behind a write of the other agent did not go ahead,
+so the hang of design review row V-4 came back in that shape (the
+cluster's WriteBack of Z0 behind the fabric's WriteUnique of Z0). And a
+copyback that went ahead of a read and then found its line in the bank's
+eviction slot completed without taking its agent out of the eviction's
+snoops, so the eviction sent CleanInvalid to an agent whose WriteBack had
+already completed.
+
+The overtaking now takes any request of the other agent that waits for
+the copyback's agent's snoop port, read, dataless or write (specification,
+section 8). A copyback whose lookup finds its line in the eviction slot
+goes ahead of the eviction while the eviction's snoop of its agent has not
+been issued, writes memory where its agent was present in the victim, and
+after a WriteBack or an Evict takes its agent out of the eviction's
+snoops (specification, section 9). The bank's lookup result carries a
+flag for a match with its eviction slot, so the tracker needs no line
+compare for this.
+
+The cases below were written from the interface specification by an
+engineer other than the RTL's author. Each ran on the RTL of commit
+21d8e05 and on this RTL, in -O0 builds of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 44 18
+
+   * - Case
+     - Run that holds it
+     - On the RTL of 21d8e05
+     - This RTL
+   * - ``aw_write_hang``
+     - ``order``
+     - 23 of 23 requests open 20,000 cycles after the cluster raised
+       AWVALID, WriteBack of X not accepted; 47 of 47 at 48 entries
+     - pass, also at 48 entries
+   * - ``evict_after_overtake``
+     - ``evict``
+     - cluster snooped (ACSNOOP 1001) for its line after the B of its
+       WriteBack, SNOOPS 3 against 2; the same with Evict
+     - pass
+   * - ``absorbed_behind_read``
+     - ``races``
+     - pass
+     - pass
+   * - ``mem_reset_entries``
+     - ``csr_slverr``
+     - pass
+     - pass
+
+The last two cover behaviour that no case reached before: an absorbed
+copyback stays behind the request whose snoop waits, and a memory reset
+cuts a read's write of dirty data in each of the 18 general entries. The
+first fails on a copy of the old RTL with the absorbed term taken out of
+the overtaking check.
+
+The twelve runs pass on this RTL, and so do the twelve runs of the three
+patched copies (ECO 1, both ECOs, ECO 2 alone). ``test=random`` at seeds
+1 to 80 fails at seeds 7, 11, 24, 53 and 80, each time on a ReadOnce
+whose data came from a copyback that reached AW after its agent had
+answered the snoop. Interface section 9 allows that data, and the
+reference model accepts only the snoop's (design review, row B-4). On
+the RTL of 21d8e05 seeds 7, 11 and 73 of 1 to 80 fail the same way.
+
+2 Placement
+===========
+
+The first form of the eviction pass compared the result's line with the
+slot's line at two pipeline stages and kept the copyback's agents in a
+separate drop register in front of the snoop command. Its synthesis gave
+96,463 cells and 25,416.3 um2, 47.26% starting utilization, and the
+floorplan check failed (limit 47%). The synthesis moves by more than
+100 um2 for changes of a few gates, so every form was synthesized whole:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - RTL
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - commit 21d8e05
+     - 93,999
+     - 25,200.8
+     - 46.86%
+   * - overtaking of writes alone
+     - 95,735
+     - 25,328.0
+     - 47.10%
+   * - line compares, drop register
+     - 96,463
+     - 25,416.3
+     - 47.26%, FAIL
+   * - slot flag from the bank
+     - 95,523
+     - 25,319.0
+     - 47.08%
+   * - eviction snoop held off by readiness, command agents in a register
+     - 95,442
+     - 25,308.0
+     - 47.06%
+   * - entry kind from the entry's pool (this RTL)
+     - 94,997
+     - 25,197.1
+     - 46.85%, PASS
+
+The last form states that only the eviction entries take victims, so each
+entry's eviction flag, its op field's victim code and its first snoop set
+follow from its index. The flag had been decoded from the op field in
+every entry, and the staged-write confirm, the error merge and the final
+state of each entry depended on it.
+
+Run mend-2 is the flow of this RTL through placement on 6 threads. The
+placement repair started from 1,216 failing endpoints at -95.5 ps (worst
+``g_bank[3].u_bank.s2_use_pending[0]``) and ended at +0.013 ps. The
+placement check reads -2.8 ps in the flow mode, against -0.6 ps for
+mend-1, and the func and shift modes are clean. The floorplan check
+passes with 46.85% and 16 chains of 132 to 1,489 flops.
+
+Not run: clock tree, routing and sign-off of this RTL. The figures in the
+README's targets table for those stages are of the RTL before the mends.

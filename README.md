@@ -40,11 +40,13 @@ those databases. WriteBack, WriteClean and Evict with AWDOMAIN 00 are
 unsupported and answered with SLVERR. A read whose snoop passed dirty data
 completes only once the controller has taken that data's write, so a
 memory reset before then gives SLVERR. A copyback waiting behind a read
-whose snoop of the copyback's own agent cannot issue goes ahead of that
-read (review row V-4). The mends have not been laid out yet: every layout
-and sign-off figure in this file is of the RTL before them, and the three
-databases are rebuilt from this commit by `make signoff`, which has not
-been run on it.
+or a write whose snoop of the copyback's own agent cannot issue goes ahead
+of that request, and a copyback of a line under eviction goes ahead of the
+eviction while the eviction has not snooped its agent (review row V-4).
+The mends have been taken through placement only (run mend-2,
+runs/mend_2.rst): every routed and sign-off figure in this file is of the
+RTL before them, and the three databases are rebuilt from this commit by
+`make signoff`, which has not been run on it.
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -79,7 +81,7 @@ timing figure that involves a macro is an estimate.
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 11.45% of 101,047 cells on the final database (tests/check_vt.py) | fix-7 on int-2 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 93,999 at synthesis of the current RTL, 46.86% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: mend-1 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 94,997 at synthesis of the current RTL, 46.85% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: mend-2 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
@@ -151,17 +153,22 @@ Open, listed in signoff/pending or below:
   pins over 60 ps in fix-4), since the fix stage moves each slow leaf's
   buffer to its registers.
 - Review rows V-1 to V-3 (serious) from the review of the changed AW
-  ordering rule are open. Row V-4 is partly fixed: the copyback case of
-  `aw_reserve_hang` completes at 24 and at 48 entries, while a WriteUnique
-  or WriteNoSnoop that waits in its line's order behind a request that
-  snoops its own agent can still stop AW (found by reasoning, no bench
-  case). Row B-4 is closed by interface section 9, which lets a read
-  return either the snoop's data or a later copyback's, but the reference
-  model still accepts only the snoop's data, so `test=random` fails at
-  seeds 7 and 11 on this RTL, each time with a copyback that reached AW
-  after its agent had answered the snoop (seeds 1 to 6, 8 to 10 and 12
-  pass; seed 3 failed on the RTL before the mends). `aw_held_hang` sends traffic that the issue rule
-  forbids and still hangs (`make -C tb expect-fail`).
+  ordering rule are open. Row V-4 is partly fixed: `aw_reserve_hang` and
+  `aw_write_hang` complete at 24 and at 48 entries and
+  `evict_after_overtake` passes. A WriteUnique, WriteLineUnique or
+  WriteNoSnoop that waits in its line's order behind a request that
+  snoops its own agent, a copyback behind more than one request of its
+  line and an absorbed copyback can still stop AW (found by reasoning, no
+  bench case). Writes that wait for snoops that the other agent holds have
+  no bounded fix in the block while the hold rule of interface section 10
+  stands (design review, row V-4). Row B-4 is closed by interface
+  section 9, which lets a read return either the snoop's data or a later
+  copyback's, but the reference model still accepts only the snoop's
+  data, so `test=random` fails at seeds 7, 11, 24, 53 and 80 of 1 to 80
+  on this RTL, each time on a ReadOnce with a copyback that reached AW
+  after its agent had answered the snoop (seeds 7, 11 and 73 on the RTL
+  of 21d8e05). `aw_held_hang` sends traffic that the issue rule forbids
+  and still hangs (`make -C tb expect-fail`).
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
   the worst from the cluster port's AR registers into the tracker +11.0
@@ -176,12 +183,16 @@ Open, listed in signoff/pending or below:
   models to budgeting with flat timing of the netlist and SPEF for the
   top's sign-off. The abstract was not read by a top-level router, and
   the netlists were not simulated or compared by LVS.
-- On the RTL with the port mends, 7 of the 30 mutants survive (76.7%, bar
-  85%, signoff/pending): 6, 21, 7 and 22 as before (numbered 6, 19, 7 and
-  20 below), and three in the new logic, 17 (the lookup replay of a
-  copyback that overtook a read, which no run reaches), 19 (the
-  overtaking check without its absorbed term) and 25 (the staged-write
-  error event of one entry). Each needs a better test.
+- On the RTL of this commit 7 of the 30 mutants survive (76.7%, bar 85%,
+  signoff/pending, function run of mend-2): 6, 22, 7 and 23 as before
+  (numbered 6, 19, 7 and 20 below), 14 and 20 (the overtaking check's
+  second look for one entry, its agent bit and its absorbed term) and 21
+  (the eviction pass of an eviction entry, which never makes a lookup, so
+  no input reaches it). 14 and 20 need a better test. Of the 20
+  control-logic mutants 17 are caught. The cases `absorbed_behind_read`
+  and `mem_reset_entries` were added for two survivors of the previous
+  draw, an absorbed copyback that must stay behind its request and the
+  write cut of each general entry.
 - Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
@@ -284,6 +295,7 @@ package rumur.
 | `make ci` | `signoff run` of lock, design, bench, mutants and coverage, the mutant proofs and the flow scripts' report readers (`make flow-tests`), beside the flow through placement, its placement and floorplan checks and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the fix stage, both ECOs and ECO 2 alone, the sign-off runs of the four configurations (two side by side), scan shift simulation and SLVT share on each database, and the four-state check |
 | `make place` | synthesis, floorplan, placement and the placement checks |
+| `make reuse` | where the flow's files in this checkout (Makefile, design.json, flow, rtl) have the digest recorded with the results under build/flow, dates those files back, so that a later `make final` or `make signoff` runs only the flow stages from synthesis to the final database whose results are missing (the fix and ECO targets always run in full); it fails and changes nothing where they differ |
 | `make fix` | revision A's final database: three passes of the fix stage on the routed database (flow/fix.tcl, each after an extraction in its own session and followed by up to two routes of the nets left in a violation), one route of the whole fixed netlist with no net held (flow/reroute_prep.tcl and the flow's route steps), threshold-voltage swaps for setup and hold that change no wire (flow/vt_swap.tcl, flow/vt_apply.tcl), then the finishing steps (runs/fix_2.rst, runs/fix_3.rst) |
 | `make fix-reroute` | the stage again from the passes' database (5_7_passes): the route of the whole netlist, the swaps and the finishing steps |
 | `make fix-vt` | the swaps and the finishing steps again from the routed database before the swaps (5_8_vt_start) |
@@ -297,7 +309,7 @@ package rumur.
 | `make eco-vt-NAME`, `make eco-slew-NAME` | an ECO again from its rerouted database (the swaps, the slew step and the finishing steps), or from its swapped database (the slew step and the finishing steps); NAME is eco1, eco2 or eco2_alone |
 | `make model` | the three Murphi models, outside CI |
 | `make proofs` | the yosys proofs that mutants 6 and 19 change no register, then the same proofs with bit 1 forced, which must fail |
-| `make -C tb run` | the twelve bench runs in an own Verilator build; `make -C tb one TEST=NAME` runs one case, and `ENTRIES=48` builds both at 48 tracker entries (`aw_reserve_hang` there) |
+| `make -C tb run` | the twelve bench runs in an own Verilator build; `make -C tb one TEST=NAME` runs one case, and `ENTRIES=48` builds both at 48 tracker entries (`aw_reserve_hang` and `aw_write_hang` there) |
 
 `build/` is where every result goes; it may be a link to a cache folder.
 The CI run on a clean checkout of commit b918dcd took 17.6 minutes on 15
