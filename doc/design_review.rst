@@ -245,13 +245,11 @@ The following table lists the findings.
      - serious until classified
      - Closed by interface section 9, which lets the read return the
        snoop's data or the written data when the copyback reaches AW after
-       the snooped agent has answered. The reference model still accepts
-       only the line as it stood when the agent decided its answer, which
-       is the written data only when the copyback was already queued or
-       outstanding then, so this case stays a listed miss of the bench.
-     - bench ``random`` outside the runs: seed 3 before the port mends of
-       the AW reserve and the memory reset, seeds 7 and 11 after them
-       (seeds 1 to 6, 8 to 10 and 12 pass)
+       the snooped agent has answered. The reference model accepts the
+       data of a copyback that its agent placed on AW after the answer
+       while the read was open, and then counts that copyback as absorbed.
+     - bench ``random`` outside the runs: seeds 1 to 80 pass, and seeds 7,
+       11, 24, 53 and 80 take the copyback's data
 
    * - V-1
      - The hold rule and the new issue rule of interface section 10

@@ -133,6 +133,16 @@ that needs a victim while the slot is busy also replays. The eviction waits
 for an entry of the victim line whose lookup was decided before the victim
 was chosen to retire, and for no other.
 
+The lookup result carries the slot match as a flag of its own. A
+WriteBack, WriteClean or Evict whose result has the flag set goes ahead of
+the eviction where the eviction's entry still waits to snoop or its
+two-agent command still waits in the snoop output register. It then takes
+its agent's bit out of the entry's snoop set or out of the waiting command.
+An eviction entry whose snoop could be picked in that cycle is left as it
+is, and the copyback looks up again, so the bit never changes under a
+command that is leaving. A copyback that finds the eviction's snoop issued
+replays as any other lookup.
+
 The eviction entry stays out of its line's chain, and the hazard check
 ignores eviction entries. The slot comparison alone holds later requests to
 the victim line. If the eviction became the chain's tail, a request

@@ -58,20 +58,44 @@ engineer other than the RTL's author. Each ran on the RTL of commit
      - ``csr_slverr``
      - pass
      - pass
+   * - ``aw_reserve_hang_fabric``
+     - ``order``
+     - not run
+     - pass
+   * - ``overtake_general``
+     - ``evict``
+     - not run
+     - pass
 
-The last two cover behaviour that no case reached before: an absorbed
-copyback stays behind the request whose snoop waits, and a memory reset
-cuts a read's write of dirty data in each of the 18 general entries. The
-first fails on a copy of the old RTL with the absorbed term taken out of
-the overtaking check.
+The last four cover behaviour that no case reached before: an absorbed
+copyback stays behind the request whose snoop waits, a memory reset cuts
+a read's write of dirty data in each of the 18 general entries, the
+fabric's copyback overtakes from the fabric's reserve entry, and a
+copyback of each agent overtakes from each general entry with its port's
+reserve held. Hand-made copies of this RTL with the overtaking's second
+look disabled for one entry (entries 0, 1, 17, 18 and 19 in turn) fail
+``order`` or ``evict``, and so do copies with the fabric's bit of that
+look inverted in every entry or in entry 0. With the bit inverted in entry
+18 alone, every run passes, because the cluster's reserve entry takes only
+cluster writes.
 
 The twelve runs pass on this RTL, and so do the twelve runs of the three
-patched copies (ECO 1, both ECOs, ECO 2 alone). ``test=random`` at seeds
-1 to 80 fails at seeds 7, 11, 24, 53 and 80, each time on a ReadOnce
-whose data came from a copyback that reached AW after its agent had
-answered the snoop. Interface section 9 allows that data, and the
-reference model accepts only the snoop's (design review, row B-4). On
-the RTL of 21d8e05 seeds 7, 11 and 73 of 1 to 80 fail the same way.
+patched copies (ECO 1, both ECOs, ECO 2 alone) and the two cases above in
+each. ``test=random`` at seeds 1 to 80 failed at seeds 7, 11, 24, 53 and
+80 before the reference model was changed, each time on a ReadOnce whose
+data came from a copyback that reached AW after its agent had answered
+the snoop. Interface section 9 allows that data (design review, row B-4).
+The model now accepts it for such a copyback, and seeds 1 to 80 pass. On
+the RTL of 21d8e05 seeds 7, 11 and 73 of 1 to 80 failed the same way
+with the earlier model.
+
+The sign-off command's function groups on this tree (design, bench,
+coverage, mutants; -j 5) pass except the mutant bar of the whole draw,
+24 of 30 (80%, bar 85%). The control-logic draw has 17 of 20. Of the six
+survivors, 6 and 22 change no register (``make proofs``), 7 and 23 move
+no stated figure, and no input reaches 14 (the fabric's bit in the
+cluster's reserve entry) or 21 (the eviction pass in an eviction entry,
+which never makes a lookup).
 
 2 Placement
 ===========

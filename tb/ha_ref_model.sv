@@ -351,6 +351,7 @@ package ha_ref_model;
       if (rec.kind == AC_READ_ONCE || rec.kind == AC_READ_SHARED) begin
         rec.owner.have_snap = 1'b1;
         rec.owner.snap      = snapshot;
+        rec.owner.t_answer  = cycle;
       end
     end
     if (rec.eviction) begin
@@ -367,6 +368,20 @@ package ha_ref_model;
   // Completion
   // ==========================================================================
 
+  // The snooped agent's WriteBack or WriteClean of the read's line, accepted
+  // on AW after that agent answered the snoop and still open. The block may
+  // absorb it into the read (interface specification, section 9).
+  function automatic ha_txn late_copyback(input ha_txn txn);
+    if (!txn.have_snap || txn.snoop_absorb)
+      return null;
+    foreach (pending[i])
+      if (pending[i].agent != txn.agent && pending[i].line == txn.line &&
+          (pending[i].op == OP_WRITE_BACK || pending[i].op == OP_WRITE_CLEAN) && pending[i].accepted &&
+          !pending[i].done && !pending[i].absorbed && pending[i].t_accept >= txn.t_answer)
+        return pending[i];
+    return null;
+  endfunction
+
   // Checks a finished request and applies it; returns the expected IsShared.
   function automatic bit complete(input ha_txn txn, input logic [1:0] resp, input bit is_shared,
                                   input bit pass_dirty);
@@ -376,6 +391,7 @@ package ha_ref_model;
     logic [3:0] kind;
     bit         expect_shared;
     line_data_t expected;
+    ha_txn      late;
     int         other;
     other    = 1 - txn.agent;
     txn.done = 1'b1;
@@ -432,6 +448,18 @@ package ha_ref_model;
     // data
     if (op_reads_data(txn.op) && !txn.snoop_error) begin
       expected = txn.have_snap ? txn.snap : golden_of(txn.line);
+
+      // Data of a late copyback means it was absorbed. The read then writes
+      // that data to memory in place of the copyback, and reads no memory.
+      late = late_copyback(txn);
+      if (late != null && !is_uncertain(txn.line) && txn.rdata !== expected && txn.rdata === late.wdata) begin
+        tb_note($sformatf("%s took the data of %s, accepted after the snoop answer", txn.describe(),
+                          late.describe()));
+        expected         = late.wdata;
+        txn.snoop_absorb = 1'b1;
+        late.absorbed    = 1'b1;
+      end
+
       // Only data read from memory settles a line that a reset left open. Snoop
       // data may be newer than memory, whose write a memory reset can cut.
       if (is_uncertain(txn.line)) begin

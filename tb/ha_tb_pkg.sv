@@ -257,6 +257,7 @@ package ha_tb_pkg;
     longint      t_queue;
     longint      t_accept;
     longint      t_done;
+    longint      t_answer;
 
     // snoops of the other agent that the model has given to this request
     int          snoops_ro;
@@ -303,6 +304,7 @@ package ha_tb_pkg;
       t_queue      = 0;
       t_accept     = 0;
       t_done       = 0;
+      t_answer     = 0;
       snoops_ro    = 0;
       snoops_rs    = 0;
       snoops_ci    = 0;

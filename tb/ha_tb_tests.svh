@@ -281,7 +281,8 @@
     aw_id_order_deep();
     ar_id_full_case();
     aw_pass_same_line_case();
-    aw_reserve_hang_case();
+    aw_reserve_hang_case(CL);
+    aw_reserve_hang_case(FB);
     aw_write_hang_case();
     check_end(1'b1);
   endtask
@@ -1333,6 +1334,7 @@
     reg_expect(REG_EVICTIONS, 32'd4, "EVICTIONS");
     evict_fourth();
     evict_after_overtake_cases();
+    overtake_general_cases();
     check_end(1'b1);
   endtask
 
@@ -2209,15 +2211,17 @@
   // aw_reserve_hang: a copyback behind writes that wait for the general pool
   // ==========================================================================
 
-  // Design review row V-4 with every rule of interface section 10 kept. The
-  // cluster holds X and Z0 to Zn dirty, one line per general entry, and
+  // Design review row V-4 with every rule of interface section 10 kept.
+  // Agent a holds X and Z0 to Zn dirty, one line per general entry, and
   // queues a WriteBack of Z0, two WriteUniques of fresh lines and a
   // WriteBack of X, all with their own IDs, whose AWVALID rises 400 cycles
-  // later. The fabric's ReadShared of X snoops the cluster first, and the
-  // cluster holds that answer until its WriteBack of X is accepted on AW.
-  // The fabric's reads of X and the Z lines fill the general pool. Every
-  // request must still complete with OKAY and the latest data.
-  task automatic aw_reserve_hang_case();
+  // later. The other agent's ReadShared of X snoops a first, and a holds
+  // that answer until its WriteBack of X is accepted on AW. The other
+  // agent's reads of X and the Z lines fill the general pool, so the
+  // WriteBack of Z0 takes a's reserved entry and must go ahead of the read
+  // of Z0. Every request must still complete with OKAY and the latest data.
+  // The cluster is a in the default case, the fabric in the mirrored one.
+  task automatic aw_reserve_hang_case(input int agent);
     localparam int LIMIT = 20000;
     ha_txn       fill [$];
     ha_txn       writes [$];
@@ -2225,6 +2229,10 @@
     line_t       lines [$];
     line_data_t  value;
     logic [31:0] status;
+    int          other;
+    int          tag;
+    other = 1 - agent;
+    tag   = agent == CL ? 95 : 93;
     quiet_channels();
     cfg_gap_pct   = 0;
     cfg_ready_pct = 100;
@@ -2235,27 +2243,27 @@
       tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
                          status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
 
-    // X is lines[0], Z0 to Zn follow, all unique dirty in the cluster
+    // X is lines[0], Z0 to Zn follow, all unique dirty in agent a
     for (int i = 0; i < GENERAL_FREE; i++) begin
-      lines.push_back(make_line(i % 4, 8'h18 + 8'(i / 4), 95));
-      fill.push_back(send(CL, OP_READ_UNIQUE, lines[i], i));
+      lines.push_back(make_line(i % 4, 8'h18 + 8'(i / 4), tag));
+      fill.push_back(send(agent, OP_READ_UNIQUE, lines[i], i));
     end
     foreach (fill[i])
       wait_txn(fill[i], 4000);
     wait_idle(4000);
     foreach (lines[i]) begin
       value = rnd_line();
-      caches[CL].set(lines[i], ST_UD, value);
+      caches[agent].set(lines[i], ST_UD, value);
       store(lines[i], value);
     end
 
-    // four cluster writes held off AW, then the fabric's reads one a cycle
-    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[1], 1));
-    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(1, 8'h17, 96), 2));
-    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h17, 96), 3));
-    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[0], 4));
+    // four writes held off AW, then the other agent's reads one a cycle
+    writes.push_back(send_held(agent, OP_WRITE_BACK, lines[1], 1));
+    writes.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(1, 8'h17, tag + 1), 2));
+    writes.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(2, 8'h17, tag + 1), 3));
+    writes.push_back(send_held(agent, OP_WRITE_BACK, lines[0], 4));
     foreach (lines[i])
-      reads.push_back(send(FB, OP_READ_SHARED, lines[i], i));
+      reads.push_back(send(other, OP_READ_SHARED, lines[i], i));
     clocks(400);
     foreach (writes[i])
       writes[i].keep_wait = 1'b0;
@@ -2263,7 +2271,12 @@
   endtask
 
   task automatic test_aw_reserve_hang();
-    aw_reserve_hang_case();
+    aw_reserve_hang_case(CL);
+    check_end(1'b1);
+  endtask
+
+  task automatic test_aw_reserve_hang_fabric();
+    aw_reserve_hang_case(FB);
     check_end(1'b1);
   endtask
 
@@ -2281,7 +2294,7 @@
       foreach (pending[i])
         open_list = {open_list, i == 0 ? "" : ", ", pending[i].describe(),
                      pending[i].accepted ? (pending[i].done ? " (answered)" : " (accepted)") : " (not accepted)"};
-      tb_error($sformatf("%0d of %0d requests open %0d cycles after the cluster raised AWVALID (%0d tracker entries): %s",
+      tb_error($sformatf("%0d of %0d requests open %0d cycles after the held writes raised AWVALID (%0d tracker entries): %s",
                          pending_total(), total, limit, TRACKER_ENTRIES, open_list));
     end
   endtask
@@ -2357,6 +2370,137 @@
 
   task automatic test_aw_write_hang();
     aw_write_hang_case();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // overtake_general: a copyback in each general entry goes ahead of a read
+  // ==========================================================================
+
+  // Agent a's WriteUnique of P waits for a snoop of the other agent that
+  // the other agent holds, and keeps a's reserved entry, so a's copyback
+  // takes a general entry. For entry e the other agent's ReadOnce of Q
+  // snoops a, which holds the answer, and its ReadShared of Z then waits for
+  // a's snoop port. Held reads leave entry e the lowest free one, and a's
+  // copyback of Z arrives there, right behind the ReadShared. The copyback
+  // must complete while the snoop of Q is still held (specification,
+  // section 8). After a WriteBack or an Evict the ReadShared must not snoop
+  // a. Each entry is taken by a copyback of either agent, and the copyback
+  // type changes from step to step.
+  task automatic overtake_general_cases();
+    localparam int HOLD = 300;
+    ha_txn       held [$];
+    ha_txn       copyback;
+    ha_txn       reserve;
+    ha_txn       q_read;
+    ha_txn       z_read;
+    line_t       p_line;
+    line_t       q_line;
+    line_t       z_line;
+    op_t         op;
+    logic [31:0] status;
+    int          entry;
+    int          agent;
+    int          other;
+    int          busy;
+    int          count;
+    int          snoops_before;
+    bit          ahead;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    for (int step = 0; step < 2 * GENERAL_FREE; step++) begin
+      entry = step / 2;
+      agent = step % 2;
+      other = 1 - agent;
+      case (step % 3)
+        0:       op = OP_WRITE_BACK;
+        1:       op = OP_WRITE_CLEAN;
+        default: op = OP_EVICT;
+      endcase
+      q_line = make_line(step % 4, 8'h24 + 8'(3 * (step / 16)), 40 + step);
+      z_line = make_line(step % 4, 8'h25 + 8'(3 * (step / 16)), 40 + step);
+      p_line = make_line(step % 4, 8'h26 + 8'(3 * (step / 16)), 40 + step);
+      make_present(other, p_line, 1'b0, 1);
+      make_present(agent, q_line, 1'b0, 1);
+      make_present(agent, z_line, op != OP_EVICT, 2);
+
+      // a's reserved entry
+      hold_snoops(other, 1'b1);
+      snoops_before = other == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+      reserve       = send(agent, OP_WRITE_UNIQUE, p_line, 4);
+      wait_snoop(other, snoops_before, 500);
+
+      // Q and Z take entries 0 and 1, or 2 and 3 behind two held reads. The
+      // two are on different ports, because acknowledges leave in order, and
+      // one after the other, because the intake orders the ports freely.
+      held.delete();
+      for (int i = 0; i < (entry < 2 ? 2 : 0); i++) begin
+        held.push_back(send(i == 0 ? agent : other, OP_READ_ONCE, make_line(i, 8'hC8, 70 + other), 200 + i));
+        held[i].hold_ack = 1'b1;
+        wait_txn(held[i], 2000);
+      end
+      hold_snoops(agent, 1'b1);
+      snoops_before = agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+      q_read        = send(other, OP_READ_ONCE, q_line, 1);
+      wait_snoop(agent, snoops_before, 500);
+      z_read = send(other, OP_READ_SHARED, z_line, 2);
+      while (!z_read.accepted)
+        @(negedge clk);
+      clocks(20);
+
+      // entry e made the lowest free one
+      if (entry < 2) begin
+        @(negedge clk);
+        held[entry].hold_ack = 1'b0;
+        clocks(10);
+      end else begin
+        // fabric reads, which every revision admits down to the last entry
+        for (int i = 2; i < entry; i++) begin
+          held.push_back(send(FB, OP_READ_ONCE, make_line(i % 4, 8'hC8 + i / 4, 70 + other), 200 + i));
+          held[held.size() - 1].hold_ack = 1'b1;
+          wait_txn(held[held.size() - 1], 2000);
+        end
+      end
+      busy = entry < 2 ? 3 : entry;
+      reg_read(REG_TRACKER_STATUS, status);
+      if (int'(status[23:16]) != GENERAL_FREE - busy || int'(status[7:0]) != busy + 1)
+        tb_error($sformatf("TRACKER_STATUS %h before the copyback for entry %0d, expected %0d general entries and one reserved entry in use",
+                           status, entry, busy));
+
+      // the copyback, with the snoop of Q still held
+      copyback = send(agent, op, z_line, 3);
+      count    = 0;
+      while (!copyback.done && count < HOLD) begin
+        @(negedge clk);
+        count++;
+      end
+      ahead = copyback.done;
+      if (!ahead)
+        tb_error($sformatf("%s (entry %0d) not answered %0d cycles after it was sent with the snoop of line %h held, though it waits right behind %s, whose snoop of the %s cannot issue",
+                           copyback.describe(), entry, HOLD, q_line, z_read.describe(), agent_name(agent)));
+      hold_snoops(agent, 1'b0);
+      wait_txn(q_read, 2000);
+      wait_txn(z_read, 2000);
+      wait_txn(copyback, 2000);
+      if (ahead && op != OP_WRITE_CLEAN && z_read.snoops() != 0)
+        tb_error($sformatf("%s snooped the %s after %s went ahead of it", z_read.describe(), agent_name(agent),
+                           copyback.describe()));
+      if (ahead && z_read.done && z_read.t_done < copyback.t_done)
+        tb_error($sformatf("%s answered at cycle %0d, before %s at cycle %0d, which went ahead of it",
+                           z_read.describe(), z_read.t_done, copyback.describe(), copyback.t_done));
+      @(negedge clk);
+      hold_snoops(other, 1'b0);
+      foreach (held[i])
+        held[i].hold_ack = 1'b0;
+      wait_txn(reserve, 2000);
+      wait_idle(2000);
+    end
+  endtask
+
+  task automatic test_overtake_general();
+    overtake_general_cases();
     check_end(1'b1);
   endtask
 

@@ -1075,9 +1075,11 @@ module rosefinch_ha_tb;
       "aw_pass_same_line": test_aw_pass_same_line();
       "awdomain_copyback": test_awdomain_copyback();
       "aw_reserve_hang": test_aw_reserve_hang();
+      "aw_reserve_hang_fabric": test_aw_reserve_hang_fabric();
       "aw_write_hang": test_aw_write_hang();
       "evict_after_overtake": test_evict_after_overtake();
       "absorbed_behind_read": test_absorbed_behind_read();
+      "overtake_general": test_overtake_general();
       "mem_reset_entries": test_mem_reset_entries();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase

@@ -154,8 +154,9 @@ Open, listed in signoff/pending or below:
   buffer to its registers.
 - Review rows V-1 to V-3 (serious) from the review of the changed AW
   ordering rule are open. Row V-4 is partly fixed: `aw_reserve_hang` and
-  `aw_write_hang` complete at 24 and at 48 entries and
-  `evict_after_overtake` passes. A WriteUnique, WriteLineUnique or
+  `aw_write_hang` complete at 24 and at 48 entries, and
+  `aw_reserve_hang_fabric`, `overtake_general` and
+  `evict_after_overtake` pass. A WriteUnique, WriteLineUnique or
   WriteNoSnoop that waits in its line's order behind a request that
   snoops its own agent, a copyback behind more than one request of its
   line and an absorbed copyback can still stop AW (found by reasoning, no
@@ -163,12 +164,10 @@ Open, listed in signoff/pending or below:
   no bounded fix in the block while the hold rule of interface section 10
   stands (design review, row V-4). Row B-4 is closed by interface
   section 9, which lets a read return either the snoop's data or a later
-  copyback's, but the reference model still accepts only the snoop's
-  data, so `test=random` fails at seeds 7, 11, 24, 53 and 80 of 1 to 80
-  on this RTL, each time on a ReadOnce with a copyback that reached AW
-  after its agent had answered the snoop (seeds 7, 11 and 73 on the RTL
-  of 21d8e05). `aw_held_hang` sends traffic that the issue rule forbids
-  and still hangs (`make -C tb expect-fail`).
+  copyback's, and the reference model accepts both, so `test=random`
+  passes at seeds 1 to 80 (-O0 build of the bench). `aw_held_hang` sends
+  traffic that the issue rule forbids and still hangs (`make -C tb
+  expect-fail`).
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
   the worst from the cluster port's AR registers into the tracker +11.0
@@ -183,16 +182,18 @@ Open, listed in signoff/pending or below:
   models to budgeting with flat timing of the netlist and SPEF for the
   top's sign-off. The abstract was not read by a top-level router, and
   the netlists were not simulated or compared by LVS.
-- On the RTL of this commit 7 of the 30 mutants survive (76.7%, bar 85%,
+- On the RTL of this commit 6 of the 30 mutants survive (80%, bar 85%,
   signoff/pending, function run of mend-2): 6, 22, 7 and 23 as before
-  (numbered 6, 19, 7 and 20 below), 14 and 20 (the overtaking check's
-  second look for one entry, its agent bit and its absorbed term) and 21
-  (the eviction pass of an eviction entry, which never makes a lookup, so
-  no input reaches it). 14 and 20 need a better test. Of the 20
-  control-logic mutants 17 are caught. The cases `absorbed_behind_read`
-  and `mem_reset_entries` were added for two survivors of the previous
-  draw, an absorbed copyback that must stay behind its request and the
-  write cut of each general entry.
+  (numbered 6, 19, 7 and 20 below), 14 (the overtaking check's second
+  look at the fabric's bit, in the cluster's AW reserve entry, which only
+  cluster writes take) and 21 (the eviction pass of an eviction entry,
+  which never makes a lookup). No input reaches 14 or 21. Of the 20
+  control-logic mutants 17 are caught. The cases `absorbed_behind_read`,
+  `mem_reset_entries`, `aw_reserve_hang_fabric` and `overtake_general`
+  were added for survivors of this draw and the previous one: an absorbed
+  copyback that stays behind its request, the write cut of each general
+  entry, and the overtaking of a copyback of either agent in either
+  reserve and in each general entry.
 - Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
