@@ -445,6 +445,15 @@ clock tree exists. The records that decided something follow the table.
      - 94,997 synthesized cells, 25,197.1 um2, 46.85% starting
        utilization (mend_2.rst)
 
+   * - ``int-4``
+     - ``make final`` of commit a62b26c, the mended RTL; fix stage not run
+     - -116.2 (func, SS, flow report)
+     - -13,609
+     - +2.7 (SS), -22.5 (FF)
+     - 0 (global route)
+     - 0 router violations (117 minutes on 10 threads)
+     - 94,997 synthesized cells (mend_2.rst, section 3)
+
    * - ``int-3``
      - ``make fix`` of commit 2efa9d8 on a new machine; the final database
        of the flow, fix stage running at the record
@@ -574,4 +583,4 @@ Records:
 - mend_1.rst: the port mends through placement (mend-1), and revision A's
   flow rebuilt on a new machine (int-3)
 - mend_2.rst: copybacks ahead of writes and evictions, through placement
-  (mend-2)
+  (mend-2), and the mended RTL routed (int-4)

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. mend_2.rst  Copybacks ahead of writes and evictions, through placement
+.. mend_2.rst  Copybacks ahead of writes and evictions, placed and routed
 .. ============================================================================
 
-==============================================================
-Run mend-2: copybacks ahead of writes and evictions, placement
-==============================================================
+========================================================================
+Runs mend-2 and int-4: copybacks ahead of writes and evictions, laid out
+========================================================================
 
 1 Faults and cases
 ==================
@@ -153,5 +153,38 @@ placement check reads -2.8 ps in the flow mode, against -0.6 ps for
 mend-1, and the func and shift modes are clean. The floorplan check
 passes with 46.85% and 16 chains of 132 to 1,489 flops.
 
-Not run: clock tree, routing and sign-off of this RTL. The figures in the
-README's targets table for those stages are of the RTL before the mends.
+Section 3 gives the route of this RTL. Its fix stage, the ECOs and the
+sign-off runs were not made, and the figures in the README's targets
+table for those stages are of the RTL before the mends.
+
+3 Route of the mended RTL (int-4)
+=================================
+
+Run int-4 is ``make final`` of commit a62b26c in the working checkout, 8
+threads for the flow and 10 for the detailed router, started right after
+the commit. It is the flow's final database of the mended RTL before the
+fix stage, and the fix stage, the ECOs and the sign-off runs were not made
+on it. The flow recorded the digest of its files, so ``make reuse`` on a
+new checkout of this RTL and flow keeps these results.
+
+=======================================  ====================  ====================
+Figure                                   int-3 (2efa9d8)       int-4 (a62b26c)
+=======================================  ====================  ====================
+Synthesis to the final database          3 h 08 min            2 h 46 min
+Detailed route                           125 min, 10 threads   117 min, 10 threads
+Global-route overflow                    0                     0
+Router violations                        0                     0
+Setup at SS                              -73.8 ps              -116.2 ps
+Setup endpoints failing                  491                   436
+Setup TNS at SS                          -10,870.9 ps          -13,609.0 ps
+Hold at SS, FF                           -26.5 ps, -23.4 ps    +2.7 ps, -22.5 ps
+=======================================  ====================  ====================
+
+The figures are the flow's final report. The worst setup paths run from
+the data buffer's row register into the write masks of its 128x64 macros
+(``u_databuf.write_row_q[1]`` to ``u_databuf.u_ram3.u_macro/wmask_in[15]``,
+-116.2 ps, and the other three macros' masks down to -86.6 ps). No
+tracker path is among the 40 worst. The fix stage closed int-2's -77.4 ps,
+but it has not been run on int-4, so whether it closes these paths is not
+known. The routed picture is runs/routed_int4.png (flow/layout_picture.py
+on the final database).

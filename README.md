@@ -43,10 +43,13 @@ memory reset before then gives SLVERR. A copyback waiting behind a read
 or a write whose snoop of the copyback's own agent cannot issue goes ahead
 of that request, and a copyback of a line under eviction goes ahead of the
 eviction while the eviction has not snooped its agent (review row V-4).
-The mends have been taken through placement only (run mend-2,
-runs/mend_2.rst): every routed and sign-off figure in this file is of the
-RTL before them, and the three databases are rebuilt from this commit by
-`make signoff`, which has not been run on it.
+The mended RTL has been taken to the flow's final database before the
+fix stage (run int-4, runs/mend_2.rst: no router violation, -116.2 ps
+setup at SS on the data buffer's write masks). Every signed-off figure in
+this file is of the RTL before the mends, and the three databases are
+rebuilt from this commit by `make signoff`, which has not been run on it.
+Where the build area of int-4 is kept, `make reuse` followed by `make
+signoff` starts at the fix stage.
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
