@@ -183,8 +183,11 @@ Hold at SS, FF                           -26.5 ps, -23.4 ps    +2.7 ps, -22.5 ps
 The figures are the flow's final report. The worst setup paths run from
 the data buffer's row register into the write masks of its 128x64 macros
 (``u_databuf.write_row_q[1]`` to ``u_databuf.u_ram3.u_macro/wmask_in[15]``,
--116.2 ps, and the other three macros' masks down to -86.6 ps). No
-tracker path is among the 40 worst. The fix stage closed int-2's -77.4 ps,
+-116.2 ps, and the other three macros' masks down to -86.6 ps). On the
+worst path the launch register's clock arrives at 512.1 ps and the
+macro's ``wclk`` at 370.9 ps, so 141 ps of the path is clock skew, and a
+BUFx3 that drives 12 loads on a long net adds 216.5 ps. No tracker path
+is among the 40 worst. The fix stage closed int-2's -77.4 ps,
 but it has not been run on int-4, so whether it closes these paths is not
 known. The routed picture is runs/routed_int4.png (flow/layout_picture.py
 on the final database).
