@@ -297,29 +297,37 @@ The following table lists the findings.
        followed and no ID is reused (found by the review of the changed
        rule, refining a case noted when B-2 was fixed).
      - serious
-     - Partly fixed. A copyback that waits right behind a request of the
-       other agent, read, dataless or write, whose snoop of the copyback's
-       agent cannot issue goes ahead of that request (specification,
-       section 8). A copyback of a line under eviction completes ahead of
-       the eviction while the eviction has not snooped its agent
-       (specification, section 9). In these shapes a held snoop response
-       no longer keeps copybacks in the AW reserve. Open, found by
-       reasoning and not tested: a WriteUnique, WriteLineUnique or
-       WriteNoSnoop that waits in its line's order behind a request that
-       snoops its own agent, a copyback behind more than one request of
-       its line, and a copyback that an earlier snoop absorbed, can still
-       hold the AW reserve while both skid slots
-       hold writes that wait for the general pool. A write that waits for
-       a snoop that the other agent holds has no bounded fix in the block
-       while the hold rule stands. Where each agent holds a snoop response
-       for a WriteBack behind more writes than the block can take, and
-       each of those writes needs a snoop of the other agent, no write can
+     - Partly fixed. A write that waits right behind a request of the
+       other agent, read, dataless or write, whose snoop of the write's
+       agent cannot issue goes ahead of that request, and so does a
+       copyback that an earlier snoop absorbed (specification, section 8).
+       A write of a line under eviction completes ahead of the eviction
+       while the eviction has not snooped the agents concerned
+       (specification, section 9). An eviction's snoop of both agents
+       enters the tracker's snoop output register only while both ports
+       are free, so it no longer holds every other snoop command while
+       one agent holds a response. In these shapes a held snoop response
+       no longer keeps writes in the AW reserve. Open, found by reasoning
+       and not tested: a write behind more than one request of its line
+       (the requests between are ReadNoSnoop or WriteNoSnoop traffic,
+       since each agent keeps one coherent transaction per line), and a
+       write behind an eviction whose snoop of the write's agent has been
+       issued and is answered after the held one, can still hold the AW
+       reserve while both skid slots hold writes that wait for the
+       general pool. Under snoop traffic that keeps one port or the other
+       busy at every cycle, an eviction's snoop of both agents can wait
+       without bound. A write that waits for a snoop that
+       the other agent holds has no bounded fix in the block while the
+       hold rule stands. Where each agent holds a snoop response for a
+       WriteBack behind more writes than the block can take, and each of
+       those writes needs a snoop of the other agent, no write can
        complete whatever the block's buffers hold.
      - bench cases ``aw_reserve_hang`` and ``aw_write_hang`` at 24
        entries and at 48 entries with 42 lines (``make -C tb one
-       TEST=aw_write_hang ENTRIES=48``), inside the ``order`` run, and
-       ``evict_after_overtake`` inside the ``evict`` run. Each fails on
-       the RTL without its change
+       TEST=aw_write_hang ENTRIES=48``), inside the ``order`` run,
+       ``evict_after_overtake`` inside the ``evict`` run, and
+       ``absorbed_overtake_hang`` and ``write_overtake_hang`` at both
+       sizes. Each fails on the RTL without its change
 
    * - V-5
      - The ID check's result selects the AW request whose line feeds the

@@ -236,12 +236,18 @@ still open, so the rules may change. V-1 is a hang of an agent under the
 hold rule, V-2 an absorbed copyback that overtakes an older WriteNoSnoop of
 its line and ID, and V-3 the lack of evidence that the cluster's L2 meets
 the second rule. V-4 is a hang of AW with every rule followed. Its cases
-of a copyback right behind a request or an eviction of its line are fixed.
-AW can still stop behind a WriteUnique, WriteLineUnique or WriteNoSnoop
-that waits in its line's order for a snoop of its own agent, behind a
-copyback with more than one request ahead of it in its line's order or
-already absorbed, and behind writes that wait for snoops that the other
-agent holds.
+of a write right behind a request or an eviction of its line are fixed.
+AW can still stop behind a write with more than one request ahead of it
+in its line's order, behind a write that waits for an eviction whose snoop
+of the write's agent has been issued, and behind writes that wait for
+snoops that the other agent holds.
+
+An agent can receive a CleanInvalid for a line whose ReadClean,
+ReadNotSharedDirty, ReadShared, ReadUnique, CleanUnique or MakeUnique it
+has outstanding, before any R beat of that request, where the other
+agent's WriteNoSnoop, WriteUnique or WriteLineUnique of the line went
+ahead of it (specification, section 8). ACE agents answer such a snoop
+from their cache's state.
 
 The interrupt status bits for SLVERR responses show requests that
 completed with an error, which includes every unsupported request.

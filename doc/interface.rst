@@ -285,14 +285,14 @@ held write whenever its own ID is not outstanding, and where both writes
 are in one line it is ordered ahead of the held write. The AW skid buffer
 has two slots. The agents keep at most one write held by this rule ahead of
 a WriteBack or WriteClean (section 10), so such a write no longer keeps a
-copyback that a snoop waits for off AW. A copyback right behind a request
-or an eviction of its line also never waits in the tracker for a snoop of
-its own agent that an earlier snoop of that agent holds back
-(specification, sections 8 and 9). AW can still stop when a write other
-than a copyback, a copyback behind more than one request of its line, or
-an absorbed copyback holds the port's reserved entry while it waits for a
-snoop and both slots hold writes that wait for a general entry (design
-review, row V-4).
+copyback that a snoop waits for off AW. A write right behind a request of
+its line, or behind an eviction that has issued no snoop command, also
+never waits in the tracker for a snoop of its own agent that an earlier
+snoop of that agent holds back (specification, sections 8 and 9). AW can
+still stop when a write behind more than one request of its line, a write
+behind an eviction whose snoop has been issued, or a write that waits for
+a snoop of the other agent holds the port's reserved entry and both slots
+hold writes that wait for a general entry (design review, row V-4).
 
 Responses with the same ID on one channel therefore come in request order,
 and responses with different IDs come in any order. AR and AW have separate
@@ -545,8 +545,16 @@ the other, each complete before the next begins, in the order given.
      - Serialized in a free order. The read returns the line either wholly
        before or wholly after the write, never a mix.
    * - Several waiting requests to one line
-     - Served in arrival order. A retiring request passes the line to the
-       oldest waiter, including one that arrived in the retiring cycle.
+     - Served in arrival order, except as the next row gives. A retiring
+       request passes the line to the oldest waiter, including one that
+       arrived in the retiring cycle.
+   * - Write of X from agent *a* right behind the other agent's request
+       for X whose snoop of *a* cannot issue
+     - Serialized with the write first (specification, section 8). Where
+       the request is a read or dataless request that sets the other
+       agent's presence bit, that agent can receive a CleanInvalid for X
+       from a WriteNoSnoop, WriteUnique or WriteLineUnique while its own
+       request for X is open, and answers it from its cache's state.
    * - WriteBack or WriteClean of X from agent *a* ahead of the other
        agent's request for X
      - The write completes first and writes memory. The request then finds
@@ -568,15 +576,19 @@ the other, each complete before the next begins, in the order given.
      - A request allocated after the eviction waits behind it. A request
        allocated before but not yet looked up replays until the eviction
        has finished. A request already decided completes before the
-       eviction snoops. A WriteBack, WriteClean or Evict of Y is the
-       exception, as the next row gives. In every order Y's latest data is
+       eviction snoops. A write of Y is the exception, as the next row
+       gives. In every order Y's latest data is
        in memory or in the responding agent, and requests after the
        eviction find Y absent.
-   * - Eviction of Y racing *a*'s WriteBack, WriteClean or Evict of Y
+   * - Eviction of Y racing *a*'s write of Y
      - A copyback whose lookup comes before the eviction's snoop of *a* is
        issued completes first and writes memory where *a* was present in
        the victim. After a WriteBack or an Evict the eviction does not
-       snoop *a*. A copyback still held in *a*'s AW skid buffer or waiting
+       snoop *a*. A WriteNoSnoop, WriteUnique or WriteLineUnique whose
+       lookup comes before the eviction issues a snoop completes first,
+       and the eviction then does not snoop the other agent, unless the
+       write went ahead of a request of that agent that sets its presence
+       bit. A copyback still held in *a*'s AW skid buffer or waiting
        in the tracker when *a* answers the eviction's CleanInvalid is
        absorbed as for a snoop racing a WriteBack, and the CleanInvalid
        takes the write's data.

@@ -133,15 +133,31 @@ that needs a victim while the slot is busy also replays. The eviction waits
 for an entry of the victim line whose lookup was decided before the victim
 was chosen to retire, and for no other.
 
-The lookup result carries the slot match as a flag of its own. A
-WriteBack, WriteClean or Evict whose result has the flag set goes ahead of
-the eviction where the eviction's entry still waits to snoop or its
-two-agent command still waits in the snoop output register. It then takes
-its agent's bit out of the entry's snoop set or out of the waiting command.
-An eviction entry whose snoop could be picked in that cycle is left as it
-is, and the copyback looks up again, so the bit never changes under a
-command that is leaving. A copyback that finds the eviction's snoop issued
-replays as any other lookup.
+The lookup result carries the slot match as a flag of its own. A write
+whose result has the flag set goes ahead of the eviction where the
+eviction's entry still waits to snoop. A WriteBack or an Evict then takes
+its agent's bit out of the entry's snoop set. A WriteNoSnoop, WriteUnique
+or WriteLineUnique decides on the victim's directory entry in place of the
+row's and takes the other agent's bit out, unless it went ahead of a
+request that sets that agent's presence bit. An eviction entry whose snoop could be picked in that
+cycle is left as it is, and the write looks up again, so the bit never
+changes under a command that is leaving. A write that finds the
+eviction's snoop issued replays as any other lookup.
+
+A snoop command enters the tracker's output register only while every
+port that it names is free. A command that waited there for a port held
+by a slow response would stop every other snoop, and an agent may hold a
+response until a write further back on its AW channel is accepted.
+
+A write that waits right behind a request whose snoop of the write's agent
+cannot issue leaves the chain and looks up first. The request takes the
+write's place in the chain and keeps its own decision, but its snoop,
+memory access and response wait until the write retires. The write keeps
+the request's index in its successor field, and its retirement releases
+the request. A WriteNoSnoop, WriteUnique or WriteLineUnique that goes
+ahead of a request that sets its own agent's presence bit shows the bank a
+ReadOnce, so the directory keeps the request's update. A write that went ahead is never a chain's tail and has no
+successor, which marks it at retirement.
 
 The eviction entry stays out of its line's chain, and the hazard check
 ignores eviction entries. The slot comparison alone holds later requests to

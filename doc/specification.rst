@@ -241,11 +241,11 @@ each port. At 24 entries the flow synthesis of run ``timing-place-3``
 gave 91,944 cells (twelve macros included) and 12,380 um2 of standard
 cells, against 86,074 cells and 11,477 um2 for the RTL of commit 0e8b338,
 so the fix costs about 6,000 cells and 900 um2. The port mends of the
-staged-write queue (section 11), of copybacks that overtake a request
-(section 8) and of copybacks ahead of an eviction (section 9) take the
-flow synthesis from 90,009 cells and 24,757.5 um2 to 94,997 cells and
-25,197.1 um2, macros included, and the starting utilization at placement
-to 46.85% in the fixed outline (run mend-2).
+staged-write queue (section 11), of writes that overtake a request
+(section 8) and of writes ahead of an eviction (section 9) take the flow
+synthesis from 90,009 cells and 24,757.5 um2 to 95,041 cells and
+25,204.2 um2, macros included, and the starting utilization at placement
+to 46.87% in the fixed outline (run int-6).
 
 The following table lists the units with the plan's first estimate of
 their cells.
@@ -477,19 +477,30 @@ lost a race with a snoop from the other agent's request. Clearing the unique
 bit there would be wrong, because the other agent may now hold the line
 unique (a counterexample of the messages model).
 
-A WriteBack, WriteClean or Evict of agent *a* that waits in its line's order
-right behind a request of the other agent, read, dataless or write, goes
-ahead of that request when the request's snoop of *a* cannot issue because
-another snoop of *a* is outstanding. Agent *a* may hold that other snoop's
-response for a write further back on its AW channel (interface section
-10), and that write can need the copyback's tracker entry. The copyback
-makes its lookup and writes its data, also where the request has already
-cleared *a*'s presence bit. After a WriteBack or an Evict the request no
-longer snoops *a*, and a read takes the line from memory. After a
-WriteClean it snoops *a* as before. The request's snoop, memory access and
-response wait until the copyback has retired, so the request completes as
-if it had arrived second. A copyback that a snoop has already absorbed
-stays behind the request.
+A write of agent *a* that waits in its line's order right behind a request
+of the other agent *o*, read, dataless or write, goes ahead of that request
+when the request's snoop of *a* cannot issue because another snoop of *a*
+is outstanding. Agent *a* may hold that other snoop's response for a write
+further back on its AW channel (interface section 10), and that write can
+need the first write's tracker entry. The request's snoop, memory access
+and response wait until the write has retired, so the request completes as
+if it had arrived second.
+
+A WriteBack, WriteClean or Evict that goes ahead makes its lookup and
+writes its data, also where the request has already cleared *a*'s
+presence bit. One that a snoop has already absorbed writes nothing more.
+After a WriteBack or an Evict the request no longer snoops *a*, and a read
+takes the line from memory. After a WriteClean it snoops *a* as before.
+
+A WriteNoSnoop, WriteUnique or WriteLineUnique that goes ahead of a
+request that sets ``P_o`` (ReadClean, ReadNotSharedDirty, ReadShared,
+ReadUnique, CleanUnique or MakeUnique) leaves the directory as the
+request's lookup set it, because that update is also the outcome of the
+two in the new order. It still snoops *o* where ``P_o`` is set, so *o* can
+receive a CleanInvalid for a line that its own request has not yet
+returned, and answers it from its cache's state. Ahead of any other
+request it makes the update of the table. The request then snoops *a* as
+before.
 
 An agent with its own WriteBack or WriteClean of a line in progress answers
 a snoop to that line without passing dirty. A snoop of agent *a* for line
@@ -538,23 +549,33 @@ A WriteBack, WriteClean or Evict of the victim line does not replay while
 the eviction's snoop of its agent has not been issued. It completes at
 once, once the eviction holds its entry. It writes its data to memory
 where its agent was present in the victim or where it overtook a request
-(section 8). After a WriteBack or an Evict the eviction no longer snoops
-that agent. Otherwise a copyback would hold its entry while the eviction's
-snoop of the same agent waits behind a snoop response that the agent holds
-for a write further back on AW. A copyback that the eviction's snoop has
-absorbed, or that looks up after that snoop was issued, replays as above.
+(section 8), unless an earlier snoop has absorbed it. After a WriteBack or
+an Evict the eviction no longer snoops that agent. Otherwise a copyback
+would hold its entry while the eviction's snoop of the same agent waits
+behind a snoop response that the agent holds for a write further back on
+AW. A copyback that the eviction's snoop has absorbed, or that looks up
+after that snoop was issued, replays as above.
+
+A WriteNoSnoop, WriteUnique or WriteLineUnique of the victim line goes
+ahead of the eviction likewise while the eviction has issued no snoop
+command. It snoops the other agent where the victim's entry has that agent
+present, and the eviction then no longer snoops that agent. Where the write
+went ahead of a request that sets the other agent's presence bit (section
+8), the eviction keeps that agent in its snoops, because it waits for that
+request, which can still give the agent the line.
 
 The eviction reserve is apart from the general pool and is never counted
 as free for external requests. Each port also keeps one entry that only its
 AW requests may use (``AW_RESERVE``), so reads alone cannot keep writes
-out of the tracker. A copyback right behind a request or an eviction of
-its line never holds the reserve while it waits for a snoop of its own
-agent that another snoop of that agent holds back (section 8). A write
-other than a copyback, a copyback behind more than one request of its
-line, or an absorbed copyback can still hold it while it waits for a snoop
-(design review, row V-4). The general pool
-therefore has ``TRACKER_ENTRIES`` - 4 - 2 entries, 18 at the default size. Reads use only the general pool, and an
-AW request may also use its port's reserved entry.
+out of the tracker. A write right behind a request of its line, or behind
+an eviction that has issued no snoop command, never holds the reserve while
+it waits for a snoop of its own agent that another snoop of that agent
+holds back (section 8). A write behind more than one request of its line,
+a write behind an eviction whose snoop has been issued, and a write that
+waits for a snoop of the other agent can still hold it (design review, row
+V-4). The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2 entries,
+18 at the default size. Reads use only the general pool, and an AW request
+may also use its port's reserved entry.
 
 Each pool allocates its lowest-numbered free entry. An entry that retires
 is free from the next cycle on. An AW request takes its port's reserved

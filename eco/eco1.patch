@@ -66,7 +66,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        txn.hold_ack = 1'b1;
        held.push_back(txn);
      end
-@@ -291,31 +302,43 @@
+@@ -293,31 +304,43 @@
    // ID order with most of the AR ID table busy
    // ==========================================================================
  
@@ -119,7 +119,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
          foreach (stuck[i])
            wait_txn(stuck[i], 3000);
          wait_txn(again, 3000);
-@@ -753,13 +776,24 @@
+@@ -755,13 +778,24 @@
      ha_txn other;
      line_t line;
      for (int k = 0; k < 18; k++) begin
@@ -149,7 +149,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        wait_txn(write, 2000);
        wait_txn(other, 2000);
        release_entries(held);
-@@ -795,13 +829,14 @@
+@@ -797,13 +831,14 @@
        release_reserve(reserve);
        wait_idle(3000);
  
@@ -168,7 +168,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        release_pair(write, other, 1);
        wait_txn(write, 2000);
        wait_txn(other, 2000);
-@@ -850,7 +885,8 @@
+@@ -852,7 +887,8 @@
        u_mem.force_wd_ready = 0;
        wait_txn(older, 2000);
        clocks(20);
@@ -178,7 +178,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
        clocks(40);
        u_mem.force_wd_ready = -1;
        wait_txn(write, 2000);
-@@ -1053,6 +1089,7 @@
+@@ -1061,6 +1097,7 @@
  
      entry_sweep_races();
      entry_sweep_drain();
@@ -186,7 +186,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
  
      // an eviction against requests to its victim line
      evictions_allowed = 1'b1;
-@@ -2535,6 +2572,157 @@
+@@ -2867,6 +2904,157 @@
      check_end(1'b1);
    endtask
  

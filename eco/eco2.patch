@@ -139,7 +139,7 @@ diff -ruN a/rtl/ha_csr.sv b/rtl/ha_csr.sv
 diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
 --- a/tb/ha_tb_tests.svh
 +++ b/tb/ha_tb_tests.svh
-@@ -1376,12 +1376,19 @@
+@@ -1384,12 +1384,19 @@
      reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd0, "PARITY_COUNT snoops_before the next lookup");
      taint(owned);
  
@@ -160,7 +160,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
  
      // later lookups in the set: still snooped, not counted again
      txn = send(CL, OP_READ_ONCE, shared_line, 3);
-@@ -1396,12 +1403,14 @@
+@@ -1404,12 +1411,14 @@
        tb_error("lookup of an absent line in a set with a parity error did not snoop the fabric");
      wait_idle(2000);
      reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after later lookups");
@@ -175,7 +175,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      check_end(1'b1);
    endtask
  
-@@ -2623,7 +2632,7 @@
+@@ -2955,7 +2964,7 @@
      free = int'(status[23:16]);
      if (status[7:0] != 0 || free != GENERAL_FREE)
        tb_error($sformatf("TRACKER_STATUS %h when idle", status));
@@ -184,7 +184,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      for (int b = 0; b < 4; b++)
        reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
  
-@@ -2967,3 +2976,94 @@
+@@ -3299,3 +3308,94 @@
      snoop_answer[FB] = ANSWER_RANDOM;
      wait_idle(5000);
    endtask
@@ -291,7 +291,7 @@ diff -ruN a/tb/rosefinch_ha_tb.sv b/tb/rosefinch_ha_tb.sv
  
        // sticky status of the error responses the agents saw, and the interrupt
        reg_expect(REG_IRQ_STATUS, {30'd0, slverr_seen[FB] != 0, slverr_seen[CL] != 0}, "IRQ_STATUS");
-@@ -1081,6 +1081,7 @@
+@@ -1083,6 +1083,7 @@
        "absorbed_behind_read": test_absorbed_behind_read();
        "overtake_general": test_overtake_general();
        "mem_reset_entries": test_mem_reset_entries();

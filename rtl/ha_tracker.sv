@@ -234,6 +234,7 @@ module ha_tracker
   vector_t                        data_wait;
   vector_t                        order_wait;
   vector_t                        handed;
+  vector_t                        plain;
   vector_t                        memory_busy;
   vector_t                        pending_write_data;
   vector_t                        pending_read;
@@ -437,8 +438,11 @@ module ha_tracker
   op_e                 wake_out_op;
   logic                wake_out_agent;
   logic [PTR_W-1:0]    wake_out_ptr;
+  logic                wake_out_plain;
   logic                wake_fire;
 
+  op_e                 lookup_op;
+  logic                lookup_plain;
   logic [LINE_W-1:0]   lookup_line;
   logic [PTR_W-1:0]    lookup_ptr;
   logic                stage2_valid;
@@ -447,12 +451,14 @@ module ha_tracker
   logic [PTR_W-1:0]    stage2_ptr;
   op_e                 stage2_op;
   logic                stage2_agent;
+  logic                stage2_plain;
   logic                stage3_valid;
   logic [ENTRY_W-1:0]  stage3_entry;
   logic [LINE_W-1:0]   stage3_line;
   logic [PTR_W-1:0]    stage3_ptr;
   op_e                 stage3_op;
   logic                stage3_agent;
+  logic                stage3_plain;
 
   assign wake_fire = wake_out_valid && wake_ready;
 
@@ -463,16 +469,21 @@ module ha_tracker
       lookup.valid <= lookup_issue || (alloc_valid && alloc_wake);
   end
 
+  // A WriteUnique that keeps the directory shows the bank a ReadOnce
   always_ff @(posedge clk) begin
     if (alloc_wake) begin
       lookup.entry <= alloc_wake_entry;
-      lookup.op    <= wake_out_op;
+      lookup.op    <= wake_out_plain ? OP_READ_ONCE : wake_out_op;
+      lookup_op    <= wake_out_op;
+      lookup_plain <= wake_out_plain;
       lookup.agent <= wake_out_agent;
       lookup_line  <= wake_out_line;
       lookup_ptr   <= wake_out_ptr;
     end else begin
       lookup.entry <= alloc_index;
       lookup.op    <= alloc_req.op;
+      lookup_op    <= alloc_req.op;
+      lookup_plain <= 1'b0;
       lookup.agent <= alloc_agent;
       lookup_line  <= alloc_req.line;
       lookup_ptr   <= alloc_write ? alloc_req.ptr : general_ptr;
@@ -497,13 +508,15 @@ module ha_tracker
     stage2_entry <= lookup.entry;
     stage2_line  <= lookup_line;
     stage2_ptr   <= lookup_ptr;
-    stage2_op    <= lookup.op;
+    stage2_op    <= lookup_op;
     stage2_agent <= lookup.agent;
+    stage2_plain <= lookup_plain;
     stage3_entry <= stage2_entry;
     stage3_line  <= stage2_line;
     stage3_ptr   <= stage2_ptr;
     stage3_op    <= stage2_op;
     stage3_agent <= stage2_agent;
+    stage3_plain <= stage2_plain;
   end
 
   // ==========================================================================
@@ -513,6 +526,7 @@ module ha_tracker
   lookup_result_t      result;
   dir_action_t         action;
   logic                snoop_needed;
+  logic                victim_pass;
   entry_state_e        decide_state;
   logic                decide_write;
   logic                decide_fast;
@@ -525,7 +539,9 @@ module ha_tracker
         result = result | lookup_result[b];
   end
 
-  assign action       = dir_action(stage3_op, stage3_agent, result.hit, result.forced, result.state);
+  // a WriteUnique that goes ahead of its line's eviction decides on the victim's entry
+  assign action       = dir_action(stage3_op, stage3_agent, result.hit || victim_pass, result.forced,
+                                   victim_pass ? victim[stage3_line[1:0]].state : result.state);
   assign snoop_needed = action.snoop_cl || action.snoop_fb;
   assign result_hit   = result.valid ? decode(result.entry) : '0;
 
@@ -790,7 +806,7 @@ module ha_tracker
   assign absorb_entry = holder_pick;
 
   // ==========================================================================
-  // Copybacks past an eviction
+  // Writes past an eviction
   // ==========================================================================
 
   // A copyback whose lookup finds its line in the bank's eviction slot goes
@@ -801,12 +817,16 @@ module ha_tracker
   // Evict takes its agent out of the eviction's snoops. Waiting for the
   // eviction instead would hold the entry while the eviction's snoop of the
   // same agent waits behind a snoop answer that the agent holds for a write
-  // further back on AW.
+  // further back on AW. A WriteUnique goes ahead likewise, snoops the other
+  // agent where the victim's entry has it, and takes that agent out of the
+  // eviction's snoops. One that went ahead of a request that sets that
+  // agent's presence leaves it in, because the request can still give the
+  // agent the line.
   logic [1:0]   victim_bank;
   logic         victim_match;
   logic         victim_copyback;
+  logic         victim_write;
   logic         victim_live;
-  logic         victim_pass;
   logic         victim_present;
   logic         victim_wait;
   logic         victim_open;
@@ -816,19 +836,18 @@ module ha_tracker
   assign victim_bank     = stage3_line[1:0];
   assign victim_match    = result.valid && result.victim;
   assign victim_copyback = write_back(stage3_op) || (stage3_op == OP_EVICT);
-  assign victim_live     = victim_match && victim_copyback && |(result_hit & ~absorbed);
+  assign victim_write    = stage3_op == OP_WRITE_UNIQUE;
+  assign victim_live     = victim_match && (victim_copyback || victim_write);
   assign victim_pass     = victim_live && victim_open && !search_apply;
   assign victim_wait     = victim_live && !victim_pass &&
                            (victim[victim_bank].valid || search_apply || victim_leaving);
   assign victim_present  = stage3_agent ? victim[victim_bank].state.present_fb :
                                           victim[victim_bank].state.present_cl;
-  assign victim_clear    = (victim_pass && (stage3_op != OP_WRITE_CLEAN)) ?
-                           (stage3_agent ? 2'b10 : 2'b01) : 2'b00;
+  assign victim_clear    = !victim_pass                   ? 2'b00 :
+                           victim_write                   ? (stage3_plain ? 2'b00 : stage3_agent ? 2'b01 : 2'b10) :
+                           (stage3_op != OP_WRITE_CLEAN)  ? (stage3_agent ? 2'b10 : 2'b01) : 2'b00;
 
-  // An eviction whose snoop may be picked in this cycle is left alone. A
-  // snoop of both agents waits in the output register for both ports, and
-  // the copyback's agent can still be taken off it there.
-  logic    victim_out;
+  // An eviction whose snoop may be picked in this cycle is left alone.
   logic    victim_leaving;
   logic    snoop_out_valid;
   vector_t snoop_ready;
@@ -837,32 +856,28 @@ module ha_tracker
     victim_clear_hit = '0;
     victim_open      = 1'b0;
     victim_leaving   = 1'b0;
-    victim_out       = 1'b0;
     for (int i = EVICT_BASE; i < ENTRIES; i++) begin
       victim_clear_hit[i] = valid[i] && (line[i][1:0] == victim_bank);
       victim_open         = victim_open || (victim_clear_hit[i] &&
                                             ((state[i] == S_EVICT_WAIT) ||
                                              (state[i] == S_SNOOP && !snoop_ready[i])));
       victim_leaving      = victim_leaving || (victim_clear_hit[i] && snoop_ready[i]);
-      victim_out          = victim_out || (victim_clear_hit[i] && (snoop_cmd_entry == ENTRY_W'(i)));
     end
-    victim_out  = victim_out && snoop_out_valid && !snoop_cmd_ready && (snoop_cmd_agents == 2'b11);
-    victim_open = victim_open || victim_out;
   end
 
   // ==========================================================================
-  // Copyback overtaking
+  // Write overtaking
   // ==========================================================================
 
-  // A copyback chained right behind a request whose snoop of the
-  // copyback's agent waits for that agent's snoop port overtakes the
-  // request, read or write. The agent may hold the snoop on the port for a
-  // write further back on its AW channel, and that write can need the
-  // copyback's entry. The copyback leaves the chain and goes ahead, and the
-  // request's snoop, memory access and response wait until it has retired,
-  // so the request is served as if it came second. A scan register picks
-  // one waiting request a cycle, the next cycle checks its successor, and
-  // the one after applies the overtaking with admission closed, so that no
+  // A write chained right behind a request whose snoop of the write's
+  // agent waits for that agent's snoop port overtakes the request, read or
+  // write. The agent may hold the snoop on the port for a write further
+  // back on its AW channel, and that write can need the first write's
+  // entry. The write leaves the chain and goes ahead, and the request's
+  // snoop, memory access and response wait until it has retired, so the
+  // request is served as if it came second. A scan register picks one
+  // waiting request a cycle, the next cycle checks its successor, and the
+  // one after applies the overtaking with admission closed, so that no
   // request joins the chain while it is spliced. Each step starts from
   // registers.
   logic [1:0]         snoop_port_busy;
@@ -879,7 +894,10 @@ module ha_tracker
   logic [ENTRY_W-1:0] overtake_copyback;
   vector_t            overtake_copyback_hit;
   vector_t            overtake_ahead_hit;
-  logic               overtake_clean;
+  logic               overtake_keep;
+  logic               overtake_sets;
+  vector_t            sets_presence;
+  logic [ENTRY_W-1:0] overtake_ahead;
   logic [ENTRY_W-1:0] overtake_successor;
   logic               overtake_has_successor;
   logic               overtake_tail;
@@ -902,8 +920,8 @@ module ha_tracker
     end
   end
 
-  // A copyback that waits right behind the request: the request's snoop
-  // goes to the copyback's agent, and that agent's port is taken.
+  // A write that waits right behind the request: the request's snoop goes
+  // to the write's agent, and that agent's port is taken.
   function automatic logic overtake_ready(input vector_t ahead, input vector_t copyback);
     logic [1:0] ahead_agents;
     logic       ready;
@@ -914,8 +932,8 @@ module ha_tracker
         ahead_agents = ahead_agents | snoop_agents[i];
     for (int i = 0; i < EVICT_BASE; i++)
       if (copyback[i])
-        ready = (state[i] == S_CHAIN) && !absorbed[i] && (write_back(op[i]) || op[i] == OP_EVICT) &&
-                ahead_agents[agent[i]] && snoop_claimed[agent[i]];
+        ready = (state[i] == S_CHAIN) && op_is_write(op[i]) && ahead_agents[agent[i]] &&
+                snoop_claimed[agent[i]];
     return |(ahead & overtake_target) && ready;
   endfunction
 
@@ -943,16 +961,26 @@ module ha_tracker
     end
   end
 
+  // Where the request's lookup set its own agent's presence bit, that
+  // update also stands for the order in which a WriteUnique comes first,
+  // and the WriteUnique leaves the directory as it is. Otherwise the
+  // WriteUnique makes its own update.
+  always_comb
+    for (int i = 0; i < ENTRIES; i++)
+      sets_presence[i] = !op_is_write(op[i]) && (op[i] != OP_READ_ONCE);
+
   // apply: the same check on the registered pair, and the copyback's fields
   always_comb begin
     overtake_apply         = overtake_valid_q && overtake_ready(overtake_ahead_q, overtake_copyback_q);
-    overtake_clean         = 1'b0;
+    overtake_keep          = 1'b0;
+    overtake_ahead         = encode(overtake_ahead_q);
+    overtake_sets          = |(overtake_ahead_q & sets_presence);
     overtake_successor     = '0;
     overtake_has_successor = 1'b0;
     overtake_tail          = 1'b0;
     for (int i = 0; i < EVICT_BASE; i++) begin
       if (overtake_copyback_q[i]) begin
-        overtake_clean         = op[i] == OP_WRITE_CLEAN;
+        overtake_keep          = (op[i] != OP_WRITE_BACK) && (op[i] != OP_EVICT);
         overtake_successor     = successor[i];
         overtake_has_successor = has_successor[i];
         overtake_tail          = tail[i];
@@ -1003,16 +1031,17 @@ module ha_tracker
   logic [1:0]          line_search_mask;
   logic                line_write_data;
   logic                line_read;
+  logic                line_plain;
 
   assign wake_open   = !wake_out_valid;
   assign snoop_open  = !snoop_out_valid || snoop_cmd_ready;
   assign memory_open = !memory_out_valid || mem_cmd_ready;
 
-  // The snoop unit holds one command per port. A command for one agent
-  // enters the output register only while that port is unclaimed, so it
-  // never waits there behind a port held by a slow snoop response. A
-  // command for both agents waits there for both ports instead, so that it
-  // cannot be starved.
+  // The snoop unit holds one command per port. A command enters the output
+  // register only while every port that it names is unclaimed, so it never
+  // waits there behind a port held by a slow snoop response, where it would
+  // hold every other command back. An agent may hold a response until a
+  // write further back on its AW channel is accepted.
   always_ff @(posedge clk) begin
     if (!rst_n)
       snoop_port_busy <= 2'b00;
@@ -1029,7 +1058,7 @@ module ha_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
       snoop_ready[i] = (state[i] == S_SNOOP) && !data_wait[i] && !order_wait[i] &&
-                       ((snoop_agents[i] == 2'b11) || !(|(snoop_agents[i] & snoop_claimed)));
+                       !(|(snoop_agents[i] & snoop_claimed));
   end
 
   assign snoop_gate_open = snoop_open && |snoop_ready;
@@ -1087,6 +1116,7 @@ module ha_tracker
     line_search_mask  = '0;
     line_write_data   = 1'b0;
     line_read         = 1'b0;
+    line_plain        = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (line_pick[i]) begin
         line_state        = entry_state_e'(line_state | state[i]);
@@ -1099,6 +1129,7 @@ module ha_tracker
         line_search_mask  = line_search_mask | search_mask[i];
         line_write_data   = line_write_data | pending_write_data[i];
         line_read         = line_read | pending_read[i];
+        line_plain        = line_plain | plain[i];
       end
     end
   end
@@ -1181,6 +1212,7 @@ module ha_tracker
     wake_out_op    <= line_op;
     wake_out_agent <= line_agent;
     wake_out_ptr   <= line_ptr;
+    wake_out_plain <= line_plain;
   end
 
   always_ff @(posedge snoop_clk) begin
@@ -1189,15 +1221,7 @@ module ha_tracker
     snoop_cmd_type   <= (line_op == OP_READ_ONCE)   ? AC_READ_ONCE   :
                         (line_op == OP_READ_SHARED) ? AC_READ_SHARED : AC_CLEAN_INVALID;
     snoop_cmd_ptr    <= line_ptr;
-  end
-
-  // A copyback takes its agent off a waiting eviction snoop, while the
-  // snoop gate is shut.
-  always_ff @(posedge clk) begin
-    if (snoop_gate_open)
-      snoop_cmd_agents <= line_snoop_agents;
-    else if (victim_out && victim_pass)
-      snoop_cmd_agents <= snoop_cmd_agents & ~victim_clear;
+    snoop_cmd_agents <= line_snoop_agents;
   end
 
   always_ff @(posedge memory_clk) begin
@@ -1408,10 +1432,13 @@ module ha_tracker
   logic [ENTRY_W-1:0]  retire_index;
   logic [ENTRY_W-1:0]  retire_successor;
   logic                retire_has_successor;
+  logic                retire_release;
+  vector_t             retire_next;
   logic                retire_evict;
   logic [1:0]          retire_bank;
   logic                retire_general;
   vector_t             successor_wake;
+  vector_t             order_release;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++)
@@ -1424,18 +1451,24 @@ module ha_tracker
   always_comb begin
     retire_successor     = '0;
     retire_has_successor = 1'b0;
+    retire_release       = 1'b0;
     retire_evict         = 1'b0;
     retire_bank          = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (retire_pick[i]) begin
         retire_successor     = retire_successor | successor[i];
         retire_has_successor = retire_has_successor | has_successor[i];
+        retire_release       = retire_release | (handed[i] && !tail[i] && !has_successor[i] && (i < EVICT_BASE));
         retire_evict         = retire_evict | (i >= EVICT_BASE);
         retire_bank          = retire_bank | line[i][1:0];
       end
     end
     retire_general = retire_fire && (retire_index < ENTRY_W'(GENERAL));
-    successor_wake = (retire_fire && retire_has_successor) ? decode(retire_successor) : '0;
+    // A write that went ahead has left its chain and keeps the index of the
+    // request that it overtook, which waits for its retirement.
+    retire_next    = retire_fire ? decode(retire_successor) : '0;
+    successor_wake = retire_has_successor ? retire_next : '0;
+    order_release  = retire_release ? retire_next : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -1468,9 +1501,9 @@ module ha_tracker
     logic                data_agent_q;
     logic [ENTRY_W-1:0]  successor_q;
     logic                handed_q;
+    logic                plain_q;
     logic [1:0]          evict_agents;
     logic                order_wait_q;
-    logic [ENTRY_W-1:0]  order_entry_q;
     logic [1:0]          snoop_agents_q;
     logic [1:0]          search_mask_q;
     logic                tail_q;
@@ -1555,6 +1588,7 @@ module ha_tracker
         decided_q       <= 1'b0;
         absorbed_q      <= alloc_write && alloc_req.absorbed;
         handed_q        <= 1'b0;
+        plain_q         <= 1'b0;
         order_wait_q    <= 1'b0;
         data_wait_q     <= alloc_write && !alloc_req.wdone;
         memory_busy_q   <= 1'b0;
@@ -1588,13 +1622,13 @@ module ha_tracker
               state_q <= S_LOOKUP;
           S_LOOKUP:
             if (result_hit[i]) begin
-              if (victim_pass) begin
+              if (victim_pass && victim_copyback) begin
                 state_q     <= (write_back(op_q) && (handed_q || victim_present)) ? S_MEMORY : S_RESPOND;
                 write_own_q <= write_back(op_q) && (handed_q || victim_present);
                 handed_q    <= 1'b1;
               end else if (victim_wait)
                 state_q <= S_WAKE;
-              else if (result.replay)
+              else if (result.replay && !victim_pass)
                 state_q <= S_REPLAY;
               else begin
                 state_q        <= decide_state;
@@ -1699,7 +1733,7 @@ module ha_tracker
         if ((i >= EVICT_BASE) && ((state_q == S_EVICT_WAIT) || (state_q == S_SNOOP && !line_pick[i])))
           snoop_agents_q <= evict_agents;
 
-        if (retire_fire && retire_index == order_entry_q)
+        if (order_release[i])
           order_wait_q <= 1'b0;
 
         if (overtake_copyback_hit[i]) begin
@@ -1707,17 +1741,18 @@ module ha_tracker
           handed_q        <= 1'b1;
           tail_q          <= 1'b0;
           has_successor_q <= 1'b0;
+          successor_q     <= overtake_ahead;
+          plain_q         <= (op_q == OP_WRITE_UNIQUE) && overtake_sets;
         end
 
         // After a WriteBack or an Evict the agent keeps no copy, so the
         // request no longer snoops it and takes the line from memory.
         if (overtake_ahead_hit[i]) begin
           order_wait_q    <= 1'b1;
-          order_entry_q   <= encode(overtake_copyback_q);
           tail_q          <= overtake_tail;
           has_successor_q <= overtake_has_successor;
           successor_q     <= overtake_successor;
-          if (!overtake_clean) begin
+          if (!overtake_keep) begin
             state_q        <= S_SEARCH;
             snoop_agents_q <= 2'b00;
             search_mask_q  <= 2'b00;
@@ -1770,6 +1805,7 @@ module ha_tracker
     assign data_wait[i]          = data_wait_q;
     assign order_wait[i]         = order_wait_q;
     assign handed[i]             = handed_q;
+    assign plain[i]              = plain_q;
     assign memory_busy[i]        = memory_busy_q;
     assign pending_write_data[i] = write_data_q;
     assign pending_read[i]       = read_q;

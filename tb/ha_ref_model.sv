@@ -62,6 +62,9 @@ package ha_ref_model;
   int          aborted;
   bit          may_fail_all;
 
+  // writes whose snoop of the agent of a request they overtook was taken
+  ha_txn       overtake_snooped [$];
+
   function automatic void init();
     golden.delete();
     uncertain.delete();
@@ -74,6 +77,7 @@ package ha_ref_model;
     reads_loose.delete();
     writes_loose.delete();
     partial_writes.delete();
+    overtake_snooped.delete();
     partial_matched   = 0;
     mem_reads_exact   = 1'b1;
     evictions_allowed = 1'b0;
@@ -90,6 +94,7 @@ package ha_ref_model;
     dir_unique.delete();
     tainted.delete();
     pending.delete();
+    overtake_snooped.delete();
   endfunction
 
   function automatic line_data_t golden_of(input line_t line);
@@ -285,11 +290,39 @@ package ha_ref_model;
   // Snoops
   // ==========================================================================
 
+  // A WriteUnique, WriteLineUnique or WriteNoSnoop that goes ahead of the
+  // other agent's request for its line looks up the directory as that
+  // request's lookup left it (specification, section 8). Where only the
+  // request set the requester's presence bit, the write's CleanInvalid of
+  // the requester is taken once per write and is not counted as its snoop.
+  function automatic ha_txn overtaking_write(input int agent, input line_t line);
+    foreach (pending[i]) begin
+      ha_txn write;
+      bit    taken;
+      write = pending[i];
+      taken = 1'b0;
+      foreach (overtake_snooped[k])
+        taken = taken || overtake_snooped[k] == write;
+      if (write.agent == agent || write.line != line || !write.accepted || write.done || write.bad || taken ||
+          !(write.op == OP_WRITE_NO_SNOOP || write.op == OP_WRITE_UNIQUE || write.op == OP_WRITE_LINE_UNIQUE))
+        continue;
+      foreach (pending[j])
+        if (pending[j].agent == agent && pending[j].line == line && pending[j].accepted && !pending[j].done &&
+            !pending[j].bad && pending[j].t_accept <= write.t_accept &&
+            (pending[j].op == OP_READ_CLEAN || pending[j].op == OP_READ_NOT_SHARED_DIRTY ||
+             pending[j].op == OP_READ_SHARED || pending[j].op == OP_READ_UNIQUE ||
+             pending[j].op == OP_CLEAN_UNIQUE || pending[j].op == OP_MAKE_UNIQUE))
+          return write;
+    end
+    return null;
+  endfunction
+
   function automatic ha_snoop_rec snoop_seen(input int agent, input logic [43:0] addr, input logic [3:0] kind);
     ha_snoop_rec rec;
     logic [1:0]  present;
     bit          unique_flag;
     logic [3:0]  needed_kind;
+    ha_txn       overtaker;
     rec       = new();
     rec.agent = agent;
     rec.addr  = addr;
@@ -302,6 +335,17 @@ package ha_ref_model;
       tb_error($sformatf("%s snoop address %h is not line aligned", agent_name(agent), addr));
     if (kind != AC_READ_ONCE && kind != AC_READ_SHARED && kind != AC_CLEAN_INVALID)
       tb_error($sformatf("%s snoop with ACSNOOP %b, line %h", agent_name(agent), kind, rec.line));
+    overtaker = null;
+    if (!present[agent] && kind == AC_CLEAN_INVALID)
+      overtaker = overtaking_write(agent, rec.line);
+    if (overtaker != null) begin
+      rec.owner = overtaker;
+      rec.extra = 1'b1;
+      overtake_snooped.push_back(overtaker);
+      tb_note($sformatf("%s snooped for %s, which went ahead of its request", agent_name(agent),
+                        overtaker.describe()));
+      return rec;
+    end
     if (!present[agent])
       tb_error($sformatf("%s snooped for line %h, which the directory says it does not hold",
                          agent_name(agent), rec.line));

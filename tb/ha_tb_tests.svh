@@ -284,6 +284,8 @@
     aw_reserve_hang_case(CL);
     aw_reserve_hang_case(FB);
     aw_write_hang_case();
+    absorbed_overtake_hang_case();
+    write_overtake_hang_cases();
     check_end(1'b1);
   endtask
 
@@ -865,8 +867,9 @@
   // fabric's ReadOnce of X snoops the cluster and absorbs the WriteBack. A
   // second ReadOnce of X then waits for the cluster's snoop port, which a
   // held snoop of line Q keeps busy, when the WriteBack leaves the skid
-  // buffer behind it. The absorbed WriteBack must not go ahead of that read,
-  // and only the first read writes X to memory.
+  // buffer behind it. The absorbed WriteBack must go ahead of that read and
+  // write nothing more. The read then finds the cluster absent and takes
+  // the WriteBack's data from memory, which only the first read wrote.
   task automatic absorbed_behind_read_case();
     ha_txn older;
     ha_txn write;
@@ -917,22 +920,27 @@
       @(negedge clk);
     clocks(20);
 
-    // the WriteBack enters the tracker behind the second read
+    // the WriteBack enters the tracker behind the second read and goes ahead
     hold_snoops(FB, 1'b0);
     wait_txn(older, 2000);
-    clocks(100);
-    if (write.done)
-      tb_error($sformatf("absorbed %s answered at cycle %0d, ahead of %s, whose snoop of the cluster waits",
-                         write.describe(), write.t_done, second.describe()));
+    for (int count = 0; count < 300 && !write.done; count++)
+      @(negedge clk);
+    if (!write.done)
+      tb_error($sformatf("absorbed %s not answered 300 cycles after %s, though it waits right behind %s, whose snoop of the cluster cannot issue",
+                         write.describe(), older.describe(), second.describe()));
     hold_snoops(CL, 1'b0);
     wait_txn(blocker, 2000);
     wait_txn(second, 2000);
     wait_txn(write, 2000);
-    if (second.snoops() != 1)
-      tb_error($sformatf("%s: %0d snoops of the cluster, expected one", second.describe(), second.snoops()));
-    if (write.done && second.done && write.t_done < second.t_done)
-      tb_error($sformatf("absorbed %s answered at cycle %0d, before %s at cycle %0d", write.describe(),
-                         write.t_done, second.describe(), second.t_done));
+    if (second.snoops() != 0)
+      tb_error($sformatf("%s: %0d snoops of the cluster, which absorbed %s left absent", second.describe(),
+                         second.snoops(), write.describe()));
+    if (write.done && second.done && second.t_done <= write.t_done)
+      tb_error($sformatf("%s answered at cycle %0d, not after absorbed %s at cycle %0d, which goes ahead of it",
+                         second.describe(), second.t_done, write.describe(), write.t_done));
+    if (second.rdata !== write.wdata)
+      tb_error($sformatf("%s returned %h..., expected the data of %s from memory", second.describe(),
+                         second.rdata >> 384, write.describe()));
     wait_idle(2000);
     if ((dram_writes.exists(line) ? dram_writes[line] : 0) - writes_before != 1 || dram_value(line) !== write.wdata)
       tb_error($sformatf("line %h: %0d memory writes, memory %h..., expected one write with the data of %s", line,
@@ -2370,6 +2378,330 @@
 
   task automatic test_aw_write_hang();
     aw_write_hang_case();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Requests at set cycles
+  // ==========================================================================
+
+  // A request or a hold released here is driven by its agent at the next
+  // rising edge and first sampled by the design at the one after, so the
+  // wait ends two cycles before the cycle that the design should see.
+  task automatic wait_cycle(input longint when);
+    while (cycle < when - 2)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // absorbed_overtake_hang: an absorbed WriteBack behind a read that waits for its snoop
+  // ==========================================================================
+
+  // The fabric holds P dirty and the cluster W, Q and Z0 to Zn, with n + 3
+  // lines in the general pool. Cycles count from the AW handshake of the
+  // cluster's WriteUnique of P, whose snoop the fabric answers 600 cycles
+  // after its AC handshake. The cluster's WriteBack of W, of the same ID,
+  // waits behind it in the AW skid buffer, and the fabric's first ReadOnce
+  // of W absorbs it. The cluster then queues two WriteUniques of fresh
+  // lines and a WriteBack of Q, offered from cycle 813, and holds its answer
+  // to the fabric's ReadShared of Q until that WriteBack is accepted. The
+  // fabric's second ReadOnce of W and its reads of the Z lines fill the
+  // general pool, so the absorbed WriteBack takes the cluster's reserved
+  // entry right behind the second ReadOnce. It must go ahead of that read,
+  // which then finds the cluster absent and takes the WriteBack's data from
+  // memory, with no memory write of W after the first read's.
+  task automatic absorbed_overtake_hang_case();
+    localparam int LIMIT = 3000;
+    ha_txn       fill [$];
+    ha_txn       held [$];
+    ha_txn       reads [$];
+    ha_txn       unique_write;
+    ha_txn       write;
+    ha_txn       first;
+    ha_txn       second;
+    line_t       lines [$];
+    line_t       p_line;
+    line_t       w_line;
+    line_t       q_line;
+    line_data_t  value;
+    logic [31:0] status;
+    longint      start;
+    longint      answer_at;
+    int          snoops_before;
+    int          writes_before;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // P in the fabric, then W, Q and Z0 to Zn in the cluster, all unique dirty
+    p_line = make_line(0, 8'h40, 103);
+    make_present(FB, p_line, 1'b1, 1);
+    for (int i = 0; i < GENERAL_FREE; i++) begin
+      lines.push_back(make_line((i + 1) % 4, 8'h40 + 8'((i + 1) / 4), 103));
+      fill.push_back(send(CL, OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[CL].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+    w_line        = lines[0];
+    q_line        = lines[1];
+    writes_before = dram_writes.exists(w_line) ? dram_writes[w_line] : 0;
+
+    // cycle 0: WriteUnique of P
+    hold_snoops(FB, 1'b1);
+    snoops_before = u_fb.ac_accepted;
+    unique_write  = send(CL, OP_WRITE_UNIQUE, p_line, 7);
+    while (!unique_write.accepted)
+      @(negedge clk);
+    start = unique_write.t_accept;
+    wait_snoop(FB, snoops_before, 100);
+    answer_at = cycle + 600;
+    tb_note($sformatf("fabric snooped for %s at cycle %0d", unique_write.describe(), cycle - start));
+
+    // cycle 14: WriteBack of W, held by the ID rule
+    wait_cycle(start + 14);
+    write = send(CL, OP_WRITE_BACK, w_line, 7);
+
+    // cycle 26: first ReadOnce of W
+    wait_cycle(start + 26);
+    first = send(FB, OP_READ_ONCE, w_line, 200);
+
+    // cycle 66: three writes held off AW
+    wait_cycle(start + 66);
+    held.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(1, 8'h3F, 104), 2));
+    held.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h3F, 104), 3));
+    held.push_back(send_held(CL, OP_WRITE_BACK, q_line, 4));
+
+    // cycles 68 to 69 + n: ReadShared of Q, second ReadOnce of W, the Z lines
+    wait_cycle(start + 68);
+    reads.push_back(send(FB, OP_READ_SHARED, q_line, 201));
+    @(negedge clk);
+    second = send(FB, OP_READ_ONCE, w_line, 202);
+    for (int i = 2; i < lines.size(); i++) begin
+      @(negedge clk);
+      reads.push_back(send(FB, OP_READ_SHARED, lines[i], i - 2));
+    end
+
+    // the fabric's answer for P, then AWVALID of the held writes at cycle 813
+    wait_cycle(answer_at);
+    hold_snoops(FB, 1'b0);
+    wait_cycle(start + 813);
+    foreach (held[i])
+      held[i].keep_wait = 1'b0;
+    wait_answered(4 + held.size() + reads.size(), LIMIT);
+
+    // A hang ends the run, because its open requests would hold every later
+    // wait for its whole bound. The case returns as well, since $finish takes
+    // effect only once this process waits.
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+
+    // the first read absorbed the WriteBack
+    if (!write.absorbed || first.snoops() != 1)
+      tb_error($sformatf("%s: %0d snoops of the cluster, and %s %s absorbed", first.describe(), first.snoops(),
+                         write.describe(), write.absorbed ? "was" : "was not"));
+    if (first.rdata !== write.wdata)
+      tb_error($sformatf("%s returned %h..., expected the data of %s", first.describe(), first.rdata >> 384,
+                         write.describe()));
+
+    // the absorbed WriteBack ahead of the second read
+    if (second.t_done <= write.t_done)
+      tb_error($sformatf("%s answered at cycle %0d, not after absorbed %s at cycle %0d, which goes ahead of it",
+                         second.describe(), second.t_done - start, write.describe(), write.t_done - start));
+    if (second.snoops() != 0)
+      tb_error($sformatf("%s: %0d snoops of the cluster, which absorbed %s left absent", second.describe(),
+                         second.snoops(), write.describe()));
+    if (second.rdata !== write.wdata)
+      tb_error($sformatf("%s returned %h..., expected the data of %s", second.describe(), second.rdata >> 384,
+                         write.describe()));
+
+    // one memory write of W, from the first read
+    wait_idle(2000);
+    if ((dram_writes.exists(w_line) ? dram_writes[w_line] : 0) - writes_before != 1 ||
+        dram_value(w_line) !== write.wdata)
+      tb_error($sformatf("line %h: %0d memory writes, memory %h..., expected one write with the data of %s", w_line,
+                         (dram_writes.exists(w_line) ? dram_writes[w_line] : 0) - writes_before,
+                         dram_value(w_line) >> 384, write.describe()));
+  endtask
+
+  task automatic test_absorbed_overtake_hang();
+    absorbed_overtake_hang_case();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // write_overtake_hang: a write behind a request that waits for its snoop
+  // ==========================================================================
+
+  // Agent a holds X clean and Q and Z0 to Zn dirty, with n + 3 lines in the
+  // general pool, and queues a write of X, two WriteUniques of fresh lines
+  // and a WriteBack of Q, all held off AW. The other agent's ReadShared of
+  // Q snoops a, which holds the answer until its WriteBack of Q is
+  // accepted. The other agent's request for X then waits for a's snoop
+  // port, and its reads of the Z lines fill the general pool. The write of
+  // X takes a's reserved entry right behind that request and must go ahead
+  // of it, so that the fresh writes find the entry. The request is served
+  // as if second: it snoops a once, after the write, and a read returns
+  // the write's bytes. For a CleanUnique the other agent holds X shared,
+  // and for a ReadOnce it held X shared and dropped it silently, so the
+  // write snoops it first. A's ReadOnce of X then snoops the other agent
+  // only where the request made it present.
+  task automatic write_overtake_hang_case(input int agent, input op_t write_op, input op_t request_op,
+                                          input int tag);
+    localparam int LIMIT = 3000;
+    ha_txn       fill [$];
+    ha_txn       held [$];
+    ha_txn       reads [$];
+    ha_txn       write;
+    ha_txn       request;
+    ha_txn       sharer;
+    ha_txn       probe;
+    line_t       lines [$];
+    line_t       x_line;
+    line_t       q_line;
+    line_data_t  value;
+    logic [31:0] status;
+    string       kind_name;
+    int          other;
+    int          snoops_before;
+    int          count;
+    bit          other_shares;
+    other        = 1 - agent;
+    other_shares = request_op == OP_CLEAN_UNIQUE || request_op == OP_READ_ONCE;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // X read shared by a, Q and Z0 to Zn unique dirty in a
+    for (int i = 0; i < GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'h40 + 8'(i / 4), tag));
+      fill.push_back(send(agent, i == 0 ? OP_READ_SHARED : OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    for (int i = 1; i < lines.size(); i++) begin
+      value = rnd_line();
+      caches[agent].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+    x_line = lines[0];
+    q_line = lines[1];
+    if (other_shares) begin
+      sharer = send(other, OP_READ_SHARED, x_line, 0);
+      wait_txn(sharer, 2000);
+      wait_idle(2000);
+      if (request_op == OP_READ_ONCE)
+        caches[other].drop(x_line);
+    end
+
+    // the write of X and the three writes behind it, held off AW
+    caches[agent].drop(x_line);
+    write = send_held(agent, write_op, x_line, 1);
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(1, 8'h3F, tag + 10), 2));
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(2, 8'h3F, tag + 10), 3));
+    held.push_back(send_held(agent, OP_WRITE_BACK, q_line, 4));
+
+    // ReadShared of Q snoops a first, then the request for X and the Z lines
+    snoops_before = agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+    reads.push_back(send(other, OP_READ_SHARED, q_line, 0));
+    wait_snoop(agent, snoops_before, 100);
+    request = send(other, request_op, x_line, 1);
+    for (int i = 2; i < lines.size(); i++) begin
+      @(negedge clk);
+      reads.push_back(send(other, OP_READ_SHARED, lines[i], i));
+    end
+
+    // the write right behind the request, the others once the pool is full
+    while (!request.accepted)
+      @(negedge clk);
+    clocks(10);
+    write.keep_wait = 1'b0;
+    foreach (reads[i])
+      while (!reads[i].accepted)
+        @(negedge clk);
+    clocks(20);
+    foreach (held[i])
+      held[i].keep_wait = 1'b0;
+    wait_answered(2 + held.size() + reads.size(), LIMIT);
+
+    // a hang ends the run, as in absorbed_overtake_hang
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+
+    // the write first, the request served as if second
+    if (request.t_done <= write.t_done)
+      tb_error($sformatf("%s answered at cycle %0d, not after %s at cycle %0d, which goes ahead of it",
+                         request.describe(), request.t_done, write.describe(), write.t_done));
+    if (write.snoops() != int'(other_shares))
+      tb_error($sformatf("%s: %0d snoops of the %s, expected %0d", write.describe(), write.snoops(),
+                         agent_name(other), int'(other_shares)));
+    case (request_op)
+      OP_READ_ONCE: begin
+        kind_name = "ReadOnce";
+        count     = request.snoops_ro;
+      end
+      OP_READ_SHARED: begin
+        kind_name = "ReadShared";
+        count     = request.snoops_rs;
+      end
+      default: begin
+        kind_name = "CleanInvalid";
+        count     = request.snoops_ci;
+      end
+    endcase
+    if (request.snoops() != 1 || count != 1)
+      tb_error($sformatf("%s: snoops of the %s ReadOnce %0d, ReadShared %0d, CleanInvalid %0d, expected one %s after %s",
+                         request.describe(), agent_name(agent), request.snoops_ro, request.snoops_rs,
+                         request.snoops_ci, kind_name, write.describe()));
+    if (op_reads_data(request_op) && request.rdata !== write.wdata)
+      tb_error($sformatf("%s returned %h..., expected the data of %s", request.describe(), request.rdata >> 384,
+                         write.describe()));
+    wait_idle(2000);
+
+    // the directory as the request left it, seen by a's ReadOnce
+    probe = send(agent, OP_READ_ONCE, x_line, 5);
+    wait_txn(probe, 2000);
+    if (probe.snoops_ro != int'(request_op != OP_READ_ONCE))
+      tb_error($sformatf("%s: %0d ReadOnce snoops of the %s, expected %0d after %s", probe.describe(),
+                         probe.snoops_ro, agent_name(other), int'(request_op != OP_READ_ONCE),
+                         request.describe()));
+    wait_idle(2000);
+  endtask
+
+  // WriteUnique behind a ReadUnique, a ReadShared and a ReadOnce,
+  // WriteLineUnique behind a CleanUnique, WriteNoSnoop behind a ReadUnique,
+  // and the fabric's WriteUnique behind the cluster's ReadShared
+  task automatic write_overtake_hang_cases();
+    write_overtake_hang_case(CL, OP_WRITE_UNIQUE, OP_READ_UNIQUE, 105);
+    write_overtake_hang_case(CL, OP_WRITE_UNIQUE, OP_READ_SHARED, 106);
+    write_overtake_hang_case(CL, OP_WRITE_LINE_UNIQUE, OP_CLEAN_UNIQUE, 107);
+    write_overtake_hang_case(CL, OP_WRITE_NO_SNOOP, OP_READ_UNIQUE, 108);
+    write_overtake_hang_case(FB, OP_WRITE_UNIQUE, OP_READ_SHARED, 109);
+    write_overtake_hang_case(CL, OP_WRITE_UNIQUE, OP_READ_ONCE, 110);
+  endtask
+
+  task automatic test_write_overtake_hang();
+    write_overtake_hang_cases();
     check_end(1'b1);
   endtask
 

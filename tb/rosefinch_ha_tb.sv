@@ -1077,6 +1077,8 @@ module rosefinch_ha_tb;
       "aw_reserve_hang": test_aw_reserve_hang();
       "aw_reserve_hang_fabric": test_aw_reserve_hang_fabric();
       "aw_write_hang": test_aw_write_hang();
+      "absorbed_overtake_hang": test_absorbed_overtake_hang();
+      "write_overtake_hang": test_write_overtake_hang();
       "evict_after_overtake": test_evict_after_overtake();
       "absorbed_behind_read": test_absorbed_behind_read();
       "overtake_general": test_overtake_general();
