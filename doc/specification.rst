@@ -748,9 +748,12 @@ for the twelve, with the cell power from the activity of the workload run.
 ==============
 
 Each clock has its own tree. The macro clock pins join the register tree of
-their domain, which is ``clk`` for all twelve macros. Paths between the
-domains are timed as single-cycle paths, so the insertion delays of the
-three trees are balanced to one another. Clock gates are instantiated in
+their domain, which is ``clk`` for all twelve macros. A directory macro is
+clocked about 100 ps ahead of the mean register arrival, because its read
+data starts the longest paths, and a data-buffer macro about 50 ps ahead,
+because its write inputs bind instead. Paths between the domains are timed
+as single-cycle paths, so the insertion delays of the three trees are
+balanced to one another. Clock gates are instantiated in
 the RTL through ``ha_clock_gate`` (the ASAP7 ICG) for every register group
 of sixteen or more flops with a common enable.
 

@@ -253,12 +253,15 @@ if {$moved_flops} {
 # SRAM clocks ahead of the register trees
 # ----------------------------------------------------------------------------
 
-# The SRAM inputs need 50 ps of hold at every corner and had 240 ps of setup
-# slack after the tree, while the read data starts the longest paths. Each
-# SRAM is therefore clocked about 100 ps before its port's mean register
-# arrival at SS. A twin of the tree buffer nearest the SRAM whose output
-# arrives early enough is placed at the clock pin and drives it alone.
-set sram_lead  100.0
+# The SRAM inputs need 50 ps of hold at every corner, and the directory's
+# read data starts the longest paths (run int-4: 8 to 62 ps of read slack,
+# over 360 ps on the inputs). Each directory SRAM is therefore clocked about
+# 100 ps before its port's mean register arrival at SS. The data buffer's
+# read data had 589 to 628 ps of slack in int-4 and its write inputs -28
+# to -116 ps with 21 to 39 ps of hold, so its SRAMs lead by 50 ps. A twin
+# of the tree buffer nearest the SRAM whose output arrives early enough is
+# placed at the clock pin and drives it alone.
+set sram_lead  [dict create fakeram_256x128 100.0 fakeregfile_128x64 50.0]
 set twin_delay 35.0
 set hung 0
 foreach net [$block getNets] {
@@ -266,20 +269,7 @@ foreach net [$block getNets] {
     continue
   }
   set tree [tree_below [port_net $port]]
-  set feed_target [expr {[mean_flop_arrival [dict get $tree flops]] - $sram_lead - $twin_delay}]
-  set candidates {}
-  foreach buffer [dict get $tree buffers] {
-    if {[string match "gate_clock_buffer_*" [$buffer getName]]} {
-      continue
-    }
-    set arrival [late_arrival $buffer Y]
-    if {$arrival <= $feed_target && $arrival >= $feed_target - 40.0} {
-      lappend candidates $buffer
-    }
-  }
-  if {[llength $candidates] == 0} {
-    error "cts_post: the $port tree has no buffer that arrives within 40 ps before [format %.1f $feed_target] ps"
-  }
+  set mean_arrival [mean_flop_arrival [dict get $tree flops]]
 
   set by_macro [dict create]
   foreach iterm [$net getITerms] {
@@ -289,6 +279,21 @@ foreach net [$block getNets] {
   dict for {macro_name iterms} $by_macro {
     set macro [$block findInst $macro_name]
     lassign [box_center [[lindex $iterms 0] getBBox]] pin_x pin_y
+
+    set feed_target [expr {$mean_arrival - [dict get $sram_lead [[$macro getMaster] getName]] - $twin_delay}]
+    set candidates {}
+    foreach buffer [dict get $tree buffers] {
+      if {[string match "gate_clock_buffer_*" [$buffer getName]]} {
+        continue
+      }
+      set arrival [late_arrival $buffer Y]
+      if {$arrival <= $feed_target && $arrival >= $feed_target - 40.0} {
+        lappend candidates $buffer
+      }
+    }
+    if {[llength $candidates] == 0} {
+      error "cts_post: the $port tree has no buffer that arrives within 40 ps before [format %.1f $feed_target] ps"
+    }
 
     set nearest ""
     set best 0

@@ -161,8 +161,11 @@ repair_design_helper
 
 # Setup moved by 88 ps between the tree and global route in run int-2, and
 # the global route is not repaired, so setup is repaired here against the
-# extraction, ahead of hold
-repair_timing_helper -setup -skip_last_gasp -max_iterations $::env(ECO_SETUP_REPAIR_ITERATIONS)
+# extraction, ahead of hold. Buffer removal is left out: its slew estimate
+# crashed the second pass on int-4's database (signal 11 in
+# grt::GlobalRouter::getPinGridPositions).
+repair_timing_helper -setup -skip_last_gasp -skip_buffer_removal \
+  -max_iterations $::env(ECO_SETUP_REPAIR_ITERATIONS)
 detailed_placement
 
 source [file join [file dirname [info script]] hold_repair.tcl]
