@@ -175,7 +175,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      check_end(1'b1);
    endtask
  
-@@ -2955,7 +2964,7 @@
+@@ -2957,7 +2966,7 @@
      free = int'(status[23:16]);
      if (status[7:0] != 0 || free != GENERAL_FREE)
        tb_error($sformatf("TRACKER_STATUS %h when idle", status));
@@ -184,7 +184,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      for (int b = 0; b < 4; b++)
        reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
  
-@@ -3299,3 +3308,94 @@
+@@ -3301,3 +3310,94 @@
      snoop_answer[FB] = ANSWER_RANDOM;
      wait_idle(5000);
    endtask

@@ -2629,13 +2629,15 @@
       reads.push_back(send(other, OP_READ_SHARED, lines[i], i));
     end
 
-    // the write right behind the request, the others once the pool is full
+    // The write goes right behind the request, the others once the pool is
+    // full. Revision B keeps four general entries from the cluster's reads,
+    // so the wait for the reads' acceptance is bounded.
     while (!request.accepted)
       @(negedge clk);
     clocks(10);
     write.keep_wait = 1'b0;
     foreach (reads[i])
-      while (!reads[i].accepted)
+      for (int count = 0; count < 200 && !reads[i].accepted; count++)
         @(negedge clk);
     clocks(20);
     foreach (held[i])
