@@ -265,7 +265,8 @@ response is undefined.
 ------------------------
 
 An unsupported request changes neither the directory nor memory and
-issues no snoop. A read returns ``ARLEN`` + 1 beats with ``RRESP[1:0]`` =
+issues no snoop. It makes no lookup, so it never waits for its directory
+bank (section 9). A read returns ``ARLEN`` + 1 beats with ``RRESP[1:0]`` =
 SLVERR. A write takes its ``AWLEN`` + 1 W beats and then returns SLVERR on
 B. An unsupported request keeps the ID order of section 3.5 like any
 other.

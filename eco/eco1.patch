@@ -186,7 +186,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
  
      // an eviction against requests to its victim line
      evictions_allowed = 1'b1;
-@@ -2869,6 +2906,157 @@
+@@ -2985,6 +3022,157 @@
      check_end(1'b1);
    endtask
  

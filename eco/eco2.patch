@@ -172,10 +172,10 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      wait_idle(2000);
      reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after another set");
 +    parity_status_cases();
+     unsupported_read_closed_bank_cases();
      check_end(1'b1);
    endtask
- 
-@@ -2957,7 +2966,7 @@
+@@ -3073,7 +3082,7 @@
      free = int'(status[23:16]);
      if (status[7:0] != 0 || free != GENERAL_FREE)
        tb_error($sformatf("TRACKER_STATUS %h when idle", status));
@@ -184,7 +184,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      for (int b = 0; b < 4; b++)
        reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
  
-@@ -3301,3 +3310,94 @@
+@@ -3417,3 +3426,94 @@
      snoop_answer[FB] = ANSWER_RANDOM;
      wait_idle(5000);
    endtask
@@ -296,6 +296,6 @@ diff -ruN a/tb/rosefinch_ha_tb.sv b/tb/rosefinch_ha_tb.sv
        "overtake_general": test_overtake_general();
        "mem_reset_entries": test_mem_reset_entries();
 +      "parity_status": test_parity_status();
+       "unsupported_read_closed_bank": test_unsupported_read_closed_bank();
        default:      tb_error($sformatf("unknown test %s", test_name));
      endcase
-     finish_bench();

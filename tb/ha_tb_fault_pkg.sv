@@ -8,17 +8,20 @@ package ha_tb_fault_pkg;
 
   // The macro model flips bit fault_bit of row fault_row on the next write to
   // that row, in at most fault_limit macros, then disarms itself.
-  bit          fault_armed;
-  logic [7:0]  fault_row;
-  int          fault_bit;
-  int          fault_limit;
-  int          fault_hits;
-  string       fault_where;
+  // fault_arm_bits arms a whole mask and a macro count instead.
+  bit           fault_armed;
+  logic [7:0]   fault_row;
+  int           fault_bit;
+  logic [127:0] fault_bits;
+  int           fault_limit;
+  int           fault_hits;
+  string        fault_where;
 
   function automatic void fault_clear();
     fault_armed = 1'b0;
     fault_row   = 8'd0;
     fault_bit   = 0;
+    fault_bits  = 128'd0;
     fault_limit = 1;
     fault_hits  = 0;
     fault_where = "";
@@ -27,7 +30,17 @@ package ha_tb_fault_pkg;
   function automatic void fault_arm(input logic [7:0] row, input int bit_index);
     fault_row   = row;
     fault_bit   = bit_index;
+    fault_bits  = 128'd1 << bit_index;
     fault_limit = 1;
+    fault_hits  = 0;
+    fault_where = "";
+    fault_armed = 1'b1;
+  endfunction
+
+  function automatic void fault_arm_bits(input logic [7:0] row, input logic [127:0] bits, input int limit);
+    fault_row   = row;
+    fault_bits  = bits;
+    fault_limit = limit;
     fault_hits  = 0;
     fault_where = "";
     fault_armed = 1'b1;
@@ -41,7 +54,7 @@ package ha_tb_fault_pkg;
     fault_where = where;
     if (fault_hits >= fault_limit)
       fault_armed = 1'b0;
-    return 128'd1 << fault_bit;
+    return fault_bits;
   endfunction
 
 endpackage

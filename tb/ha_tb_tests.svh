@@ -1410,6 +1410,122 @@
     wait_txn(txn, 2000);
     wait_idle(2000);
     reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after another set");
+    unsupported_read_closed_bank_cases();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // unsupported_read_closed_bank: no wait for a bank that holds its lookups
+  // ==========================================================================
+
+  // ReadOnce with ARSNOOP 1000, which no domain supports
+  function automatic ha_txn unsupported_read(input int agent, input line_t line, input int id);
+    ha_txn txn;
+    txn       = request(agent, OP_READ_ONCE, line, id);
+    txn.op    = OP_BAD_READ;
+    txn.bad   = 1'b1;
+    txn.snoop = 4'b1000;
+    issue(txn);
+    return txn;
+  endfunction
+
+  // The other agent streams ReadOnce lookups into sets of one bank whose
+  // eight ways all have bad parity. The bank then holds its lookups at the
+  // intake for most of the stream, both for pacing and while its parity
+  // backlog drains. Unsupported reads of the agent to that bank, each the
+  // only request of its AR channel, must answer as fast as on an idle block.
+  task automatic unsupported_read_closed_bank(input int agent);
+    localparam int BANK   = 1;
+    localparam int STREAM = 8;
+    // two cycles of intake arbitration and one spare
+    localparam int SLACK  = 3;
+    localparam logic [127:0] WAY_BITS = {32'd1, 32'd1, 32'd1, 32'd1};
+    ha_txn       stream [STREAM];
+    ha_txn       txn;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    longint      idle_latency;
+    longint      latency;
+    longint      worst;
+    int          other;
+    int          first_set;
+    int          snoops_before;
+    int          sent;
+    other     = 1 - agent;
+    first_set = 8'h60 + 8 * agent;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    // latency on an idle block
+    txn = unsupported_read(agent, make_line(BANK, 8'h50, 1 + agent), 30);
+    wait_txn(txn, 2000);
+    idle_latency = txn.t_done - txn.t_accept;
+    if (txn.done && txn.rresp[1:0] != RESP_SLVERR)
+      tb_error($sformatf("%s on an idle block: RRESP %b, expected SLVERR", txn.describe(), txn.rresp));
+    wait_idle(2000);
+
+    // eight failed ways in every set of the stream
+    for (int i = 0; i < STREAM; i++) begin
+      line_t line;
+      line = make_line(BANK, first_set + i, 1);
+      ha_tb_fault_pkg::fault_arm_bits(8'(first_set + i), WAY_BITS, 2);
+      txn = send(other, OP_READ_ONCE, line, 10 + i);
+      wait_txn(txn, 2000);
+      wait_idle(2000);
+      if (ha_tb_fault_pkg::fault_hits != 2)
+        tb_error($sformatf("directory row %h of bank %0d written in %0d macros after the lookup, expected 2",
+                           first_set + i, BANK, ha_tb_fault_pkg::fault_hits));
+      ha_tb_fault_pkg::fault_armed = 1'b0;
+      taint(line);
+    end
+    reg_read(REG_PARITY_COUNT0 + 4 * BANK, count_before);
+
+    // the stream, and unsupported reads one at a time until its last lookup
+    snoops_before = snoops_taken(agent);
+    for (int i = 0; i < STREAM; i++)
+      stream[i] = send(other, OP_READ_ONCE, make_line(BANK, first_set + i, 2), 20 + i);
+    sent  = 0;
+    worst = 0;
+    while (snoops_taken(agent) - snoops_before < STREAM - 1 && sent < 20) begin
+      if (outstanding(agent) != 0)
+        tb_error($sformatf("%0d requests of the %s open before an unsupported read", outstanding(agent),
+                           agent_name(agent)));
+      txn = unsupported_read(agent, make_line(BANK, 8'h50 + sent, 3 + agent), 31 + sent);
+      wait_txn(txn, 2000);
+      sent++;
+      latency = txn.t_done - txn.t_accept;
+      if (latency > worst)
+        worst = latency;
+      if (txn.done && txn.rresp[1:0] != RESP_SLVERR)
+        tb_error($sformatf("%s behind a closed bank: RRESP %b, expected SLVERR", txn.describe(), txn.rresp));
+      if (latency > idle_latency + SLACK)
+        tb_error($sformatf("%s: last R beat %0d cycles after the AR handshake while bank %0d holds lookups, %0d on an idle block",
+                           txn.describe(), latency, BANK, idle_latency));
+    end
+    $display("[%0t] %s unsupported reads: %0d cycles on an idle block, at most %0d in %0d reads behind bank %0d",
+             $time, agent_name(agent), idle_latency, worst, sent, BANK);
+    if (sent < 3)
+      tb_error($sformatf("only %0d unsupported reads of the %s while the %s streamed lookups to bank %0d", sent,
+                         agent_name(agent), agent_name(other), BANK));
+
+    // every lookup of the stream found eight failed ways
+    foreach (stream[i])
+      wait_txn(stream[i], 2000);
+    wait_idle(2000);
+    reg_read(REG_PARITY_COUNT0 + 4 * BANK, count_after);
+    if (count_after - count_before != 8 * STREAM)
+      tb_error($sformatf("PARITY_COUNT%0d rose by %0d during the stream, expected %0d", BANK,
+                         count_after - count_before, 8 * STREAM));
+  endtask
+
+  task automatic unsupported_read_closed_bank_cases();
+    unsupported_read_closed_bank(FB);
+    unsupported_read_closed_bank(CL);
+  endtask
+
+  task automatic test_unsupported_read_closed_bank();
+    unsupported_read_closed_bank_cases();
     check_end(1'b1);
   endtask
 

@@ -1083,6 +1083,7 @@ module rosefinch_ha_tb;
       "absorbed_behind_read": test_absorbed_behind_read();
       "overtake_general": test_overtake_general();
       "mem_reset_entries": test_mem_reset_entries();
+      "unsupported_read_closed_bank": test_unsupported_read_closed_bank();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
