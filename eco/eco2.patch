@@ -160,7 +160,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
  
      // later lookups in the set: still snooped, not counted again
      txn = send(CL, OP_READ_ONCE, shared_line, 3);
-@@ -1404,12 +1411,14 @@
+@@ -1404,13 +1411,16 @@
        tb_error("lookup of an absent line in a set with a parity error did not snoop the fabric");
      wait_idle(2000);
      reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after later lookups");
@@ -173,9 +173,11 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      reg_expect(REG_PARITY_COUNT0 + 4 * BANK, 32'd1, "PARITY_COUNT after another set");
 +    parity_status_cases();
      unsupported_read_closed_bank_cases();
++    reg_write(REG_PARITY_STATUS, 32'h1);
      check_end(1'b1);
    endtask
-@@ -3073,7 +3082,7 @@
+ 
+@@ -3073,7 +3083,7 @@
      free = int'(status[23:16]);
      if (status[7:0] != 0 || free != GENERAL_FREE)
        tb_error($sformatf("TRACKER_STATUS %h when idle", status));
@@ -184,7 +186,7 @@ diff -ruN a/tb/ha_tb_tests.svh b/tb/ha_tb_tests.svh
      for (int b = 0; b < 4; b++)
        reg_expect(REG_PARITY_COUNT0 + 4 * b, 32'd0, "PARITY_COUNT");
  
-@@ -3417,3 +3426,94 @@
+@@ -3417,3 +3427,94 @@
      snoop_answer[FB] = ANSWER_RANDOM;
      wait_idle(5000);
    endtask

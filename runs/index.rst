@@ -454,6 +454,47 @@ clock tree exists. The records that decided something follow the table.
      - 0 router violations (117 minutes on 10 threads)
      - 94,997 synthesized cells (mend_2.rst, section 3)
 
+   * - ``mend-3``
+     - the RTL with every write ahead of requests and evictions, synthesis
+       and the floorplan check
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 95,041 synthesized cells, 25,204.2 um2, 46.87% starting
+       utilization (mend_3.rst)
+
+   * - ``fix-8``
+     - ``make fix`` on int-4; its second pass crashed (signal 11 in the
+       resizer's buffer removal)
+     - -152.4 (SS, after the first pass's held route)
+     - -17,057
+     - +10.0 (SS), -7.7 (FF)
+     - held route
+     - 0 router violations
+     - int-4's cells (mend_3.rst, section 3)
+
+   * - ``int-5``
+     - ``make final`` of the RTL before the last form, stopped in detailed
+       routing when the RTL changed
+     - -31.0 (after the tree)
+     - -70.7
+     - +7.8 (FF, after the tree)
+     - not read
+     - not routed
+     - 94,873 synthesized cells (mend_3.rst, section 4)
+
+   * - ``int-6``
+     - ``make final`` of commit 8539662, detailed routing running at the
+       record
+     - -21.9 (after the tree)
+     - -235.8
+     - +8.8 (FF, after the tree)
+     - 0 (global route)
+     - not read (routing)
+     - 95,041 synthesized cells, 46.87% (mend_3.rst, section 6)
+
    * - ``int-3``
      - ``make fix`` of commit 2efa9d8 on a new machine; the final database
        of the flow, fix stage running at the record
@@ -584,3 +625,5 @@ Records:
   flow rebuilt on a new machine (int-3)
 - mend_2.rst: copybacks ahead of writes and evictions, through placement
   (mend-2), and the mended RTL routed (int-4)
+- mend_3.rst: every write ahead of requests and evictions (mend-3), the
+  fix stage on int-4 (fix-8), and this RTL through the flow (int-5, int-6)

@@ -39,17 +39,19 @@ The RTL of this commit carries three mends at the ports that came after
 those databases. WriteBack, WriteClean and Evict with AWDOMAIN 00 are
 unsupported and answered with SLVERR. A read whose snoop passed dirty data
 completes only once the controller has taken that data's write, so a
-memory reset before then gives SLVERR. A copyback waiting behind a read
-or a write whose snoop of the copyback's own agent cannot issue goes ahead
-of that request, and a copyback of a line under eviction goes ahead of the
-eviction while the eviction has not snooped its agent (review row V-4).
-The mended RTL has been taken to the flow's final database before the
-fix stage (run int-4, runs/mend_2.rst: no router violation, -116.2 ps
-setup at SS on the data buffer's write masks). Every signed-off figure in
-this file is of the RTL before the mends, and the three databases are
-rebuilt from this commit by `make signoff`, which has not been run on it.
-Where the build area of int-4 is kept, `make reuse` followed by `make
-signoff` starts at the fix stage.
+memory reset before then gives SLVERR. A write waiting right behind a
+request whose snoop of the write's own agent cannot issue goes ahead of
+that request, absorbed copybacks included, a write of a line under
+eviction goes ahead of the eviction while the eviction has issued no
+snoop, and a snoop command for both agents waits for both ports outside
+the tracker's output register (review row V-4). Run int-6 takes this RTL
+and flow through the flow's stages and was in detailed routing, with no
+global-route overflow, when this commit was made (runs/mend_3.rst). Its
+fix stage, the ECOs and the sign-off runs were not made, so every
+signed-off figure in this file is of the RTL before the mends, and the
+three databases are rebuilt from this commit by `make signoff`, which has
+not been run on it. Where the build area of int-6 is kept, `make reuse`
+followed by `make signoff` starts at the stage that int-6 did not finish.
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -84,12 +86,12 @@ timing figure that involves a macro is an estimate.
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
 | Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
 | SLVT share | at most 35% of cells | 11.45% of 101,047 cells on the final database (tests/check_vt.py) | fix-7 on int-2 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 94,997 at synthesis of the current RTL, 46.85% starting utilization (placement of the port mends, not routed); 90,009 at synthesis and 108,127 instances at global route before them | int-2, 6b667fb; port mends: mend-2 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 95,041 at synthesis of the current RTL, 46.87% starting utilization (run int-6); 90,009 at synthesis and 108,127 instances at global route before the port mends | int-2, 6b667fb; port mends: int-6 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
-| Mutants | 85% caught | 76.7% (23 of 30) on the RTL with the port mends, control logic 85% (17 of 20), not met, in signoff/pending; 86.7% (26 of 30) and 95% (19 of 20) before them | CI run of 3b28c24; sign-off run of fix-7, bench of 39a756b |
+| Mutants | 85% caught | 86.7% (26 of 30) on this RTL, control logic 85% (17 of 20); met | function run of mend-3 (runs/mend_3.rst, section 5) |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
@@ -156,21 +158,24 @@ Open, listed in signoff/pending or below:
   pins over 60 ps in fix-4), since the fix stage moves each slow leaf's
   buffer to its registers.
 - Review rows V-1 to V-3 (serious) from the review of the changed AW
-  ordering rule are open. Row V-4 is partly fixed: `aw_reserve_hang` and
-  `aw_write_hang` complete at 24 and at 48 entries, and
-  `aw_reserve_hang_fabric`, `overtake_general` and
-  `evict_after_overtake` pass. A WriteUnique, WriteLineUnique or
-  WriteNoSnoop that waits in its line's order behind a request that
-  snoops its own agent, a copyback behind more than one request of its
-  line and an absorbed copyback can still stop AW (found by reasoning, no
+  ordering rule are open. Row V-4 is partly fixed: `aw_reserve_hang`,
+  `aw_write_hang`, `absorbed_overtake_hang` and `write_overtake_hang`
+  complete at 24 and at 48 entries, and `aw_reserve_hang_fabric`,
+  `overtake_general` and `evict_after_overtake` pass. A write behind more
+  than one request of its line and a write behind an eviction whose snoop
+  of its agent has been issued can still stop AW (found by reasoning, no
   bench case). Writes that wait for snoops that the other agent holds have
   no bounded fix in the block while the hold rule of interface section 10
-  stands (design review, row V-4). Row B-4 is closed by interface
-  section 9, which lets a read return either the snoop's data or a later
-  copyback's, and the reference model accepts both, so `test=random`
-  passes at seeds 1 to 80 (-O0 build of the bench). `aw_held_hang` sends
-  traffic that the issue rule forbids and still hangs (`make -C tb
-  expect-fail`).
+  stands (design review, row V-4). An eviction's snoop of both agents can
+  wait without bound under snoop traffic that keeps one port busy at every
+  cycle. A WriteUnique that goes ahead of the other agent's ReadShared,
+  ReadUnique or CleanUnique can snoop that agent for a line that its
+  request has not yet returned (integration notes, section 6). Row B-4 is
+  closed by interface section 9, which lets a read return either the
+  snoop's data or a later copyback's, and the reference model accepts
+  both, so `test=random` passes at seeds 1 to 80 (-O0 build of the
+  bench). `aw_held_hang` sends traffic that the issue rule forbids and
+  still hangs (`make -C tb expect-fail`).
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
   the worst from the cluster port's AR registers into the tracker +11.0
@@ -185,18 +190,15 @@ Open, listed in signoff/pending or below:
   models to budgeting with flat timing of the netlist and SPEF for the
   top's sign-off. The abstract was not read by a top-level router, and
   the netlists were not simulated or compared by LVS.
-- On the RTL of this commit 6 of the 30 mutants survive (80%, bar 85%,
-  signoff/pending, function run of mend-2): 6, 22, 7 and 23 as before
-  (numbered 6, 19, 7 and 20 below), 14 (the overtaking check's second
-  look at the fabric's bit, in the cluster's AW reserve entry, which only
-  cluster writes take) and 21 (the eviction pass of an eviction entry,
-  which never makes a lookup). No input reaches 14 or 21. Of the 20
-  control-logic mutants 17 are caught. The cases `absorbed_behind_read`,
-  `mem_reset_entries`, `aw_reserve_hang_fabric` and `overtake_general`
-  were added for survivors of this draw and the previous one: an absorbed
-  copyback that stays behind its request, the write cut of each general
-  entry, and the overtaking of a copyback of either agent in either
-  reserve and in each general entry.
+- On the RTL of this commit 4 of the 30 mutants survive (function run of
+  mend-3): 6 and 21 (bit 0 of the ready counts, which make proofs shows
+  change no register), 14 (the overtaking check's second look at the
+  fabric's bit in the cluster's AW reserve entry, which only cluster
+  writes take) and 28 (the Evict term of the write test in the overtaking's
+  presence rule, where no Evict is ever the overtaken request). No input
+  reaches 14 or 28. Of the 20 control-logic mutants 17 are caught.
+  `unsupported_read_closed_bank` was added for survivor 7, the fabric
+  port's unsupported reads waiting for their directory bank.
 - Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
