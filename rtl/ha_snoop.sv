@@ -45,6 +45,9 @@ module ha_snoop
   input  logic [4:0]          fb_snoop_resp,
   input  logic                fb_cd_done_valid,
 
+  // ports whose snoop is not yet answered on CR
+  output logic [1:0]          resp_wait,
+
   // events
   output logic [1:0]          snoop_issued
 );
@@ -166,6 +169,8 @@ module ha_snoop
     for (int a = 0; a < 2; a++)
       finished[a] = busy[a] & ~issue[a] & got_resp[a] & (~resp[a][CR_DATA_TRANSFER] | got_data[a]);
   end
+
+  assign resp_wait = busy & ~got_resp;
 
   // ==========================================================================
   // Completion

@@ -76,6 +76,7 @@ module ha_tracker
   input  logic [1:0]              snoop_done_agents,
   input  logic [4:0]              snoop_done_resp_cl,
   input  logic [4:0]              snoop_done_resp_fb,
+  input  logic [1:0]              snoop_resp_wait,
 
   // write absorption and W completion, per port
   input  port_req_t [1:0]         cl_aw_skid,
@@ -637,6 +638,13 @@ module ha_tracker
   assign w_done_ptr[AGENT_CL]   = cl_w_done_ptr;
   assign w_done_ptr[AGENT_FB]   = fb_w_done_ptr;
 
+  // AW stops once both skid slots are taken
+  logic [1:0] skid_full;
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < 2; a++)
+      skid_full[a] <= skid[a][0].valid && skid[a][1].valid;
+
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int s = 0; s < 2; s++)
@@ -821,7 +829,10 @@ module ha_tracker
   // agent where the victim's entry has it, and takes that agent out of the
   // eviction's snoops. One that went ahead of a request that sets that
   // agent's presence leaves it in, because the request can still give the
-  // agent the line.
+  // agent the line. A WriteUnique in its agent's reserved entry also goes
+  // ahead of an eviction whose snoop of that agent alone has been issued
+  // and is not yet answered, while both of the agent's AW skid slots are
+  // taken, since the agent may hold that answer itself.
   logic [1:0]   victim_bank;
   logic         victim_match;
   logic         victim_copyback;
@@ -830,6 +841,8 @@ module ha_tracker
   logic         victim_present;
   logic         victim_wait;
   logic         victim_open;
+  logic         victim_held;
+  logic         victim_reserve;
   logic [1:0]   victim_clear;
   vector_t      victim_clear_hit;
 
@@ -838,7 +851,11 @@ module ha_tracker
   assign victim_copyback = write_back(stage3_op) || (stage3_op == OP_EVICT);
   assign victim_write    = stage3_op == OP_WRITE_UNIQUE;
   assign victim_live     = victim_match && (victim_copyback || victim_write);
-  assign victim_pass     = victim_live && victim_open && !search_apply;
+  assign victim_reserve  = stage3_entry == (stage3_agent ? ENTRY_W'(RESERVE_FB) : ENTRY_W'(RESERVE_CL));
+  assign victim_pass     = victim_live &&
+                           (victim_open || (victim_write && victim_reserve && victim_held &&
+                                            snoop_resp_wait[stage3_agent] && skid_full[stage3_agent])) &&
+                           !search_apply;
   assign victim_wait     = victim_live && !victim_pass &&
                            (victim[victim_bank].valid || search_apply || victim_leaving);
   assign victim_present  = stage3_agent ? victim[victim_bank].state.present_fb :
@@ -855,6 +872,7 @@ module ha_tracker
   always_comb begin
     victim_clear_hit = '0;
     victim_open      = 1'b0;
+    victim_held      = 1'b0;
     victim_leaving   = 1'b0;
     for (int i = EVICT_BASE; i < ENTRIES; i++) begin
       victim_clear_hit[i] = valid[i] && (line[i][1:0] == victim_bank);
@@ -862,6 +880,8 @@ module ha_tracker
                                             ((state[i] == S_EVICT_WAIT) ||
                                              (state[i] == S_SNOOP && !snoop_ready[i])));
       victim_leaving      = victim_leaving || (victim_clear_hit[i] && snoop_ready[i]);
+      victim_held         = victim_held || (victim_clear_hit[i] && (state[i] == S_SNOOP_WAIT) &&
+                                            (snoop_agents[i] == (stage3_agent ? 2'b10 : 2'b01)));
     end
   end
 
@@ -869,17 +889,22 @@ module ha_tracker
   // Write overtaking
   // ==========================================================================
 
-  // A write chained right behind a request whose snoop of the write's
+  // A write chained anywhere behind a request whose snoop of the write's
   // agent waits for that agent's snoop port overtakes the request, read or
   // write. The agent may hold the snoop on the port for a write further
   // back on its AW channel, and that write can need the first write's
   // entry. The write leaves the chain and goes ahead, and the request's
   // snoop, memory access and response wait until it has retired, so the
-  // request is served as if it came second. A scan register picks one
-  // waiting request a cycle, the next cycle checks its successor, and the
-  // one after applies the overtaking with admission closed, so that no
-  // request joins the chain while it is spliced. Each step starts from
-  // registers.
+  // request is served as if it came second. One write at a time goes ahead
+  // of a request. A WriteUnique in its agent's reserved entry also goes
+  // ahead of a request whose snoop of that agent has been issued and is not
+  // yet answered, while both of the agent's AW skid slots are taken, since
+  // the agent may hold that answer for a write further back on AW. A scan
+  // register picks one waiting request a cycle, and the next cycle checks
+  // its successor. Where the successor is a request that waits in the
+  // chain, the scan stays and the check walks one link a cycle. The cycle
+  // after a match applies the overtaking with admission closed, so that no
+  // request joins the chain while it is spliced.
   logic [1:0]         snoop_port_busy;
   logic [1:0]         snoop_claimed;
   vector_t            overtake_target;
@@ -888,7 +913,7 @@ module ha_tracker
   vector_t            overtake_scan_next;
   logic               overtake_go;
   logic               overtake_valid_q;
-  vector_t            overtake_ahead_q;
+  logic               overtake_match;
   vector_t            overtake_copyback_q;
   logic               overtake_apply;
   logic [ENTRY_W-1:0] overtake_copyback;
@@ -901,11 +926,22 @@ module ha_tracker
   logic [ENTRY_W-1:0] overtake_successor;
   logic               overtake_has_successor;
   logic               overtake_tail;
+  vector_t            overtake_chained;
+  logic               overtake_walk_q;
+  logic [ENTRY_W-1:0] overtake_prev_q;
+  vector_t            overtake_prev;
+  vector_t            overtake_next;
+  logic               overtake_linked;
+  logic               overtake_step;
+  vector_t            overtake_link_hit;
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++)
-      overtake_target[i] = (i < EVICT_BASE) && (state[i] == S_SNOOP) && has_successor[i] &&
-                           (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
+    for (int i = 0; i < ENTRIES; i++) begin
+      overtake_target[i]  = (i < EVICT_BASE) && ((state[i] == S_SNOOP) || (state[i] == S_SNOOP_WAIT)) &&
+                            has_successor[i] && !order_wait[i] &&
+                            (snoop_agents[i] == 2'b01 || snoop_agents[i] == 2'b10);
+      overtake_chained[i] = (state[i] == S_CHAIN) && has_successor[i];
+    end
     overtake_scan_next = round_robin(overtake_target, overtake_last);
   end
 
@@ -913,38 +949,58 @@ module ha_tracker
     if (!rst_n) begin
       overtake_scan_q <= '0;
       overtake_last   <= '0;
+      overtake_walk_q <= 1'b0;
     end else begin
-      overtake_scan_q <= overtake_scan_next;
-      if (|overtake_target)
-        overtake_last <= encode(overtake_scan_next);
+      if (!overtake_step && !overtake_go) begin
+        overtake_scan_q <= overtake_scan_next;
+        if (|overtake_target)
+          overtake_last <= encode(overtake_scan_next);
+      end
+      overtake_walk_q <= overtake_step || (overtake_go && overtake_walk_q);
     end
   end
 
-  // A write that waits right behind the request: the request's snoop goes
+  always_ff @(posedge clk)
+    if (overtake_step)
+      overtake_prev_q <= overtake_copyback;
+
+  // A write that waits in the request's chain: the request's snoop goes
   // to the write's agent, and that agent's port is taken.
   function automatic logic overtake_ready(input vector_t ahead, input vector_t copyback);
     logic [1:0] ahead_agents;
+    logic       ahead_issued;
     logic       ready;
     ahead_agents = '0;
+    ahead_issued = 1'b0;
     ready        = 1'b0;
-    for (int i = 0; i < ENTRIES; i++)
-      if (ahead[i])
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (ahead[i]) begin
         ahead_agents = ahead_agents | snoop_agents[i];
+        ahead_issued = ahead_issued | (state[i] == S_SNOOP_WAIT);
+      end
+    end
     for (int i = 0; i < EVICT_BASE; i++)
       if (copyback[i])
         ready = (state[i] == S_CHAIN) && op_is_write(op[i]) && ahead_agents[agent[i]] &&
-                snoop_claimed[agent[i]];
+                snoop_claimed[agent[i]] &&
+                (!ahead_issued || ((op[i] == OP_WRITE_UNIQUE) && (i == RESERVE_CL || i == RESERVE_FB) &&
+                                   snoop_resp_wait[agent[i]] && skid_full[agent[i]]));
     return |(ahead & overtake_target) && ready;
   endfunction
 
-  // check: the scanned request's successor
+  // check: the successor of the scanned request or of the walked link
   always_comb begin
+    overtake_prev     = overtake_walk_q ? decode(overtake_prev_q) : overtake_scan_q;
     overtake_copyback = '0;
     for (int i = 0; i < ENTRIES; i++)
-      if (overtake_scan_q[i])
+      if (overtake_prev[i])
         overtake_copyback = overtake_copyback | successor[i];
-    overtake_go = overtake_ready(overtake_scan_q, decode(overtake_copyback)) && !search_busy &&
-                  !overtake_valid_q;
+    overtake_next   = decode(overtake_copyback);
+    overtake_linked = !overtake_walk_q || |(overtake_prev & overtake_chained);
+    overtake_match  = overtake_ready(overtake_scan_q, overtake_next) && overtake_linked;
+    overtake_go     = overtake_match && !search_busy && !overtake_valid_q;
+    overtake_step   = !overtake_go && !overtake_valid_q && |(overtake_scan_q & overtake_target) &&
+                      overtake_linked && |(overtake_next & overtake_chained);
   end
 
   always_ff @(posedge clk) begin
@@ -954,12 +1010,9 @@ module ha_tracker
       overtake_valid_q <= overtake_go;
   end
 
-  always_ff @(posedge clk) begin
-    if (overtake_go) begin
-      overtake_ahead_q    <= overtake_scan_q;
-      overtake_copyback_q <= decode(overtake_copyback);
-    end
-  end
+  always_ff @(posedge clk)
+    if (overtake_go)
+      overtake_copyback_q <= overtake_next;
 
   // Where the request's lookup set its own agent's presence bit, that
   // update also stands for the order in which a WriteUnique comes first,
@@ -969,12 +1022,15 @@ module ha_tracker
     for (int i = 0; i < ENTRIES; i++)
       sets_presence[i] = !op_is_write(op[i]) && (op[i] != OP_READ_ONCE);
 
-  // apply: the same check on the registered pair, and the copyback's fields
+  // Apply: the scan and the walk hold their registers over the match, and
+  // the write is registered. The same check is made again, and the write's
+  // chain fields go to the link ahead of it.
   always_comb begin
-    overtake_apply         = overtake_valid_q && overtake_ready(overtake_ahead_q, overtake_copyback_q);
+    overtake_apply         = overtake_valid_q && overtake_ready(overtake_scan_q, overtake_copyback_q) &&
+                             overtake_linked;
     overtake_keep          = 1'b0;
-    overtake_ahead         = encode(overtake_ahead_q);
-    overtake_sets          = |(overtake_ahead_q & sets_presence);
+    overtake_ahead         = encode(overtake_scan_q);
+    overtake_sets          = |(overtake_scan_q & sets_presence);
     overtake_successor     = '0;
     overtake_has_successor = 1'b0;
     overtake_tail          = 1'b0;
@@ -987,7 +1043,8 @@ module ha_tracker
       end
     end
     overtake_copyback_hit = overtake_apply ? overtake_copyback_q : '0;
-    overtake_ahead_hit    = overtake_apply ? overtake_ahead_q : '0;
+    overtake_ahead_hit    = overtake_apply ? overtake_scan_q : '0;
+    overtake_link_hit     = overtake_apply ? overtake_prev : '0;
   end
 
   // ==========================================================================
@@ -1661,7 +1718,9 @@ module ha_tracker
           S_SNOOP_WAIT:
             if (snoop_done_hit[i]) begin
               state_q       <= S_SEARCH;
-              snoop_data_q  <= snoop_data;
+              // a write that went ahead after the snoop left makes the
+              // answer's clean data stale, so the line is read again
+              snoop_data_q  <= snoop_data && !(order_wait_q && !snoop_dirty);
               snoop_dirty_q <= snoop_dirty;
               search_mask_q <= snoop_clean & snoop_done_agents;
               if (!evict)
@@ -1745,13 +1804,16 @@ module ha_tracker
           plain_q         <= (op_q == OP_WRITE_UNIQUE) && overtake_sets;
         end
 
+        if (overtake_link_hit[i]) begin
+          tail_q          <= overtake_tail;
+          has_successor_q <= overtake_has_successor;
+          successor_q     <= overtake_successor;
+        end
+
         // After a WriteBack or an Evict the agent keeps no copy, so the
         // request no longer snoops it and takes the line from memory.
         if (overtake_ahead_hit[i]) begin
           order_wait_q    <= 1'b1;
-          tail_q          <= overtake_tail;
-          has_successor_q <= overtake_has_successor;
-          successor_q     <= overtake_successor;
           if (!overtake_keep) begin
             state_q        <= S_SEARCH;
             snoop_agents_q <= 2'b00;

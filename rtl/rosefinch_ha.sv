@@ -296,6 +296,7 @@ module rosefinch_ha
   logic [4:0]                snoop_done_resp_cl;
   logic [4:0]                snoop_done_resp_fb;
   logic [1:0]                snoop_issued;
+  logic [1:0]                snoop_resp_wait;
 
   logic                      tracker_clear_valid;
   logic [PTR_W-1:0]          tracker_clear_ptr;
@@ -765,6 +766,7 @@ module rosefinch_ha
     .snoop_done_agents   (snoop_done_agents),
     .snoop_done_resp_cl  (snoop_done_resp_cl),
     .snoop_done_resp_fb  (snoop_done_resp_fb),
+    .snoop_resp_wait     (snoop_resp_wait),
     .cl_aw_skid          (cl_aw_skid),
     .fb_aw_skid          (fb_aw_skid),
     .cl_absorb_valid     (cl_absorb_valid),
@@ -878,6 +880,7 @@ module rosefinch_ha
     .fb_snoop_resp_valid (fb_snoop_resp_valid),
     .fb_snoop_resp       (fb_snoop_resp),
     .fb_cd_done_valid    (fb_cd_done_valid),
+    .resp_wait           (snoop_resp_wait),
     .snoop_issued        (snoop_issued)
   );
 
