@@ -667,4 +667,38 @@ package ha_ref_model;
     partial_writes.delete();
   endfunction
 
+  // Checked once traffic is quiet. A clean copy of a line that no agent
+  // holds dirty must equal memory, whatever order the model gave the
+  // requests of the line.
+  function automatic void check_clean_copies(input string where);
+    cstate_t state;
+    int      mismatches;
+    mismatches = 0;
+    foreach (pool[i]) begin
+      line_t line;
+      line = pool[i];
+      if (is_uncertain(line) || caches[0].dirty(line) || caches[1].dirty(line))
+        continue;
+      for (int a = 0; a < 2; a++) begin
+        state = caches[a].get(line);
+        if ((state == ST_SC || state == ST_UC) && caches[a].data[line] !== dram_value(line)) begin
+          line_data_t copy;
+          line_data_t memory;
+          int         chunk;
+          copy   = caches[a].data[line];
+          memory = dram_value(line);
+          chunk  = 0;
+          while (chunk < 3 && copy[128*chunk +: 128] === memory[128*chunk +: 128])
+            chunk++;
+          mismatches++;
+          if (mismatches <= 4)
+            tb_error($sformatf("%s: line %h: %s keeps a clean copy whose chunk %0d is %h, memory %h", where, line,
+                               agent_name(a), chunk, copy[128*chunk +: 128], memory[128*chunk +: 128]));
+          else
+            error_count++;
+        end
+      end
+    end
+  endfunction
+
 endpackage

@@ -118,6 +118,13 @@ module ha_tb_ace_agent #(
   bit          w_hold;
   bit          cr_hold;
   bit          cr_error_next;
+
+  // CR delays in cycles from the AC handshake, for the next snoops in AC
+  // order. The answer is still decided as soon as the snoop is current, so
+  // the cache state changes at that point and only the response is late.
+  int          cr_delays [$];
+  longint      snoop_due [$];
+  longint      snoop_current_due;
   longint      last_ar_accept;
   longint      last_activity;
 
@@ -149,6 +156,7 @@ module ha_tb_ace_agent #(
     w_hold          = 1'b0;
     cr_hold         = 1'b0;
     cr_error_next   = 1'b0;
+    snoop_current_due = 0;
     last_ar_accept  = 0;
     last_activity   = 0;
     w_owed          = 0;
@@ -297,6 +305,8 @@ module ha_tb_ace_agent #(
     w_beats.delete();
     w_owner.delete();
     snoops.delete();
+    snoop_due.delete();
+    cr_delays.delete();
     snoop_current = null;
     snoop_decided = 1'b0;
     cd_beats.delete();
@@ -781,6 +791,7 @@ module ha_tb_ace_agent #(
     end
     if (acvalid && acready) begin
       snoops.push_back(snoop_seen(AGENT, acaddr, acsnoop));
+      snoop_due.push_back(cycle + (cr_delays.size() > 0 ? cr_delays.pop_front() : 0));
       ac_accepted++;
       last_activity = cycle;
     end
@@ -878,8 +889,9 @@ module ha_tb_ace_agent #(
       awvalid  <= 1'b0;
     end
 
-    // W
-    if (w_beats.size() > 0 && !w_hold && (wvalid && !wready ? 1'b1 : !chance(gap_pct[AGENT], STREAM))) begin
+    // W, no beat of a write before its w_after cycle
+    if (w_beats.size() > 0 && !w_hold && w_owner[0].w_after <= cycle &&
+        (wvalid && !wready ? 1'b1 : !chance(gap_pct[AGENT], STREAM))) begin
       wvalid <= 1'b1;
       wdata  <= w_beats[0].data;
       wstrb  <= w_beats[0].strb;
@@ -895,15 +907,17 @@ module ha_tb_ace_agent #(
 
     // snoop responses, in AC order
     if (snoop_current == null && snoops.size() > 0) begin
-      snoop_current = snoops.pop_front();
-      snoop_decided = 1'b0;
+      snoop_current     = snoops.pop_front();
+      snoop_current_due = snoop_due.pop_front();
+      snoop_decided     = 1'b0;
     end
     if (snoop_current != null && !snoop_decided && !cr_hold) begin
       // an unaccepted WriteBack or WriteClean of the line must go first
       if (!own_write_in_flight(snoop_current.line, 1'b1))
         decide_snoop();
     end
-    if (snoop_current != null && snoop_decided && (crvalid || !chance(gap_pct[AGENT], STREAM))) begin
+    if (snoop_current != null && snoop_decided && cycle >= snoop_current_due &&
+        (crvalid || !chance(gap_pct[AGENT], STREAM))) begin
       crvalid <= 1'b1;
       crresp  <= snoop_resp;
     end else begin

@@ -277,6 +277,7 @@ package ha_tb_pkg;
     bit          may_fail;
     int          ack_delay;
     bit          keep_wait;
+    longint      w_after;
 
     function new();
       agent        = 0;
@@ -320,6 +321,7 @@ package ha_tb_pkg;
       may_fail     = 1'b0;
       ack_delay    = -1;
       keep_wait    = 1'b0;
+      w_after      = 0;
     endfunction
 
     function int read_beats();

@@ -225,6 +225,8 @@
         tb_note($sformatf("tracker status %h", status));
       end
     end
+    wait_idle(20000);
+    check_clean_copies("end of the random run");
     check_end(1'b1);
   endtask
 
@@ -286,6 +288,9 @@
     aw_write_hang_case();
     absorbed_overtake_hang_case();
     write_overtake_hang_cases();
+    two_writes_ahead_cases();
+    copyback_behind_two_case();
+    write_behind_held_snoop_cases();
     check_end(1'b1);
   endtask
 
@@ -1141,6 +1146,7 @@
   int          snoop_log_agent [$];
   line_t       snoop_log_line [$];
   logic [3:0]  snoop_log_kind [$];
+  longint      snoop_log_cycle [$];
   ha_txn       copybacks_gone [$];
 
   initial snoop_log_on = 1'b0;
@@ -1152,6 +1158,7 @@
         snoop_log_agent.push_back(CL);
         snoop_log_line.push_back(cl_acaddr[43:6]);
         snoop_log_kind.push_back(cl_acsnoop);
+        snoop_log_cycle.push_back(cycle);
         foreach (copybacks_gone[i])
           if (copybacks_gone[i].done && copybacks_gone[i].line == cl_acaddr[43:6])
             tb_error($sformatf("cluster snooped (ACSNOOP %b) for line %h after the B of its %s at cycle %0d",
@@ -1162,6 +1169,7 @@
         snoop_log_agent.push_back(FB);
         snoop_log_line.push_back(fb_acaddr[43:6]);
         snoop_log_kind.push_back(fb_acsnoop);
+        snoop_log_cycle.push_back(cycle);
       end
     end
   end
@@ -1227,6 +1235,7 @@
       snoop_log_agent.delete();
       snoop_log_line.delete();
       snoop_log_kind.delete();
+      snoop_log_cycle.delete();
       snoop_log_on  = 1'b1;
       hold_snoops(CL, 1'b1);
       snoops_before = u_cl.ac_accepted;
@@ -1343,6 +1352,7 @@
     evict_fourth();
     evict_after_overtake_cases();
     overtake_general_cases();
+    write_behind_held_eviction_cases();
     check_end(1'b1);
   endtask
 
@@ -2820,6 +2830,571 @@
 
   task automatic test_write_overtake_hang();
     write_overtake_hang_cases();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // two_writes_ahead: two WriteNoSnoops of one line ahead of a held read
+  // ==========================================================================
+
+  // AC handshakes of a kind for a line on one port after a given cycle
+  function automatic int snoops_after(input int agent, input line_t line, input logic [3:0] kind,
+                                      input longint after);
+    int count;
+    count = 0;
+    foreach (snoop_log_line[i])
+      if (snoop_log_agent[i] == agent && snoop_log_line[i] == line && snoop_log_kind[i] == kind &&
+          snoop_log_cycle[i] > after)
+        count++;
+    return count;
+  endfunction
+
+  // The cluster holds Q dirty. The directory holds X for the cluster alone
+  // and neither agent keeps a copy. Cycles count from the AR handshake of
+  // the fabric's ReadShared of X, whose snoop of the cluster waits behind
+  // the snoop for the fabric's ReadShared of Q at cycle -10. The cluster
+  // answers that one 800 cycles after its AC handshake. The cluster's
+  // WriteNoSnoops of X at cycles 12 and 13 carry bytes 0 to 7 and 8 to 15.
+  // The fabric answers the first CleanInvalid of X at once and the second
+  // 1,500 cycles after its AC handshake, or, with late_data, the second
+  // write's W beats come 1,500 cycles late. The outcome must be that of a
+  // serial order. A write whose bytes the read lacks must snoop the fabric
+  // after the read's response, and the fabric's copy must equal memory.
+  task automatic two_writes_ahead_case(input bit late_data);
+    localparam int LATE  = 1500;
+    localparam int LIMIT = 6000;
+    ha_txn       txn;
+    ha_txn       q_read;
+    ha_txn       x_read;
+    ha_txn       writes [2];
+    line_t       q_line;
+    line_t       x_line;
+    line_strb_t  strobes [2];
+    line_data_t  prior;
+    line_data_t  expected;
+    line_data_t  memory;
+    longint      start;
+    string       what;
+    int          missing;
+    int          after;
+    bit          has;
+    bit          lacks;
+    what = late_data ? "late W beats" : "late snoop answer";
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+    q_line = make_line(0, 8'hEC, 112 + late_data);
+    x_line = make_line(1, 8'hEC, 112 + late_data);
+
+    // Q dirty in the cluster
+    make_present(CL, q_line, 1'b1, 1);
+
+    // X UniqueClean in the cluster, passed to the fabric and dropped, then evicted by the fabric
+    txn = send(CL, OP_READ_SHARED, x_line, 2);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    snoop_answer[CL] = ANSWER_PASS_DROP;
+    txn = send(FB, OP_READ_SHARED, x_line, 3);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    snoop_answer[CL] = ANSWER_RANDOM;
+    txn = send(FB, OP_EVICT, x_line, 4);
+    wait_txn(txn, 2000);
+    wait_idle(2000);
+    if (presence(x_line) != 2'b01 || caches[CL].get(x_line) != ST_I || caches[FB].get(x_line) != ST_I)
+      tb_error($sformatf("two_writes_ahead (%s): line %h set up with presence %b and states %0d %0d, expected the cluster alone present and no copy",
+                         what, x_line, presence(x_line), caches[CL].get(x_line), caches[FB].get(x_line)));
+    prior = dram_value(x_line);
+
+    // the writes, with their fields set before they are queued
+    strobes[0] = 64'h0000_0000_0000_00FF;
+    strobes[1] = 64'h0000_0000_0000_FF00;
+    for (int k = 0; k < 2; k++) begin
+      writes[k]        = request(CL, OP_WRITE_NO_SNOOP, x_line, k + 1);
+      writes[k].domain = 2'b11;
+      writes[k].wstrb  = strobes[k];
+    end
+
+    // snoop answers
+    u_cl.cr_delays.push_back(800);
+    if (!late_data) begin
+      u_fb.cr_delays.push_back(0);
+      u_fb.cr_delays.push_back(LATE);
+    end
+    snoop_log_agent.delete();
+    snoop_log_line.delete();
+    snoop_log_kind.delete();
+    snoop_log_cycle.delete();
+    snoop_log_on = 1'b1;
+
+    // cycle -10: ReadShared of Q, cycle 0: ReadShared of X
+    q_read = send(FB, OP_READ_SHARED, q_line, 5);
+    while (!q_read.accepted)
+      @(negedge clk);
+    wait_cycle(q_read.t_accept + 10);
+    x_read = send(FB, OP_READ_SHARED, x_line, 7);
+    while (!x_read.accepted)
+      @(negedge clk);
+    start = x_read.t_accept;
+    tb_note($sformatf("ReadShared of Q accepted at cycle %0d", q_read.t_accept - start));
+
+    // cycles 12 and 13: the WriteNoSnoops
+    wait_cycle(start + 12);
+    issue(writes[0]);
+    wait_cycle(start + 13);
+    if (late_data)
+      writes[1].w_after = start + 13 + LATE;
+    issue(writes[1]);
+    wait_answered(4, LIMIT);
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+    wait_idle(3000);
+    snoop_log_on = 1'b0;
+    u_cl.cr_delays.delete();
+    u_fb.cr_delays.delete();
+    foreach (snoop_log_line[i])
+      tb_note($sformatf("%s snooped (ACSNOOP %b) for line %h at cycle %0d", agent_name(snoop_log_agent[i]),
+                        snoop_log_kind[i], snoop_log_line[i], snoop_log_cycle[i] - start));
+    tb_note($sformatf("%s answered at cycle %0d, %s at %0d, %s at %0d", x_read.describe(), x_read.t_done - start,
+                      writes[0].describe(), writes[0].t_done - start, writes[1].describe(),
+                      writes[1].t_done - start));
+
+    // memory holds both writes
+    expected = merge_line(merge_line(prior, writes[0].wdata, strobes[0]), writes[1].wdata, strobes[1]);
+    memory   = dram_value(x_line);
+    if (memory !== expected)
+      tb_error($sformatf("two_writes_ahead (%s): memory of line %h holds %h in bytes 15 to 0, expected %h with both writes",
+                         what, x_line, memory[127:0], expected[127:0]));
+
+    // the read holds each write's bytes whole or not at all
+    missing = 0;
+    for (int k = 0; k < 2; k++) begin
+      has   = merge_line(x_read.rdata, writes[k].wdata, strobes[k]) === x_read.rdata;
+      lacks = merge_line(x_read.rdata, prior, strobes[k]) === x_read.rdata;
+      if (!has && !lacks)
+        tb_error($sformatf("two_writes_ahead (%s): %s returned bytes of %s mixed with older data", what,
+                           x_read.describe(), writes[k].describe()));
+      if (!has)
+        missing++;
+    end
+    if (merge_line(x_read.rdata, prior, ~(strobes[0] | strobes[1])) !== x_read.rdata)
+      tb_error($sformatf("two_writes_ahead (%s): %s returned bytes that no write carries", what,
+                         x_read.describe()));
+
+    // a write missing from the read is serialized after it
+    after = snoops_after(FB, x_line, AC_CLEAN_INVALID, x_read.t_done);
+    if (after < missing)
+      tb_error($sformatf("two_writes_ahead (%s): %s at cycle %0d returned line %h without the bytes of %0d write(s), and %0d CleanInvalid of the fabric came after its response",
+                         what, x_read.describe(), x_read.t_done - start, x_line, missing, after));
+    if (caches[FB].get(x_line) != ST_I && caches[FB].data[x_line] !== memory)
+      tb_error($sformatf("two_writes_ahead (%s): fabric keeps line %h in state %0d with %h in bytes 15 to 0, memory holds %h",
+                         what, x_line, caches[FB].get(x_line), caches[FB].data[x_line][127:0], memory[127:0]));
+    check_clean_copies($sformatf("two_writes_ahead (%s)", what));
+
+    // A silent drop of the copy keeps a stale one out of later cases.
+    caches[FB].drop(x_line);
+  endtask
+
+  task automatic two_writes_ahead_cases();
+    two_writes_ahead_case(1'b0);
+    two_writes_ahead_case(1'b1);
+  endtask
+
+  task automatic test_two_writes_ahead();
+    two_writes_ahead_cases();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // copyback_behind_two: a WriteBack behind two fabric requests of its line
+  // ==========================================================================
+
+  // The cluster holds X and Z0 to Zn dirty and queues a WriteBack of Z0,
+  // two WriteUniques of fresh lines and a WriteBack of X, all with their own
+  // IDs, whose AWVALID rises 400 cycles later. The fabric's ReadShared of X
+  // snoops the cluster, which holds the answer until its WriteBack of X is
+  // accepted. The fabric's ReadShared and ReadNoSnoop of Z0 follow, so the
+  // WriteBack of Z0 waits behind two requests of its line, and its reads of
+  // Z1 to Zn fill the general pool. Every request must complete with the
+  // latest data.
+  task automatic copyback_behind_two_case();
+    localparam int LIMIT = 20000;
+    ha_txn       fill [$];
+    ha_txn       writes [$];
+    ha_txn       others [$];
+    line_t       lines [$];
+    line_data_t  value;
+    logic [31:0] status;
+    longint      queued;
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // X is lines[0], Z0 to Zn follow, all unique dirty in the cluster
+    for (int i = 0; i < GENERAL_FREE - 1; i++) begin
+      lines.push_back(make_line(i % 4, 8'hA0 + 8'(i / 4), 115));
+      fill.push_back(send(CL, OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[CL].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+
+    // four cluster writes held off AW
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[1], 1));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(1, 8'h9F, 116), 2));
+    writes.push_back(send_held(CL, OP_WRITE_UNIQUE, make_line(2, 8'h9F, 116), 3));
+    writes.push_back(send_held(CL, OP_WRITE_BACK, lines[0], 4));
+    queued = cycle;
+
+    // fabric: ReadShared of X and of Z0, ReadNoSnoop of Z0, then Z1 to Zn, one a cycle
+    others.push_back(send(FB, OP_READ_SHARED, lines[0], 0));
+    @(negedge clk);
+    others.push_back(send(FB, OP_READ_SHARED, lines[1], 1));
+    @(negedge clk);
+    others.push_back(send(FB, OP_READ_NO_SNOOP, lines[1], 2));
+    for (int i = 2; i < lines.size(); i++) begin
+      @(negedge clk);
+      others.push_back(send(FB, OP_READ_SHARED, lines[i], i + 1));
+    end
+
+    while (cycle < queued + 400)
+      @(negedge clk);
+    foreach (writes[i])
+      writes[i].keep_wait = 1'b0;
+    wait_answered(writes.size() + others.size(), LIMIT);
+
+    // a hang ends the run, as in absorbed_overtake_hang
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+    wait_idle(3000);
+    check_clean_copies("copyback_behind_two");
+  endtask
+
+  task automatic test_copyback_behind_two();
+    copyback_behind_two_case();
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // write_behind_held_snoop: a WriteNoSnoop behind a read whose snoop is held
+  // ==========================================================================
+
+  // Agent a holds X and Z1 to Zn dirty, one line per general entry, and
+  // queues a WriteNoSnoop of X, two WriteUniques of fresh lines and a
+  // WriteBack of X, all held off AW. The other agent's ReadShared of X
+  // snoops a, which holds the answer until the WriteBack is accepted. The
+  // WriteNoSnoop then reaches the tracker right behind the read, and the
+  // other agent's reads of Z1 to Zn fill the general pool before the rest
+  // are offered. Every request must complete. The WriteNoSnoop and the
+  // WriteBack have no order between them, so the read returns a's data with
+  // or without the WriteNoSnoop's bytes. The model leaves X open until the
+  // end, where the outcome is checked against the serial orders.
+  task automatic write_behind_held_snoop_case(input int agent, input int tag);
+    localparam int LIMIT = 5000;
+    ha_txn       fill [$];
+    ha_txn       held [$];
+    ha_txn       reads [$];
+    ha_txn       write;
+    ha_txn       read;
+    line_t       lines [$];
+    line_t       x_line;
+    line_data_t  value;
+    line_data_t  dirty_value;
+    line_data_t  with_write;
+    line_data_t  memory;
+    logic [31:0] status;
+    string       what;
+    int          other;
+    int          snoops_before;
+    other = 1 - agent;
+    what  = $sformatf("write_behind_held_snoop (%s)", agent_name(agent));
+    quiet_channels();
+    cfg_gap_pct   = 0;
+    cfg_ready_pct = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // X and Z1 to Zn unique dirty in a
+    for (int i = 0; i < GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'h80 + 8'(i / 4), tag));
+      fill.push_back(send(agent, OP_READ_UNIQUE, lines[i], i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[agent].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+    x_line      = lines[0];
+    dirty_value = caches[agent].data[x_line];
+
+    // the WriteNoSnoop of X and the three writes behind it, held off AW
+    write           = request(agent, OP_WRITE_NO_SNOOP, x_line, 1);
+    write.domain    = 2'b11;
+    write.wstrb     = 64'hFFFF_0000_0000_0000;
+    write.keep_wait = 1'b1;
+    issue(write);
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(1, 8'h9E, tag + 2), 2));
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(2, 8'h9E, tag + 2), 3));
+    held.push_back(send_held(agent, OP_WRITE_BACK, x_line, 4));
+    set_uncertain(x_line);
+
+    // ReadShared of X, its snoop of a held for the WriteBack
+    snoops_before = agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+    read = send(other, OP_READ_SHARED, x_line, 0);
+    wait_snoop(agent, snoops_before, 100);
+
+    // the WriteNoSnoop right behind the read, then the Z reads
+    unhold(write);
+    for (int count = 0; count < 200 && !write.accepted; count++)
+      @(negedge clk);
+    clocks(10);
+    for (int i = 1; i < lines.size(); i++) begin
+      reads.push_back(send(other, OP_READ_SHARED, lines[i], i));
+      @(negedge clk);
+    end
+    foreach (reads[i])
+      for (int count = 0; count < 200 && !reads[i].accepted; count++)
+        @(negedge clk);
+    clocks(20);
+    foreach (held[i])
+      held[i].keep_wait = 1'b0;
+    wait_answered(2 + held.size() + reads.size(), LIMIT);
+
+    // a hang ends the run, as in absorbed_overtake_hang
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+    wait_idle(3000);
+
+    // X: a's data with or without the WriteNoSnoop's bytes, in read and memory alike
+    with_write = merge_line(dirty_value, write.wdata, write.wstrb);
+    memory     = dram_value(x_line);
+    if (memory !== dirty_value && memory !== with_write)
+      tb_error($sformatf("%s: memory of line %h is %h..., neither the WriteBack's data nor that with the WriteNoSnoop's bytes",
+                         what, x_line, memory[511:384]));
+    if (read.rdata !== dirty_value && read.rdata !== with_write)
+      tb_error($sformatf("%s: %s returned %h..., neither the WriteBack's data nor that with the WriteNoSnoop's bytes",
+                         what, read.describe(), read.rdata[511:384]));
+    else if (read.rdata === with_write && memory !== with_write)
+      tb_error($sformatf("%s: %s returned the WriteNoSnoop's bytes, which memory no longer holds", what,
+                         read.describe()));
+    if (caches[other].get(x_line) != ST_I && caches[other].data[x_line] !== memory)
+      tb_error($sformatf("%s: %s keeps line %h with %h..., memory holds %h...", what, agent_name(other), x_line,
+                         caches[other].data[x_line][511:384], memory[511:384]));
+    resync(x_line);
+    check_clean_copies(what);
+  endtask
+
+  task automatic write_behind_held_snoop_cases();
+    write_behind_held_snoop_case(CL, 117);
+    write_behind_held_snoop_case(FB, 118);
+  endtask
+
+  task automatic test_write_behind_held_snoop();
+    write_behind_held_snoop_cases();
+    check_end(1'b1);
+  endtask
+
+  task automatic test_write_behind_held_snoop_fabric();
+    write_behind_held_snoop_case(FB, 118);
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // write_behind_held_eviction: a WriteNoSnoop behind an eviction whose snoop is held
+  // ==========================================================================
+
+  // Agent a holds L0 to L7, the eight lines of a fresh set, and Z0 to Zn,
+  // one line per general entry, all dirty. The other agent's ReadShared of
+  // L8 evicts the line at the bank's round-robin pointer, which sets the
+  // pointer to the next way, and that way's line is Y. Agent a then queues
+  // a WriteNoSnoop of Y, two WriteUniques of fresh lines and a WriteBack of
+  // Y, all held off AW. The other agent's ReadShared of L9 evicts Y, and a
+  // holds the eviction's CleanInvalid until the WriteBack is accepted. The
+  // WriteNoSnoop then reaches the tracker behind the eviction, and the
+  // other agent's reads of the Z lines fill the general pool before the
+  // rest are offered. Every request must complete, memory must hold a's
+  // data with or without the WriteNoSnoop's bytes, and the directory must
+  // no longer hold Y.
+  task automatic write_behind_held_eviction_case(input int agent);
+    localparam int LIMIT = 5000;
+    ha_txn       fill [$];
+    ha_txn       held [$];
+    ha_txn       reads [$];
+    ha_txn       write;
+    ha_txn       txn;
+    ha_txn       probe;
+    line_t       set_lines [$];
+    line_t       lines [$];
+    line_t       y_line;
+    line_data_t  value;
+    line_data_t  dirty_value;
+    line_data_t  with_write;
+    line_data_t  memory;
+    logic [31:0] status;
+    string       what;
+    int          other;
+    int          tag;
+    int          victim;
+    int          snoops_before;
+    other = 1 - agent;
+    tag   = 130 + 20 * agent;
+    what  = $sformatf("write_behind_held_eviction (%s)", agent_name(agent));
+    quiet_channels();
+    evictions_allowed = 1'b1;
+    cfg_gap_pct       = 0;
+    cfg_ready_pct     = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // the set must be fresh, so L0 to L7 take ways 0 to 7 in order
+    for (int t = 0; t < 10; t++)
+      set_lines.push_back(make_line(agent == CL ? 1 : 3, 8'hF2, tag + t));
+    foreach (pool[i])
+      if (set_key(pool[i]) == set_key(set_lines[0]))
+        tb_error($sformatf("%s: line %h is already in the set of line %h", what, pool[i], set_lines[0]));
+    for (int t = 0; t < 8; t++)
+      make_present(agent, set_lines[t], 1'b1, t);
+
+    // Z0 to Zn unique dirty in a
+    for (int i = 0; i < GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'hE4 + 8'(i / 4), tag + 10));
+      fill.push_back(send(agent, OP_READ_UNIQUE, lines[i], 20 + i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[agent].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+
+    // L8 evicts the line at the pointer, which gives the next victim
+    snoop_log_agent.delete();
+    snoop_log_line.delete();
+    snoop_log_kind.delete();
+    snoop_log_cycle.delete();
+    snoop_log_on = 1'b1;
+    txn = send(other, OP_READ_SHARED, set_lines[8], 1);
+    wait_txn(txn, 2000);
+    wait_idle(3000);
+    snoop_log_on = 1'b0;
+    victim = -1;
+    foreach (snoop_log_line[i])
+      for (int t = 0; t < 8; t++)
+        if (snoop_log_agent[i] == agent && snoop_log_line[i] == set_lines[t] &&
+            snoop_log_kind[i] == AC_CLEAN_INVALID)
+          victim = victim < 0 ? t : 99;
+    if (victim < 0 || victim > 7) begin
+      tb_error($sformatf("%s: no single eviction snoop of the %s for the set of line %h after %s", what,
+                         agent_name(agent), set_lines[0], txn.describe()));
+      return;
+    end
+    y_line      = set_lines[(victim + 1) % 8];
+    dirty_value = caches[agent].data[y_line];
+    tb_note($sformatf("%s: victim %h in way %0d, Y is %h", what, set_lines[victim], victim, y_line));
+
+    // the WriteNoSnoop of Y and the three writes behind it, held off AW
+    write           = request(agent, OP_WRITE_NO_SNOOP, y_line, 1);
+    write.domain    = 2'b11;
+    write.wstrb     = 64'h0000_0000_FFFF_0000;
+    write.keep_wait = 1'b1;
+    issue(write);
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(1, 8'h9D, tag + 2), 2));
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(2, 8'h9D, tag + 2), 3));
+    held.push_back(send_held(agent, OP_WRITE_BACK, y_line, 4));
+    set_uncertain(y_line);
+
+    // L9 evicts Y, and a holds the CleanInvalid for its WriteBack
+    snoop_log_on  = 1'b1;
+    snoops_before = agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+    reads.push_back(send(other, OP_READ_SHARED, set_lines[9], 2));
+    wait_snoop(agent, snoops_before, 200);
+    @(negedge clk);
+    snoop_log_on = 1'b0;
+    if (snoop_log_line.size() == 0 || snoop_log_line[snoop_log_line.size() - 1] != y_line)
+      tb_error($sformatf("%s: the eviction for %s did not snoop for line %h", what, reads[0].describe(), y_line));
+
+    // the WriteNoSnoop behind the eviction, then the Z reads
+    unhold(write);
+    for (int count = 0; count < 200 && !write.accepted; count++)
+      @(negedge clk);
+    clocks(10);
+    foreach (lines[i]) begin
+      reads.push_back(send(other, OP_READ_SHARED, lines[i], 10 + i));
+      @(negedge clk);
+    end
+    foreach (reads[i])
+      for (int count = 0; count < 200 && !reads[i].accepted; count++)
+        @(negedge clk);
+    clocks(20);
+    foreach (held[i])
+      held[i].keep_wait = 1'b0;
+    wait_answered(1 + held.size() + reads.size(), LIMIT);
+
+    // a hang ends the run, as in absorbed_overtake_hang
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+    wait_idle(3000);
+
+    // Y: a's data with or without the WriteNoSnoop's bytes, and no longer in the directory
+    with_write = merge_line(dirty_value, write.wdata, write.wstrb);
+    memory     = dram_value(y_line);
+    if (memory !== dirty_value && memory !== with_write)
+      tb_error($sformatf("%s: memory of line %h is %h..., neither the WriteBack's data nor that with the WriteNoSnoop's bytes",
+                         what, y_line, memory[511:384]));
+    probe = send(other, OP_READ_ONCE, y_line, 3);
+    wait_txn(probe, 2000);
+    if (probe.snoops() != 0)
+      tb_error($sformatf("%s: %s snooped the %s for evicted line %h", what, probe.describe(), agent_name(agent),
+                         y_line));
+    if (probe.rdata !== memory)
+      tb_error($sformatf("%s: %s returned %h..., memory holds %h...", what, probe.describe(), probe.rdata[511:384],
+                         memory[511:384]));
+    wait_idle(2000);
+    resync(y_line);
+    check_clean_copies(what);
+  endtask
+
+  task automatic write_behind_held_eviction_cases();
+    write_behind_held_eviction_case(CL);
+    write_behind_held_eviction_case(FB);
+  endtask
+
+  task automatic test_write_behind_held_eviction();
+    write_behind_held_eviction_cases();
+    check_end(1'b1);
+  endtask
+
+  task automatic test_write_behind_held_eviction_fabric();
+    write_behind_held_eviction_case(FB);
     check_end(1'b1);
   endtask
 

@@ -1084,6 +1084,12 @@ module rosefinch_ha_tb;
       "overtake_general": test_overtake_general();
       "mem_reset_entries": test_mem_reset_entries();
       "unsupported_read_closed_bank": test_unsupported_read_closed_bank();
+      "two_writes_ahead": test_two_writes_ahead();
+      "copyback_behind_two": test_copyback_behind_two();
+      "write_behind_held_snoop": test_write_behind_held_snoop();
+      "write_behind_held_snoop_fabric": test_write_behind_held_snoop_fabric();
+      "write_behind_held_eviction": test_write_behind_held_eviction();
+      "write_behind_held_eviction_fabric": test_write_behind_held_eviction_fabric();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
