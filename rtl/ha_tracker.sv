@@ -832,7 +832,8 @@ module ha_tracker
   // agent the line. A WriteUnique in its agent's reserved entry also goes
   // ahead of an eviction whose snoop of that agent alone has been issued
   // and is not yet answered, while both of the agent's AW skid slots are
-  // taken, since the agent may hold that answer itself.
+  // taken, since the agent may hold that answer itself. Until then it looks
+  // up again rather than waiting for the eviction to finish.
   logic [1:0]   victim_bank;
   logic         victim_match;
   logic         victim_copyback;
@@ -842,6 +843,7 @@ module ha_tracker
   logic         victim_wait;
   logic         victim_open;
   logic         victim_held;
+  logic         victim_hold;
   logic         victim_reserve;
   logic [1:0]   victim_clear;
   vector_t      victim_clear_hit;
@@ -852,12 +854,11 @@ module ha_tracker
   assign victim_write    = stage3_op == OP_WRITE_UNIQUE;
   assign victim_live     = victim_match && (victim_copyback || victim_write);
   assign victim_reserve  = stage3_entry == (stage3_agent ? ENTRY_W'(RESERVE_FB) : ENTRY_W'(RESERVE_CL));
-  assign victim_pass     = victim_live &&
-                           (victim_open || (victim_write && victim_reserve && victim_held &&
-                                            snoop_resp_wait[stage3_agent] && skid_full[stage3_agent])) &&
+  assign victim_hold     = victim_write && victim_reserve && victim_held && snoop_resp_wait[stage3_agent];
+  assign victim_pass     = victim_live && (victim_open || (victim_hold && skid_full[stage3_agent])) &&
                            !search_apply;
   assign victim_wait     = victim_live && !victim_pass &&
-                           (victim[victim_bank].valid || search_apply || victim_leaving);
+                           (victim[victim_bank].valid || search_apply || victim_leaving || victim_hold);
   assign victim_present  = stage3_agent ? victim[victim_bank].state.present_fb :
                                           victim[victim_bank].state.present_cl;
   assign victim_clear    = !victim_pass                   ? 2'b00 :
