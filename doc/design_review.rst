@@ -297,37 +297,41 @@ The following table lists the findings.
        followed and no ID is reused (found by the review of the changed
        rule, refining a case noted when B-2 was fixed).
      - serious
-     - Partly fixed. A write that waits right behind a request of the
-       other agent, read, dataless or write, whose snoop of the write's
-       agent cannot issue goes ahead of that request, and so does a
-       copyback that an earlier snoop absorbed (specification, section 8).
-       A write of a line under eviction completes ahead of the eviction
-       while the eviction has not snooped the agents concerned
-       (specification, section 9). An eviction's snoop of both agents
+     - Partly fixed. A write that waits anywhere in the chain of a
+       request of the other agent, read, dataless or write, whose snoop of
+       the write's agent cannot issue goes ahead of that request, absorbed
+       copybacks included, one write at a time (specification, section 8).
+       A WriteNoSnoop, WriteUnique or WriteLineUnique in a port's reserved
+       entry also goes ahead of a request, or of an eviction, whose one
+       snoop, of the write's agent, has been issued and is not answered,
+       while both of the port's AW skid slots are taken (specification,
+       sections 8 and 9). A write of a line under
+       eviction completes ahead of the eviction while the eviction has not
+       snooped the agents concerned. An eviction's snoop of both agents
        enters the tracker's snoop output register only while both ports
-       are free, so it no longer holds every other snoop command while
-       one agent holds a response. In these shapes a held snoop response
-       no longer keeps writes in the AW reserve. Open, found by reasoning
-       and not tested: a write behind more than one request of its line
-       (the requests between are ReadNoSnoop or WriteNoSnoop traffic,
-       since each agent keeps one coherent transaction per line), and a
-       write behind an eviction whose snoop of the write's agent has been
-       issued and is answered after the held one, can still hold the AW
-       reserve while both skid slots hold writes that wait for the
-       general pool. Under snoop traffic that keeps one port or the other
-       busy at every cycle, an eviction's snoop of both agents can wait
-       without bound. A write that waits for a snoop that
-       the other agent holds has no bounded fix in the block while the
-       hold rule stands. Where each agent holds a snoop response for a
-       WriteBack behind more writes than the block can take, and each of
-       those writes needs a snoop of the other agent, no write can
-       complete whatever the block's buffers hold.
+       are free. A write in the reserve therefore no longer waits for a
+       snoop response that its own agent holds. Open: a WriteNoSnoop in the
+       reserve behind an eviction that has snooped both agents while its
+       own agent holds the response (found by reasoning, no case). Under
+       snoop traffic that keeps one port or the other busy at every cycle,
+       an eviction's snoop of both agents can wait without bound. Blocked:
+       a write that waits for a snoop that the other agent holds has no
+       fix in the block while the hold rule stands. Where each agent holds
+       a snoop response for a WriteBack behind *k* writes on AW, and each
+       of those writes needs a snoop of the other agent, no write can
+       complete before both WriteBacks are accepted, so the block must
+       take 2 *k* + 2 writes at once. With 8-bit AWIDs *k* reaches 255
+       under the rules of interface section 10, against 24 to 48 entries
+       and two skid slots a port.
      - bench cases ``aw_reserve_hang`` and ``aw_write_hang`` at 24
        entries and at 48 entries with 42 lines (``make -C tb one
        TEST=aw_write_hang ENTRIES=48``), inside the ``order`` run,
        ``evict_after_overtake`` inside the ``evict`` run, and
-       ``absorbed_overtake_hang`` and ``write_overtake_hang`` at both
-       sizes. Each fails on the RTL without its change
+       ``absorbed_overtake_hang``, ``write_overtake_hang``,
+       ``two_writes_ahead``, ``copyback_behind_two`` and
+       ``write_behind_held_snoop`` at both sizes, and
+       ``write_behind_held_eviction`` in the ``evict`` run. Each fails on
+       the RTL without its change
 
    * - V-5
      - The ID check's result selects the AW request whose line feeds the
@@ -343,6 +347,21 @@ The following table lists the findings.
      - Every bench run asserts that each registered check equals the
        check against the current table; placed and tree timing of run
        int-2
+
+   * - V-7
+     - The cluster's two WriteNoSnoops of X, with different AWIDs, both go
+       ahead of the fabric's ReadShared of X, whose snoop of the cluster
+       waits behind a held one. The first write's retirement releases the
+       read while the second still waits for its snoop answer, and the
+       read returns X without the second write's bytes. The fabric keeps a
+       SharedClean copy older than memory (found at the ports after the
+       overtaking was added).
+     - serious
+     - Fixed. A request that already waits for a write that went ahead of
+       it is not a target, so one write at a time goes ahead of a request
+       (specification, section 8).
+     - bench case ``two_writes_ahead`` at both sizes, with a late snoop
+       answer and with late W beats
 
    * - V-6
      - The issue rule's "outstanding" never ends for writes that a core

@@ -236,11 +236,11 @@ still open, so the rules may change. V-1 is a hang of an agent under the
 hold rule, V-2 an absorbed copyback that overtakes an older WriteNoSnoop of
 its line and ID, and V-3 the lack of evidence that the cluster's L2 meets
 the second rule. V-4 is a hang of AW with every rule followed. Its cases
-of a write right behind a request or an eviction of its line are fixed.
-AW can still stop behind a write with more than one request ahead of it
-in its line's order, behind a write that waits for an eviction whose snoop
-of the write's agent has been issued, and behind writes that wait for
-snoops that the other agent holds.
+in which a write waits for a snoop response that its own agent holds are
+fixed, except for a WriteNoSnoop behind an eviction that has snooped both
+agents. AW can still stop behind writes that wait for snoops that the
+other agent holds, because each agent can place up to 255 such writes
+ahead of its WriteBack.
 
 An agent can receive a CleanInvalid for a line whose ReadClean,
 ReadNotSharedDirty, ReadShared, ReadUnique, CleanUnique or MakeUnique it
@@ -307,25 +307,30 @@ landing points down to the cells and split into 1.5% from M9 to M5 and
 SoC supply to the landing points is in addition and must be held within
 the SoC's own share of its total budget.
 
-The following table gives the static drop of the last analysis, run ir-1.
-It was measured on the routed database of run signoff-2 with its M8 and M9
-rebuilt to the current grid and the feeds at the points of section 9.1. It
-is an estimate, because the SRAM models are typical only. A full run of the
-flow with this grid has not yet been made.
+The following table gives the static drop on the worst rail and the
+power on the workload at TT from the sign-off runs of the databases that
+ship, revision A on run fix-7 and revision B's two steps on runs eco-10
+and eco-11 (the records of sign-off runs 7 to 9). On fix-7 VDD drops 1.72%
+and VSS 1.79%, 12.6 mV at the buffer group's SRAM ``u_databuf.u_ram1``.
+These figures are estimates, because the SRAM models are typical only.
 
-======  ==================  ==========
-Rail    Limit, M9 to cells  Estimate
-======  ==================  ==========
-VDD     3%                  1.72%
-VSS     3%                  1.79%
-======  ==================  ==========
+==============  ===================  =====  ===========  ==========
+Database        Revision             Limit  Worst drop   Power, TT
+==============  ===================  =====  ===========  ==========
+fix-7           A                    3%     1.79% (VSS)  121.2 mW
+eco-10          A with ECO 1         3%     1.78%        119.2 mW
+eco-11          B                    3%     1.78%        119.2 mW
+==============  ===================  =====  ===========  ==========
+
+The power is lower with ECO 1, whose stall of cluster reads spreads the
+workload over 4,566 cycles in place of 3,146 (runs/signoff.csv). ECO 2
+alone reads 121.2 mW over 3,146 cycles.
 
 The checks count 8.55 and 8.05 mW per SRAM macro, taken from the
 typical-only models. The specification, section 14, and the sign-off
 limits give 6 mW for each 256x128 macro and 3 mW for each 128x64 macro
 (60 mW for the twelve). These figures disagree, and the disagreement is
-not yet resolved. The block's power on the workload was 122.1 mW at TT in
-run signoff-2, also an estimate with the models' macro power.
+not yet resolved. The power figures above use the models' macro power.
 
 10 Revisions and views
 ======================

@@ -286,14 +286,13 @@ held write whenever its own ID is not outstanding, and where both writes
 are in one line it is ordered ahead of the held write. The AW skid buffer
 has two slots. The agents keep at most one write held by this rule ahead of
 a WriteBack or WriteClean (section 10), so such a write no longer keeps a
-copyback that a snoop waits for off AW. A write right behind a request of
-its line, or behind an eviction that has issued no snoop command, also
-never waits in the tracker for a snoop of its own agent that an earlier
-snoop of that agent holds back (specification, sections 8 and 9). AW can
-still stop when a write behind more than one request of its line, a write
-behind an eviction whose snoop has been issued, or a write that waits for
-a snoop of the other agent holds the port's reserved entry and both slots
-hold writes that wait for a general entry (design review, row V-4).
+copyback that a snoop waits for off AW. A write in the port's reserved
+entry also never waits in the tracker for a snoop of its own agent that the
+agent can hold back (specification, sections 8 and 9). AW can still stop
+when a write that waits for a snoop of the other agent, or a WriteNoSnoop
+behind an eviction that has snooped both agents while its own agent holds
+the response, holds the reserved entry and both slots hold writes that
+wait for a general entry (design review, row V-4).
 
 Responses with the same ID on one channel therefore come in request order,
 and responses with different IDs come in any order. AR and AW have separate
@@ -549,9 +548,13 @@ the other, each complete before the next begins, in the order given.
      - Served in arrival order, except as the next row gives. A retiring
        request passes the line to the oldest waiter, including one that
        arrived in the retiring cycle.
-   * - Write of X from agent *a* right behind the other agent's request
-       for X whose snoop of *a* cannot issue
-     - Serialized with the write first (specification, section 8). Where
+   * - Write of X from agent *a* behind the other agent's request for X
+       whose snoop of *a* cannot issue, or, from *a*'s reserved entry with
+       both AW skid slots taken, whose snoop of *a* is issued and not yet
+       answered
+     - Serialized with the write first (specification, section 8). One
+       write at a time goes ahead of the request, so a second write of X
+       goes ahead only once the first has completed. Where
        the request is a read or dataless request that sets the other
        agent's presence bit, that agent can receive a CleanInvalid for X
        from a WriteNoSnoop, WriteUnique or WriteLineUnique while its own
@@ -589,7 +592,10 @@ the other, each complete before the next begins, in the order given.
        lookup comes before the eviction issues a snoop completes first,
        and the eviction then does not snoop the other agent, unless the
        write went ahead of a request of that agent that sets its presence
-       bit. A copyback still held in *a*'s AW skid buffer or waiting
+       bit. Such a write in *a*'s reserved entry also completes first when
+       the eviction's only snoop, of *a*, is issued and not yet answered
+       and both of *a*'s AW skid slots are taken.
+       A copyback still held in *a*'s AW skid buffer or waiting
        in the tracker when *a* answers the eviction's CleanInvalid is
        absorbed as for a snoop racing a WriteBack, and the CleanInvalid
        takes the write's data.

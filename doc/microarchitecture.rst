@@ -141,23 +141,38 @@ or WriteLineUnique decides on the victim's directory entry in place of the
 row's and takes the other agent's bit out, unless it went ahead of a
 request that sets that agent's presence bit. An eviction entry whose snoop could be picked in that
 cycle is left as it is, and the write looks up again, so the bit never
-changes under a command that is leaving. A write that finds the
-eviction's snoop issued replays as any other lookup.
+changes under a command that is leaving. A WriteNoSnoop, WriteUnique or
+WriteLineUnique in a port's reserved entry also goes ahead of an eviction
+whose one snoop, of the write's agent, has been issued and not answered,
+while both of the port's AW skid slots are taken. Any other write
+that finds the eviction's snoop issued replays as any other lookup.
 
 A snoop command enters the tracker's output register only while every
 port that it names is free. A command that waited there for a port held
 by a slow response would stop every other snoop, and an agent may hold a
 response until a write further back on its AW channel is accepted.
 
-A write that waits right behind a request whose snoop of the write's agent
-cannot issue leaves the chain and looks up first. The request takes the
-write's place in the chain and keeps its own decision, but its snoop,
-memory access and response wait until the write retires. The write keeps
-the request's index in its successor field, and its retirement releases
-the request. A WriteNoSnoop, WriteUnique or WriteLineUnique that goes
+A write that waits in the chain of a request whose snoop of the write's
+agent cannot issue leaves the chain and looks up first. The link ahead of
+the write takes the write's place in the chain, and the request keeps its
+own decision, but its snoop, memory access and response wait until the
+write retires. A request that already waits for a write is not a target,
+so one write at a time goes ahead of it. The check finds the write by
+walking the chain from the request, one link a cycle, while the scan
+register stays on the request. It holds the scan and walk registers over
+the match, and the cycle after makes the same check again and splices.
+The write keeps the request's index in its successor field, and its
+retirement releases the request. A WriteNoSnoop, WriteUnique or
+WriteLineUnique in a port's reserved entry also goes ahead of a request
+whose snoop of its agent has been issued and not answered on CR, while
+both of the port's AW skid slots are taken. The snoop unit shows each
+port's wait for CR to the tracker. The request then drops clean
+data from that snoop's response and takes the line from an absorbed
+copyback or from memory. A WriteNoSnoop, WriteUnique or WriteLineUnique that goes
 ahead of a request that sets its own agent's presence bit shows the bank a
-ReadOnce, so the directory keeps the request's update. A write that went ahead is never a chain's tail and has no
-successor, which marks it at retirement.
+ReadOnce, so the directory keeps the request's update. A write that went
+ahead is never a chain's tail and has no successor, which marks it at
+retirement.
 
 The eviction entry stays out of its line's chain, and the hazard check
 ignores eviction entries. The slot comparison alone holds later requests to

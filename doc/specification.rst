@@ -243,9 +243,9 @@ cells, against 86,074 cells and 11,477 um2 for the RTL of commit 0e8b338,
 so the fix costs about 6,000 cells and 900 um2. The port mends of the
 staged-write queue (section 11), of writes that overtake a request
 (section 8) and of writes ahead of an eviction (section 9) take the flow
-synthesis from 90,009 cells and 24,757.5 um2 to 95,041 cells and
-25,204.2 um2, macros included, and the starting utilization at placement
-to 46.87% in the fixed outline (run int-6).
+synthesis from 90,009 cells and 24,757.5 um2 to 94,908 cells and
+25,232.6 um2, macros included, and the starting utilization at placement
+to 46.92% in the fixed outline (run mend-4).
 
 The following table lists the units with the plan's first estimate of
 their cells.
@@ -477,14 +477,26 @@ lost a race with a snoop from the other agent's request. Clearing the unique
 bit there would be wrong, because the other agent may now hold the line
 unique (a counterexample of the messages model).
 
-A write of agent *a* that waits in its line's order right behind a request
-of the other agent *o*, read, dataless or write, goes ahead of that request
-when the request's snoop of *a* cannot issue because another snoop of *a*
-is outstanding. Agent *a* may hold that other snoop's response for a write
-further back on its AW channel (interface section 10), and that write can
-need the first write's tracker entry. The request's snoop, memory access
-and response wait until the write has retired, so the request completes as
-if it had arrived second.
+A write of agent *a* that waits anywhere in its line's order behind a
+request of the other agent *o*, read, dataless or write, goes ahead of that
+request when the request's snoop of *a* cannot issue because another snoop
+of *a* is outstanding. Agent *a* may hold that other snoop's response for a
+write further back on its AW channel (interface section 10), and that write
+can need the first write's tracker entry. Requests between the two keep
+their order behind the request. The request's snoop, memory access and
+response wait until the write has retired, so the request completes as if
+it had arrived after the write. One write at a time goes ahead of a
+request. A second write waits until the first has retired and then goes
+ahead in its turn if the request's snoop still cannot issue, so the
+request sees both writes.
+
+A WriteNoSnoop, WriteUnique or WriteLineUnique in *a*'s reserved entry
+(section 9) also goes ahead of a request whose snoop of *a* has been issued
+and is not yet answered on CR, while both of *a*'s AW skid slots are
+taken, because *a* may then hold that response itself for a WriteBack of
+the line further back on AW. Clean data in the response is
+then dropped, and the request takes the line from a copyback that the
+snoop absorbs or from memory.
 
 A WriteBack, WriteClean or Evict that goes ahead makes its lookup and
 writes its data, also where the request has already cleared *a*'s
@@ -558,7 +570,10 @@ after that snoop was issued, replays as above.
 
 A WriteNoSnoop, WriteUnique or WriteLineUnique of the victim line goes
 ahead of the eviction likewise while the eviction has issued no snoop
-command. It snoops the other agent where the victim's entry has that agent
+command. One in its agent's reserved entry also goes ahead of an eviction
+whose one snoop, of that agent, has been issued and is not yet answered on
+CR, while both of the agent's AW skid slots are taken. It
+snoops the other agent where the victim's entry has that agent
 present, and the eviction then no longer snoops that agent. Where the write
 went ahead of a request that sets the other agent's presence bit (section
 8), the eviction keeps that agent in its snoops, because it waits for that
@@ -567,13 +582,13 @@ request, which can still give the agent the line.
 The eviction reserve is apart from the general pool and is never counted
 as free for external requests. Each port also keeps one entry that only its
 AW requests may use (``AW_RESERVE``), so reads alone cannot keep writes
-out of the tracker. A write right behind a request of its line, or behind
-an eviction that has issued no snoop command, never holds the reserve while
-it waits for a snoop of its own agent that another snoop of that agent
-holds back (section 8). A write behind more than one request of its line,
-a write behind an eviction whose snoop has been issued, and a write that
-waits for a snoop of the other agent can still hold it (design review, row
-V-4). The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2 entries,
+out of the tracker. A write in the reserve never waits, in its line's
+order or behind an eviction, for a snoop of its own agent that the agent
+can hold back for a write further back on AW (section 8). Two shapes can
+still hold it (design review, row V-4): a write that waits for a snoop of
+the other agent, and a WriteNoSnoop behind an eviction that has issued its
+snoop of both agents while its own agent holds the response for a
+WriteBack of the line further back on AW. The general pool therefore has ``TRACKER_ENTRIES`` - 4 - 2 entries,
 18 at the default size. Reads use only the general pool, and an AW request
 may also use its port's reserved entry.
 

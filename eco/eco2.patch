@@ -299,5 +299,5 @@ diff -ruN a/tb/rosefinch_ha_tb.sv b/tb/rosefinch_ha_tb.sv
        "mem_reset_entries": test_mem_reset_entries();
 +      "parity_status": test_parity_status();
        "unsupported_read_closed_bank": test_unsupported_read_closed_bank();
-       default:      tb_error($sformatf("unknown test %s", test_name));
-     endcase
+       "two_writes_ahead": test_two_writes_ahead();
+       "copyback_behind_two": test_copyback_behind_two();

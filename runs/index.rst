@@ -486,14 +486,44 @@ clock tree exists. The records that decided something follow the table.
      - 94,873 synthesized cells (mend_3.rst, section 4)
 
    * - ``int-6``
-     - ``make final`` of commit 8539662, detailed routing running at the
-       record
+     - ``make final`` of commit 8539662, lost with its machine in detailed
+       routing
      - -21.9 (after the tree)
      - -235.8
      - +8.8 (FF, after the tree)
      - 0 (global route)
-     - not read (routing)
+     - not read (lost)
      - 95,041 synthesized cells, 46.87% (mend_3.rst, section 6)
+
+   * - ``mend-4``
+     - one write at a time ahead, the chain walk and reserved-entry writes
+       past held snoops, synthesis, bench and the function run
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 94,908 synthesized cells, 46.92% starting utilization
+       (mend_4.rst)
+
+   * - ``int-7``
+     - ``make final`` of commit d8300c9, stopped in the tree step when
+       the RTL changed
+     - -15.4 (after the placement repair, ideal clocks)
+     - -62.0
+     - -12.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 95,314 synthesized cells, 46.96% (mend_4.rst, section 5)
+
+   * - ``int-8``
+     - ``make final`` of commit 9ef3477, running at the record
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 94,908 synthesized cells, 46.92% (mend_4.rst, section 5)
 
    * - ``int-3``
      - ``make fix`` of commit 2efa9d8 on a new machine; the final database
@@ -627,3 +657,5 @@ Records:
   (mend-2), and the mended RTL routed (int-4)
 - mend_3.rst: every write ahead of requests and evictions (mend-3), the
   fix stage on int-4 (fix-8), and this RTL through the flow (int-5, int-6)
+- mend_4.rst: one write at a time ahead and writes past held snoops
+  (mend-4), and this RTL through the flow (int-7, int-8)

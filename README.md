@@ -35,23 +35,36 @@ ends SIGNOFF PASS with 29 groups passing (run eco-11, runs/eco_6.rst,
 runs/signoff_9.rst). Release 1.0 is declared on these three databases
 (section Release 1.0).
 
-The RTL of this commit carries three mends at the ports that came after
-those databases. WriteBack, WriteClean and Evict with AWDOMAIN 00 are
+The RTL of this commit carries mends at the ports that came after those
+databases. WriteBack, WriteClean and Evict with AWDOMAIN 00 are
 unsupported and answered with SLVERR. A read whose snoop passed dirty data
 completes only once the controller has taken that data's write, so a
-memory reset before then gives SLVERR. A write waiting right behind a
-request whose snoop of the write's own agent cannot issue goes ahead of
-that request, absorbed copybacks included, a write of a line under
-eviction goes ahead of the eviction while the eviction has issued no
-snoop, and a snoop command for both agents waits for both ports outside
-the tracker's output register (review row V-4). Run int-6 takes this RTL
-and flow through the flow's stages and was in detailed routing, with no
-global-route overflow, when this commit was made (runs/mend_3.rst). Its
-fix stage, the ECOs and the sign-off runs were not made, so every
-signed-off figure in this file is of the RTL before the mends, and the
+memory reset before then gives SLVERR. A write anywhere behind a request
+whose snoop of the write's own agent cannot issue goes ahead of that
+request, one write at a time and absorbed copybacks included. A write of a
+line under eviction goes ahead of the eviction while the eviction has
+issued no snoop. A WriteNoSnoop, WriteUnique or WriteLineUnique in a
+port's reserved entry also goes ahead of a request or an eviction whose
+snoop of its agent is issued and not yet answered, while that port's AW
+skid slots are both taken. A snoop command for both agents waits for both
+ports outside the tracker's output register (review rows V-4 and V-7).
+No signed-off database holds these mends: every signed-off figure in this
+file is of the RTL of fix-7, eco-10 and eco-11 (RTL of 6b667fb), and the
 three databases are rebuilt from this commit by `make signoff`, which has
-not been run on it. Where the build area of int-6 is kept, `make reuse`
-followed by `make signoff` starts at the stage that int-6 did not finish.
+not been run on it. Run int-7 takes this RTL through the flow's stages
+(runs/mend_4.rst). Where its build area is kept, `make reuse` followed by
+`make signoff` starts at the stage that it did not finish.
+The following table lists what the signed-off databases (checkouts
+b278bca, 010732a and 05184ad, RTL of 6b667fb) do not hold.
+
+| Change after 6b667fb | Commit | What those databases do instead |
+|---|---|---|
+| WriteBack, WriteClean and Evict with AWDOMAIN 00 answered with SLVERR | ed3ec49 | served as coherent copybacks |
+| Reads that write dirty data complete after the controller takes the write; a memory reset then gives SLVERR and IRQ_STATUS[2] | ed3ec49 | complete with OKAY while the write can still be dropped |
+| Writes go ahead of a request whose snoop of their agent cannot issue, and of their line's eviction | ed3ec49, 3b28c24, a62b26c, 78dabb5 | AW stops in every shape of review row V-4 |
+| One write at a time ahead of a request (review row V-7) | d8300c9 | no overtaking, so the fault does not arise |
+| Writes found anywhere in the request's chain, and reserved-entry writes ahead of an issued snoop or eviction their agent may hold | d8300c9 | AW stops behind two requests of a line or behind a held snoop |
+
 [runs/congestion_fix7.png](runs/congestion_fix7.png) is the global-route
 congestion of fix-7's route,
 [runs/congestion_int2.png](runs/congestion_int2.png) that of int-2, and [runs/ir_vdd_feeds.png](runs/ir_vdd_feeds.png)
@@ -84,9 +97,9 @@ timing figure that involves a macro is an estimate.
 | `mem_clk` / `cfg_clk` | 1.111 / 2.222 ns | +146.3 / +678.7 ps (placed) | timing-place-3 |
 | Hold at FF | met | +2.8 ps at FF in the sign-off run of fix-7 (fabric input `fb_wstrb[2]`); met. int-2: -21.1 ps at FF, -23.6 ps at SS | fix-7 on int-2 |
 | Outline | 1.3:1, long side west-east | 268.542 x 206.550 um die, core 1.3001:1, fixed at RTL freeze | signoff-2, 54d33f1 |
-| Starting utilization | 46% | 46.01% | signoff-2, 54d33f1 |
+| Starting utilization | 46% | 46.01% at RTL freeze; 46.92% of the fixed outline with the current RTL, within the floorplan check's 1 point | signoff-2, 54d33f1; mend-4, 9ef3477 |
 | SLVT share | at most 35% of cells | 11.45% of 101,047 cells on the final database (tests/check_vt.py) | fix-7 on int-2 |
-| Cells | about 50,000 planned; planned size corrected to the measured count | 95,041 at synthesis of the current RTL, 46.87% starting utilization (run int-6); 90,009 at synthesis and 108,127 instances at global route before the port mends | int-2, 6b667fb; port mends: int-6 |
+| Cells | about 50,000 planned; planned size corrected to the measured count | 94,908 at synthesis of the current RTL, 46.92% starting utilization (run mend-4); 90,009 at synthesis and 108,127 instances at global route before the port mends | int-2, 6b667fb; port mends: mend-4, 9ef3477 |
 | Macro area | 12,359.4 um2 | 12,359.4 um2 (8 + 4 macros) | signoff-2, 54d33f1 |
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
@@ -159,23 +172,33 @@ Open, listed in signoff/pending or below:
   buffer to its registers.
 - Review rows V-1 to V-3 (serious) from the review of the changed AW
   ordering rule are open. Row V-4 is partly fixed: `aw_reserve_hang`,
-  `aw_write_hang`, `absorbed_overtake_hang` and `write_overtake_hang`
-  complete at 24 and at 48 entries, and `aw_reserve_hang_fabric`,
-  `overtake_general` and `evict_after_overtake` pass. A write behind more
-  than one request of its line and a write behind an eviction whose snoop
-  of its agent has been issued can still stop AW (found by reasoning, no
-  bench case). Writes that wait for snoops that the other agent holds have
-  no bounded fix in the block while the hold rule of interface section 10
-  stands (design review, row V-4). An eviction's snoop of both agents can
-  wait without bound under snoop traffic that keeps one port busy at every
-  cycle. A WriteUnique that goes ahead of the other agent's ReadShared,
-  ReadUnique or CleanUnique can snoop that agent for a line that its
+  `aw_write_hang`, `absorbed_overtake_hang`, `write_overtake_hang`,
+  `copyback_behind_two`, `write_behind_held_snoop` and
+  `write_behind_held_eviction` complete at 24 and at 48 entries, and
+  `aw_reserve_hang_fabric`, `overtake_general` and `evict_after_overtake`
+  pass. Open: a WriteNoSnoop in the reserve behind an eviction that has
+  snooped both agents while its own agent holds the response (found by
+  reasoning, no case). Blocked: writes that wait for snoops that the other
+  agent holds have no bounded fix in the block while the hold rule of
+  interface section 10 stands, because each agent can place up to 255 such
+  writes ahead of its WriteBack (design review, row V-4). An eviction's
+  snoop of both agents can wait without bound under snoop traffic that
+  keeps one port busy at every cycle. Row V-7 (two writes ahead of one
+  request) is fixed and held by `two_writes_ahead`. A WriteUnique that goes
+  ahead of the other agent's ReadShared, ReadUnique or CleanUnique can
+  snoop that agent for a line that its
   request has not yet returned (integration notes, section 6). Row B-4 is
   closed by interface section 9, which lets a read return either the
   snoop's data or a later copyback's, and the reference model accepts
   both, so `test=random` passes at seeds 1 to 80 (-O0 build of the
   bench). `aw_held_hang` sends traffic that the issue rule forbids and
   still hangs (`make -C tb expect-fail`).
+- The `order` run built at 48 tracker entries fails in `aw_id_order_deep`,
+  on 5193e0e as on this RTL. At 48 entries the case's repeated-ID
+  WriteNoSnoops fall on lines of WriteUniques that still wait, and the
+  block orders them behind those writes as interface section 9 requires.
+  The case picks its lines for 24 entries, and `ar_id_full` may do the
+  same (runs/mend_4.rst, section 4). CI builds the bench at 24 entries.
 - The first ECO's margin. On fix-7's final database (OpenROAD, SS, its
   extraction) the worst path from the `cl_ar*` ports has +39.0 ps, and
   the worst from the cluster port's AR registers into the tracker +11.0
