@@ -517,12 +517,13 @@ clock tree exists. The records that decided something follow the table.
      - 95,314 synthesized cells, 46.96% (mend_4.rst, section 5)
 
    * - ``int-8``
-     - ``make final`` of commit 9ef3477, running at the record
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - ``make final`` of commit 9ef3477, detailed routing running at the
+       record
+     - -68.2 (global route)
+     - -7,513.1
+     - -7.6 (SS), -24.7 (FF), global route
+     - 0 (global route)
+     - not read (routing)
      - 94,908 synthesized cells, 46.92% (mend_4.rst, section 5)
 
    * - ``int-3``

@@ -158,13 +158,49 @@ detailed routing, before its figures were read. Run int-7 was ``make
 final`` of d8300c9 on 8 threads. The floorplan check read 46.96% and the
 placement checks were clean in all three modes. After the placement repair
 the flow read -15.4 ps of setup (TNS -62.0 ps) and -12.3 ps of hold with
-ideal clocks. It was stopped in the tree step when the RTL changed. Run
-int-8 is ``make final`` of 9ef3477 on 8 threads (10 for detailed routing).
+ideal clocks. It was stopped in the tree step when the RTL changed.
+
+Run int-8 is ``make final`` of 9ef3477 on 8 threads (10 for detailed
+routing). The floorplan check reads 46.92% and 16 scan chains of 132 to
+1,489 flops, and the placement checks are clean in all three modes. The
+following table gives its timing by stage, from the flow's log after the
+tree and from ``make stage-report STAGE=5_1_grt PARASITICS=global_routing``
+at global route (mode ``func``):
+
+=====================  ===================  ===================
+Figure                 after the tree       global route
+=====================  ===================  ===================
+Setup at SS            -12.7 ps             -68.2 ps
+Setup TNS at SS        -28.4 ps             -7,513.1 ps
+Setup endpoints        not read             554
+Hold at SS             -3.3 ps              -7.6 ps
+Hold at FF             -8.9 ps              -24.7 ps (59 endpoints)
+Overflow               not routed           0 (wire 1,430,863 um)
+=====================  ===================  ===================
+
+The tree step repaired from -120.4 ps of setup and -95.0 ps of hold at SS.
+At global route the data buffer's SRAM clocks arrive 27 to 63 ps ahead of
+the mean register arrival at SS (12 to 38 ps at FF).
+runs/placed_int8.png is the cell density of the global-route database and
+runs/congestion_int8.png its congestion. Detailed routing was running when
+this record was written. Its figures, the fix stage, the ECOs and the
+sign-off runs are not recorded.
 
 6 Not run
 =========
 
 The fix stage, the ECO routes, equivalence and the sign-off runs have not
-been made on this RTL, so no signed-off database holds these mends. The
-mutant and coverage figures are those of the function run on this RTL
-(runs/index.rst, row mend-4).
+been made on this RTL, so no signed-off database holds these mends.
+
+The function run on 9ef3477 (``signoff run --only
+lock,design,bench,mutants,coverage``, 4 jobs) passed design, bench,
+coverage and mutants. The mutants caught 26 of 30 (86.7%) and 16 of 20 in
+control logic. The survivors are 6 and 21 (the ready counts of the memory
+interface and the register port), 15 (an agent bit of the overtaking's
+second check, which repeats the first), 29 (the Evict term of the
+presence rule, where no Evict is an overtaken request), and in control
+logic 93 (the bad-write term of the write test in the overtaking check,
+where no unsupported write is chained), 99 (``found`` stuck at 1 for the
+data agent), 106 (the pass of an eviction that waits to snoop, stuck off)
+and 107 (the reset of one entry's memory-write flag inverted). No case yet
+reaches 99, 106 or 107.

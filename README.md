@@ -51,9 +51,12 @@ ports outside the tracker's output register (review rows V-4 and V-7).
 No signed-off database holds these mends: every signed-off figure in this
 file is of the RTL of fix-7, eco-10 and eco-11 (RTL of 6b667fb), and the
 three databases are rebuilt from this commit by `make signoff`, which has
-not been run on it. Run int-7 takes this RTL through the flow's stages
-(runs/mend_4.rst). Where its build area is kept, `make reuse` followed by
-`make signoff` starts at the stage that it did not finish.
+not been run on it. Run int-8 takes this RTL through the flow's stages.
+It had no overflow at global route and was in detailed routing when this
+commit was made (runs/mend_4.rst). Where its build area is kept, `make
+reuse` followed by `make signoff` starts at the stage that it did not
+finish.
+
 The following table lists what the signed-off databases (checkouts
 b278bca, 010732a and 05184ad, RTL of 6b667fb) do not hold.
 
@@ -104,7 +107,7 @@ timing figure that involves a macro is an estimate.
 | Memory write bandwidth `mem_gbps` | 28.8 GB/s | 28.8 (figure bench_mem_gbps) | bench `workload`, CI run of c34f5ea |
 | Requests per cycle `req_per_cycle` | 1.0 | 1.0 (figure bench_req_per_cycle) | bench `workload`, CI run of c34f5ea |
 | Read miss, west input register to `mc_req` | 6 cycles | 6, asserted in every case | bench `latency`, CI run of c34f5ea |
-| Mutants | 85% caught | 86.7% (26 of 30) on this RTL, control logic 85% (17 of 20); met | function run of mend-3 (runs/mend_3.rst, section 5) |
+| Mutants | 85% caught | 86.7% (26 of 30) on this RTL, control logic 80% (16 of 20, bar 14); met | function run of mend-4 (runs/mend_4.rst, section 6) |
 | Coverage | 90% of lines and branches | 99.6% / 98.9% | CI run of c34f5ea |
 | Scan | 16 chains, every flop | 17,715 flops on 16 chains, shift simulated through every chain on the final database (tests/scan/check_scan_shift.py: 1,702 shift cycles, chains of 132 to 1,446 flops) | fix-7 on int-2 |
 | Static IR drop | 3% per rail | 1.79% worst rail in the sign-off run (VSS, 12.6 mV; VDD 1.72%; an estimate: typical-only macro power); power 121.2 mW at TT on the workload run | fix-7 on int-2 |
@@ -214,14 +217,18 @@ Open, listed in signoff/pending or below:
   top's sign-off. The abstract was not read by a top-level router, and
   the netlists were not simulated or compared by LVS.
 - On the RTL of this commit 4 of the 30 mutants survive (function run of
-  mend-3): 6 and 21 (bit 0 of the ready counts, which make proofs shows
-  change no register), 14 (the overtaking check's second look at the
-  fabric's bit in the cluster's AW reserve entry, which only cluster
-  writes take) and 28 (the Evict term of the write test in the overtaking's
-  presence rule, where no Evict is ever the overtaken request). No input
-  reaches 14 or 28. Of the 20 control-logic mutants 17 are caught.
-  `unsupported_read_closed_bank` was added for survivor 7, the fabric
-  port's unsupported reads waiting for their directory bank.
+  mend-4): 6 and 21 (bit 0 of the ready counts, which make proofs shows
+  change no register), 15 (an agent bit of the overtaking's second check,
+  which repeats the first) and 29 (the Evict term of the presence rule,
+  where no Evict is ever the overtaken request). Of the 20 control-logic
+  mutants 16 are caught (bar 14). The survivors there are 93 (the
+  bad-write term of the overtaking's write test, where no unsupported write
+  is chained), 99 (`found` stuck at 1 for one entry's data agent), 106 (the
+  pass of an eviction that waits to snoop, stuck off) and 107 (one entry's
+  memory-write flag with its reset inverted). No case yet reaches 99, 106
+  or 107, and each needs a better test. `unsupported_read_closed_bank` was
+  added for survivor 7 of mend-3, the fabric port's unsupported reads
+  waiting for their directory bank.
 - Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
