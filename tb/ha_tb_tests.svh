@@ -1353,6 +1353,7 @@
     evict_after_overtake_cases();
     overtake_general_cases();
     write_behind_held_eviction_cases();
+    copyback_past_eviction_cases();
     check_end(1'b1);
   endtask
 
@@ -3395,6 +3396,201 @@
 
   task automatic test_write_behind_held_eviction_fabric();
     write_behind_held_eviction_case(FB);
+    check_end(1'b1);
+  endtask
+
+  // ==========================================================================
+  // copyback_past_eviction: a copyback ahead of an eviction whose snoop cannot leave
+  // ==========================================================================
+
+  // Agent a holds L0 to L7, the eight lines of a fresh set, and Q and Z0 to
+  // Zn, one line per general entry. The other agent's ReadShared of L8
+  // evicts the line at the bank's round-robin pointer, and the line in the
+  // next way is Y. Agent a queues a copyback of Y (a WriteBack, or an Evict
+  // where its lines are clean), two WriteUniques of fresh lines and a
+  // WriteBack of Q, all held off AW. The other agent's ReadShared of Q
+  // snoops a, which holds the answer until its WriteBack of Q is accepted,
+  // and its ReadShared of L9 then evicts Y, whose snoop of a cannot leave
+  // while a's snoop port is taken. The copyback of Y is released alone and
+  // must complete while the snoop of Q is still held (specification,
+  // section 9), and the eviction must not snoop a. The other agent's reads
+  // of the Z lines then fill the general pool before the rest are offered,
+  // so a copyback that waited for the eviction instead would keep a's
+  // reserved entry, and the two WriteUniques would keep the WriteBack of Q
+  // off AW for good.
+  task automatic copyback_past_eviction_case(input int agent, input op_t op);
+    localparam int HOLD  = 300;
+    localparam int LIMIT = 5000;
+    ha_txn       fill [$];
+    ha_txn       held [$];
+    ha_txn       reads [$];
+    ha_txn       copyback;
+    ha_txn       q_read;
+    ha_txn       txn;
+    ha_txn       probe;
+    line_t       set_lines [$];
+    line_t       lines [$];
+    line_t       y_line;
+    line_data_t  value;
+    line_data_t  y_value;
+    line_data_t  memory;
+    logic [31:0] status;
+    string       what;
+    int          other;
+    int          tag;
+    int          victim;
+    int          snoops_before;
+    int          count;
+    bit          clean;
+    other = 1 - agent;
+    clean = op == OP_EVICT;
+    tag   = 180 + 20 * agent;
+    what  = $sformatf("copyback_past_eviction (%s %s)", agent_name(agent), clean ? "Evict" : "WriteBack");
+    quiet_channels();
+    evictions_allowed = 1'b1;
+    cfg_gap_pct       = 0;
+    cfg_ready_pct     = 100;
+
+    reg_read(REG_TRACKER_STATUS, status);
+    if (int'(status[23:16]) != GENERAL_FREE)
+      tb_error($sformatf("TRACKER_STATUS %h: %0d free general entries, the bench is built for %0d tracker entries (%0d general)",
+                         status, status[23:16], TRACKER_ENTRIES, GENERAL_FREE));
+
+    // fresh set, L0 to L7 in ways 0 to 7
+    for (int t = 0; t < 10; t++)
+      set_lines.push_back(make_line(agent == CL ? 2 : 0, 8'hF3, tag + t));
+    foreach (pool[i])
+      if (set_key(pool[i]) == set_key(set_lines[0]))
+        tb_error($sformatf("%s: line %h is already in the set of line %h", what, pool[i], set_lines[0]));
+    for (int t = 0; t < 8; t++)
+      make_present(agent, set_lines[t], !clean, t);
+
+    // Q and Z lines dirty in a
+    for (int i = 0; i <= GENERAL_FREE; i++) begin
+      lines.push_back(make_line(i % 4, 8'h0C + 8'(i / 4), tag + 10));
+      fill.push_back(send(agent, OP_READ_UNIQUE, lines[i], 20 + i));
+    end
+    foreach (fill[i])
+      wait_txn(fill[i], 4000);
+    wait_idle(4000);
+    foreach (lines[i]) begin
+      value = rnd_line();
+      caches[agent].set(lines[i], ST_UD, value);
+      store(lines[i], value);
+    end
+
+    // L8 evicts the way at the pointer
+    snoop_log_agent.delete();
+    snoop_log_line.delete();
+    snoop_log_kind.delete();
+    snoop_log_cycle.delete();
+    snoop_log_on = 1'b1;
+    txn = send(other, OP_READ_SHARED, set_lines[8], 1);
+    wait_txn(txn, 2000);
+    wait_idle(3000);
+    snoop_log_on = 1'b0;
+    victim = -1;
+    foreach (snoop_log_line[i])
+      for (int t = 0; t < 8; t++)
+        if (snoop_log_agent[i] == agent && snoop_log_line[i] == set_lines[t] &&
+            snoop_log_kind[i] == AC_CLEAN_INVALID)
+          victim = victim < 0 ? t : 99;
+    if (victim < 0 || victim > 7) begin
+      tb_error($sformatf("%s: no single eviction snoop of the %s for the set of line %h after %s", what,
+                         agent_name(agent), set_lines[0], txn.describe()));
+      return;
+    end
+    y_line  = set_lines[(victim + 1) % 8];
+    y_value = caches[agent].data[y_line];
+    tb_note($sformatf("%s: victim %h in way %0d, Y is %h", what, set_lines[victim], victim, y_line));
+    clear_counters();
+
+    // writes of a, held off AW
+    copyback = send_held(agent, op, y_line, 1);
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(1, 8'h1A, tag + 2), 2));
+    held.push_back(send_held(agent, OP_WRITE_UNIQUE, make_line(2, 8'h1A, tag + 2), 3));
+    held.push_back(send_held(agent, OP_WRITE_BACK, lines[0], 4));
+
+    // snoop of Q, then eviction of Y
+    snoop_log_agent.delete();
+    snoop_log_line.delete();
+    snoop_log_kind.delete();
+    snoop_log_cycle.delete();
+    snoop_log_on  = 1'b1;
+    snoops_before = agent == CL ? u_cl.ac_accepted : u_fb.ac_accepted;
+    q_read        = send(other, OP_READ_SHARED, lines[0], 2);
+    wait_snoop(agent, snoops_before, 200);
+    reads.push_back(send(other, OP_READ_SHARED, set_lines[9], 3));
+    wait_txn(reads[0], 2000);
+    clocks(10);
+    reg_expect(REG_EVICTIONS, 32'd1, {what, ": EVICTIONS after the ReadShared of L9"});
+
+    // copyback of Y alone
+    unhold(copyback);
+    count = 0;
+    while (!copyback.done && count < HOLD) begin
+      @(negedge clk);
+      count++;
+    end
+    if (!copyback.done)
+      tb_error($sformatf("%s: %s not answered %0d cycles after its release, though the eviction's snoop of the %s waits for the port that the snoop of line %h holds",
+                         what, copyback.describe(), HOLD, agent_name(agent), lines[0]));
+    else if (q_read.done)
+      tb_error($sformatf("%s: %s already answered when %s completed, so the snoop of line %h was not held",
+                         what, q_read.describe(), copyback.describe(), lines[0]));
+
+    // Z reads fill the general pool
+    for (int i = 1; i < lines.size(); i++) begin
+      reads.push_back(send(other, OP_READ_SHARED, lines[i], 10 + i));
+      @(negedge clk);
+    end
+    foreach (reads[i])
+      for (int n = 0; n < 200 && !reads[i].accepted; n++)
+        @(negedge clk);
+    clocks(20);
+    foreach (held[i])
+      held[i].keep_wait = 1'b0;
+    wait_answered(2 + held.size() + reads.size(), LIMIT);
+
+    // a hang ends the run
+    if (pending_total() != 0) begin
+      finish_bench();
+      return;
+    end
+    wait_idle(3000);
+    snoop_log_on = 1'b0;
+
+    // no snoop of a for Y
+    foreach (snoop_log_line[i])
+      if (snoop_log_agent[i] == agent && snoop_log_line[i] == y_line)
+        tb_error($sformatf("%s: %s snooped (ACSNOOP %b) for line %h at cycle %0d, after %s went ahead of its eviction",
+                           what, agent_name(agent), snoop_log_kind[i], y_line, snoop_log_cycle[i],
+                           copyback.describe()));
+
+    // Y in memory, not in the directory
+    memory = dram_value(y_line);
+    if (memory !== y_value)
+      tb_error($sformatf("%s: memory of line %h is %h..., the %s's copy was %h...", what, y_line,
+                         memory[511:384], agent_name(agent), y_value[511:384]));
+    probe = send(other, OP_READ_ONCE, y_line, 5);
+    wait_txn(probe, 2000);
+    if (probe.snoops() != 0)
+      tb_error($sformatf("%s: %s snooped the %s for evicted line %h", what, probe.describe(), agent_name(agent),
+                         y_line));
+    if (probe.rdata !== y_value)
+      tb_error($sformatf("%s: %s returned %h..., the %s's copy was %h...", what, probe.describe(),
+                         probe.rdata[511:384], agent_name(agent), y_value[511:384]));
+    wait_idle(2000);
+    check_clean_copies(what);
+  endtask
+
+  task automatic copyback_past_eviction_cases();
+    copyback_past_eviction_case(CL, OP_WRITE_BACK);
+    copyback_past_eviction_case(FB, OP_EVICT);
+  endtask
+
+  task automatic test_copyback_past_eviction();
+    copyback_past_eviction_cases();
     check_end(1'b1);
   endtask
 

@@ -1090,6 +1090,7 @@ module rosefinch_ha_tb;
       "write_behind_held_snoop_fabric": test_write_behind_held_snoop_fabric();
       "write_behind_held_eviction": test_write_behind_held_eviction();
       "write_behind_held_eviction_fabric": test_write_behind_held_eviction_fabric();
+      "copyback_past_eviction": test_copyback_past_eviction();
       default:      tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -225,10 +225,12 @@ Open, listed in signoff/pending or below:
   bad-write term of the overtaking's write test, where no unsupported write
   is chained), 99 (`found` stuck at 1 for one entry's data agent), 106 (the
   pass of an eviction that waits to snoop, stuck off) and 107 (one entry's
-  memory-write flag with its reset inverted). No case yet reaches 99, 106
-  or 107, and each needs a better test. `unsupported_read_closed_bank` was
-  added for survivor 7 of mend-3, the fabric port's unsupported reads
-  waiting for their directory bank.
+  memory-write flag with its reset inverted). No case yet reaches 99 or
+  107, and each needs a better test. `copyback_past_eviction`, in the
+  `evict` run, was added for 106: with the pass stuck off, the copyback of
+  the victim line waits for the eviction and AW stops.
+  `unsupported_read_closed_bank` was added for survivor 7 of mend-3, the
+  fabric port's unsupported reads waiting for their directory bank.
 - Before the port mends four of the 30 mutants of the draw survived (86.7%, bar 85%).
   Mutants 6 and 19 force bit 0 of a two-bit sum that is compared with 1,
   which reads only bit 1, in the memory interface's `rd_ready_q` and the
