@@ -203,4 +203,8 @@ logic 93 (the bad-write term of the write test in the overtaking check,
 where no unsupported write is chained), 99 (``found`` stuck at 1 for the
 data agent), 106 (the pass of an eviction that waits to snoop, stuck off)
 and 107 (the reset of one entry's memory-write flag inverted). No case yet
-reaches 99, 106 or 107.
+reaches 99 or 107. ``copyback_past_eviction`` in the ``evict`` run was
+added after this run for 106. Made by hand, the mutant leaves the
+cluster's WriteBack of the victim line unanswered and 23 of 24 requests
+open (47 of 48 at 48 entries), with the WriteBack of Q never accepted,
+while the RTL completes the case. The draw was not run again.
